@@ -1,0 +1,708 @@
+fec_analyzer interface
+======================
+
+fec_analyzer receives one direction of a PCIe 6.0 x8 link in flit mode from the PHY deserializers,
+rebuilds and corrects every 256-byte flit, and hands it to the capture block with its verdict.
+Errors are counted per lane, byte position and class, error records go to the trigger block, and
+the last 128 raw flits are kept for software. This document gives what you can see at the ports and
+registers, fully enough to verify the block from. The plan (the design specification) gives the
+structure behind it.
+
+Code values that come from the PCI Express Base Specification, Revision 6.0 (flit-mode FEC, CRC,
+scrambling, precoding and Gray coding) are stated here as the design uses them. Each of those values
+is marked *to be confirmed* and can change in one place in the RTL, the reference model and the
+testbench.
+
+Ports
+-----
+
+Each port is driven or loaded as a BUFx2_ASAP7_75t_R with 10 fF. Budgets are the specification's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Budget and function
+   * - ``clk_lane``
+     - in
+     - 1
+     - west
+     - (clock)
+     - 1.0 GHz lane clock from the PHY
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - async
+     - datapath reset, active low (see Resets)
+   * - ``phy_rx_data``
+     - in
+     - 512
+     - west
+     - clk_lane
+     - lane n is bits 64n+63:64n; input delay 650 ps
+   * - ``phy_rx_valid``
+     - in
+     - 8
+     - west
+     - clk_lane
+     - lane n carries link data in this cycle; input delay 650 ps
+   * - ``phy_ctl_slip``
+     - out
+     - 8
+     - west
+     - clk_lane
+     - one-cycle request to slip lane n by one PAM4 symbol; output delay 650 ps from the clock pin
+   * - ``phy_ctl_precode``
+     - out
+     - 8
+     - west
+     - clk_lane
+     - precoding is on for lane n (register PRECODE); output delay 650 ps from the clock pin
+   * - ``cap_clk``
+     - out
+     - 1
+     - east
+     - (clock)
+     - forwarded clk_flit, 500 MHz
+   * - ``cap_tdata``
+     - out
+     - 1024
+     - east
+     - cap_clk
+     - corrected flit bytes, byte k at bits 8k+7:8k; output delay 900 ps
+   * - ``cap_tuser``
+     - out
+     - 64
+     - east
+     - cap_clk
+     - verdict on the last beat, zero on the first; output delay 900 ps
+   * - ``cap_tvalid``, ``cap_tlast``
+     - out
+     - 1
+     - east
+     - cap_clk
+     - AXI4-Stream; output delay 900 ps
+   * - ``cap_tready``
+     - in
+     - 1
+     - east
+     - cap_clk
+     - AXI4-Stream; input delay 800 ps
+   * - ``trg_clk``
+     - out
+     - 1
+     - north
+     - (clock)
+     - forwarded clk_log, 250 MHz
+   * - ``trg_rec_valid``
+     - out
+     - 1
+     - north
+     - trg_clk
+     - one record in this cycle; output delay 2.0 ns
+   * - ``trg_rec_data``
+     - out
+     - 64
+     - north
+     - trg_clk
+     - record (see Records); output delay 2.0 ns
+   * - ``pclk``, ``presetn``
+     - in
+     - 1
+     - south
+     - (clock), async
+     - 100 MHz APB clock, asynchronous to clk_lane; APB reset, active low
+   * - ``paddr``
+     - in
+     - 12
+     - south
+     - pclk
+     - APB3; input delay 5.0 ns
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1
+     - south
+     - pclk
+     - APB3; input delay 5.0 ns
+   * - ``pwdata``
+     - in
+     - 32
+     - south
+     - pclk
+     - APB3; input delay 5.0 ns
+   * - ``prdata``
+     - out
+     - 32
+     - south
+     - pclk
+     - APB3; output delay 5.0 ns
+   * - ``pready``, ``pslverr``
+     - out
+     - 1
+     - south
+     - pclk
+     - APB3; output delay 5.0 ns
+   * - ``irq``
+     - out
+     - 1
+     - south
+     - pclk
+     - level interrupt, OR of enabled IRQ_STATUS bits; output delay 5.0 ns
+   * - ``test_clk``
+     - in
+     - 1
+     - south
+     - (clock)
+     - 100 MHz scan shift clock
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - south
+     - static
+     - 0 in functional mode, 1 in shift mode
+   * - ``scan_in``
+     - in
+     - 40
+     - south
+     - test_clk
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 40
+     - south
+     - test_clk
+     - scan chain outputs; driven low until the chains are stitched
+
+Lane stream
+-----------
+
+Symbols and decoding
+~~~~~~~~~~~~~~~~~~~~
+
+Each clk_lane cycle brings one 64-bit word a lane: 32 PAM4 symbols. Symbol k (k = 0 to 31, in time
+order) is the received level R(k) in bits 2k+1:2k of the lane's slice of ``phy_rx_data``. The block
+decodes it in this order:
+
+1. Precoding removal, where PRECODE bit n is set: L(k) = (R(k) + R(k-1)) mod 4, with R(-1) the last
+   symbol of the lane's previous valid word (0 after reset). Otherwise L(k) = R(k).
+2. Gray decoding of L(k) to two bits {b1, b0}: level 0 gives 00, 1 gives 01, 2 gives 11, 3 gives 10.
+   Decoded bit d(2k) is b0 and d(2k+1) is b1, so byte j of the word is d(8j+7:8j).
+3. Descrambling of data words (not of ordered sets) with the lane's scrambler.
+
+A transmitter that matches this applies the inverse steps in reverse order: scramble, Gray encode,
+and precode with R(k) = (L(k) - R(k-1)) mod 4. The order and the sum are *to be confirmed*.
+
+Scrambler
+~~~~~~~~~
+
+Each lane has a 23-bit Fibonacci LFSR s[22:0] with the polynomial x^23 + x^21 + x^16 + x^8 + x^5 +
+x^2 + 1. For each data bit, in the order d(0) to d(63), the key bit is s[22], the data bit is XORed
+with it, and the register shifts: s becomes {s[21:0], s[22] ^ s[20] ^ s[15] ^ s[7] ^ s[4] ^ s[1]}.
+The register is loaded with the lane's seed at the first data word after each sync ordered set and
+advances 64 steps for every data word. Ordered-set words neither use nor advance it. Seeds
+(*to be confirmed*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Seed
+     - 1DBFBC
+     - 0607BB
+     - 1EC760
+     - 18C0DB
+     - 010F12
+     - 19CFC9
+     - 0277CE
+     - 1BB807
+
+Sync ordered sets
+~~~~~~~~~~~~~~~~~
+
+A sync ordered set is two words on each active lane, after decoding (not scrambled):
+SOS0 = 64'h4B65_D1C3_0F87_2E59, then SOS1 = 64'hB49A_2E3C_F078_D1A6. The transmitter sends one on
+every active lane at the same flit boundary, at least once every 64 flits. The word after an ordered
+set is the first word of a flit.
+
+Symbol lock
+~~~~~~~~~~~
+
+A lane is unlocked after reset, after CTRL.RELOCK, and in every cycle in which its
+``phy_rx_valid`` bit is low. An unlocked lane with ``phy_rx_valid`` high looks for SOS0 followed by
+SOS1 in consecutive words. Once it finds them it is locked. If it finds no SOS0 in 512 consecutive
+valid cycles, it pulses its ``phy_ctl_slip`` bit for one cycle and starts counting again; the PHY
+then moves its word boundary one symbol (2 bits) later. A locked lane that sees SOS0 not followed by
+SOS1 becomes unlocked. The lane's lock bit is in STATUS.
+
+Striping
+~~~~~~~~
+
+At width W (8, 4 or 2; lanes 0 to W-1), flit byte i travels on lane i mod W as lane byte
+b = i div W, which is byte b mod 8 of the lane's word b div 8 after the flit's first word. A flit takes
+4 words a lane at x8, 8 at x4 and 16 at x2.
+
+Deskew, alignment and width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has a deskew FIFO of ``DESKEW_DEPTH`` words (6). A word passes straight through when its
+FIFO is empty, so skew of up to ``DESKEW_DEPTH`` clk_lane cycles between the earliest and the latest
+active lane, measured at the ports, is absorbed. Ordered-set words are not stored; the word after an
+ordered set carries a mark, and each word carries its index since the last ordered set, modulo 16.
+
+The link is unaligned after reset, after CTRL.RELOCK and after an alignment error. While it is
+unaligned, every lane's words are discarded, except that a lane whose next word is marked waits.
+When every lane that presents a valid word presents a marked one, the waiting lanes are released
+together and become the admitted lanes, and the link is aligned.
+
+While the link is aligned, the admitted lanes are read in step, in each cycle in which every one of
+them has a word. A lane that is not admitted is read and its words discarded, except for the rules
+below.
+
+- At an ordered set, an admitted lane whose marked word arrives first waits for the others. The
+  words read together must have equal indices.
+- A lane that is not admitted and whose marked word arrives while the link is aligned becomes
+  pending. At the next ordered set it is aligned with the admitted lanes and admitted with them.
+- A lane that waits more than ``DESKEW_DEPTH`` + 2 cycles, a FIFO overflow, or unequal indices is an
+  alignment error. It counts in ALIGN_ERR, drops the flit in progress, and makes the link unaligned.
+
+The width is decoded at each flit boundary from the valid bits of the admitted lanes' words: lanes 0
+to 7 give x8, lanes 0 to 3 give x4 and lanes 0 and 1 give x2, and lanes outside that set stop being
+admitted. Any other pattern, and any change of the valid bits inside a flit, is a width error: it
+counts in WIDTH_ERR, the flit in progress is dropped, and words are discarded up to the next marked
+word, where flits start again.
+
+An L0p change therefore looks like this at the ports. To narrow, the transmitter stops the upper
+lanes at a flit boundary. To widen, each returning lane carries at least one sync ordered set
+(after the PHY has locked it) before the ordered set at which the wider flits start, and that
+ordered set is carried by every lane of the new width. The widening rule is *to be confirmed*
+against the Base Specification's L0p sequence.
+
+Flit coding
+-----------
+
+A flit is 256 bytes: bytes 0 to 241 are payload (TLP and DLP bytes), 242 to 249 the CRC, and 250 to
+255 the check bytes of the three Reed-Solomon codewords.
+
+CRC
+~~~
+
+The CRC is 64 bits with the generator 0x42F0E1EBA9EA3693 (x^64 implied), initial value 0, no
+reflection and no final XOR, over bytes 0 to 241, each byte most significant bit first. Byte 242
+holds bits 63:56 of the CRC and byte 249 bits 7:0. The generator and byte order are *to be
+confirmed*.
+
+Reed-Solomon codewords
+~~~~~~~~~~~~~~~~~~~~~~
+
+Symbols are bytes in GF(2^8) with the field polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D), and alpha
+is 0x02. Codeword c (0, 1 or 2) holds the flit bytes i with i mod 3 = c, in increasing order; it has
+n = 86 symbols for c = 0 and 85 for c = 1 and 2. Flit byte i is coefficient j = n - 1 - (i div 3), so
+the last two bytes of each codeword (250 to 255) are the coefficients of x^1 and x^0. The check
+bytes make S0 = sum of the coefficients and S1 = sum of coefficient j times alpha^j both zero.
+The polynomial, alpha and byte map are *to be confirmed*.
+
+The corrector computes S0 and S1 of each codeword on the received flit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - S0
+     - S1
+     - Outcome
+   * - 0
+     - 0
+     - no error
+   * - not 0
+     - S0 times alpha^j for some j below n
+     - corrected: byte at coefficient j is XORed with S0 (the magnitude)
+   * - any other
+     -
+     - uncorrectable: the codeword is passed on as received
+
+The CRC is checked on the corrected flit. A flit is clean when no codeword is corrected or
+uncorrectable and the CRC matches. Otherwise it is errored.
+
+Capture stream
+--------------
+
+Each flit leaves as two beats of the AXI4-Stream on ``cap_clk``: bytes 0 to 127, then bytes 128 to
+255 with ``cap_tlast`` high. Bytes are corrected bytes, including the CRC and check bytes as
+corrected. ``cap_tuser`` is zero on the first beat and carries the verdict on the last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cap_tuser bits
+     - Field
+   * - 0
+     - CRC matches
+   * - 3:1
+     - codeword 0 to 2 corrected
+   * - 6:4
+     - codeword 0 to 2 uncorrectable
+   * - 8:7
+     - width: 1 x2, 2 x4, 3 x8
+   * - 15:9
+     - replay log index of the flit
+   * - 16
+     - the flit was written to the replay log
+   * - 31:17
+     - zero
+   * - 63:32
+     - flit sequence number (FLIT_COUNT before this flit)
+
+The port holds one flit beside the beat on the port. A flit that arrives while that space is taken
+is dropped whole and counted in CAP_DROP; the replay log, counters, maps and records still see it. A
+flit is never cut: once its first beat is valid, its last beat follows before any other. While
+``cap_tvalid`` is high and ``cap_tready`` low, ``cap_tdata``, ``cap_tuser`` and ``cap_tlast`` hold.
+
+Records
+-------
+
+Every errored flit gives a record pair: a summary record, then a position record, on consecutive
+``trg_clk`` cycles while the queue is not empty. The queue holds 64 pairs. A pair that finds it full
+is dropped whole and counted in RECORD_DROP.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Summary record bits
+     - Field
+   * - 31:0
+     - flit sequence number
+   * - 32
+     - CRC matches
+   * - 35:33
+     - codeword 0 to 2 corrected
+   * - 38:36
+     - codeword 0 to 2 uncorrectable
+   * - 40:39
+     - width code
+   * - 47:41
+     - replay log index
+   * - 48
+     - written to the replay log
+   * - 61:49
+     - zero
+   * - 63:62
+     - 01
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position record bits
+     - Field
+   * - 20c+7:20c
+     - codeword c: flit byte index of the correction (c = 0, 1, 2)
+   * - 20c+15:20c+8
+     - codeword c: magnitude
+   * - 20c+17:20c+16
+     - codeword c: error class
+   * - 20c+18
+     - zero
+   * - 20c+19
+     - codeword c corrected (fields of a codeword that is not corrected are zero)
+   * - 61:60
+     - zero
+   * - 63:62
+     - 10
+
+Error maps
+----------
+
+Each lane has 32 positions times 4 classes of 64-bit counters that wrap. A correction of flit byte i
+at width W counts on lane i mod W at position (i div W) mod 32, so at x4 lane bytes b and b+32 share a
+position, and at x2 bytes b, b+32, b+64 and b+96. Its class is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Correction
+   * - 0
+     - magnitude has one bit set, in a flit whose CRC matches
+   * - 1
+     - magnitude is both bits of one symbol (3 shifted by an even number), CRC matches
+   * - 2
+     - any other magnitude, CRC matches
+   * - 3
+     - any magnitude, in a flit whose CRC fails after correction
+
+Bundles of errored flits wait in a queue of 16. The maps take one update a lane per clk_log cycle,
+so a bundle with corrections on three different lanes takes one cycle and one with three
+corrections on one lane takes three. A burst of 16 errored flits is absorbed whatever their
+corrections, and one correction a flit is absorbed at any rate. A bundle that finds the queue full
+is dropped whole and counted in BUNDLE_DROP; its record pair is still queued. Two updates of one
+counter in consecutive cycles both count.
+
+Registers
+---------
+
+Registers are 32 bits at word addresses (``paddr[1:0]`` is ignored). ID and PSTATUS are on pclk and
+always answer. The rest belong to the datapath and are reached through a handshake into the clk_log
+domain, so an access takes about 8 pclk cycles. While the datapath is in reset (PSTATUS.DP_RESET),
+an access to them ends at once with PSLVERR, and one that is waiting when the reset comes ends with
+PSLVERR. An unmapped address ends with PSLVERR. A write to a read-only register is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0xFEC60801
+     - block identifier
+   * - 0x004
+     - PSTATUS
+     - RO
+     - 1
+     - 0 DP_RESET: the pclk copy of the datapath reset
+   * - 0x010
+     - CTRL
+     - W
+     - 0
+     - 0 RELOCK: unlock every lane and restart alignment; 1 MAP_CLEAR: clear every map counter
+       (128 clk_log cycles). Both read 0.
+   * - 0x014
+     - PRECODE
+     - RW
+     - 0
+     - 7:0 precoding on for lane n; drives ``phy_ctl_precode``
+   * - 0x018
+     - LOG_CTRL
+     - RW
+     - 0
+     - 0 FREEZE; 1 AUTO_FREEZE: freeze after an errored flit with an uncorrectable codeword or a
+       failed CRC; 2 RELEASE (write 1, reads 0): end an automatic freeze
+   * - 0x01C
+     - STATUS
+     - RO
+     - 0
+     - 7:0 lanes locked; 15:8 lanes admitted; 16 aligned; 18:17 width code; 19 log frozen;
+       20 map clear running
+   * - 0x020
+     - IRQ_STATUS
+     - W1C
+     - 0
+     - 0 uncorrectable codeword; 1 CRC failure; 2 capture drop; 3 bundle drop; 4 record drop;
+       5 alignment error; 6 width error; 7 automatic freeze
+   * - 0x024
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - 7:0 enables for IRQ_STATUS
+   * - 0x030
+     - FLIT_COUNT
+     - RO
+     - 0
+     - flits out of the corrector
+   * - 0x034
+     - CLEAN_COUNT
+     - RO
+     - 0
+     - clean flits
+   * - 0x038
+     - CORRECTED_CW
+     - RO
+     - 0
+     - corrected codewords
+   * - 0x03C
+     - UNCORRECTABLE_CW
+     - RO
+     - 0
+     - uncorrectable codewords
+   * - 0x040
+     - CRC_FAIL
+     - RO
+     - 0
+     - flits whose CRC fails after correction
+   * - 0x044
+     - CAP_DROP
+     - RO
+     - 0
+     - flits dropped at the capture port
+   * - 0x048
+     - BUNDLE_DROP
+     - RO
+     - 0
+     - bundles dropped at a full burst queue
+   * - 0x04C
+     - RECORD_DROP
+     - RO
+     - 0
+     - record pairs dropped at a full record queue
+   * - 0x050
+     - ALIGN_ERR
+     - RO
+     - 0
+     - alignment errors
+   * - 0x054
+     - WIDTH_ERR
+     - RO
+     - 0
+     - width errors
+   * - 0x058
+     - LOG_STATUS
+     - RO
+     - 0
+     - 6:0 index of the next flit to be written; 14:8 index of the flit that caused an automatic
+       freeze; 15 that index is valid; 23:16 flits held (0 to 128)
+   * - 0x060
+     - MAP_ADDR
+     - RW
+     - 0
+     - 9:7 lane; 6:2 position; 1:0 class
+   * - 0x068
+     - MAP_DATA_LO
+     - R, W
+     - 0
+     - read: the addressed counter's bits 31:0, and bits 63:32 are copied to MAP_DATA_HI;
+       write (any value): clear the addressed counter
+   * - 0x06C
+     - MAP_DATA_HI
+     - RO
+     - 0
+     - bits 63:32 from the last MAP_DATA_LO read
+   * - 0x070
+     - LOG_ADDR
+     - RW
+     - 0
+     - 12:6 flit index; 5 half; 4:0 word: bytes 4w to 4w+3 of the half, byte 4w in bits 7:0
+   * - 0x074
+     - LOG_DATA
+     - RO
+     - 0
+     - the addressed word of the replay log; PSLVERR unless the log is frozen
+
+Counters are 32 bits and wrap. IRQ_STATUS bits are set by the event in the clk_log domain and stay
+set until written with 1. A map access (MAP_DATA_LO) while a clear runs ends with PSLVERR.
+
+Replay log
+~~~~~~~~~~
+
+Every flit that leaves the regather is written raw (as received, after descrambling and before
+correction) at the next index, both halves or neither, and the index wraps at 128, so the log holds
+the last 128 flits. A freeze, by FREEZE or automatically, takes effect at the next flit boundary, so
+the log never holds half of a flit. An automatic freeze comes from the verdict, which is a few flits
+behind the writes, so the flit that caused it and up to four later flits are in the log, and
+LOG_STATUS gives its index. While the log is frozen, flits still pass to the capture port and are
+reported there as not written.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - APB read of a counter in the clk_log cycle of an update to it
+     - The read is served between two updates. It returns the value with or without that update
+       (the order is free), never a mix of two values.
+   * - APB clear of a counter in the cycle of an update to it
+     - The update counts either before the clear (the counter ends at 0) or after it (the counter
+       ends at 1); the order is free. No later update is lost.
+   * - Two updates of one counter in consecutive clk_log cycles
+     - Both count.
+   * - LOG_DATA read against a log write or a freeze
+     - Reads are served only while the log is frozen, when nothing writes. A read before the freeze
+       has taken effect ends with PSLVERR.
+   * - Full burst queue, record queue or capture buffer
+     - The bundle, record pair or flit is dropped whole and counted, as above.
+   * - Width change inside a flit
+     - Width error: the flit is dropped, and flits start again at the next ordered set.
+   * - MAP_CLEAR while updates arrive
+     - Updates wait in the burst queue during the 128 cycles of the clear, and count after it.
+
+Resets
+------
+
+``rst_n`` resets the datapath (the clk_lane, clk_flit and clk_log domains). Both of its edges are
+synchronized to clk_lane, which must run while it is low. The block then stretches it: the
+clk_flit and clk_log logic is reset on running clocks first, so ``cap_tvalid`` and
+``trg_rec_valid`` fall on a clock edge, and 16 clk_lane cycles later the divided clocks stop low.
+After ``rst_n`` rises, the divided clocks restart, and the flit and log domains leave reset 16
+clk_lane cycles later. The internal reset lasts at least 64 clk_lane cycles. The minimum length of
+``rst_n`` low is 4 clk_lane cycles (4 ns).
+
+``presetn`` resets the pclk domain alone (the APB interface and the irq output register). Both of
+its edges are synchronized to pclk, which must run while it is low. Its minimum length is 3 pclk
+cycles (30 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - During rst_n and the internal reset
+     - During presetn
+   * - ``phy_ctl_slip``, ``phy_ctl_precode``
+     - 0
+     - unaffected
+   * - ``phy_rx_*``
+     - ignored
+     - unaffected
+   * - ``cap_tvalid``, ``trg_rec_valid``
+     - 0 from the first divided-clock edge after the reset reaches that domain
+     - unaffected
+   * - ``cap_clk``, ``trg_clk``
+     - running for 16 clk_lane cycles, then low until rst_n rises
+     - unaffected
+   * - APB
+     - ID and PSTATUS answer; every other access ends with PSLVERR
+     - ``pready`` low; an access waits until the reset ends and is then served
+   * - ``irq``
+     - 0 once the pclk domain sees the cleared status
+     - 0
+
+An access in the first pclk cycle after ``rst_n`` rises still ends with PSLVERR: PSTATUS.DP_RESET
+stays set for at least 3 pclk cycles after that, and the first access after it clears is served
+normally. An access in the first pclk cycle after ``presetn`` rises waits 2 or 3 cycles and is then
+served. ``presetn`` alone leaves the datapath running; an access in flight when it falls may or may
+not take effect, and its answer is lost. ``rst_n`` alone leaves PRECODE and every other datapath
+register at its reset value and the pclk registers as they were.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - clk_lane, divided clk_flit and clk_log, pclk
+   * - shift
+     - 1
+     - 1
+     - test_clk clocks every flip-flop; the divider is held and every clock gate is open
+
+Timing and rate
+---------------
+
+At x8 the block accepts one flit every 4 clk_lane cycles, so the capture port carries one flit
+every 2 clk_flit cycles, apart from the 2-word gaps of ordered sets. The latency from the clk_lane
+edge at which the PHY presents the last lane word of a flit to the clk_flit edge at which the last
+beat is valid at the capture port is at most 11 clk_flit cycles, at minimum deskew fill and with
+``cap_tready`` high.
