@@ -189,7 +189,8 @@ order) is the received level R(k) in bits 2k+1:2k of the lane's slice of ``phy_r
 decodes it in this order:
 
 1. Precoding removal, where PRECODE bit n is set: L(k) = (R(k) + R(k-1)) mod 4, with R(-1) the last
-   symbol of the lane's previous valid word (0 after reset). Otherwise L(k) = R(k).
+   symbol of the lane's previous valid word (0 after reset), kept whether precoding is on or not.
+   Otherwise L(k) = R(k).
 2. Gray decoding of L(k) to two bits {b1, b0}: level 0 gives 00, 1 gives 01, 2 gives 11, 3 gives 10.
    Decoded bit d(2k) is b0 and d(2k+1) is b1, so byte j of the word is d(8j+7:8j).
 3. Descrambling of data words (not of ordered sets) with the lane's scrambler.
@@ -200,10 +201,11 @@ and precode with R(k) = (L(k) - R(k-1)) mod 4. The order and the sum are *to be 
 Scrambler
 ~~~~~~~~~
 
-Each lane has a 23-bit Fibonacci LFSR s[22:0] with the polynomial x^23 + x^21 + x^16 + x^8 + x^5 +
-x^2 + 1. For each data bit, in the order d(0) to d(63), the key bit is s[22], the data bit is XORed
+Each lane has a 23-bit Fibonacci LFSR s[22:0] for the polynomial x^23 + x^21 + x^16 + x^8 + x^5 +
+x^2 + 1, with its taps in mirrored order as written below. For each data bit, in the order d(0) to d(63), the key bit is s[22], the data bit is XORed
 with it, and the register shifts: s becomes {s[21:0], s[22] ^ s[20] ^ s[15] ^ s[7] ^ s[4] ^ s[1]}.
-The register is loaded with the lane's seed at the first data word after each sync ordered set and
+The register is loaded with the lane's seed (bit 22 of the seed is the first key bit) at the first
+data word after each sync ordered set and
 advances 64 steps for every data word. Ordered-set words neither use nor advance it. Seeds
 (*to be confirmed*):
 
@@ -328,9 +330,13 @@ The corrector computes S0 and S1 of each codeword on the received flit.
    * - not 0
      - S0 times alpha^j for some j below n
      - corrected: byte at coefficient j is XORed with S0 (the magnitude)
-   * - any other
+   * - any other, including S0 = 0 with S1 not 0, and S0 not 0 with S1 = 0
      -
      - uncorrectable: the codeword is passed on as received
+
+Note that with two check bytes about a third of the double errors in one codeword are corrected into
+a third byte. The CRC then fails, and the correction counts in class 3. Corrections of CRC and check
+bytes count like those of any other byte.
 
 The CRC is checked on the corrected flit. A flit is clean when no codeword is corrected or
 uncorrectable and the CRC matches. Otherwise it is errored.
@@ -356,7 +362,7 @@ corrected. ``cap_tuser`` is zero on the first beat and carries the verdict on th
    * - 8:7
      - width: 1 x2, 2 x4, 3 x8
    * - 15:9
-     - replay log index of the flit
+     - replay log index of the flit (the next index to be written when the log is frozen)
    * - 16
      - the flit was written to the replay log
    * - 31:17

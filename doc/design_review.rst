@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed by engineers who had no part in it and who worked concrete cases through it.
+A second review of the plan added the last four rows. Each row gives the failing case, its
+severity, the fix, and the testbench run (``+test=NAME``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - phy_ctl outputs must reach the port by 1000 - 650 - 30 = 320 ps at SS. A register clocked at
+       350 ps arrives at 450 to 510 ps with derate, clock to output and port buffer.
+     - serious
+     - 350 and 420 ps are ceilings. clk_lane is a short spine, every sink between about 150 and
+       230 ps, the phy_ctl registers at the middle of the west edge beside the root.
+     - Placed timing of phy_ctl at SS now; after the clock tree, the insertion and port-skew report
+       at SS and FF
+   * - 2
+     - A 2-bit up-counter puts the clk_log rising edge on a clk_flit falling edge, so flit-to-log
+       paths get 1 ns in silicon against 2 ns in STA.
+     - serious
+     - The clk_log flop toggles only where the clk_flit flop rises; the generated clocks' edges
+       match that logic.
+     - Bench assertion on every trg_clk and cap_clk rising edge, in every run; generated clock
+       edges in the func SDC
+   * - 3
+     - Six entries hold only 5 ns of skew when writes and reads are a cycle apart, so every
+       codeword fails at 6 ns.
+     - serious
+     - A word passes straight to the output register when its FIFO is empty, so D entries absorb
+       D ns.
+     - ``skew``: exactly DESKEW_DEPTH ns, each lane in turn the early one
+   * - 4
+     - Flit-start marks repeat every 4 ns at x8, so marks alias across the 6 ns skew range and mix
+       two flits.
+     - serious
+     - Alignment on sync ordered sets, renewed at every ordered set; a 4-bit word index checked on
+       every word; an alignment error restarts alignment.
+     - ``skew``: skew above 2 ns, forced alignment error and relock
+   * - 5
+     - Width decoded from the raw valid bits sees patterns such as 0xEF during an x8 to x4 change
+       under skew and drops flits.
+     - serious
+     - Valid bits travel through the FIFO; the width is decoded from the deskewed bits at a
+       deskewed flit boundary.
+     - ``width``: x8 to x4 to x2 and back under skew with no flit dropped
+   * - 6
+     - rst_n stops the divided clocks, so the flit and log synchronous resets never act, valids
+       stay high, and an APB access waits forever.
+     - serious
+     - Flit and log resets act on running clocks before the divider stops low; the internal reset
+       is stretched; APB answers PSLVERR on the pclk copy of the datapath reset and aborts a
+       waiting access.
+     - ``reset_datapath`` (each clk_lane cycle of a clk_log period, minimum length, access in the
+       first cycle after); ``reset_both``; four-state reset simulation
+   * - 7
+     - The lane-to-flit crossing misses hold on about 1,030 bits when the capture clock arrives
+       later than the launch clock.
+     - serious
+     - Capture leaves arrive no later than launch leaves and within 80 ps; otherwise delay cells
+       are budgeted and placed by script.
+     - Crossing timing report at SS and FF after the clock tree; hold in the whole sign-off run
+   * - 8
+     - A bundle for every flit cannot drain at x8: a burst holds the head for three cycles and the
+       queue stays full.
+     - serious
+     - Bundles only for errored flits; clean flits counted in the flit domain; one update a lane
+       per cycle; a queue of 16 with whole-bundle drops counted.
+     - ``overflow``: sustained burst and overflow against the scoreboard's counts
+   * - 9
+     - The record queue's rate and overflow were unstated; a lane out of lock fills it in 512 ns.
+     - minor
+     - Whole record pairs are dropped and counted when it is full.
+     - ``overflow``
+   * - 10
+     - At x4 a lane carries 64 bytes of a flit, so a map position cannot hold every lane byte.
+     - minor
+     - The fold is stated: position is the lane byte modulo 32; records carry the width.
+     - ``errors`` and ``width``: corrections at x4 and x2
+   * - 11
+     - The latency reserve was counted from the sampling edge, so it was one stage, not two.
+     - minor
+     - Latency is counted port to port; the plan is 18 ns with one stage in reserve.
+     - ``workload``: FIGURE latency_cycles, at most 11
+   * - 12
+     - 21,000 scan flops alone take 7,655 um2, so the first cell and area estimate was low.
+     - minor
+     - The estimate was raised; the outline is sized from the first synthesis.
+     - First synthesis cell count and area, in the plan
+   * - 13
+     - The locked cell ceiling is twice the 50,000 instances, so it does not hold the size.
+     - minor
+     - Not changed. The project's own count is held against about 50,000 placed instances, with
+       DESKEW_DEPTH set from the first synthesis.
+     - Cell counts at synthesis and placement, in the plan and the README
+   * - 14
+     - No unit descrambled the lanes, and Gray decoding came before precoding removal, so every
+       flit from a real link would fail FEC and CRC while a bench without scrambling passed.
+     - serious
+     - The front-end removes precoding, then Gray decodes, then descrambles with a per-lane LFSR
+       reseeded after each sync ordered set; the bench and the model transmit through the same
+       chain.
+     - Every bench run (scrambled, Gray coded traffic); ``lock`` with precoding on
+   * - 15
+     - Asynchronous assertion of rst_n reaches the divider's input inside its setup window, and the
+       valid outputs drop while a forwarded clock edge is in flight.
+     - serious
+     - Both edges of rst_n are synchronized by two clk_lane flops; valids are cleared on running
+       clocks before the divider stops.
+     - ``reset_datapath`` in each clk_lane phase; the crossing check of sign-off (reset scheme)
+   * - 16
+     - A lane that returns after L0p keeps its old deskew. If its skew changed by exactly one x8
+       flit (4 ns), its marks still line up and flits are mixed undetected; a change of 1 to 3 ns
+       restarts the whole link.
+     - serious
+     - A returning lane becomes pending at its first ordered set and is aligned and admitted at
+       the next one; running lanes change delay only at an ordered set; the word index is 4 bits.
+     - ``width``: returning lane with its skew changed by 4 ns and by 1 to 3 ns
+   * - 17
+     - The clk_lane window of 150 to 230 ps leaves the divided trees almost no time, since the
+       divider output moves after 220 ps.
+     - serious
+     - The divider flops are clocked from the clk_lane root outside the balanced tree. phy_ctl
+       registers stay near 190 ps, crossing launch leaves near 265 ps, capture leaves up to 80 ps
+       later, with hold cells planned on every crossing bit.
+     - Clock tree and crossing timing report after the clock tree (not built yet)

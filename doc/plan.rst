@@ -1,0 +1,294 @@
+fec_analyzer plan
+=================
+
+fec_analyzer is the receive error analyzer of one direction of a PCIe 6.0 x8 link in flit mode.
+It takes eight lanes of 64-bit PAM4 words from the PHY at 1.0 GHz, decodes and descrambles them,
+deskews the lanes and rebuilds 256-byte flits, corrects the three interleaved Reed-Solomon codewords
+of each flit, checks the 8-byte CRC on the corrected flit, and sends the flit with its verdict to
+the capture block. Corrections are counted in per-lane maps, error records go to the trigger block,
+and the last 128 raw flits are kept in a replay log. Software reads everything over APB. The block
+is built flat in ASAP7 with 18 SRAM macros.
+
+This plan is the design specification. What is seen at the ports and registers is given in the
+interface specification (fec_analyzer interface), which the testbench and the reference model are
+written from. The floorplan, pin plan, power grid and clock trees are in the floorplan document
+(fec_analyzer floorplan and clocking).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``lane_frontend`` (8)
+     - clk_lane
+     - Input register; precoding removal, Gray decode and descrambling in the decode register;
+       symbol lock by slip requests; removal of sync ordered sets; flit mark and word index
+   * - ``deskew_fifo`` (8)
+     - clk_lane
+     - ``DESKEW_DEPTH`` words with valid bit, mark and index; a word passes straight to the output
+       register when the FIFO is empty
+   * - ``lane_regather``
+     - clk_lane
+     - Read control (alignment, pending lanes, index check), width decode at flit boundaries,
+       byte regathering for x8, x4 and x2 into the half-flit launch register
+   * - ``half_capture``
+     - clk_flit
+     - Crossing bank: captures each half-flit from the clk_lane launch register
+   * - ``rs_syndrome``
+     - clk_flit
+     - Partial S0 and S1 of each codeword per half, combined after the second half
+   * - ``rs_corrector``
+     - clk_flit
+     - Error location and magnitude of each codeword, correction of both halves, uncorrectable flags
+   * - ``flit_crc``
+     - clk_flit
+     - CRC of the corrected flit through one 1,024-bit tree, one half per cycle, and the verdict
+   * - ``capture_port``
+     - clk_flit
+     - AXI4-Stream output in two beats, verdict in TUSER, one-flit buffer and drop rule
+   * - ``replay_log``
+     - clk_flit
+     - Raw half-flits into the eight log macros; freeze at flit boundaries; reads while frozen
+   * - ``event_builder``
+     - clk_flit
+     - Flit counters; event bundle of each errored flit with the lane, position and class of each
+       correction
+   * - ``burst_queue``
+     - clk_log
+     - Crossing bank for bundles; queue of 16 for the mapper; drop count
+   * - ``error_mapper``
+     - clk_log
+     - Read-modify-write of the 64-bit counters in the eight map macros, with forwarding, clear
+       sweep and APB access
+   * - ``record_queue``
+     - clk_log
+     - Record pairs in the two record macros, one record a cycle to the north port
+   * - ``register_bank``
+     - clk_log
+     - Datapath registers, served through the APB handshake; interrupt status
+   * - ``apb_regs``
+     - pclk
+     - APB3 slave, ID and PSTATUS, pclk side of the handshake, interrupt output
+   * - ``clock_reset``
+     - all
+     - Root clock muxes, divider, reset synchronizers and sequence, forwarded clocks
+
+Clock gates, clock muxes, synchronizers and SRAMs are instantiated only through the wrappers
+``clock_gate``, ``clock_mux``, ``sync_bit``, ``replay_ram``, ``map_ram`` and ``record_ram``.
+Behavioural models of the three macros, with the pins of their LEF views, are in ``sim/``.
+
+Datapath
+--------
+
+A flit at x8 is 32 bytes a lane, so each lane carries a flit in four clk_lane cycles and the block
+receives a flit every two clk_flit cycles. Inside the block a flit moves as two 1,024-bit halves,
+one a clk_flit cycle. At x4 and x2 the halves come two and four clk_flit cycles apart, and the flit
+pipeline holds the first half until the second arrives.
+
+The lane front-end undoes the transmitter's steps in reverse order: precoding, Gray coding and
+scrambling. Precoding is removed first because it acts on levels, and Gray decoding must see the
+levels that the transmitter coded. Descrambling uses a keystream register that holds the next 64
+key bits, so the decode stage is an XOR and a compare.
+
+Lanes are aligned on sync ordered sets, which come at most 64 flits apart, so far more than twice
+the skew range. Flit starts cannot align lanes because at x8 they repeat every 4 ns. Every word
+carries its index since the last ordered set (modulo 16), and the words read together must carry
+equal indices, so a lane that slips by any amount below 16 ns is caught at the next word. The
+alignment is renewed at every ordered set, which is where a running lane's delay can change.
+A lane that returns after an L0p narrowing is aligned on its own ordered set before it is admitted,
+which keeps the old delay of a relocked lane from mixing two flits.
+
+Latency
+~~~~~~~
+
+The budget is 11 clk_flit cycles, from the clk_lane edge at which the PHY presents the last lane
+word of a flit to the clk_flit edge at which the last beat is valid at the capture port, at minimum
+deskew fill and with TREADY high. The plan is 18 ns, 9 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Clock
+     - Time after the last lane word
+   * - Last lane word presented at the PHY port
+     - clk_lane
+     - 0 ns
+   * - Input register
+     - clk_lane
+     - 1 ns
+   * - Decode register (precoding, Gray, descrambling, ordered-set detection)
+     - clk_lane
+     - 2 ns
+   * - FIFO output register, through the bypass
+     - clk_lane
+     - 3 ns
+   * - Second half complete in the launch register
+     - clk_lane
+     - 4 ns
+   * - Capture in clk_flit
+     - clk_flit
+     - 5 or 6 ns
+   * - Syndromes complete
+     - clk_flit
+     - 8 ns
+   * - Location and magnitude
+     - clk_flit
+     - 10 ns
+   * - First half corrected
+     - clk_flit
+     - 12 ns
+   * - Second half corrected, CRC of the first half
+     - clk_flit
+     - 14 ns
+   * - CRC of the second half and verdict
+     - clk_flit
+     - 16 ns
+   * - Last beat at the port
+     - clk_flit
+     - 18 ns
+
+Clock insertion and the output path add about 0.5 ns in silicon, so one clk_flit stage is kept in
+reserve for timing closure.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Count
+     - Clock
+     - Address
+     - Word
+   * - Replay log
+     - fakeram_256x128
+     - 8
+     - clk_flit
+     - flit index (7 bits), half (1 bit)
+     - macro m holds bits 128m+127:128m of the half
+   * - Error maps
+     - fakeregfile_128x64
+     - 8
+     - clk_log
+     - position (5 bits), class (2 bits)
+     - one 64-bit counter; macro n is lane n
+   * - Record queue
+     - fakeregfile_64x64
+     - 2
+     - clk_log
+     - queue slot (6 bits)
+     - bank 0 summary record, bank 1 position record
+
+The log macros are single port, so software reads the log only while it is frozen. The map and
+record macros are written and read on one clock. A read of the word that is written at the same
+edge returns the old word, so the mapper forwards its own results to back-to-back updates. The
+fakeram and fakeregfile views have only a typical timing model, which sign-off derates by 10%.
+Figures that depend on them are estimates.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Sinks
+   * - clk_lane
+     - port, from the PHY
+     - 1.0 ns
+     - front-ends, FIFOs, regather, divider
+   * - clk_flit
+     - divide by 2 of clk_lane, rising edges aligned
+     - 2.0 ns
+     - flit pipeline, capture port, replay log
+   * - clk_log
+     - divide by 4 of clk_lane, rising edges aligned
+     - 4.0 ns
+     - burst queue, mapper, record queue, register bank
+   * - pclk
+     - port, asynchronous
+     - 10.0 ns
+     - APB slave
+   * - test_clk
+     - port, shift mode only
+     - 10.0 ns
+     - every flop through the root muxes
+   * - cap_clk, trg_clk
+     - clk_flit and clk_log forwarded to output ports
+     - 2.0 and 4.0 ns
+     - capture and trigger blocks
+
+The divider is two flops on clk_lane. The clk_flit flop toggles on every clk_lane edge. The clk_log
+flop toggles only on the edges at which the clk_flit flop rises, so every clk_log rising edge is a
+clk_flit rising edge. A plain 2-bit counter would put the clk_log rising edge on a clk_flit falling
+edge. Each divided clock leaves its flop through a ``clock_mux`` that selects test_clk in shift
+mode, and its generated clock is defined on that mux's output.
+
+All paths among clk_lane, clk_flit and clk_log are timed single-cycle, with no false path,
+multicycle path or clock group among them. A value crosses from a faster to a slower of these clocks
+in a register that the launching side loads together with a toggle bit and then holds for at least
+one period of the capturing clock. The capturing side compares the toggle with its own copy at each
+edge. When the launch and capture edges coincide, the capture sees the old value, which hold timing
+guarantees, and takes the new value at its next edge. The lane-to-flit transfer therefore gets one
+clk_lane period and the flit-to-log transfer one clk_flit period.
+
+pclk crosses into clk_log alone, through a 4-phase handshake: a request level and held address and
+data from pclk, an acknowledge level and held read data from clk_log, each level through a two-stage
+``sync_bit``. The held data are timed by ``set_max_delay -ignore_clock_latency`` of the destination
+period with ``set_false_path -hold``. The interrupt level crosses the same way. Every datapath
+register lives in the clk_log domain, and the register bank reads the clk_lane and clk_flit
+counters and status over timed synchronous paths.
+
+Resets
+------
+
+The reset rules at the ports are in the interface specification. Inside, ``rst_n`` is sampled by
+two ordinary clk_lane flops on both edges, so no path from the pin reaches the divider or a clock
+without them. The clk_lane reset sequencer then asserts the clk_flit and clk_log resets, which act
+on running clocks and clear ``cap_tvalid`` and ``trg_rec_valid`` on a clock edge. Sixteen clk_lane
+cycles later it holds the divider, so the divided clocks stop low with no runt pulse. After release
+the divider restarts with its fixed phase, and the flit and log resets end 16 clk_lane cycles later.
+The internal reset lasts at least 64 clk_lane cycles, long enough for the pclk copy to be seen and
+for any waiting APB access to be ended with PSLVERR.
+
+``presetn`` is sampled by two pclk flops on both edges and resets the APB slave alone. Its request
+level falls, and a new request waits until the acknowledge of the last one has fallen, so the
+handshake restarts cleanly.
+
+The datapath uses synchronous resets, because no ASAP7 scan flop has an asynchronous reset. No flop
+has an asynchronous reset.
+
+Modes and scan
+--------------
+
+In func mode ``test_mode`` and ``scan_en`` are 0 by case analysis. In shift mode both are 1, every
+root mux selects test_clk, the divider is held, and every clock gate is open. Scan chains are
+stitched by location after placement, each inside one functional clock domain, and none ends on a
+synchronizer's first stage. There are 40 chains, so at about 21,000 flops a chain holds about 530.
+
+Verification
+------------
+
+The Python reference model in ``model/`` implements the flit coding, striping, scrambling and line
+coding, and the verdicts, classes, map positions and records. It writes the flit vectors in
+``tests/cases/``, which one testbench run sends through the design.
+
+The self-checking testbench in ``tb/`` is written from the interface specification by someone other
+than the RTL's author. Its twelve runs are the sustained x8 workload (which prints
+``FIGURE flit_interval_cycles`` and ``FIGURE latency_cycles``), error injection of every class,
+L0p width changes under skew, skew across the FIFO range with an alignment error, backpressure,
+APB and indirect access, queue overflows, each reset alone and both together at minimum length,
+symbol lock, and the model's vectors. Every run asserts the divided-clock alignment on the
+forwarded clocks.
+
+A SymbiYosys proof shows that the mapper's read-modify-write never loses or double-counts an update.
+A short four-state simulation in Icarus shows that no control output is unknown after reset.
