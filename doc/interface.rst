@@ -362,7 +362,7 @@ corrected. ``cap_tuser`` is zero on the first beat and carries the verdict on th
    * - 8:7
      - width: 1 x2, 2 x4, 3 x8
    * - 15:9
-     - replay log index of the flit (the next index to be written when the log is frozen)
+     - replay log index of the flit (0 when it was not written)
    * - 16
      - the flit was written to the replay log
    * - 31:17
@@ -398,7 +398,7 @@ is dropped whole and counted in RECORD_DROP.
    * - 40:39
      - width code
    * - 47:41
-     - replay log index
+     - replay log index (0 when not written)
    * - 48
      - written to the replay log
    * - 61:49

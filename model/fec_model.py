@@ -313,9 +313,9 @@ class Analyzer:
         sequence = self.counters["FLIT_COUNT"]
 
         # Write the raw flit to the log unless frozen
-        # A flit that is not written reports the next write index.
-        log_index = self.log_next
+        # Report index 0 for a flit that is not written
         log_written = not log_frozen
+        log_index = self.log_next if log_written else 0
         if log_written:
             self.log_next = (self.log_next + 1) % LOG_DEPTH
 

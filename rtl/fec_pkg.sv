@@ -15,10 +15,10 @@ package fec_pkg;
   localparam logic [63:0] SOS0 = 64'h4B65_D1C3_0F87_2E59;
   localparam logic [63:0] SOS1 = 64'hB49A_2E3C_F078_D1A6;
 
-  // scrambler seeds, lane 0 first
-  localparam logic [22:0] SCRAMBLE_SEED [LANES] = '{
-    23'h1DBFBC, 23'h0607BB, 23'h1EC760, 23'h18C0DB,
-    23'h010F12, 23'h19CFC9, 23'h0277CE, 23'h1BB807
+  // scrambler seeds, lane 0 in the low bits
+  localparam logic [LANES*23-1:0] SCRAMBLE_SEEDS = {
+    23'h1BB807, 23'h0277CE, 23'h19CFC9, 23'h010F12,
+    23'h18C0DB, 23'h1EC760, 23'h0607BB, 23'h1DBFBC
   };
 
   // lane word from the front-end to its deskew FIFO

@@ -128,7 +128,7 @@ def test_analyzer_counts_and_records(rng):
 
     assert first.clean and first.tuser == (3 << 7) | (1 << 16) | 1
     assert second.verdict == 0b0000011
-    assert second.tuser == 0b0000011 | (2 << 7) | (1 << 9) | (1 << 32)
+    assert second.tuser == 0b0000011 | (2 << 7) | (1 << 32)
     assert analyzer.counters == {"FLIT_COUNT": 2, "CLEAN_COUNT": 1, "CORRECTED_CW": 1,
                                  "UNCORRECTABLE_CW": 0, "CRC_FAIL": 0}
     assert analyzer.maps == {(1, 2, 1): 1}
