@@ -133,7 +133,7 @@ def test_analyzer_counts_and_records(rng):
                                  "UNCORRECTABLE_CW": 0, "CRC_FAIL": 0}
     assert analyzer.maps == {(1, 2, 1): 1}
     assert analyzer.records == [
-        (0b01 << 62) | (1 << 41) | (2 << 39) | (0b0000011 << 32) | 1,
+        (0b01 << 62) | (2 << 39) | (0b0000011 << 32) | 1,
         (0b10 << 62) | (1 << 19) | (1 << 16) | (0x0C << 8) | 9,
     ]
 
