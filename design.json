@@ -11,6 +11,7 @@
     "rtl/clock_reset.sv",
     "rtl/lane_frontend.sv",
     "rtl/deskew_fifo.sv",
+    "rtl/deskew_control.sv",
     "rtl/lane_regather.sv",
     "rtl/half_capture.sv",
     "rtl/rs_syndrome.sv",
@@ -28,17 +29,43 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_lane", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "test_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk_lane",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "test_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "fec_analyzer_tb",
-    "files": ["tb/fec_analyzer_tb.sv"],
+    "files": [
+      "tb/fec_analyzer_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/flit_vectors.hex"],
+    "data": [
+      "tests/cases/flit_vectors.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -57,9 +84,26 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/fec_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["PCI Express Base Specification, Revision 6.0"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "PCI Express Base Specification, Revision 6.0"
+    ]
+  }
 }

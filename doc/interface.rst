@@ -244,10 +244,12 @@ Symbol lock
 
 A lane is unlocked after reset, after CTRL.RELOCK, and in every cycle in which its
 ``phy_rx_valid`` bit is low. An unlocked lane with ``phy_rx_valid`` high looks for SOS0 followed by
-SOS1 in consecutive words. Once it finds them it is locked. If it finds no SOS0 in 512 consecutive
-valid cycles, it pulses its ``phy_ctl_slip`` bit for one cycle and starts counting again; the PHY
-then moves its word boundary one symbol (2 bits) later. A locked lane that sees SOS0 not followed by
-SOS1 becomes unlocked. The lane's lock bit is in STATUS.
+SOS1 in consecutive words. Once it finds them it is locked, and the word after them carries the
+mark of a new flit. If it finds no SOS0 in 2,048 consecutive valid cycles, it pulses its
+``phy_ctl_slip`` bit for one cycle and starts counting again; the PHY then moves its word boundary
+one symbol (2 bits) later. The window is longer than the ordered-set spacing at x2 (1,026 cycles),
+so a lane with the right boundary never slips away from it. A locked lane that sees SOS0 not
+followed by SOS1 becomes unlocked. The lane's lock bit is in STATUS.
 
 Striping
 ~~~~~~~~
@@ -259,38 +261,57 @@ b = i div W, which is byte b mod 8 of the lane's word b div 8 after the flit's f
 Deskew, alignment and width
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane has a deskew FIFO of ``DESKEW_DEPTH`` words (6). A word passes straight through when its
-FIFO is empty, so skew of up to ``DESKEW_DEPTH`` clk_lane cycles between the earliest and the latest
-active lane, measured at the ports, is absorbed. Ordered-set words are not stored; the word after an
-ordered set carries a mark, and each word carries its index since the last ordered set, modulo 16.
+Each lane has a deskew FIFO of ``DESKEW_DEPTH`` words (6) and an output register. A word passes
+straight to the output register when the FIFO is empty, and a word can be written into a full FIFO
+in a cycle in which one is read, so skew of up to ``DESKEW_DEPTH`` clk_lane cycles between the
+earliest and the latest active lane, measured at the ports, is absorbed. Ordered-set words are not
+stored. The word after an ordered set carries a mark, and each word carries its index since the
+last ordered set, modulo 16. An unlocked or idle lane writes a word with its valid bit low in every
+cycle.
 
 The link is unaligned after reset, after CTRL.RELOCK and after an alignment error. While it is
-unaligned, every lane's words are discarded, except that a lane whose next word is marked waits.
-When every lane that presents a valid word presents a marked one, the waiting lanes are released
-together and become the admitted lanes, and the link is aligned.
+unaligned, the words of every lane are discarded, except that a lane whose next word is valid and
+marked waits. The waiting lanes are released together, become the admitted lanes, and the link is
+aligned, when every lane waits, or when a waiting lane has waited ``DESKEW_DEPTH`` cycles (its FIFO
+is full) and no lane presents a valid unmarked word. A full waiting lane that is still blocked
+drops its marked word and waits for the next ordered set. Nothing is counted while the link is
+unaligned, so skew above ``DESKEW_DEPTH`` at lock leaves the link unaligned.
 
-While the link is aligned, the admitted lanes are read in step, in each cycle in which every one of
-them has a word. A lane that is not admitted is read and its words discarded, except for the rules
-below.
+While the link is aligned:
 
-- At an ordered set, an admitted lane whose marked word arrives first waits for the others. The
-  words read together must have equal indices.
-- A lane that is not admitted and whose marked word arrives while the link is aligned becomes
-  pending. At the next ordered set it is aligned with the admitted lanes and admitted with them.
-- A lane that waits more than ``DESKEW_DEPTH`` + 2 cycles, a FIFO overflow, or unequal indices is an
-  alignment error. It counts in ALIGN_ERR, drops the flit in progress, and makes the link unaligned.
+- The admitted lanes are read in step, in each cycle in which every admitted lane has a word and
+  none presents a mark. An admitted lane whose word has its valid bit low is read in every cycle.
+- At an ordered set, an admitted lane that presents its marked word waits until every admitted
+  lane presents a marked word or one with its valid bit low, and every joining lane (below)
+  presents its marked word. They are then read together.
+- A lane that is neither admitted nor pending is read in every cycle and its words discarded.
+- A lane that is not admitted and presents a valid marked word becomes pending. It joins at the
+  next ordered set that the admitted lanes reach more than ``DESKEW_DEPTH`` + 2 cycles later, is
+  aligned with them there, and is admitted with them.
+- Admitted lanes that present marked and valid unmarked words in the same cycle, unequal indices
+  among the valid words read together, a wait of more than ``DESKEW_DEPTH`` + 2 cycles, or a FIFO
+  overflow of an admitted or pending lane is an alignment error. It counts once in ALIGN_ERR,
+  drops the flit in progress, and makes the link unaligned.
 
-The width is decoded at each flit boundary from the valid bits of the admitted lanes' words: lanes 0
-to 7 give x8, lanes 0 to 3 give x4 and lanes 0 and 1 give x2, and lanes outside that set stop being
-admitted. Any other pattern, and any change of the valid bits inside a flit, is a width error: it
-counts in WIDTH_ERR, the flit in progress is dropped, and words are discarded up to the next marked
-word, where flits start again.
+Flit boundaries are the reads at an ordered set and the reads after each complete flit. At each
+boundary the admitted lanes become those whose words have their valid bit set. Lanes 0 to 7 give
+x8, lanes 0 to 3 give x4 and lanes 0 and 1 give x2. Any other pattern, and a valid bit that falls
+inside a flit, is a width error: it counts once in WIDTH_ERR, the flit in progress is dropped, and
+words are discarded up to the next marked word, where flits start again. STATUS shows width code
+0 until then. When no admitted lane is left the link is unaligned. A marked word read inside a
+flit starts a new flit, and the partial flit is dropped without a count.
 
 An L0p change therefore looks like this at the ports. To narrow, the transmitter stops the upper
-lanes at a flit boundary. To widen, each returning lane carries at least one sync ordered set
-(after the PHY has locked it) before the ordered set at which the wider flits start, and that
-ordered set is carried by every lane of the new width. The widening rule is *to be confirmed*
-against the Base Specification's L0p sequence.
+lanes at a flit boundary. To widen, each returning lane carries exactly one sync ordered set on
+which the block locks it (the lane becomes pending there), and the next ordered set, which every
+lane of the new width carries, starts the wider flits. Ordered sets must be more than
+``DESKEW_DEPTH`` + 3 cycles apart. The widening rule is *to be confirmed* against the Base
+Specification's L0p sequence.
+
+Note that the word index is counted on each lane from its own ordered set. A word that the PHY
+gains or loses on a running lane between two ordered sets is therefore not seen until the next
+ordered set, where it is an alignment error. The flits in between are corrupted and are counted
+by the FEC and CRC checks.
 
 Flit coding
 -----------

@@ -1,0 +1,292 @@
+// Deskew read and flit control
+
+module deskew_control
+  import fec_pkg::*;
+#(
+  parameter int DEPTH = DESKEW_DEPTH
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  relock,
+  input  logic [LANES-1:0]      present,
+  input  logic [LANES-1:0]      mark,
+  input  logic [LANES-1:0]      valid,
+  input  logic [LANES-1:0][3:0] index,
+  input  logic [LANES-1:0]      full,
+  input  logic [LANES-1:0]      overflow,
+  output logic [LANES-1:0]      pop,
+  output logic [LANES-1:0]      drain,
+  output logic [2:0]            step,
+  output logic                  half,
+  output logic                  last_step,
+  output logic                  launch,
+  output logic [LANES-1:0]      admitted,
+  output logic                  aligned,
+  output logic [1:0]            width,
+  output logic [31:0]           align_err,
+  output logic [31:0]           width_err
+);
+
+  localparam int WAIT_LIMIT = DEPTH + 2;
+  localparam int FRESH_LIMIT = DEPTH + 2;
+
+  logic [LANES-1:0] pending;
+  logic [3:0] position;
+  logic discard;
+  logic [LANES-1:0][3:0] wait_count;
+  logic [LANES-1:0][3:0] pending_age;
+
+  logic [LANES-1:0] waiting;
+  logic [LANES-1:0] fresh;
+  logic [LANES-1:0] joining;
+  logic [LANES-1:0] group;
+  logic [LANES-1:0] read_group;
+  logic [LANES-1:0] pattern;
+  logic [LANES-1:0] compared;
+  logic [LANES-1:0] stopped;
+  logic [LANES-1:0] joined;
+  logic [LANES-1:0] wait_exceeded;
+  logic [3:0] steps_per_half;
+  logic blocked;
+  logic release_lanes;
+  logic group_marked;
+  logic group_ready;
+  logic group_mixed;
+  logic group_at_set;
+  logic pending_ready;
+  logic normal_read;
+  logic set_read;
+  logic boundary;
+  logic flit_read;
+  logic legal;
+  logic [1:0] width_decoded;
+  logic [3:0][LANES-1:0] index_bit;
+  logic [3:0] index_differs;
+  logic index_mismatch;
+  logic valid_break;
+  logic lane_fault;
+  logic align_error;
+  logic width_error;
+  logic align_error_seen;
+  logic width_error_seen;
+
+  // Position in the flit
+  always_comb begin
+    case (width)
+      WIDTH_X4: steps_per_half = 4'd4;
+      WIDTH_X2: steps_per_half = 4'd8;
+      default: steps_per_half = 4'd2;
+    endcase
+  end
+
+  assign step = 3'(position & (steps_per_half - 4'd1));
+  assign half = (position & steps_per_half) != 4'd0;
+  assign last_step = 4'(step) == steps_per_half - 4'd1;
+
+  // Lanes holding a marked word
+  assign waiting = present & mark & valid;
+
+  // Release the first alignment
+  // The waiting lanes go together once every lane with a valid word is marked, or once a waiting
+  // lane has filled its FIFO. A late lane inside the skew range has shown its mark by then.
+  assign blocked = |(present & valid & ~mark);
+  assign release_lanes = !aligned && |waiting && !blocked && (&waiting || |(waiting & full));
+
+  // Hold back newly pending lanes
+  // A lane that has just become pending has passed the mark of the ordered set that the group
+  // is reaching now. It joins at the next one.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      fresh[l] = pending_age[l] <= 4'(FRESH_LIMIT);
+    end
+  end
+
+  assign joining = pending & ~fresh;
+
+  // Read in step while aligned
+  // An admitted lane with a low valid bit takes part in an ordered-set read, because a lane
+  // that an L0p change stops at that boundary shows no mark.
+  assign group = admitted | pending;
+  assign group_marked = |(admitted & present & mark);
+  assign group_ready = &(~admitted | present);
+  assign group_mixed = group_marked && |(admitted & present & valid & ~mark);
+  assign group_at_set = &(~admitted | (present & (mark | ~valid)));
+  assign pending_ready = &(~joining | waiting);
+  assign normal_read = aligned && !group_marked && group_ready;
+  assign set_read = aligned && group_marked && group_at_set && pending_ready;
+
+  // Pop or drain the FIFOs
+  // A drained FIFO drops its stored words and shows the incoming word, so a lane whose words are
+  // discarded keeps no fill from an earlier alignment.
+  // An admitted lane that shows a low valid bit has stopped and writes a word in every cycle,
+  // also where the running lanes skip an ordered set. Such a lane is popped in every cycle, so it
+  // cannot overflow while the running lanes wait at that ordered set.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      pop[l] = 1'b0;
+      drain[l] = 1'b0;
+      if (!aligned) begin
+        pop[l] = waiting[l] && (release_lanes || full[l]);
+        drain[l] = !waiting[l];
+      end else if (admitted[l]) begin
+        pop[l] = normal_read || set_read || (present[l] && !valid[l]);
+      end else if (pending[l]) begin
+        pop[l] = present[l] && (!waiting[l] || set_read || fresh[l]);
+      end else begin
+        drain[l] = 1'b1;
+      end
+    end
+  end
+
+  // Decode the width at a flit boundary
+  // Lanes with a low valid bit leave the admitted set even when the pattern is not a legal
+  // width, so a stopped lane comes back through the pending rule. With no lane left the link
+  // is unaligned.
+  assign boundary = release_lanes || set_read || (normal_read && position == 4'd0 && !discard);
+  assign flit_read = normal_read && !boundary && !discard;
+
+  always_comb begin
+    if (release_lanes) begin
+      read_group = waiting;
+    end else if (set_read) begin
+      read_group = admitted | joining;
+    end else begin
+      read_group = admitted;
+    end
+  end
+
+  assign pattern = valid & read_group;
+  assign legal = pattern == 8'hFF || pattern == 8'h0F || pattern == 8'h03;
+
+  always_comb begin
+    case (pattern)
+      8'hFF: width_decoded = WIDTH_X8;
+      8'h0F: width_decoded = WIDTH_X4;
+      default: width_decoded = WIDTH_X2;
+    endcase
+  end
+
+  // Check indices and valid bits
+  // A stopped lane keeps no index, so only lanes with valid words are compared.
+  assign compared = admitted & valid;
+
+  for (genvar b = 0; b < 4; b++) begin : g_index_bit
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      assign index_bit[b][l] = index[l][b];
+    end
+    assign index_differs[b] = &(index_bit[b] | ~compared) != |(index_bit[b] & compared);
+  end
+
+  assign index_mismatch = normal_read && |index_differs;
+
+  assign valid_break = flit_read && |(admitted & ~valid);
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      wait_exceeded[l] = wait_count[l] > 4'(WAIT_LIMIT);
+    end
+  end
+
+  assign lane_fault = |(group & (wait_exceeded | overflow));
+  assign align_error = aligned && (group_mixed || index_mismatch || lane_fault);
+  assign width_error = !align_error && ((boundary && !legal) || valid_break);
+
+  assign stopped = present & ~valid;
+  assign joined = set_read ? joining : '0;
+
+  // Launch on the last step of a half
+  assign launch = flit_read && last_step && !align_error && !valid_break;
+
+  // Count the wait at a marked word
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (rst || !waiting[l] || pop[l]) begin
+        wait_count[l] <= '0;
+      end else if (wait_count[l] != 4'hF) begin
+        wait_count[l] <= wait_count[l] + 4'd1;
+      end
+    end
+  end
+
+  // Age of each pending lane
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (rst || !pending[l]) begin
+        pending_age[l] <= '0;
+      end else if (pending_age[l] != 4'hF) begin
+        pending_age[l] <= pending_age[l] + 4'd1;
+      end
+    end
+  end
+
+  // Alignment state
+  always_ff @(posedge clk) begin
+    if (rst || relock || align_error) begin
+      aligned <= 1'b0;
+      admitted <= '0;
+      pending <= '0;
+      width <= WIDTH_NONE;
+      position <= '0;
+      discard <= 1'b0;
+    end else begin
+      if (release_lanes) begin
+        aligned <= 1'b1;
+      end else if (boundary && pattern == '0) begin
+        aligned <= 1'b0;
+      end
+
+      if (boundary) begin
+        admitted <= pattern;
+      end
+
+      if (!aligned) begin
+        pending <= '0;
+      end else begin
+        pending <= (pending & ~stopped & ~joined) | (~group & waiting);
+      end
+
+      if (width_error) begin
+        width <= WIDTH_NONE;
+      end else if (boundary) begin
+        width <= width_decoded;
+      end
+
+      if (boundary) begin
+        position <= legal ? 4'd1 : 4'd0;
+      end else if (valid_break) begin
+        position <= '0;
+      end else if (flit_read && last_step && half) begin
+        position <= '0;
+      end else if (flit_read) begin
+        position <= position + 4'd1;
+      end
+
+      if (width_error) begin
+        discard <= 1'b1;
+      end else if (boundary) begin
+        discard <= 1'b0;
+      end
+    end
+  end
+
+  // Count errors a cycle later
+  // The error flags are registered first to keep the 32-bit increments off the read decision.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      align_error_seen <= 1'b0;
+      width_error_seen <= 1'b0;
+      align_err <= '0;
+      width_err <= '0;
+    end else begin
+      align_error_seen <= align_error;
+      width_error_seen <= width_error;
+      if (align_error_seen) begin
+        align_err <= align_err + 32'd1;
+      end
+      if (width_error_seen) begin
+        width_err <= width_err + 32'd1;
+      end
+    end
+  end
+
+endmodule
