@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed by engineers who had no part in it and who worked concrete cases through it.
-A second review of the plan added the last four rows. Each row gives the failing case, its
+A second review of the plan added rows 14 to 17, and a review of the specification that the design
+was built from added rows 18 to 26. Each row gives the failing case, its
 severity, the fix, and the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
@@ -131,3 +132,57 @@ severity, the fix, and the testbench run (``+test=NAME``) or flow run that cover
        registers stay near 190 ps, crossing launch leaves near 265 ps, capture leaves up to 80 ps
        later, with hold cells planned on every crossing bit.
      - Clock tree and crossing timing report after the clock tree (not built yet)
+   * - 18
+     - At first alignment the ordered-set gap leaves no lane presenting a word, so a release rule
+       of "every valid lane is marked" admits no lane, or only the earliest one.
+     - serious
+     - The waiting lanes are released when every lane waits, or when one has waited
+       DESKEW_DEPTH cycles and no lane presents a valid unmarked word.
+     - ``skew`` and ``width``; every run locks at x8 with skew
+   * - 19
+     - The 512-cycle lock window is shorter than the ordered-set spacing at x2 (1,026 cycles), so a
+       lane with the right boundary can slip away from it.
+     - serious
+     - The window is 2,048 valid cycles.
+     - ``lock``
+   * - 20
+     - "At least one ordered set before widening" lets the block admit returning lanes while the
+       transmitter still sends x4 flits.
+     - serious
+     - The widening sequence is exact: one ordered set to lock the returning lane, and the next
+       one starts the wider flits.
+     - ``width``
+   * - 21
+     - A flit dropped after its first half crossed leaves a lone first half that pairs with the next
+       flit.
+     - serious
+     - The flit pipeline drops a lone half, and the log index advances only for a whole flit.
+     - ``width`` (valid bit falling inside a flit), ``skew`` (alignment error)
+   * - 22
+     - rst_n clears the held read data while the pclk side still sees the acknowledge, so a read
+       can end OKAY with 0.
+     - serious
+     - The answer's data and error flag keep their value through the reset.
+     - ``reset_datapath`` with accesses in flight
+   * - 23
+     - A datapath reset cuts a flit or a record pair at the ports.
+     - serious
+     - Stated as the reset's outcome; the capture and trigger blocks take the same rst_n.
+     - ``reset_datapath``
+   * - 24
+     - The burst queue's claims do not hold while software clears or reads the maps.
+     - minor
+     - The claims are stated without APB map traffic; a bundle is applied whole; APB accesses go
+       after the bundle in service.
+     - ``apb`` and ``overflow``
+   * - 25
+     - A manual freeze on an idle link never takes effect, so the log cannot be read.
+     - minor
+     - With no flit being written a freeze takes effect at once.
+     - ``apb``
+   * - 26
+     - Outcomes were missing for an IRQ write against a new event, MAP_CLEAR during a clear, and a
+       log read against an unfreeze.
+     - minor
+     - Each outcome is stated in the interface specification.
+     - ``apb``

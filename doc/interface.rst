@@ -391,17 +391,22 @@ corrected. ``cap_tuser`` is zero on the first beat and carries the verdict on th
    * - 63:32
      - flit sequence number (FLIT_COUNT before this flit)
 
-The port holds one flit beside the beat on the port. A flit that arrives while that space is taken
-is dropped whole and counted in CAP_DROP; the replay log, counters, maps and records still see it. A
-flit is never cut: once its first beat is valid, its last beat follows before any other. While
-``cap_tvalid`` is high and ``cap_tready`` low, ``cap_tdata``, ``cap_tuser`` and ``cap_tlast`` hold.
+The port holds the beat on the port and a buffer of two beats. A flit is taken when its first
+beat reaches the port logic and the buffer is empty at that clock edge, where a single buffered
+beat that moves to the port at the same edge counts as leaving the buffer empty. Otherwise the flit
+is dropped whole and counted once in CAP_DROP; the replay log, counters, maps and records still see
+it. A flit that is taken is never cut: once its first beat is valid, its last beat follows before
+any other. While ``cap_tvalid`` is high and ``cap_tready`` low, ``cap_tdata``, ``cap_tuser`` and
+``cap_tlast`` hold. With ``cap_tready`` high the last beat of a flit is valid one clk_flit cycle
+after its first.
 
 Records
 -------
 
 Every errored flit gives a record pair: a summary record, then a position record, on consecutive
-``trg_clk`` cycles while the queue is not empty. The queue holds 64 pairs. A pair that finds it full
-is dropped whole and counted in RECORD_DROP.
+``trg_clk`` cycles while the queue is not empty. The queue holds 64 pairs, the pair being sent
+included. A pair that arrives while 64 are held is dropped whole and counted in RECORD_DROP, even
+if a pair leaves in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -468,19 +473,28 @@ position, and at x2 bytes b, b+32, b+64 and b+96. Its class is:
    * - 3
      - any magnitude, in a flit whose CRC fails after correction
 
-Bundles of errored flits wait in a queue of 16. The maps take one update a lane per clk_log cycle,
-so a bundle with corrections on three different lanes takes one cycle and one with three
-corrections on one lane takes three. A burst of 16 errored flits is absorbed whatever their
-corrections, and one correction a flit is absorbed at any rate. A bundle that finds the queue full
-is dropped whole and counted in BUNDLE_DROP; its record pair is still queued. Two updates of one
-counter in consecutive cycles both count.
+Bundles of errored flits that carry a correction wait in a burst queue of 16, the bundle in service
+included. A bundle with no correction (only uncorrectable codewords or a CRC failure) is not
+queued and never counts in BUNDLE_DROP. The maps take one update a lane per clk_log cycle, so a
+bundle with corrections on three different lanes takes one cycle and one with three corrections on
+one lane takes three. A bundle is applied whole, never interleaved with a clear or an APB access.
+With no APB map access and no clear, a burst of 16 errored flits is absorbed whatever their
+corrections, and one correction a flit is absorbed at any rate. A bundle that arrives while 16 are
+held is dropped whole and counted in BUNDLE_DROP, even if one leaves in the same cycle; its record
+pair is still queued. Two updates of one counter in consecutive cycles both count.
+
+The maps are cleared by a sweep of 128 clk_log cycles after every datapath reset and after
+CTRL.MAP_CLEAR. While a sweep runs (STATUS bit 20), bundles wait in the queue, and those beyond its
+16 entries are dropped and counted. An APB map access is served after the bundle in service and
+ahead of later bundles.
 
 Registers
 ---------
 
 Registers are 32 bits at word addresses (``paddr[1:0]`` is ignored). ID and PSTATUS are on pclk and
 always answer. The rest belong to the datapath and are reached through a handshake into the clk_log
-domain, so an access takes about 8 pclk cycles. While the datapath is in reset (PSTATUS.DP_RESET),
+domain, so an access takes 6 to 8 pclk cycles, and a map access more while a bundle is being
+applied. While the datapath is in reset (PSTATUS.DP_RESET),
 an access to them ends at once with PSLVERR, and one that is waiting when the reset comes ends with
 PSLVERR. An unmapped address ends with PSLVERR. A write to a read-only register is ignored.
 
@@ -620,7 +634,9 @@ PSLVERR. An unmapped address ends with PSLVERR. A write to a read-only register 
      - the addressed word of the replay log; PSLVERR unless the log is frozen
 
 Counters are 32 bits and wrap. IRQ_STATUS bits are set by the event in the clk_log domain and stay
-set until written with 1. A map access (MAP_DATA_LO) while a clear runs ends with PSLVERR.
+set until written with 1; an event in the cycle of that write keeps its bit set. A map access
+(MAP_DATA_LO) while a clear runs ends with PSLVERR. CTRL.MAP_CLEAR written while a clear runs is
+ignored. A write to LOG_DATA is ignored like any write to a read-only register.
 
 Replay log
 ~~~~~~~~~~
@@ -628,10 +644,15 @@ Replay log
 Every flit that leaves the regather is written raw (as received, after descrambling and before
 correction) at the next index, both halves or neither, and the index wraps at 128, so the log holds
 the last 128 flits. A freeze, by FREEZE or automatically, takes effect at the next flit boundary, so
-the log never holds half of a flit. An automatic freeze comes from the verdict, which is a few flits
+the log never holds half of a flit. With no flit being written the freeze takes effect at once, so
+a freeze on an idle link is seen in STATUS within a few cycles. A first half whose second half has
+not come within 8 clk_flit cycles is given up, and a first half followed by another first half is
+written over at the same index. An automatic freeze comes from the verdict, which is a few flits
 behind the writes, so the flit that caused it and up to four later flits are in the log, and
-LOG_STATUS gives its index. While the log is frozen, flits still pass to the capture port and are
-reported there as not written.
+LOG_STATUS gives its index. It is taken only for a flit that was written, while AUTO_FREEZE is set
+and no automatic freeze is in force; LOG_STATUS bit 15 shows that one is in force, RELEASE ends it,
+and clearing AUTO_FREEZE does not. While the log is frozen, flits still pass to the capture port and
+are reported there as not written. The flits held (LOG_STATUS bits 23:16) count whole flits.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -657,7 +678,15 @@ Where requests meet
    * - Width change inside a flit
      - Width error: the flit is dropped, and flits start again at the next ordered set.
    * - MAP_CLEAR while updates arrive
-     - Updates wait in the burst queue during the 128 cycles of the clear, and count after it.
+     - A bundle being applied finishes first. Later bundles wait in the burst queue during the
+       128 cycles of the clear and count after it; those beyond its 16 entries are dropped and
+       counted.
+   * - MAP_CLEAR while a clear runs
+     - Ignored.
+   * - IRQ_STATUS write of 1 in the cycle of a new event on that bit
+     - The bit stays set.
+   * - LOG_DATA read against RELEASE or FREEZE = 0
+     - Both are APB accesses, so they never overlap: the read is served first or ends with PSLVERR.
 
 Resets
 ------
@@ -666,9 +695,10 @@ Resets
 synchronized to clk_lane, which must run while it is low. The block then stretches it: the
 clk_flit and clk_log logic is reset on running clocks first, so ``cap_tvalid`` and
 ``trg_rec_valid`` fall on a clock edge, and 16 clk_lane cycles later the divided clocks stop low.
-After ``rst_n`` rises, the divided clocks restart, and the flit and log domains leave reset 16
-clk_lane cycles later. The internal reset lasts at least 64 clk_lane cycles. The minimum length of
-``rst_n`` low is 4 clk_lane cycles (4 ns).
+The internal reset lasts at least 64 clk_lane cycles, and at least until about 20 clk_lane cycles
+after ``rst_n`` rises. The divided clocks restart when it ends, and the flit and log domains leave
+reset 16 clk_lane cycles later. The minimum length of ``rst_n`` low is 4 clk_lane cycles (4 ns).
+After the reset the maps are cleared by a sweep of 128 clk_log cycles.
 
 ``presetn`` resets the pclk domain alone (the APB interface and the irq output register). Both of
 its edges are synchronized to pclk, which must run while it is low. Its minimum length is 3 pclk
@@ -690,7 +720,7 @@ cycles (30 ns).
      - 0 from the first divided-clock edge after the reset reaches that domain
      - unaffected
    * - ``cap_clk``, ``trg_clk``
-     - running for 16 clk_lane cycles, then low until rst_n rises
+     - running for 16 clk_lane cycles, then low until the internal reset ends
      - unaffected
    * - APB
      - ID and PSTATUS answer; every other access ends with PSLVERR
@@ -699,12 +729,18 @@ cycles (30 ns).
      - 0 once the pclk domain sees the cleared status
      - 0
 
-An access in the first pclk cycle after ``rst_n`` rises still ends with PSLVERR: PSTATUS.DP_RESET
-stays set for at least 3 pclk cycles after that, and the first access after it clears is served
-normally. An access in the first pclk cycle after ``presetn`` rises waits 2 or 3 cycles and is then
-served. ``presetn`` alone leaves the datapath running; an access in flight when it falls may or may
-not take effect, and its answer is lost. ``rst_n`` alone leaves PRECODE and every other datapath
-register at its reset value and the pclk registers as they were.
+A datapath reset can cut a flit or a record pair at the ports: a flit whose first beat was taken
+may lose its last beat, and a summary record its position record. The capture and trigger blocks
+must therefore be reset from the same ``rst_n``.
+
+An access that starts in the first pclk cycle after ``rst_n`` rises ends with PSLVERR, because
+PSTATUS.DP_RESET clears only two pclk cycles after the internal reset ends. The first access after
+DP_RESET has cleared is served normally. An access that is waiting when ``rst_n`` falls ends with
+PSLVERR, or with its correct answer when that answer was already on its way; a write in flight may
+or may not take effect. An access in the first pclk cycle after ``presetn`` rises waits 2 or 3
+cycles and is then served. ``presetn`` alone leaves the datapath running; an access in flight when
+it falls may or may not take effect, and its answer is lost. ``rst_n`` alone leaves PRECODE and
+every other datapath register at its reset value and the pclk registers as they were.
 
 Modes
 -----
@@ -732,4 +768,4 @@ At x8 the block accepts one flit every 4 clk_lane cycles, so the capture port ca
 every 2 clk_flit cycles, apart from the 2-word gaps of ordered sets. The latency from the clk_lane
 edge at which the PHY presents the last lane word of a flit to the clk_flit edge at which the last
 beat is valid at the capture port is at most 11 clk_flit cycles, at minimum deskew fill and with
-``cap_tready`` high.
+``cap_tready`` high. The testbench reports it as a real number: the time in ns divided by 2.

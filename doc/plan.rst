@@ -152,8 +152,8 @@ deskew fill and with TREADY high. The plan is 18 ns, 9 cycles.
      - clk_flit
      - 18 ns
 
-Clock insertion and the output path add about 0.5 ns in silicon, so one clk_flit stage is kept in
-reserve for timing closure.
+The plan leaves 4 ns, two clk_flit stages, against the budget. Clock insertion and the output path
+take about 0.5 ns of it in silicon, so one stage is kept for timing closure and one as margin.
 
 Memories
 --------

@@ -1,0 +1,301 @@
+fec_analyzer floorplan and clocking
+====================================
+
+The block is a flat ASAP7 layout with 18 SRAM macros. Lane data enters on the west edge, flows east
+through the regather, the crossing bank and the flit pipeline in the middle band, and leaves as the
+capture stream on the east edge. The replay log sits in two macro rows against the north and south
+edges, beside the crossing bank that writes it, and the clk_log macros close the east ends of those
+rows. Figures that depend on the fakeram and fakeregfile views are estimates, because those views
+are typical only.
+
+You build each stage with make (``make synth``, ``scan``, ``floorplan``, ``place``). A stage runs
+again only when the content of one of its inputs changes, and ``THREADS`` (default 8) sets the
+thread count. Every stage writes its database to ``build/fec_analyzer/<stage>.odb``, its log to
+``logs/`` and its figures to ``reports/``. ``make check-floorplan`` holds the placed design to the
+rules below.
+
+The flow is a set of plain OpenROAD and Yosys scripts in ``flow/`` that read the platform's files
+where they lie. It does not drive the ORFS makefile, because the floorplan, macro and pin placement,
+power grid and scan replacement are all written for this block, and ORFS would need a hook at
+almost every step while its make rules rerun by file date.
+
+Outline
+-------
+
+The outline is a 1.3:1 rectangle, long side north-south, sized for 54% utilization of standard
+cells and macros over the core at the first scan netlist. The floorplan stage computes it from the
+scan database each time, so the outline follows the netlist until it is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells after scan replacement
+     - 99,222 cells, 15,243 um2
+   * - Macros (8 x 16.72 x 84.0, 8 x 8.36 x 33.6, 2 x 8.36 x 28.0 um)
+     - 13,951 um2
+   * - Core area, (15,243 + 13,951) / 0.54
+     - 54,063 um2
+   * - Core, width W = sqrt(A / 1.3), height 1.3 W
+     - 204.12 x 265.41 um
+   * - Die, with a 2.16 um margin on each side
+     - 208.44 x 269.73 um
+
+The core width is rounded up to 0.216 um and the height to whole rows (0.27 um). Note that the cell
+count is well above the plan's 60,000, mostly XNOR trees and the inverters that the DFFHQN output
+polarity brings, so the core is larger than the plan's 51,000 um2.
+
+Macros
+------
+
+All macro pins are on M4 along one vertical edge, and the macros block M1 to M4 only. Each macro is
+placed R0 (pins to the west) or MY (pins to the east), and two macros face one channel, so their
+backs need only the 2.16 um gap between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Placement
+   * - Replay log 0 to 3 (bits 0 to 511)
+     - south row, flush with the south edge, as two facing pairs starting 30.24 um from the west
+       edge
+   * - Replay log 4 to 7 (bits 512 to 1023)
+     - north row, flush with the north edge, at the same x positions
+   * - Error maps 0 to 5
+     - south row east end, two columns of three facing one channel
+   * - Error maps 6 and 7, record banks
+     - north row east end, two columns of two facing one channel
+
+The lane column (30.24 um) is left free on the west edge for the lane front-ends and deskew FIFOs,
+and an 8.64 um strip is left free on the east edge for the capture output registers. The floorplan
+stage stops with an error if a macro row would reach into that strip.
+
+Channel width
+~~~~~~~~~~~~~
+
+A channel runs north-south, so the nets of the pins that face it leave along M3, M5 and M7. Those
+layers give 1/0.036 + 1/0.048 + 1/0.064 = 64.2 tracks per um. Only 65% of them are counted, because
+the global router derates each layer by 25% and the M5 and M7 straps take about 10%. That leaves
+41.7 tracks per um, and the channel width is the pin count over that figure, rounded up to 0.216 um.
+M5 and M7 also cross the macros, which gives reserve for through routes and hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Pins facing it
+     - Width (um)
+   * - Replay pair (2 x 267)
+     - 534
+     - 12.96
+   * - South error maps (6 x 210)
+     - 1,260
+     - 30.24
+   * - North maps and records (2 x 210 + 2 x 208)
+     - 836
+     - 20.09
+
+The south row then spans 30.24 + 4 x 16.72 + 2 x 12.96 + 2.16 + 2.16 + 2 x 8.36 + 30.24 = 174.3 um
+of the 195.5 um left of the east strip.
+
+Keep-outs
+~~~~~~~~~
+
+Rows are cut 1.08 um around every macro, so no cell touches a macro edge. Half a replay channel in
+front of each pin edge is a soft placement blockage, which keeps the global placer from filling the
+channel while legalization and later buffers can still use it.
+
+Pins
+----
+
+``scripts/pin_order.py`` writes the pin order to ``constraints/pin_order.cfg``, and the floorplan
+stage places the pins from that file in order, spread evenly over the listed part of each edge. The
+two layers of an edge alternate from pin to pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Pins
+     - Order
+   * - West
+     - M4, M6
+     - 538
+     - lanes 0 to 3 from the north end (valid bit, then data bits 0 to 63), ``phy_ctl_slip``,
+       ``clk_lane``, ``rst_n``, ``phy_ctl_precode`` at the middle, lanes 4 to 7
+   * - East
+     - M4, M6
+     - 1,092
+     - ``cap_tdata`` in bit order with bit 1023 at the north end, and ``cap_tuser``,
+       ``cap_tlast``, ``cap_tvalid``, ``cap_clk`` and ``cap_tready`` at the middle
+   * - North
+     - M5, M7
+     - 66
+     - ``trg_clk``, ``trg_rec_valid``, ``trg_rec_data`` over the east half, above the record banks
+   * - South
+     - M5, M7
+     - 167
+     - APB, then ``test_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+Each lane therefore has about 33 um of the west edge, which is the height of its part of the lane
+column. The east edge has a pin every 0.24 um, which is 0.48 um on each layer.
+
+Power grid
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry only power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps (um)
+     - Vias to the layer above
+   * - M1, M2
+     - 0.018 rails on every row
+     - M2 to M5 stacked
+   * - M5
+     - 0.12, pairs every 2.16
+     - default
+   * - M6
+     - 0.288, pairs every 4.32
+     - cut pitch 0.078
+   * - M7
+     - 0.544, pairs every 10.8
+     - cut pitch 0.078
+   * - M8
+     - 1.6, pairs every 20
+     - cut pitch 0.114
+   * - M9
+     - 1.6, pairs every 20
+     - bump sites
+
+The cut pitches on V6 to V8 keep the via arrays at the spacing of the kit's rule deck. Each macro
+has its own grid of M5 straps over its M4 supply bars, joined to M6. The grid is fed only at bump
+sites, which are M9 pins of ``VDD`` and ``VSS`` (1.6 x 8 um) on their own straps, 40 um apart in
+both directions with the two rails offset by half a pitch. They give 35 VDD and 30 VSS sites, and
+you give these pins to signoff as the grid's sources.
+
+The grid is sized from measurements on this kit: a mesh up to M9 dropped under 2%, and bumps 50 um
+apart fed as single points dropped 2.7% at 1.6 W/mm2. The bump pitch here is 40 um and each site is
+8 um long, so the static drop is expected to stay under the 3% limit with the macro powers of the
+specification (4 mW per 256x128, 1.5 mW per 128x64 and 0.8 mW per 64x64 macro, 40.6 mW in all). The
+drop has not been analyzed yet, and the macro share of it is an estimate.
+
+Clocks
+------
+
+clk_lane enters at the middle of the west edge. The placement stage fixes the three root muxes
+(``u_clock_reset.u_lane_mux``, ``u_flit_mux``, ``u_log_mux``) and the two divider flops that drive
+them in the rows beside the ``clk_lane`` pin before global placement, so that the divided clocks
+start where clk_lane enters. clk_flit and clk_log are generated clocks on the outputs of their root
+muxes (``u_and_or/Y``), and cap_clk and trg_clk are generated on their output ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Definition
+     - Setup uncertainty (ps)
+   * - clk_lane
+     - port, 1,000 ps
+     - 30
+   * - clk_flit
+     - clk_lane divided by 2
+     - 60
+   * - clk_log
+     - clk_lane edges 1, 5, 9
+     - 120
+   * - cap_clk, trg_clk
+     - clk_flit and clk_log at their ports
+     - 60, 120
+   * - pclk
+     - port, 10,000 ps
+     - 300
+   * - test_clk (shift)
+     - port, 10,000 ps
+     - 300
+
+Hold uncertainty is 10 ps on every clock. Derates are 5% early and late on cells and nets, and 10%
+on the macros.
+
+Port budgets
+~~~~~~~~~~~~
+
+The margin below is what is left for the path inside the block after the port delay and setup
+uncertainty. Budgets against the mean arrival count from the mean clock arrival at the domain's
+registers, so the tree's insertion delay cancels. Budgets against the pin count from the clock
+edge at the pin, so insertion comes out of the margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Delay (ps)
+     - Reference
+     - Margin (ps)
+   * - ``phy_rx_*`` in
+     - 650
+     - clk_lane, mean arrival
+     - 1,000 - 650 - 30 = 320
+   * - ``phy_ctl_*`` out
+     - 650
+     - clk_lane, pin
+     - 320, including insertion
+   * - ``cap_t*`` out
+     - 900
+     - cap_clk at its pin
+     - 2,000 - 900 - 60 = 1,040
+   * - ``cap_tready`` in
+     - 800
+     - cap_clk at its pin
+     - 2,000 - 800 - 60 = 1,140
+   * - ``trg_rec_*`` out
+     - 2,000
+     - trg_clk at its pin
+     - 4,000 - 2,000 - 120 = 1,880
+   * - APB in and out
+     - 5,000
+     - pclk, mean arrival
+     - 10,000 - 5,000 - 300 = 4,700
+
+The west outputs bind. With 5% late derate, about 70 ps of clock to output and 45 ps for the port
+buffer into 10 fF, the phy_ctl registers must be clocked by about 190 ps at SS, so they sit beside
+the clk_lane root and the clk_lane tree is a short spine along the west edge. cap_clk and trg_clk
+reach the east and north edges over the same divided trees as their data, so a forwarded clock that
+arrives late at its pin also eats into the hold margin of its outputs (minimum output delay 0).
+
+Crossings
+~~~~~~~~~
+
+Paths among clk_lane, clk_flit and clk_log are timed single-cycle with no exception. The lane to
+flit crossing gets one clk_lane period (1,000 - 60 = 940 ps of setup margin) and the flit to log
+crossing one clk_flit period (2,000 - 120 = 1,880 ps). Both lose the divider's extra insertion
+(clock to output of the divider flop and the root mux), so the capture leaves of each crossing bank
+must arrive no later than the launch leaves and within 80 ps of them. Hold then rests on clock to
+output alone.
+
+pclk is asynchronous. Every path between pclk and clk_log, and the datapath reset from clk_lane into
+pclk, has ``set_max_delay -ignore_clock_latency`` of the destination period (4,000 ps into clk_log,
+10,000 ps into pclk) and no hold check. ``rst_n`` and ``presetn`` are bounded the same way into
+their synchronizers.
+
+Modes
+-----
+
+In func, ``test_mode`` and ``scan_en`` are 0, and ``test_clk`` and ``scan_in`` are held low because
+the tester drives them only in shift. In shift, both controls are 1, every root mux selects
+test_clk, ``clk_lane`` and ``pclk`` are held low and the functional inputs are held steady with
+the resets released. The scan ports have 3,000 ps of input and output delay against test_clk, and
+the functional outputs, which toggle while the chains shift, get the same output delay.
+
+Scan replacement
+----------------
+
+The scan stage swaps every DFFHQN flop for the SDFH flop of the same drive and threshold flavour
+and connects its SE pin to ``scan_en``. The synchronizer stages of ``sync_bit`` are kit flops
+named ``u_flop`` and stay plain. SI pins stay open until the chains are stitched. 21,351 flops were
+swapped and 12 synchronizer flops were kept at the first scan netlist.
