@@ -21,7 +21,7 @@ module event_builder
   logic          clean;
   logic [1:0]    corrected_sum;
   logic [1:0]    uncorrectable_sum;
-  correction_t   correction [3];
+  correction_t [2:0] correction;
 
   // Classify the flit
   assign verdict_valid = out_valid && out_last;
@@ -52,53 +52,55 @@ module event_builder
     end
   end
 
-  // Place each correction on its lane, position and class
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      logic [7:0] index;
-      logic [7:0] magnitude;
-      logic       single_bit;
-      logic       symbol_pair;
+  // Place a correction on its lane, position and class
+  function automatic correction_t place(input logic corrected, input logic [7:0] index,
+                                        input logic [7:0] magnitude, input logic crc_ok,
+                                        input logic [1:0] width);
+    correction_t result;
+    logic single_bit;
+    logic symbol_pair;
 
-      index = out_verdict.byte_index[c];
-      magnitude = out_verdict.magnitude[c];
-      single_bit = (magnitude != 8'd0) && ((magnitude & (magnitude - 8'd1)) == 8'd0);
-      symbol_pair = (magnitude == 8'h03) || (magnitude == 8'h0C)
-                    || (magnitude == 8'h30) || (magnitude == 8'hC0);
+    single_bit = (magnitude != 8'd0) && ((magnitude & (magnitude - 8'd1)) == 8'd0);
+    symbol_pair = (magnitude == 8'h03) || (magnitude == 8'h0C)
+                  || (magnitude == 8'h30) || (magnitude == 8'hC0);
 
-      correction[c] = '0;
+    result = '0;
+    if (corrected) begin
+      result.corrected = 1'b1;
+      result.byte_index = index;
+      result.magnitude = magnitude;
 
-      if (out_verdict.corrected[c]) begin
-        correction[c].corrected = 1'b1;
-        correction[c].byte_index = index;
-        correction[c].magnitude = magnitude;
-
-        if (!out_verdict.crc_ok) begin
-          correction[c].error_class = 2'd3;
-        end else if (single_bit) begin
-          correction[c].error_class = 2'd0;
-        end else if (symbol_pair) begin
-          correction[c].error_class = 2'd1;
-        end else begin
-          correction[c].error_class = 2'd2;
-        end
-
-        case (out_verdict.width)
-          WIDTH_X2: begin
-            correction[c].lane = {2'b00, index[0]};
-            correction[c].position = index[5:1];
-          end
-          WIDTH_X4: begin
-            correction[c].lane = {1'b0, index[1:0]};
-            correction[c].position = index[6:2];
-          end
-          default: begin
-            correction[c].lane = index[2:0];
-            correction[c].position = index[7:3];
-          end
-        endcase
+      if (!crc_ok) begin
+        result.error_class = 2'd3;
+      end else if (single_bit) begin
+        result.error_class = 2'd0;
+      end else if (symbol_pair) begin
+        result.error_class = 2'd1;
+      end else begin
+        result.error_class = 2'd2;
       end
+
+      case (width)
+        WIDTH_X2: begin
+          result.lane = {2'b00, index[0]};
+          result.position = index[5:1];
+        end
+        WIDTH_X4: begin
+          result.lane = {1'b0, index[1:0]};
+          result.position = index[6:2];
+        end
+        default: begin
+          result.lane = index[2:0];
+          result.position = index[7:3];
+        end
+      endcase
     end
+    return result;
+  endfunction
+
+  for (genvar c = 0; c < 3; c++) begin : g_correction
+    assign correction[c] = place(out_verdict.corrected[c], out_verdict.byte_index[c],
+                                 out_verdict.magnitude[c], out_verdict.crc_ok, out_verdict.width);
   end
 
   // Launch a bundle for every errored flit
@@ -118,9 +120,7 @@ module event_builder
       bundle.width <= out_verdict.width;
       bundle.log_index <= out_verdict.log_tag[6:0];
       bundle.logged <= out_verdict.log_tag[7];
-      for (int c = 0; c < 3; c++) begin
-        bundle.correction[c] <= correction[c];
-      end
+      bundle.correction <= correction;
     end
   end
 

@@ -95,7 +95,7 @@ module fec_analyzer
       .rst            (rst_lane),
       .rx_data        (phy_rx_data[64*lane +: 64]),
       .rx_valid       (phy_rx_valid[lane]),
-      .precode_enable (precode[lane]),
+      .precode_enable (phy_ctl_precode[lane]),
       .relock         (relock),
       .slip           (phy_ctl_slip[lane]),
       .locked         (locked[lane]),
@@ -104,7 +104,10 @@ module fec_analyzer
     );
   end
 
-  // register the precode controls at the west port
+  // Register the precode controls at the west port
+  // The front-ends take their copy from these flops a cycle later. Fed from the same
+  // source, the two copies would be merged, and the port flop would then also drive
+  // every lane's decode logic.
   always_ff @(posedge clk_lane_root) begin
     if (rst_lane) begin
       phy_ctl_precode <= '0;

@@ -2,7 +2,7 @@
 package fec_pkg;
 
   localparam int LANES = 8;
-  localparam int DESKEW_DEPTH = 6;
+  localparam int DESKEW_DEPTH = 4;
   localparam int SCAN_CHAINS = 40;
 
   // width codes

@@ -1,0 +1,64 @@
+# fec_analyzer build
+
+DESIGN := fec_analyzer
+BUILD ?= build/$(DESIGN)
+THREADS ?= 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+STAGE := python3 scripts/run_stage.py
+SETTINGS := THREADS=$(THREADS) "MACROS=$(MACROS)"
+
+export DESIGN THREADS PLATFORM_DIR MACROS RTL_FILES
+export BUILD_DIR := $(BUILD)
+export FLOW_DIR := flow
+
+.PHONY: synth scan floorplan place cts route final signoff check-floorplan early clean
+
+synth:
+	@$(STAGE) synth --build $(BUILD) --settings "MACROS=$(MACROS)" \
+	  --inputs design.json $(RTL_FILES) flow/synth.tcl flow/settings.tcl flow/setup.tcl flow/link.tcl \
+	  --outputs $(BUILD)/synth.v $(BUILD)/synth.odb \
+	  -- "yosys -c flow/synth.tcl && openroad -exit -no_init flow/link.tcl"
+
+scan: synth
+	@$(STAGE) scan --build $(BUILD) --settings $(SETTINGS) \
+	  --inputs $(BUILD)/synth.odb flow/scan.tcl flow/setup.tcl \
+	  --outputs $(BUILD)/scan.odb \
+	  -- "openroad -exit -no_init flow/scan.tcl"
+
+floorplan: scan
+	@$(STAGE) floorplan --build $(BUILD) --settings $(SETTINGS) \
+	  --inputs $(BUILD)/scan.odb flow/floorplan.tcl flow/pdn.tcl flow/settings.tcl flow/setup.tcl \
+	    constraints/pin_order.cfg \
+	  --outputs $(BUILD)/floorplan.odb \
+	  -- "PIN_ORDER=constraints/pin_order.cfg openroad -exit -no_init flow/floorplan.tcl"
+
+place: floorplan
+	@$(STAGE) place --build $(BUILD) --settings $(SETTINGS) \
+	  --inputs $(BUILD)/floorplan.odb flow/place.tcl flow/place_report.tcl flow/settings.tcl flow/setup.tcl \
+	    constraints/func.sdc scripts/layout_picture.py \
+	  --outputs $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.png \
+	  -- "openroad -exit -no_init flow/place.tcl && openroad -exit -no_init flow/place_report.tcl && klayout -zz -r scripts/layout_picture.py \
+	    -rd def_file=$(BUILD)/place.def -rd png=$(BUILD)/place.png -rd size=600 \
+	    -rd layer_properties=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd 'lefs=$(LEFS)'"
+
+constraints/pin_order.cfg: scripts/pin_order.py
+	python3 scripts/pin_order.py $@
+
+check-floorplan: place
+	openroad -python -exit scripts/check_floorplan.py $(BUILD)/place.odb $(BUILD)/scan.odb \
+	  flow/settings.tcl constraints/pin_order.cfg
+
+early: place
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb
+
+cts route final signoff:
+	@echo "$@: not built yet"
+	@exit 1
+
+clean:
+	rm -rf $(BUILD)
