@@ -29,17 +29,20 @@ module burst_queue
   logic push;
   logic drop;
 
-  logic [DEPTH-1:0][2:0] entry_corrected;
-  logic [DEPTH-1:0][2:0][2:0] entry_lane;
-  logic [DEPTH-1:0][2:0][4:0] entry_position;
-  logic [DEPTH-1:0][2:0][1:0] entry_class;
+  logic [2:0] entry_corrected [DEPTH];
+  logic [2:0][2:0] entry_lane [DEPTH];
+  logic [2:0][4:0] entry_position [DEPTH];
+  logic [2:0][1:0] entry_class [DEPTH];
+  logic [2:0][2:0] captured_lane;
+  logic [2:0][4:0] captured_position;
+  logic [2:0][1:0] captured_class;
   logic [3:0] write_pointer;
   logic [3:0] read_pointer;
   logic [4:0] count;
 
   // Capture a new bundle from clk_flit
-  // The copy follows the toggle in reset as well, so a bundle launched
-  // before the reset is not taken after it.
+  // The copy also follows the toggle in reset. A bundle launched before
+  // the reset is then not taken after it.
   always_ff @(posedge clk_log) begin
     toggle_copy <= bundle_toggle;
   end
@@ -59,10 +62,11 @@ module burst_queue
   end
 
   // Queue only bundles with a correction
-  always_comb begin
-    for (int codeword = 0; codeword < 3; codeword++) begin
-      captured_corrected[codeword] = captured_bundle.correction[codeword].corrected;
-    end
+  for (genvar codeword = 0; codeword < 3; codeword++) begin : g_field
+    assign captured_corrected[codeword] = captured_bundle.correction[codeword].corrected;
+    assign captured_lane[codeword] = captured_bundle.correction[codeword].lane;
+    assign captured_position[codeword] = captured_bundle.correction[codeword].position;
+    assign captured_class[codeword] = captured_bundle.correction[codeword].error_class;
   end
 
   assign push = new_bundle && |captured_corrected && count != 5'(DEPTH);
@@ -71,12 +75,10 @@ module burst_queue
   // Store the map fields
   always_ff @(posedge clk_log) begin
     if (push) begin
-      for (int codeword = 0; codeword < 3; codeword++) begin
-        entry_corrected[write_pointer][codeword] <= captured_bundle.correction[codeword].corrected;
-        entry_lane[write_pointer][codeword] <= captured_bundle.correction[codeword].lane;
-        entry_position[write_pointer][codeword] <= captured_bundle.correction[codeword].position;
-        entry_class[write_pointer][codeword] <= captured_bundle.correction[codeword].error_class;
-      end
+      entry_corrected[write_pointer] <= captured_corrected;
+      entry_lane[write_pointer] <= captured_lane;
+      entry_position[write_pointer] <= captured_position;
+      entry_class[write_pointer] <= captured_class;
     end
   end
 

@@ -77,7 +77,7 @@ module error_mapper
 
   // Keep bundles whole against sweeps and accesses
   // A bundle that has started issuing finishes before a sweep or an access
-  // is let in, so every bundle counts wholly before or wholly after a clear.
+  // is let in. Every bundle then counts wholly before or wholly after a clear.
   assign bundle_open = |issued;
   assign update_enable = bundle_open || (!sweep_busy && !access_pending);
   assign issue_select = update_enable ? select : 3'b000;
@@ -92,7 +92,7 @@ module error_mapper
   end
 
   // Run the clear sweep
-  // Reset starts a sweep as well, so the counters read zero after reset.
+  // Reset also starts a sweep, which brings every counter to zero.
   assign sweep_issue = sweep_busy && !bundle_open;
 
   always_ff @(posedge clk_log) begin
@@ -151,7 +151,7 @@ module error_mapper
     end
   end
 
-  // Issue stage
+  // Load the issue stage
   always_ff @(posedge clk_log) begin
     if (rst_log) begin
       issue_valid <= '0;
@@ -170,7 +170,7 @@ module error_mapper
     end
   end
 
-  // Modify stage
+  // Load the modify stage
   always_ff @(posedge clk_log) begin
     if (rst_log) begin
       modify_valid <= '0;
@@ -202,7 +202,7 @@ module error_mapper
     end
   end
 
-  // Write stage
+  // Load the write stage
   always_ff @(posedge clk_log) begin
     if (rst_log) begin
       write_valid <= '0;
@@ -237,7 +237,7 @@ module error_mapper
     end
   end
 
-  // Map macros
+  // Connect the map macros
   for (genvar lane = 0; lane < LANES; lane++) begin : map_lane
     map_ram u_map (
       .clk           (clk_log),

@@ -37,9 +37,9 @@ module record_queue
     summary = '0;
     summary[31:0] = captured_bundle.sequence_number;
     summary[32] = captured_bundle.crc_ok;
-    for (int codeword = 0; codeword < 3; codeword++) begin
-      summary[33 + codeword] = captured_bundle.correction[codeword].corrected;
-    end
+    summary[33] = captured_bundle.correction[0].corrected;
+    summary[34] = captured_bundle.correction[1].corrected;
+    summary[35] = captured_bundle.correction[2].corrected;
     summary[38:36] = captured_bundle.uncorrectable;
     summary[40:39] = captured_bundle.width;
     summary[47:41] = captured_bundle.log_index;
@@ -47,26 +47,24 @@ module record_queue
     summary[63:62] = 2'b01;
   end
 
-  always_comb begin
-    position = '0;
-    for (int codeword = 0; codeword < 3; codeword++) begin
-      if (captured_bundle.correction[codeword].corrected) begin
-        position[20 * codeword +: 8] = captured_bundle.correction[codeword].byte_index;
-        position[20 * codeword + 8 +: 8] = captured_bundle.correction[codeword].magnitude;
-        position[20 * codeword + 16 +: 2] = captured_bundle.correction[codeword].error_class;
-        position[20 * codeword + 19] = 1'b1;
-      end
-    end
-    position[63:62] = 2'b10;
+  for (genvar codeword = 0; codeword < 3; codeword++) begin : g_position
+    correction_t correction;
+
+    assign correction = captured_bundle.correction[codeword];
+    assign position[20 * codeword +: 20] = correction.corrected
+      ? {1'b1, 1'b0, correction.error_class, correction.magnitude, correction.byte_index}
+      : 20'd0;
   end
+
+  assign position[63:60] = 4'b1000;
 
   // Write whole pairs or drop them
   assign push = new_bundle && count != 7'(DEPTH);
   assign drop = new_bundle && count == 7'(DEPTH);
 
   // Read the summary, then the position record
-  // A slot is freed only once its position word has been read, so a new pair
-  // never lands in a slot that is still being read.
+  // A slot is freed only after its position word has been read. A new pair
+  // then never lands in a slot that is still being read.
   assign summary_read = !position_read && count != 7'd0;
 
   always_ff @(posedge clk_log) begin
@@ -94,7 +92,7 @@ module record_queue
     end
   end
 
-  // Record macros
+  // Connect the record macros
   record_ram u_summary (
     .clk           (clk_log),
     .read_enable   (summary_read),

@@ -80,7 +80,7 @@ module reset_xcheck_tb;
     if ($isunknown(controls)) begin
       errors++;
       if (errors <= 10) begin
-        $display("XCHECK unknown control output %s at %0t ns: slip=%b precode=%b tvalid=%b tlast=%b rec_valid=%b pready=%b pslverr=%b irq=%b cap_clk=%b trg_clk=%b",
+        $display("XCHECK unknown control output %s at %0t: slip=%b precode=%b tvalid=%b tlast=%b rec_valid=%b pready=%b pslverr=%b irq=%b cap_clk=%b trg_clk=%b",
                  when, $time, phy_ctl_slip, phy_ctl_precode, cap_tvalid, cap_tlast, trg_rec_valid, pready, pslverr, irq,
                  cap_clk, trg_clk);
       end
@@ -112,11 +112,11 @@ module reset_xcheck_tb;
       rst_n = 1'b1;
       presetn = 1'b1;
     end
-    $display("XCHECK resets released at %0t ns", $time);
+    $display("XCHECK resets released at %0t", $time);
 
     // Let the internal reset and the map sweep finish
     #800;
-    $display("XCHECK checking control outputs from %0t ns", $time);
+    $display("XCHECK checking control outputs from %0t", $time);
     repeat (400) begin
       @(posedge clk_lane);
       check_controls("after reset");
