@@ -60,6 +60,8 @@
   "bench": {
     "top": "fec_analyzer_tb",
     "files": [
+      "tb/bench_codec_pkg.sv",
+      "tb/link_transmitter.sv",
       "tb/fec_analyzer_tb.sv"
     ],
     "inc": [],

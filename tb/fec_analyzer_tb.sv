@@ -1,0 +1,2200 @@
+// fec_analyzer top-level testbench
+`timescale 1ns/1ps
+module fec_analyzer_tb;
+  import bench_codec_pkg::*;
+
+  localparam int DEPTH = fec_pkg::DESKEW_DEPTH;
+  localparam int MAX_SEQ = 16384;
+  localparam int SEARCH_WINDOW = 160;
+  localparam realtime WATCHDOG_NS = 250_000.0;
+
+  // register offsets
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] PSTATUS = 12'h004;
+  localparam logic [11:0] CTRL = 12'h010;
+  localparam logic [11:0] PRECODE = 12'h014;
+  localparam logic [11:0] LOG_CTRL = 12'h018;
+  localparam logic [11:0] STATUS = 12'h01C;
+  localparam logic [11:0] IRQ_STATUS = 12'h020;
+  localparam logic [11:0] IRQ_ENABLE = 12'h024;
+  localparam logic [11:0] FLIT_COUNT = 12'h030;
+  localparam logic [11:0] CLEAN_COUNT = 12'h034;
+  localparam logic [11:0] CORRECTED_CW = 12'h038;
+  localparam logic [11:0] UNCORRECTABLE_CW = 12'h03C;
+  localparam logic [11:0] CRC_FAIL = 12'h040;
+  localparam logic [11:0] CAP_DROP = 12'h044;
+  localparam logic [11:0] BUNDLE_DROP = 12'h048;
+  localparam logic [11:0] RECORD_DROP = 12'h04C;
+  localparam logic [11:0] ALIGN_ERR = 12'h050;
+  localparam logic [11:0] WIDTH_ERR = 12'h054;
+  localparam logic [11:0] LOG_STATUS = 12'h058;
+  localparam logic [11:0] MAP_ADDR = 12'h060;
+  localparam logic [11:0] MAP_DATA_LO = 12'h068;
+  localparam logic [11:0] MAP_DATA_HI = 12'h06C;
+  localparam logic [11:0] LOG_ADDR = 12'h070;
+  localparam logic [11:0] LOG_DATA = 12'h074;
+
+  localparam logic [31:0] ID_VALUE = 32'hFEC6_0801;
+
+  // tready patterns
+  typedef enum int {
+    READY_ALWAYS,
+    READY_RANDOM,
+    READY_STALLS,
+    READY_ALTERNATE,
+    READY_FIRST_BEAT,
+    READY_MOSTLY
+  } ready_mode_t;
+
+  // expected replay log writes
+  typedef enum int {
+    LOG_WRITTEN,
+    LOG_HELD,
+    LOG_EITHER
+  } log_mode_t;
+
+  // ports
+  logic clk_lane = 1'b0;
+  logic rst_n = 1'b0;
+  logic [511:0] phy_rx_data;
+  logic [7:0] phy_rx_valid;
+  logic [7:0] phy_ctl_slip;
+  logic [7:0] phy_ctl_precode;
+  logic cap_clk;
+  logic [1023:0] cap_tdata;
+  logic [63:0] cap_tuser;
+  logic cap_tvalid;
+  logic cap_tlast;
+  logic cap_tready = 1'b1;
+  logic trg_clk;
+  logic trg_rec_valid;
+  logic [63:0] trg_rec_data;
+  logic pclk = 1'b0;
+  logic presetn = 1'b0;
+  logic [11:0] paddr = '0;
+  logic psel = 1'b0;
+  logic penable = 1'b0;
+  logic pwrite = 1'b0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+  logic irq;
+  logic test_clk = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [39:0] scan_in = '0;
+  logic [39:0] scan_out;
+
+  fec_analyzer dut (
+    .clk_lane(clk_lane),
+    .rst_n(rst_n),
+    .phy_rx_data(phy_rx_data),
+    .phy_rx_valid(phy_rx_valid),
+    .phy_ctl_slip(phy_ctl_slip),
+    .phy_ctl_precode(phy_ctl_precode),
+    .cap_clk(cap_clk),
+    .cap_tdata(cap_tdata),
+    .cap_tuser(cap_tuser),
+    .cap_tvalid(cap_tvalid),
+    .cap_tlast(cap_tlast),
+    .cap_tready(cap_tready),
+    .trg_clk(trg_clk),
+    .trg_rec_valid(trg_rec_valid),
+    .trg_rec_data(trg_rec_data),
+    .pclk(pclk),
+    .presetn(presetn),
+    .paddr(paddr),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .irq(irq),
+    .test_clk(test_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  link_transmitter tx (
+    .clk_lane(clk_lane),
+    .slip(phy_ctl_slip),
+    .precode(phy_ctl_precode),
+    .rx_data(phy_rx_data),
+    .rx_valid(phy_rx_valid)
+  );
+
+  // run settings
+  string test_name = "workload";
+  int unsigned seed = 1;
+  realtime period = 1.0;
+  realtime pclk_period = 10.013;
+  realtime pclk_offset;
+  int errors = 0;
+
+  // report a mismatch
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.1f ns] %s", $realtime, message);
+  endfunction
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 1.0;
+    tx.period = period;
+    forever begin
+      #(period / 2.0);
+      clk_lane = ~clk_lane;
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    pclk_offset = 1.0 + real'(seed % 89) / 10.0;
+    #(pclk_offset);
+    forever begin
+      #(pclk_period / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  // clock alignment, unknown outputs and reset windows
+  realtime lane_rise_time = 0;
+  realtime cap_rise_time = 0;
+  realtime cap_previous_rise = 0;
+  realtime trg_rise_time = 0;
+  bit cap_rose = 0;
+  bit trg_rose = 0;
+  longint lane_cycle = 0;
+  longint rst_fall_cycle = -1000;
+  longint rst_rise_cycle = -1000;
+  bit datapath_ready = 0;
+  bit apb_ready = 0;
+  int cap_edges = 0;
+
+  always @(posedge clk_lane) begin
+    lane_rise_time = $realtime;
+    lane_cycle++;
+  end
+
+  always @(posedge cap_clk) begin
+    cap_previous_rise = cap_rise_time;
+    cap_rise_time = $realtime;
+    cap_rose = 1;
+    cap_edges++;
+  end
+
+  always @(posedge trg_clk) begin
+    trg_rise_time = $realtime;
+    trg_rose = 1;
+  end
+
+  always @(negedge rst_n)
+    rst_fall_cycle = lane_cycle;
+
+  always @(posedge rst_n)
+    rst_rise_cycle = lane_cycle;
+
+  function automatic bit in_datapath_reset();
+    return (lane_cycle >= rst_fall_cycle + 12) && (rst_n == 1'b0 || lane_cycle < rst_rise_cycle + 40);
+  endfunction
+
+  // Check the divided clocks only once the datapath reset has acted, because the divider starts
+  // from an unknown state.
+  bit clock_check = 0;
+
+  always @(negedge clk_lane) begin
+    if (clock_check && cap_rose && cap_rise_time != lane_rise_time)
+      fail("cap_clk rose without a clk_lane rising edge");
+    if (clock_check && trg_rose && trg_rise_time != cap_rise_time)
+      fail("trg_clk rose without a cap_clk rising edge");
+    cap_rose = 0;
+    trg_rose = 0;
+
+    if (datapath_ready && $isunknown({cap_tvalid, trg_rec_valid, phy_ctl_slip, phy_ctl_precode}))
+      fail("datapath control output unknown");
+    if (in_datapath_reset()) begin
+      if (cap_tvalid)
+        fail("cap_tvalid high during the datapath reset");
+      if (trg_rec_valid)
+        fail("trg_rec_valid high during the datapath reset");
+      if (phy_ctl_slip != 0 || phy_ctl_precode != 0)
+        fail("phy_ctl outputs not zero during the datapath reset");
+    end
+  end
+
+  always @(negedge pclk)
+    if (apb_ready && $isunknown({pready, pslverr, irq}))
+      fail("APB control output unknown");
+
+  // capture stream sink and flit scoreboard
+  ready_mode_t ready_mode = READY_ALWAYS;
+  int ready_count = 0;
+  bit capture_enabled = 0;
+  realtime last_ready_low = -1.0e9;
+  int stall_length = 0;
+  bit stall_pending = 0;
+  int stall_next_id = -1;
+
+  // outputs sampled half a clk_lane cycle before each cap_clk edge
+  logic snap_valid;
+  logic snap_last;
+  logic snap_ready;
+  logic [1023:0] snap_data;
+  logic [63:0] snap_user;
+  logic previous_valid = 0;
+  logic previous_ready = 1;
+  logic previous_last;
+  logic [1023:0] previous_data;
+  logic [63:0] previous_user;
+  bit in_flit = 0;
+  logic [1023:0] first_beat;
+  realtime beat_launch = 0;
+
+  // epoch bookkeeping, restarted by every datapath reset
+  bit epoch_fresh = 1;
+  int cap_next_id = 0;
+  int last_seq = -1;
+  int last_found = -1;
+  realtime last_capture_time = 0;
+  int captured_total = 0;
+  int garbage_total = 0;
+  int capture_drops = 0;
+  bit counts_inexact = 0;
+  bit garbage_allowed = 0;
+
+  int proc_count = 0;
+  int proc_id [MAX_SEQ];
+  verdict_t proc_verdict [MAX_SEQ];
+  logic [1:0] proc_width [MAX_SEQ];
+  logic [6:0] proc_log_index [MAX_SEQ];
+  bit proc_written [MAX_SEQ];
+  bit proc_log_known [MAX_SEQ];
+
+  log_mode_t log_mode = LOG_WRITTEN;
+  int log_next = 0;
+  int log_id [128];
+  int trigger_id = -1;
+  int written_after_trigger = 0;
+  int trigger_log_index = -1;
+
+  // figures
+  bit measure = 0;
+  real latency_max = 0;
+  real interval_sum = 0;
+  int interval_count = 0;
+
+  // watched correction, for counts taken during traffic
+  int watch_index = -1;
+  logic [7:0] watch_magnitude = 0;
+  int watch_count = 0;
+
+  function automatic bit ready_value();
+    ready_count++;
+    case (ready_mode)
+      READY_RANDOM:
+        return rng_below(2) == 0;
+      READY_STALLS:
+        return (ready_count % 96) >= 48;
+      READY_ALTERNATE:
+        return ready_count[0];
+      READY_FIRST_BEAT:
+        return !(cap_tvalid && !cap_tlast && rng_below(2) == 0);
+      READY_MOSTLY:
+        return rng_below(10) != 0;
+      default:
+        return 1'b1;
+    endcase
+  endfunction
+
+  always @(negedge clk_lane) begin
+    if (!cap_clk)
+      cap_tready = ready_value();
+    snap_valid = cap_tvalid;
+    snap_last = cap_tlast;
+    snap_data = cap_tdata;
+    snap_user = cap_tuser;
+    snap_ready = cap_tready;
+  end
+
+  function automatic void epoch_start();
+    epoch_fresh = 1;
+    last_seq = -1;
+    last_found = -1;
+    proc_count = 0;
+    capture_drops = 0;
+    counts_inexact = 0;
+    log_next = 0;
+    for (int k = 0; k < 128; k++)
+      log_id[k] = -1;
+    in_flit = 0;
+    previous_valid = 0;
+    previous_ready = 1;
+  endfunction
+
+  function automatic bit droppable(int id);
+    return (tx.sent_flags[id] & (tx.MAY_DROP | tx.MUST_DROP)) != 0;
+  endfunction
+
+  // add one processed flit to the epoch
+  function automatic void add_processed(int seq, int id, verdict_t verdict, logic [1:0] width, bit written,
+                                        logic [6:0] log_index, bit log_known);
+    if (seq >= MAX_SEQ) begin
+      counts_inexact = 1;
+      return;
+    end
+    proc_id[seq] = id;
+    proc_verdict[seq] = verdict;
+    proc_width[seq] = width;
+    proc_written[seq] = written;
+    proc_log_index[seq] = log_index;
+    proc_log_known[seq] = log_known;
+    if (seq + 1 > proc_count)
+      proc_count = seq + 1;
+    if (watch_index >= 0 && id >= 0)
+      for (int c = 0; c < 3; c++)
+        if (verdict.corrected[c] && verdict.index[c] == 8'(watch_index) && verdict.magnitude[c] == watch_magnitude)
+          watch_count++;
+  endfunction
+
+  // point at the nearest sent flit
+  function automatic void show_difference(flit_t data, int first);
+    int best;
+    int best_equal;
+    int equal;
+    int shown;
+    best = first;
+    best_equal = -1;
+    for (int id = (first > 8 ? first - 8 : 0); id < tx.sent_count && id < first + 24; id++) begin
+      equal = 0;
+      for (int i = 0; i < 256; i++)
+        equal += (data[8*i +: 8] == tx.sent_fixed[id][8*i +: 8]);
+      if (equal > best_equal) begin
+        best = id;
+        best_equal = equal;
+      end
+    end
+    $display("    nearest sent flit %0d (next expected %0d): %0d of 256 bytes equal", best, first, best_equal);
+    shown = 0;
+    for (int i = 0; i < 256 && shown < 4; i++)
+      if (data[8*i +: 8] != tx.sent_fixed[best][8*i +: 8]) begin
+        $display("    byte %0d: got %02h, expected %02h", i, data[8*i +: 8], tx.sent_fixed[best][8*i +: 8]);
+        shown++;
+      end
+  endfunction
+
+  function automatic void check_flit(flit_t data, logic [63:0] user, realtime launch);
+    int found;
+    int first;
+    int seq;
+    int gap;
+    int missing;
+    bit garbage_ok;
+    bit drops_possible;
+    verdict_t expected;
+    logic [6:0] log_index;
+    seq = int'(user[63:32]);
+    first = cap_next_id;
+    found = -1;
+    for (int id = first; id < tx.sent_count; id++) begin
+      if (!epoch_fresh && id >= first + SEARCH_WINDOW && !garbage_allowed && !droppable(first))
+        break;
+      if (tx.sent_fixed[id] == data) begin
+        found = id;
+        break;
+      end
+    end
+    captured_total++;
+    drops_possible = ($realtime - last_ready_low) < 200.0 * period;
+
+    // garbled flit
+    if (found < 0) begin
+      garbage_ok = garbage_allowed;
+      for (int id = first; id < tx.sent_count && id < first + 8; id++)
+        if (tx.sent_flags[id] & tx.GARBAGE)
+          garbage_ok = 1;
+      if (!garbage_ok) begin
+        fail($sformatf("captured flit (sequence %0d) matches no sent flit", seq));
+        if (first < tx.sent_count)
+          show_difference(data, first);
+      end else if (user[0]) begin
+        fail($sformatf("garbled flit (sequence %0d) passed with its CRC matching", seq));
+      end
+      garbage_total++;
+      if (user[16])
+        log_next = (int'(user[15:9]) + 1) % 128;
+      if (!epoch_fresh && seq != last_seq + 1 && !drops_possible)
+        fail($sformatf("sequence number %0d after %0d", seq, last_seq));
+      expected = '0;
+      expected[6:0] = user[6:0];
+      add_processed(seq, -1, expected, user[8:7], user[16], user[15:9], 1'b1);
+      counts_inexact |= (seq != last_seq + 1);
+      last_seq = seq;
+      epoch_fresh = 0;
+      return;
+    end
+
+    // dropped and skipped flits
+    missing = found - first;
+    if (epoch_fresh) begin
+      if (!tx.sent_after_os[found])
+        fail($sformatf("first flit after reset (%0d) does not follow an ordered set", found));
+      if (seq != 0 && !drops_possible)
+        fail($sformatf("first flit after reset has sequence number %0d", seq));
+      counts_inexact |= (seq != 0);
+    end else begin
+      gap = seq - last_seq - 1;
+      if (gap < 0)
+        fail($sformatf("sequence number %0d after %0d", seq, last_seq));
+      else if (gap > 0 && !drops_possible)
+        fail($sformatf("%0d flits processed but not captured with cap_tready high (flit %0d)", gap, found));
+      else if (gap > missing)
+        fail($sformatf("sequence number jumps by %0d over %0d missing flits", gap + 1, missing));
+      else if (gap == missing && missing > 0) begin
+        for (int id = first; id < found; id++) begin
+          if (tx.sent_flags[id] & tx.GARBAGE)
+            counts_inexact = 1;
+          add_processed(last_seq + 1 + id - first, id, tx.sent_verdict[id], tx.sent_width[id],
+                        log_mode == LOG_WRITTEN, 7'(log_next + id - first), log_mode == LOG_WRITTEN);
+        end
+        capture_drops += gap;
+        if (log_mode == LOG_WRITTEN)
+          log_next = (log_next + gap) % 128;
+        else
+          log_next = -1;
+      end else begin
+        for (int id = first; id < found; id++)
+          if (!droppable(id) && gap == 0)
+            fail($sformatf("flit %0d was dropped (flit %0d captured next, sequence %0d)", id, found, seq));
+        if (gap > 0) begin
+          counts_inexact = 1;
+          capture_drops += gap;
+          log_next = -1;
+        end
+      end
+    end
+    if (tx.sent_flags[found] & tx.MUST_DROP)
+      fail($sformatf("flit %0d should have been dropped and was captured", found));
+
+    // After a long stall on the last beat of a flit, the next flit waits in the buffer. A stall on a
+    // first beat leaves the buffer half taken by the second beat, so the next flit may be dropped.
+    if (stall_next_id >= 0) begin
+      if (found != stall_next_id)
+        fail($sformatf("after a long stall flit %0d followed flit %0d", found, stall_next_id - 1));
+      stall_next_id = -1;
+    end
+    if (stall_pending) begin
+      stall_pending = 0;
+      stall_next_id = found + 1;
+    end
+
+    // verdict and fields
+    expected = tx.sent_verdict[found];
+    if (user[6:0] != expected[6:0])
+      fail($sformatf("flit %0d TUSER verdict %02h, expected %02h", found, user[6:0], expected[6:0]));
+    if (user[8:7] != tx.sent_width[found])
+      fail($sformatf("flit %0d TUSER width %0d, expected %0d", found, user[8:7], tx.sent_width[found]));
+    if (user[31:17] != 0)
+      fail($sformatf("flit %0d TUSER bits 31:17 are %h", found, user[31:17]));
+    log_index = user[15:9];
+    if (log_mode == LOG_WRITTEN && !user[16])
+      fail($sformatf("flit %0d not written to the replay log", found));
+    if (log_mode == LOG_HELD && user[16])
+      fail($sformatf("flit %0d written to a frozen replay log", found));
+    if (user[16]) begin
+      if (log_next >= 0 && int'(log_index) != log_next)
+        fail($sformatf("flit %0d replay log index %0d, expected %0d", found, log_index, log_next));
+      log_next = (int'(log_index) + 1) % 128;
+      log_id[log_index] = found;
+      if (trigger_id >= 0 && found > trigger_id)
+        written_after_trigger++;
+    end
+    if (trigger_id == -2 && expected.uncorrectable != 0) begin
+      trigger_id = found;
+      trigger_log_index = user[16] ? int'(log_index) : -1;
+    end
+    add_processed(seq, found, expected, tx.sent_width[found], user[16], log_index, 1'b1);
+
+    // figures
+    if (measure) begin
+      if (real'(launch - tx.sent_time[found]) / (2.0 * period) > latency_max)
+        latency_max = real'(launch - tx.sent_time[found]) / (2.0 * period);
+      if (last_found == found - 1 && !tx.sent_after_os[found]) begin
+        interval_sum += real'($realtime - last_capture_time) / (2.0 * period);
+        interval_count++;
+      end
+    end
+
+    last_found = found;
+    last_capture_time = $realtime;
+    cap_next_id = found + 1;
+    last_seq = seq;
+    epoch_fresh = 0;
+  endfunction
+
+  always @(posedge cap_clk) begin
+    if (!snap_ready) begin
+      last_ready_low = $realtime;
+      stall_length++;
+    end else begin
+      if (stall_length >= 40 && snap_valid && in_flit)
+        stall_pending = 1;
+      stall_length = 0;
+    end
+    if (capture_enabled) begin
+      if (previous_valid && !previous_ready) begin
+        if (!snap_valid)
+          fail("cap_tvalid fell before its beat was taken");
+        else if (snap_data != previous_data || snap_user != previous_user || snap_last != previous_last)
+          fail("cap_tdata, cap_tuser or cap_tlast changed while cap_tready was low");
+      end
+      if (snap_valid && (!previous_valid || previous_ready))
+        beat_launch = cap_previous_rise;
+      if (snap_valid && snap_ready) begin
+        if (!in_flit) begin
+          if (snap_last)
+            fail("cap_tlast high on the first beat of a flit");
+          else if (snap_user != 0)
+            fail($sformatf("cap_tuser %h on the first beat of a flit", snap_user));
+          first_beat = snap_data;
+          in_flit = !snap_last;
+        end else begin
+          if (!snap_last) begin
+            fail("second beat of a flit without cap_tlast");
+            first_beat = snap_data;
+          end else begin
+            in_flit = 0;
+            check_flit({snap_data, first_beat}, snap_user, beat_launch);
+          end
+        end
+      end
+      previous_valid = snap_valid;
+      previous_ready = snap_ready;
+      previous_last = snap_last;
+      previous_data = snap_data;
+      previous_user = snap_user;
+    end
+  end
+
+  // trigger records
+  logic snap_record_valid;
+  logic [63:0] snap_record;
+  bit records_enabled = 0;
+  bit record_half = 0;
+  logic [63:0] record_summary;
+  logic [63:0] pair_summary [$];
+  logic [63:0] pair_position [$];
+  realtime last_record_time = 0;
+
+  always @(negedge clk_lane) begin
+    snap_record_valid = trg_rec_valid;
+    snap_record = trg_rec_data;
+  end
+
+  always @(posedge trg_clk) begin
+    if (records_enabled) begin
+      if (snap_record_valid) begin
+        last_record_time = $realtime;
+        if (!record_half) begin
+          if (snap_record[63:62] != 2'b01)
+            fail($sformatf("record %h where a summary record was expected", snap_record));
+          else begin
+            record_summary = snap_record;
+            record_half = 1;
+          end
+        end else begin
+          if (snap_record[63:62] != 2'b10)
+            fail($sformatf("summary record not followed by its position record (%h)", snap_record));
+          else begin
+            pair_summary.push_back(record_summary);
+            pair_position.push_back(snap_record);
+          end
+          record_half = 0;
+        end
+      end else if (record_half) begin
+        fail("position record missing after its summary record");
+        record_half = 0;
+      end
+    end
+  end
+
+  // slip requests
+  int slip_count [8];
+  longint slip_last [8];
+  logic [7:0] slip_previous = 0;
+  int slip_total = 0;
+
+  initial
+    for (int n = 0; n < 8; n++) begin
+      slip_count[n] = 0;
+      slip_last[n] = -100000;
+    end
+
+  always @(negedge clk_lane) begin
+    for (int n = 0; n < 8; n++) begin
+      if (phy_ctl_slip[n] && slip_previous[n])
+        fail($sformatf("phy_ctl_slip[%0d] high for more than one cycle", n));
+      if (phy_ctl_slip[n] && !slip_previous[n]) begin
+        if (lane_cycle - slip_last[n] < 512)
+          fail($sformatf("lane %0d slipped again after %0d cycles", n, lane_cycle - slip_last[n]));
+        slip_last[n] = lane_cycle;
+        slip_count[n]++;
+        slip_total++;
+      end
+    end
+    slip_previous = phy_ctl_slip;
+  end
+
+  // apply every datapath reset to the monitors
+  always @(negedge rst_n) begin
+    capture_enabled = 0;
+    records_enabled = 0;
+    record_half = 0;
+  end
+
+  // Restart the monitors only once the reset has surely reached the flit and log domains, because
+  // a flit or record in flight may still leave the ports for a few cycles after rst_n falls.
+  always @(posedge rst_n) begin
+    while (lane_cycle < rst_fall_cycle + 12)
+      @(posedge clk_lane);
+    epoch_start();
+    pair_summary.delete();
+    pair_position.delete();
+    capture_enabled = 1;
+    records_enabled = 1;
+  end
+
+  // APB master
+  bit apb_abort_on_reset = 1;
+
+  // one bus sequencer, so that the bus waveform code exists once
+  event apb_start;
+  event apb_finish;
+  bit request_write;
+  bit request_immediate;
+  logic [11:0] request_address;
+  logic [31:0] request_wdata;
+  logic [31:0] reply_data;
+  bit reply_error;
+  bit reply_aborted;
+
+  initial forever begin
+    int waits;
+    @(apb_start);
+    waits = 0;
+    reply_aborted = 0;
+    if (!request_immediate) begin
+      @(posedge pclk);
+      #0.5;
+    end
+    psel = 1;
+    penable = 0;
+    pwrite = request_write;
+    paddr = request_address;
+    pwdata = request_wdata;
+    @(posedge pclk);
+    #0.5;
+    penable = 1;
+    forever begin
+      @(negedge pclk);
+      if (!presetn && apb_abort_on_reset) begin
+        reply_aborted = 1;
+        break;
+      end
+      if (pready === 1'b1)
+        break;
+      waits++;
+      if (waits > 3000) begin
+        fail($sformatf("APB access to %03h never completed", request_address));
+        reply_aborted = 1;
+        break;
+      end
+    end
+    reply_data = prdata;
+    reply_error = pslverr;
+    if (!reply_aborted)
+      @(posedge pclk);
+    #0.5;
+    psel = 0;
+    penable = 0;
+    pwrite = 0;
+    ->apb_finish;
+  end
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              input bit immediate, output logic [31:0] rdata, output bit error,
+                              output bit aborted);
+    request_write = write;
+    request_address = address;
+    request_wdata = wdata;
+    request_immediate = immediate;
+    ->apb_start;
+    @(apb_finish);
+    rdata = reply_data;
+    error = reply_error;
+    aborted = reply_aborted;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit error);
+    bit aborted;
+    apb_transfer(0, address, '0, 0, data, error, aborted);
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output bit error);
+    logic [31:0] unused;
+    bit aborted;
+    apb_transfer(1, address, data, 0, unused, error, aborted);
+  endtask
+
+  task automatic read_ok(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_read(address, data, error);
+    if (error)
+      fail($sformatf("read of %03h ended with PSLVERR", address));
+  endtask
+
+  task automatic write_ok(input logic [11:0] address, input logic [31:0] data);
+    bit error;
+    apb_write(address, data, error);
+    if (error)
+      fail($sformatf("write of %03h ended with PSLVERR", address));
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask,
+                             input string name);
+    logic [31:0] data;
+    read_ok(address, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("%s reads %h, expected %h (mask %h)", name, data, value, mask));
+  endtask
+
+  task automatic expect_slverr(input bit write, input logic [11:0] address, input string name);
+    logic [31:0] data;
+    bit error;
+    if (write)
+      apb_write(address, 32'h0, error);
+    else
+      apb_read(address, data, error);
+    if (!error)
+      fail($sformatf("%s ended without PSLVERR", name));
+  endtask
+
+  // completion of a forked side sequence
+  bit side_done = 1;
+
+  task automatic wait_side();
+    while (!side_done)
+      @(posedge clk_lane);
+  endtask
+
+  task automatic wait_lane(int cycles);
+    repeat (cycles) @(posedge clk_lane);
+  endtask
+
+  task automatic wait_flits(int count);
+    int target;
+    longint limit;
+    target = captured_total + count;
+    limit = lane_cycle + 64 * count + 4000;
+    while (captured_total < target && lane_cycle < limit)
+      @(posedge clk_lane);
+    if (captured_total < target)
+      fail($sformatf("capture stream stopped (%0d of %0d flits)", count - (target - captured_total), count));
+  endtask
+
+  task automatic wait_sent(int count);
+    int target;
+    target = tx.sent_count + count;
+    while (tx.sent_count < target)
+      @(posedge clk_lane);
+  endtask
+
+  task automatic wait_os(int count);
+    int target;
+    target = tx.os_count + count;
+    while (tx.os_count < target)
+      @(posedge clk_lane);
+  endtask
+
+  task automatic wait_plan_done();
+    while (tx.error_plan.size() > 0 || tx.given_raw.size() > 0)
+      @(posedge clk_lane);
+  endtask
+
+  // let every errored flit reach the counters, maps and records
+  task automatic drain();
+    tx.random_error_percent = 0;
+    wait_plan_done();
+    wait_flits(24);
+    while ($realtime - last_record_time < 400.0 * period)
+      @(posedge clk_lane);
+  endtask
+
+  task automatic wait_pstatus_clear();
+    logic [31:0] data;
+    bit error;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(PSTATUS, data, error);
+      polls++;
+    end while (data[0] && polls < 200);
+    if (data[0])
+      fail("PSTATUS.DP_RESET never cleared");
+  endtask
+
+  task automatic reset_all();
+    epoch_start();
+    capture_enabled = 0;
+    records_enabled = 0;
+    rst_n = 0;
+    presetn = 0;
+    wait_lane(30);
+    clock_check = 1;
+    repeat (5) @(posedge pclk);
+    #1.3;
+    presetn = 1;
+    wait_lane(7);
+    #0.3;
+    rst_n = 1;
+    datapath_ready = 1;
+    apb_ready = 1;
+    wait_lane(100);
+  endtask
+
+  task automatic start_link(int os_interval, int lags []);
+    tx.os_interval = os_interval;
+    for (int n = 0; n < 8; n++)
+      tx.lag[n] = lags[n];
+    tx.width = 8;
+    tx.lane_on = 8'hFF;
+    tx.force_os = 1;
+    tx.running = 1;
+  endtask
+
+  task automatic wait_first_flit();
+    longint limit;
+    limit = lane_cycle + 20000;
+    while (epoch_fresh && lane_cycle < limit)
+      @(posedge clk_lane);
+    if (epoch_fresh)
+      fail("no flit captured after link start");
+  endtask
+
+  // Pause random errors during the clear, because updates that arrive during its 128 clk_log
+  // cycles wait in the burst queue and would overflow it. A clear still running from the
+  // datapath reset is waited out first, so that no update counts after the one started here.
+  task automatic map_clear();
+    logic [31:0] data;
+    int polls;
+    int percent;
+    percent = tx.random_error_percent;
+    tx.random_error_percent = 0;
+    wait_flits(20);
+    polls = 0;
+    do begin
+      read_ok(STATUS, data);
+      polls++;
+    end while (data[20] && polls < 100);
+    wait_flits(8);
+    write_ok(CTRL, 32'h2);
+    polls = 0;
+    do begin
+      read_ok(STATUS, data);
+      polls++;
+    end while (data[20] && polls < 100);
+    if (data[20])
+      fail("map clear never finished");
+    map_base_seq = proc_count;
+    note($sformatf("maps cleared at flit sequence %0d", map_base_seq));
+    tx.random_error_percent = percent;
+  endtask
+
+  int map_base_seq = 0;
+
+  // predicted map counters since the last clear
+  function automatic void predict_maps(ref longint unsigned counts [int], output bit exact);
+    int lane;
+    int position;
+    int width;
+    int key;
+    verdict_t v;
+    exact = !counts_inexact;
+    for (int seq = map_base_seq; seq < proc_count; seq++) begin
+      v = proc_verdict[seq];
+      if (proc_id[seq] < 0) begin
+        if (v.corrected != 0)
+          exact = 0;
+        continue;
+      end
+      width = (proc_width[seq] == 3) ? 8 : (proc_width[seq] == 2) ? 4 : 2;
+      for (int c = 0; c < 3; c++)
+        if (v.corrected[c]) begin
+          lane = int'(v.index[c]) % width;
+          position = (int'(v.index[c]) / width) % 32;
+          key = lane * 128 + position * 4 + int'(error_class(v.magnitude[c], v.crc_ok));
+          if (counts.exists(key))
+            counts[key]++;
+          else
+            counts[key] = 1;
+        end
+    end
+  endfunction
+
+  // list the flits predicted to update one counter
+  function automatic void show_map_updates(int key);
+    verdict_t v;
+    int width;
+    for (int seq = 0; seq < proc_count; seq++) begin
+      v = proc_verdict[seq];
+      width = (proc_width[seq] == 3) ? 8 : (proc_width[seq] == 2) ? 4 : 2;
+      for (int c = 0; c < 3; c++)
+        if (v.corrected[c] && proc_id[seq] >= 0
+            && (int'(v.index[c]) % width) * 128 + ((int'(v.index[c]) / width) % 32) * 4
+               + int'(error_class(v.magnitude[c], v.crc_ok)) == key)
+          $display("    update from flit sequence %0d (flit %0d, byte %0d)%s", seq, proc_id[seq], v.index[c],
+                   seq < map_base_seq ? ", before the clear" : "");
+    end
+  endfunction
+
+  task automatic read_map(int key, output logic [63:0] value, output bit error, input bit high);
+    logic [31:0] low_word;
+    logic [31:0] high_word;
+    bit write_error;
+    apb_write(MAP_ADDR, 32'(key), write_error);
+    apb_read(MAP_DATA_LO, low_word, error);
+    high_word = '0;
+    if (high && !error)
+      read_ok(MAP_DATA_HI, high_word);
+    value = {high_word, low_word};
+  endtask
+
+  task automatic check_maps(int limit, int bundle_drops);
+    longint unsigned counts [int];
+    int keys [$];
+    bit exact;
+    logic [63:0] value;
+    bit error;
+    int key;
+    predict_maps(counts, exact);
+    if (!exact || bundle_drops != 0) begin
+      note("map counters not compared: prediction is not exact");
+      return;
+    end
+    foreach (counts[k])
+      keys.push_back(k);
+    keys.shuffle();
+    while (keys.size() > limit)
+      void'(keys.pop_back());
+    for (int k = 0; k < 3; k++) begin
+      key = rng_below(1024);
+      if (!counts.exists(key))
+        keys.push_back(key);
+    end
+    note($sformatf("comparing %0d map counters", keys.size()));
+    foreach (keys[k]) begin
+      read_map(keys[k], value, error, k % 4 == 0);
+      if (error)
+        fail($sformatf("map read of lane %0d position %0d class %0d ended with PSLVERR",
+                       keys[k] / 128, (keys[k] / 4) % 32, keys[k] % 4));
+      else if (value[31:0] != (counts.exists(keys[k]) ? 32'(counts[keys[k]]) : 32'd0)
+               || (k % 4 == 0 && value[63:32] != 0))
+      begin
+        fail($sformatf("map lane %0d position %0d class %0d reads %0d, expected %0d",
+                       keys[k] / 128, (keys[k] / 4) % 32, keys[k] % 4, value,
+                       counts.exists(keys[k]) ? counts[keys[k]] : 0));
+        show_map_updates(keys[k]);
+      end
+    end
+  endtask
+
+  // compare records with the processed flits
+  function automatic int check_records();
+    int previous;
+    int seq;
+    int errored;
+    int received;
+    int pair;
+    verdict_t v;
+    logic [63:0] summary;
+    logic [63:0] position;
+    previous = -1;
+    received = 0;
+    for (pair = 0; pair < pair_summary.size(); pair++) begin
+      summary = pair_summary[pair];
+      position = pair_position[pair];
+      seq = int'(summary[31:0]);
+      if (seq <= previous || seq >= proc_count) begin
+        fail($sformatf("record for flit sequence %0d out of order or unknown", seq));
+        continue;
+      end
+      previous = seq;
+      received++;
+      v = proc_verdict[seq];
+      if (v[6:0] == 7'h01) begin
+        fail($sformatf("record for clean flit sequence %0d", seq));
+        continue;
+      end
+      if (summary[38:32] != v[6:0] || summary[40:39] != proc_width[seq] || summary[61:49] != 0)
+        fail($sformatf("summary record %h does not match flit sequence %0d (verdict %02h width %0d)",
+                       summary, seq, v[6:0], proc_width[seq]));
+      if (proc_log_known[seq] && (summary[48] != proc_written[seq]
+                                  || (proc_written[seq] && summary[47:41] != proc_log_index[seq])))
+        fail($sformatf("summary record %h log fields, expected written %0d index %0d",
+                       summary, proc_written[seq], proc_log_index[seq]));
+      if (proc_id[seq] >= 0) begin
+        for (int c = 0; c < 3; c++) begin
+          if (v.corrected[c]) begin
+            if (position[20*c +: 20] != {1'b1, 1'b0, error_class(v.magnitude[c], v.crc_ok), v.magnitude[c], v.index[c]})
+              fail($sformatf("position record %h codeword %0d, expected byte %0d magnitude %02h class %0d",
+                             position, c, v.index[c], v.magnitude[c], error_class(v.magnitude[c], v.crc_ok)));
+          end else if (position[20*c +: 20] != 0) begin
+            fail($sformatf("position record %h has fields for uncorrected codeword %0d", position, c));
+          end
+        end
+        if (position[61:60] != 0)
+          fail($sformatf("position record %h bits 61:60 not zero", position));
+      end
+    end
+    errored = 0;
+    for (seq = 0; seq < proc_count; seq++)
+      if (proc_verdict[seq][6:0] != 7'h01)
+        errored++;
+    return errored - received;
+  endfunction
+
+  // predicted counters of the epoch
+  function automatic void predict_counters(output int flits, output int clean, output int corrected,
+                                           output int uncorrectable, output int crc_fail, output bit [7:0] irq_bits);
+    verdict_t v;
+    flits = proc_count;
+    clean = 0;
+    corrected = 0;
+    uncorrectable = 0;
+    crc_fail = 0;
+    irq_bits = 0;
+    for (int seq = 0; seq < proc_count; seq++) begin
+      v = proc_verdict[seq];
+      if (v[6:0] == 7'h01)
+        clean++;
+      corrected += $countones(v.corrected);
+      uncorrectable += $countones(v.uncorrectable);
+      if (!v.crc_ok)
+        crc_fail++;
+    end
+    irq_bits[0] = uncorrectable > 0;
+    irq_bits[1] = crc_fail > 0;
+    irq_bits[2] = capture_drops > 0;
+  endfunction
+
+  task automatic read_bounded(input logic [11:0] address, input string name, input bit clean_count);
+    int low;
+    int high;
+    int dummy;
+    int value_low;
+    int value_high;
+    logic [31:0] data;
+    bit [7:0] unused;
+    predict_counters(low, value_low, dummy, dummy, dummy, unused);
+    read_ok(address, data);
+    predict_counters(high, value_high, dummy, dummy, dummy, unused);
+    if (clean_count) begin
+      low = value_low;
+      high = value_high;
+    end
+    if (int'(data) < low || int'(data) > high + 4)
+      fail($sformatf("%s reads %0d, expected %0d to %0d", name, data, low, high + 4));
+  endtask
+
+  // expectations for the final checks, set by each run
+  int expect_align_min = 0;
+  int expect_align_max = 0;
+  int expect_width_min = 0;
+  int expect_width_max = 0;
+  int expect_bundle_min = 0;
+  int expect_bundle_max = 0;
+  bit expect_irq = 1;
+  bit expect_auto_freeze = 0;
+  bit expect_record_drops = 0;
+  int map_reads = 0;
+  int final_bundle_drops = 0;
+  int final_record_drops = 0;
+
+  // compare every counter with the scoreboard
+  task automatic check_counters();
+    int flits;
+    int clean;
+    int corrected;
+    int uncorrectable;
+    int crc_fail;
+    int missing;
+    bit [7:0] irq_bits;
+    logic [31:0] data;
+    logic [31:0] enable;
+    predict_counters(flits, clean, corrected, uncorrectable, crc_fail, irq_bits);
+    if (counts_inexact)
+      note("flit counters compared with bounds only: some captured flits could not be placed");
+    read_bounded(FLIT_COUNT, "FLIT_COUNT", 0);
+    read_bounded(CLEAN_COUNT, "CLEAN_COUNT", 1);
+    if (!counts_inexact) begin
+      read_expect(CORRECTED_CW, 32'(corrected), '1, "CORRECTED_CW");
+      read_expect(UNCORRECTABLE_CW, 32'(uncorrectable), '1, "UNCORRECTABLE_CW");
+      read_expect(CRC_FAIL, 32'(crc_fail), '1, "CRC_FAIL");
+      read_expect(CAP_DROP, 32'(capture_drops), '1, "CAP_DROP");
+    end
+    read_ok(BUNDLE_DROP, data);
+    final_bundle_drops = int'(data);
+    if (final_bundle_drops < expect_bundle_min || final_bundle_drops > expect_bundle_max)
+      fail($sformatf("BUNDLE_DROP reads %0d, expected %0d to %0d", final_bundle_drops, expect_bundle_min, expect_bundle_max));
+    read_ok(RECORD_DROP, data);
+    final_record_drops = int'(data);
+    missing = check_records();
+    if (!counts_inexact && missing != final_record_drops)
+      fail($sformatf("RECORD_DROP reads %0d, but %0d record pairs are missing", final_record_drops, missing));
+    if (expect_record_drops && final_record_drops == 0)
+      fail("no record pair dropped");
+    read_ok(ALIGN_ERR, data);
+    if (int'(data) < expect_align_min || int'(data) > expect_align_max)
+      fail($sformatf("ALIGN_ERR reads %0d, expected %0d to %0d", data, expect_align_min, expect_align_max));
+    irq_bits[5] = data != 0;
+    read_ok(WIDTH_ERR, data);
+    if (int'(data) < expect_width_min || int'(data) > expect_width_max)
+      fail($sformatf("WIDTH_ERR reads %0d, expected %0d to %0d", data, expect_width_min, expect_width_max));
+    irq_bits[6] = data != 0;
+    irq_bits[3] = final_bundle_drops != 0;
+    irq_bits[4] = final_record_drops != 0;
+    irq_bits[7] = expect_auto_freeze;
+    note($sformatf("epoch: %0d flits processed, %0d clean, %0d corrected and %0d uncorrectable codewords, %0d CRC failures, %0d capture drops, %0d record pairs, %0d record drops, %0d bundle drops",
+                   flits, clean, corrected, uncorrectable, crc_fail, capture_drops, pair_summary.size(), final_record_drops, final_bundle_drops));
+    if (expect_irq && !counts_inexact) begin
+      read_expect(IRQ_STATUS, 32'(irq_bits), '1, "IRQ_STATUS");
+      read_ok(IRQ_ENABLE, enable);
+      @(negedge pclk);
+      if (irq !== |(irq_bits & enable[7:0]))
+        fail($sformatf("irq is %b with IRQ_STATUS %h and IRQ_ENABLE %h", irq, irq_bits, enable));
+    end
+  endtask
+
+  task automatic check_link(bit [7:0] lanes, int width_code);
+    read_expect(STATUS, {13'd0, 2'(width_code), 1'b1, lanes, lanes}, 32'h0007_FFFF, "STATUS");
+  endtask
+
+  // error kinds with a single correction
+  task automatic plan_errors(error_kind_t kinds [], int each, int spacing);
+    error_spec_t spec;
+    for (int k = 0; k < each; k++)
+      foreach (kinds[i]) begin
+        spec = '{kind: kinds[i], byte_index: 0, magnitude: 8'd0};
+        tx.error_plan.push_back(spec);
+        for (int s = 0; s < spacing; s++)
+          tx.error_plan.push_back('{kind: ERR_NONE, byte_index: 0, magnitude: 8'd0});
+      end
+  endtask
+
+  task automatic plan_fixed(error_kind_t kind, int byte_index, logic [7:0] magnitude, int count, int spacing);
+    for (int k = 0; k < count; k++) begin
+      tx.error_plan.push_back('{kind: kind, byte_index: byte_index, magnitude: magnitude});
+      for (int s = 0; s < spacing; s++)
+        tx.error_plan.push_back('{kind: ERR_NONE, byte_index: 0, magnitude: 8'd0});
+    end
+  endtask
+
+  task automatic finish_run();
+    if (slip_total != 0 && test_name != "lock")
+      fail($sformatf("%0d unexpected slip requests", slip_total));
+    note($sformatf("%0d flits sent, %0d captured, %0d garbled", tx.sent_count, captured_total, garbage_total));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // runs
+  int zero_lags [] = '{0, 0, 0, 0, 0, 0, 0, 0};
+
+  task automatic run_workload();
+    note("workload: sustained x8 at zero skew");
+    reset_all();
+    start_link(32, zero_lags);
+    wait_first_flit();
+    wait_pstatus_clear();
+    check_link(8'hFF, 3);
+    measure = 1;
+    wait_flits(3000);
+    measure = 0;
+    if (interval_count == 0) begin
+      fail("no flit interval measured");
+    end else begin
+      $display("FIGURE flit_interval_cycles %.2f", interval_sum / interval_count);
+      $display("FIGURE latency_cycles %.2f", latency_max);
+      if (interval_sum / interval_count > 2.0)
+        fail($sformatf("flit interval %.3f clk_flit cycles is over 2.0", interval_sum / interval_count));
+      if (latency_max > 11.0)
+        fail($sformatf("latency %.2f clk_flit cycles is over 11", latency_max));
+    end
+  endtask
+
+  task automatic run_errors();
+    int lags [] = '{0, 32, 64, 0, 32, 0, 64, 32};
+    error_kind_t all_kinds [] = '{ERR_BIT, ERR_PAIR, ERR_OTHER, ERR_UNCORR_EQUAL, ERR_UNCORR_FAR,
+                                  ERR_MISCORRECT, ERR_CRC_ONLY, ERR_CLASS3, ERR_THREE_CW};
+    error_kind_t narrow_kinds [] = '{ERR_BIT, ERR_PAIR, ERR_OTHER, ERR_THREE_CW, ERR_CLASS3};
+    note("errors: every error class at x8, x4 and x2");
+    reset_all();
+    start_link(16, lags);
+    wait_first_flit();
+    wait_pstatus_clear();
+    write_ok(IRQ_ENABLE, 32'hFF);
+    map_clear();
+
+    note("errors at x8");
+    plan_errors(all_kinds, 3, 1);
+    wait_plan_done();
+    wait_flits(8);
+
+    note("errors at x4");
+    tx.narrow_request = 4;
+    plan_errors(narrow_kinds, 2, 1);
+    wait_plan_done();
+    wait_flits(6);
+
+    note("errors at x2");
+    tx.narrow_request = 2;
+    plan_errors(narrow_kinds, 2, 1);
+    wait_plan_done();
+    wait_flits(4);
+
+    note("back to x8");
+    tx.widen_request = 8;
+    while (tx.width != 8)
+      @(posedge clk_lane);
+    wait_flits(20);
+    check_link(8'hFF, 3);
+    map_reads = 40;
+  endtask
+
+  task automatic after_errors();
+    note("clear IRQ_STATUS");
+    write_ok(IRQ_STATUS, 32'hFF);
+    read_expect(IRQ_STATUS, 32'h0, '1, "IRQ_STATUS after clearing");
+    @(negedge pclk);
+    if (irq !== 1'b0)
+      fail("irq still high after IRQ_STATUS was cleared");
+  endtask
+
+  task automatic run_width();
+    int lags [] = '{64, 0, 96, 32, 0, 64, 32 * DEPTH, 32 * (DEPTH - 1)};
+    error_kind_t kinds [] = '{ERR_BIT, ERR_PAIR, ERR_OTHER, ERR_CLASS3};
+    note("width: L0p changes under skew");
+    reset_all();
+    start_link(16, lags);
+    wait_first_flit();
+    wait_pstatus_clear();
+    tx.random_kinds = kinds;
+    tx.random_error_percent = 10;
+    wait_flits(30);
+
+    note("x8 to x4");
+    tx.narrow_request = 4;
+    wait_sent(30);
+    check_link(8'h0F, 2);
+    note("x4 to x2");
+    tx.narrow_request = 2;
+    wait_sent(20);
+    check_link(8'h03, 1);
+
+    note("x2 to x8, lane 4 returns 4 ns later and the others 1 to 3 ns");
+    tx.lag[2] = 64;
+    tx.lag[3] = 96;
+    tx.lag[4] = 128;
+    tx.lag[5] = 0;
+    tx.lag[6] = 32 * (DEPTH - 3);
+    tx.lag[7] = 32 * DEPTH;
+    tx.widen_request = 8;
+    while (tx.width != 8)
+      @(posedge clk_lane);
+    wait_flits(30);
+    check_link(8'hFF, 3);
+
+    note("lanes 4 to 7 stop inside a flit");
+    tx.after_os_width = 4;
+    tx.midflit_request = 8'hF0;
+    wait_sent(20);
+    check_link(8'h0F, 2);
+    tx.lag[4] = 32;
+    tx.lag[5] = 0;
+    tx.lag[6] = 96;
+    tx.lag[7] = 32;
+    tx.widen_request = 8;
+    while (tx.width != 8)
+      @(posedge clk_lane);
+    wait_flits(20);
+
+    note("lanes 6 and 7 stop at a flit boundary");
+    tx.illegal_request = 8'hC0;
+    tx.after_os_width = 4;
+    while (tx.width != 4)
+      @(posedge clk_lane);
+    wait_sent(12);
+    tx.widen_request = 8;
+    while (tx.width != 8)
+      @(posedge clk_lane);
+    wait_flits(20);
+    check_link(8'hFF, 3);
+    expect_width_min = 2;
+    expect_width_max = 2;
+    expect_irq = 0;
+  endtask
+
+  // per-lane delays with one lane early at zero and one at the full depth
+  int skew_lags [] = new[8];
+
+  function automatic void skew_config(int early);
+    int late;
+    late = (early + 1 + rng_below(7)) % 8;
+    for (int n = 0; n < 8; n++)
+      skew_lags[n] = 32 * (1 + rng_below(DEPTH));
+    skew_lags[early] = 0;
+    skew_lags[late] = 32 * DEPTH;
+  endfunction
+
+  task automatic change_skew();
+    int changes;
+    changes = tx.lag_changes;
+    for (int n = 0; n < 8; n++)
+      tx.lag_target[n] = skew_lags[n];
+    tx.lag_request = 1;
+    while (tx.lag_changes == changes)
+      @(posedge clk_lane);
+  endtask
+
+  task automatic run_skew();
+    logic [31:0] align_before;
+    logic [31:0] align_after;
+    error_kind_t kinds [] = '{ERR_BIT, ERR_OTHER, ERR_UNCORR_EQUAL};
+    note($sformatf("skew: %0d clk_lane cycles with each lane early in turn", DEPTH));
+    reset_all();
+    skew_config(0);
+    start_link(12, skew_lags);
+    wait_first_flit();
+    wait_pstatus_clear();
+    tx.random_kinds = kinds;
+    tx.random_error_percent = 5;
+    wait_flits(30);
+    read_expect(ALIGN_ERR, 32'd0, '1, "ALIGN_ERR after lock");
+    align_before = 0;
+    for (int early = 1; early < 8; early++) begin
+      skew_config(early);
+      note($sformatf("lane %0d early, delays %0d %0d %0d %0d %0d %0d %0d %0d", early,
+                     skew_lags[0] / 32, skew_lags[1] / 32, skew_lags[2] / 32, skew_lags[3] / 32,
+                     skew_lags[4] / 32, skew_lags[5] / 32, skew_lags[6] / 32, skew_lags[7] / 32));
+      change_skew();
+      wait_os(2);
+      wait_flits(16);
+      read_ok(ALIGN_ERR, align_after);
+      if (align_after <= align_before)
+        fail("skew change without an alignment error");
+      align_before = align_after;
+    end
+
+    note("one lane slips by a word");
+    for (int n = 0; n < 8; n++)
+      if (skew_lags[n] < 32 * DEPTH) begin
+        skew_lags[n] += 32;
+        break;
+      end
+    change_skew();
+    wait_os(2);
+    wait_flits(16);
+    read_ok(ALIGN_ERR, align_after);
+    if (align_after <= align_before)
+      fail("word slip without an alignment error");
+    align_before = align_after;
+
+    note($sformatf("skew of %0d cycles", DEPTH + 1));
+    for (int n = 0; n < 8; n++)
+      skew_lags[n] = 32 * rng_below(DEPTH);
+    skew_lags[2] = 0;
+    skew_lags[5] = 32 * (DEPTH + 1);
+    change_skew();
+    tx.garbage_os_left = 1000;
+    tx.drop_os_left = 1000;
+    wait_os(4);
+    read_ok(ALIGN_ERR, align_after);
+    if (align_after <= align_before)
+      fail($sformatf("skew of %0d cycles without an alignment error", DEPTH + 1));
+
+    note("back to a legal skew");
+    skew_lags[5] = 32 * DEPTH;
+    change_skew();
+    wait_os(2);
+    wait_flits(8);
+    read_ok(ALIGN_ERR, align_before);
+    wait_flits(30);
+    read_ok(ALIGN_ERR, align_after);
+    if (align_after != align_before)
+      fail($sformatf("ALIGN_ERR moved from %0d to %0d with a legal skew", align_before, align_after));
+    check_link(8'hFF, 3);
+    expect_align_min = int'(align_after);
+    expect_align_max = int'(align_after);
+    expect_width_max = 1000;
+    expect_irq = 0;
+  endtask
+
+  task automatic run_backpressure();
+    int lags [] = '{32, 0, 0, 64, 32, 0, 32, 0};
+    error_kind_t kinds [] = '{ERR_BIT, ERR_PAIR, ERR_OTHER, ERR_UNCORR_EQUAL, ERR_CLASS3};
+    ready_mode_t modes [] = '{READY_RANDOM, READY_STALLS, READY_ALTERNATE, READY_FIRST_BEAT, READY_MOSTLY};
+    note("backpressure: tready patterns");
+    reset_all();
+    start_link(16, lags);
+    wait_first_flit();
+    wait_pstatus_clear();
+    map_clear();
+    tx.random_kinds = kinds;
+    tx.random_error_percent = 20;
+    foreach (modes[m]) begin
+      note($sformatf("tready pattern %s", modes[m].name()));
+      ready_mode = modes[m];
+      wait_sent(80);
+      ready_mode = READY_ALWAYS;
+      wait_sent(6);
+    end
+    if (capture_drops == 0)
+      fail("no flit dropped at the capture port");
+    map_reads = 24;
+  endtask
+
+  task automatic run_apb();
+    logic [31:0] data;
+    logic [63:0] value;
+    bit error;
+    int low;
+    int high;
+    int lags [] = '{0, 32, 0, 32, 0, 32, 0, 32};
+    int key1;
+    int key2;
+    int key3;
+    int count;
+    int previous;
+    int index;
+    int word_index;
+    logic [11:0] unmapped [] = '{12'h008, 12'h00C, 12'h028, 12'h02C, 12'h05C, 12'h064, 12'h078, 12'h100, 12'hFFC};
+    note("apb: registers and their reset values");
+    reset_all();
+    wait_pstatus_clear();
+    read_expect(ID, ID_VALUE, '1, "ID");
+    read_expect(12'h003, ID_VALUE, '1, "ID with paddr[1:0] set");
+    read_expect(PSTATUS, 32'h0, '1, "PSTATUS");
+    read_expect(CTRL, 32'h0, '1, "CTRL");
+    read_expect(PRECODE, 32'h0, '1, "PRECODE");
+    read_expect(LOG_CTRL, 32'h0, '1, "LOG_CTRL");
+    read_expect(STATUS, 32'h0, 32'hFFEF_FFFF, "STATUS");
+    read_expect(IRQ_STATUS, 32'h0, '1, "IRQ_STATUS");
+    read_expect(IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE");
+    for (logic [11:0] address = FLIT_COUNT; address <= WIDTH_ERR; address += 4)
+      read_expect(address, 32'h0, '1, $sformatf("counter %03h", address));
+    read_expect(LOG_STATUS, 32'h0, '1, "LOG_STATUS");
+    read_expect(MAP_ADDR, 32'h0, '1, "MAP_ADDR");
+    read_expect(MAP_DATA_HI, 32'h0, '1, "MAP_DATA_HI");
+    read_expect(LOG_ADDR, 32'h0, '1, "LOG_ADDR");
+    expect_slverr(0, LOG_DATA, "LOG_DATA read while the log runs");
+
+    note("apb: writable fields");
+    write_ok(PRECODE, 32'hFFFF_FFA5);
+    read_expect(PRECODE, 32'hA5, '1, "PRECODE");
+    wait_lane(20);
+    if (phy_ctl_precode !== 8'hA5)
+      fail($sformatf("phy_ctl_precode is %h after PRECODE was written with A5", phy_ctl_precode));
+    write_ok(PRECODE, 32'h0);
+    wait_lane(20);
+    if (phy_ctl_precode !== 8'h00)
+      fail("phy_ctl_precode did not return to zero");
+    write_ok(IRQ_ENABLE, 32'hFFFF_FFFF);
+    read_expect(IRQ_ENABLE, 32'hFF, '1, "IRQ_ENABLE");
+    write_ok(MAP_ADDR, 32'hFFFF_FFFF);
+    read_expect(MAP_ADDR, 32'h3FF, '1, "MAP_ADDR");
+    write_ok(LOG_ADDR, 32'hFFFF_FFFF);
+    read_expect(LOG_ADDR, 32'h1FFF, '1, "LOG_ADDR");
+    write_ok(LOG_ADDR, 32'h0);
+    write_ok(LOG_CTRL, 32'hFFFF_FFFF);
+    read_expect(LOG_CTRL, 32'h3, '1, "LOG_CTRL");
+    write_ok(LOG_CTRL, 32'h0);
+    write_ok(CTRL, 32'hFFFF_FFFC);
+    read_expect(CTRL, 32'h0, '1, "CTRL");
+
+    note("apb: read-only registers ignore writes");
+    write_ok(ID, 32'h0);
+    read_expect(ID, ID_VALUE, '1, "ID after a write");
+    write_ok(STATUS, 32'hFFFF_FFFF);
+    read_expect(STATUS, 32'h0, 32'hFFEF_FFFF, "STATUS after a write");
+    write_ok(FLIT_COUNT, 32'h1234);
+    read_expect(FLIT_COUNT, 32'h0, '1, "FLIT_COUNT after a write");
+    write_ok(LOG_STATUS, 32'hFFFF_FFFF);
+    read_expect(LOG_STATUS, 32'h0, '1, "LOG_STATUS after a write");
+
+    note("apb: unmapped addresses");
+    foreach (unmapped[k]) begin
+      expect_slverr(0, unmapped[k], $sformatf("read of unmapped %03h", unmapped[k]));
+      expect_slverr(1, unmapped[k], $sformatf("write of unmapped %03h", unmapped[k]));
+    end
+
+    note("apb: link up");
+    start_link(16, lags);
+    wait_first_flit();
+    wait_flits(8);
+    check_link(8'hFF, 3);
+
+    note("apb: map access during a clear");
+    write_ok(CTRL, 32'h2);
+    apb_read(MAP_DATA_LO, data, error);
+    if (!error)
+      fail("MAP_DATA_LO read during a map clear ended without PSLVERR");
+    read_ok(STATUS, data);
+    do
+      read_ok(STATUS, data);
+    while (data[20]);
+    map_base_seq = proc_count;
+
+    // lane 2 position 5 class 1, updated on every flit
+    note("apb: one counter updated in consecutive cycles");
+    key2 = 2 * 128 + 5 * 4 + 1;
+    plan_fixed(ERR_FIXED, 42, 8'h0C, 100, 0);
+    wait_plan_done();
+    wait_flits(10);
+    read_map(key2, value, error, 1);
+    if (error || value != 64'd100)
+      fail($sformatf("counter after 100 back-to-back updates reads %0d (PSLVERR %0d)", value, error));
+
+    // lane 1 position 3 class 0, read and cleared during updates
+    note("apb: counter reads and a clear during updates");
+    key1 = 1 * 128 + 3 * 4 + 0;
+    watch_index = 25;
+    watch_magnitude = 8'h10;
+    watch_count = 0;
+    plan_fixed(ERR_FIXED, 25, 8'h10, 200, 0);
+    wait_sent(20);
+    apb_write(MAP_ADDR, 32'(key1), error);
+    previous = 0;
+    for (int k = 0; k < 4; k++) begin
+      low = watch_count;
+      apb_read(MAP_DATA_LO, data, error);
+      high = watch_count;
+      if (error || int'(data) < low - 8 || int'(data) > high + 2 || int'(data) < previous)
+        fail($sformatf("counter read during updates gave %0d, expected %0d to %0d and not below %0d",
+                       data, low - 8, high + 2, previous));
+      previous = int'(data);
+    end
+    low = watch_count;
+    apb_write(MAP_DATA_LO, 32'h0, error);
+    high = watch_count;
+    if (error)
+      fail("counter clear ended with PSLVERR");
+    wait_plan_done();
+    wait_flits(10);
+    count = watch_count;
+    read_map(key1, value, error, 1);
+    if (error || int'(value) < count - high - 2 || int'(value) > count - low + 8)
+      fail($sformatf("counter cleared during updates reads %0d, expected %0d to %0d",
+                     value, count - high - 2, count - low + 8));
+    watch_index = -1;
+
+    // lane 3 position 7 class 2, sparse updates across a map clear
+    note("apb: MAP_CLEAR while updates arrive");
+    key3 = 3 * 128 + 7 * 4 + 2;
+    watch_index = 59;
+    watch_magnitude = 8'h5A;
+    watch_count = 0;
+    plan_fixed(ERR_FIXED, 59, 8'h5A, 24, 9);
+    wait_sent(60);
+    low = watch_count;
+    write_ok(CTRL, 32'h2);
+    high = watch_count;
+    wait_plan_done();
+    wait_flits(10);
+    do
+      read_ok(STATUS, data);
+    while (data[20]);
+    count = watch_count;
+    read_map(key3, value, error, 1);
+    if (error || int'(value) < count - high - 2 || int'(value) > count - low + 8)
+      fail($sformatf("counter updated across MAP_CLEAR reads %0d, expected %0d to %0d",
+                     value, count - high - 2, count - low + 8));
+    read_map(key1, value, error, 1);
+    if (error || value != 0)
+      fail($sformatf("counter reads %0d after MAP_CLEAR", value));
+    read_map(key2, value, error, 0);
+    if (error || value != 0)
+      fail($sformatf("counter reads %0d after MAP_CLEAR", value));
+    watch_index = -1;
+    map_base_seq = proc_count;
+
+    note("apb: manual freeze of the replay log");
+    wait_flits(130);
+    expect_slverr(0, LOG_DATA, "LOG_DATA read while the log runs");
+    log_mode = LOG_EITHER;
+    write_ok(LOG_CTRL, 32'h1);
+    wait_flits(10);
+    log_mode = LOG_HELD;
+    wait_flits(4);
+    read_expect(STATUS, 32'h0008_0000, 32'h0008_0000, "STATUS.19 while frozen");
+    read_expect(LOG_STATUS, {8'd0, 8'd128, 1'b0, 7'd0, 1'b0, 7'(log_next)}, 32'h00FF_007F, "LOG_STATUS while frozen");
+    for (int k = 0; k < 5; k++) begin
+      index = (log_next + 127 - (k == 4 ? 127 : k * 7)) % 128;
+      word_index = rng_below(64);
+      write_ok(LOG_ADDR, {19'd0, 7'(index), 6'(word_index)});
+      read_ok(LOG_DATA, data);
+      if (log_id[index] >= 0 && data != tx.sent_raw[log_id[index]][32*word_index +: 32])
+        fail($sformatf("LOG_DATA index %0d word %0d reads %h, expected %h", index, word_index, data,
+                       tx.sent_raw[log_id[index]][32*word_index +: 32]));
+    end
+    log_mode = LOG_EITHER;
+    write_ok(LOG_CTRL, 32'h0);
+    wait_flits(10);
+    log_mode = LOG_WRITTEN;
+    wait_flits(10);
+
+    note("apb: automatic freeze");
+    write_ok(LOG_CTRL, 32'h2);
+    log_mode = LOG_EITHER;
+    trigger_id = -2;
+    written_after_trigger = 0;
+    plan_fixed(ERR_NONE, 0, 8'h0, 1, 4);
+    plan_errors('{ERR_UNCORR_EQUAL}, 1, 0);
+    wait_plan_done();
+    wait_flits(20);
+    if (trigger_id < 0)
+      fail("uncorrectable flit for the automatic freeze not captured");
+    if (written_after_trigger > 4)
+      fail($sformatf("%0d flits written after the one that froze the log", written_after_trigger));
+    read_expect(STATUS, 32'h0008_0000, 32'h0008_0000, "STATUS.19 after an automatic freeze");
+    read_ok(LOG_STATUS, data);
+    if (!data[15] || (trigger_log_index >= 0 && int'(data[14:8]) != trigger_log_index))
+      fail($sformatf("LOG_STATUS %h, expected the trigger index %0d", data, trigger_log_index));
+    read_expect(IRQ_STATUS, 32'h80, 32'h80, "IRQ_STATUS.7");
+    if (trigger_log_index >= 0) begin
+      write_ok(LOG_ADDR, {19'd0, 7'(trigger_log_index), 6'd0});
+      read_ok(LOG_DATA, data);
+      if (data != tx.sent_raw[trigger_id][31:0])
+        fail($sformatf("LOG_DATA of the trigger flit reads %h, expected %h", data, tx.sent_raw[trigger_id][31:0]));
+    end
+    trigger_id = -1;
+    write_ok(LOG_CTRL, 32'h6);
+    read_expect(LOG_CTRL, 32'h2, '1, "LOG_CTRL after RELEASE");
+    wait_flits(10);
+    log_mode = LOG_WRITTEN;
+    log_next = -1;
+    wait_flits(10);
+    write_ok(LOG_CTRL, 32'h0);
+    read_expect(STATUS, 32'h0, 32'h0008_0000, "STATUS.19 after release");
+
+    note("apb: interrupt enables");
+    write_ok(IRQ_ENABLE, 32'h0);
+    wait_lane(100);
+    if (irq !== 1'b0)
+      fail("irq high with IRQ_ENABLE zero");
+    write_ok(IRQ_ENABLE, 32'h80);
+    wait_lane(100);
+    if (irq !== 1'b1)
+      fail("irq low with IRQ_STATUS.7 set and enabled");
+    write_ok(IRQ_STATUS, 32'h80);
+    wait_lane(100);
+    if (irq !== 1'b0)
+      fail("irq high after IRQ_STATUS.7 was cleared");
+    read_expect(IRQ_STATUS, 32'h0, 32'h80, "IRQ_STATUS.7 after clearing");
+    write_ok(IRQ_STATUS, 32'hFF);
+    read_expect(IRQ_STATUS, 32'h0, 32'hE3, "IRQ_STATUS after clearing");
+
+    expect_irq = 0;
+    expect_record_drops = 1;
+  endtask
+
+  task automatic run_overflow();
+    int lags [] = '{0, 0, 32, 32, 0, 0, 32, 32};
+    logic [63:0] value;
+    bit error;
+    note("overflow: error bursts against the burst and record queues");
+    reset_all();
+    start_link(32, lags);
+    wait_first_flit();
+    wait_pstatus_clear();
+    write_ok(IRQ_ENABLE, 32'h18);
+    map_clear();
+
+    note("16 flits with three corrections on lane 0");
+    plan_fixed(ERR_LANE_TRIPLE, 0, 8'h01, 16, 0);
+    wait_plan_done();
+    wait_flits(40);
+    read_expect(BUNDLE_DROP, 32'd0, '1, "BUNDLE_DROP after a burst of 16");
+    for (int position = 0; position < 3; position++) begin
+      read_map(position * 4, value, error, 1);
+      if (error || value != 16)
+        fail($sformatf("lane 0 position %0d reads %0d after a burst of 16", position, value));
+    end
+
+    note("200 flits with one correction each");
+    plan_fixed(ERR_FIXED, 25, 8'h0C, 200, 0);
+    wait_plan_done();
+    wait_flits(40);
+    read_expect(BUNDLE_DROP, 32'd0, '1, "BUNDLE_DROP after single corrections");
+    read_map(1 * 128 + 3 * 4 + 1, value, error, 1);
+    if (error || value != 200)
+      fail($sformatf("lane 1 position 3 reads %0d after 200 single corrections", value));
+
+    note("120 flits with three corrections on lane 0");
+    plan_fixed(ERR_LANE_TRIPLE, 0, 8'h01, 120, 0);
+    wait_plan_done();
+    expect_bundle_min = 1;
+    expect_bundle_max = 120;
+    expect_record_drops = 1;
+  endtask
+
+  task automatic after_overflow();
+    int accepted;
+    logic [63:0] value;
+    bit error;
+    accepted = 120 - final_bundle_drops;
+    note($sformatf("burst of 120: %0d bundles taken, %0d dropped", accepted, final_bundle_drops));
+    if (accepted < 16 + 120 / 3 - 8 || accepted > 16 + 120 / 3 + 8)
+      fail($sformatf("%0d of 120 bundles taken, expected about %0d", accepted, 16 + 120 / 3));
+    for (int position = 0; position < 3; position++) begin
+      read_map(position * 4, value, error, 1);
+      if (error || value != 16 + accepted)
+        fail($sformatf("lane 0 position %0d reads %0d, expected %0d", position, value, 16 + accepted));
+    end
+    if (irq !== 1'b1)
+      fail("irq low after bundle and record drops");
+  endtask
+
+  // rst_n alone at its minimum length, from a chosen clk_lane cycle of trg_clk
+  task automatic pulse_rst_n(int phase, int cycles);
+    @(posedge trg_clk);
+    repeat (phase) @(posedge clk_lane);
+    #(0.3 * period);
+    rst_n = 0;
+    #(cycles * period);
+    rst_n = 1;
+  endtask
+
+  task automatic check_after_datapath_reset();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    apb_transfer(0, STATUS, '0, 1, data, error, aborted);
+    if (!error)
+      fail("access in the first pclk cycle after rst_n ended without PSLVERR");
+    wait_pstatus_clear();
+    read_expect(PRECODE, 32'h0, '1, "PRECODE after rst_n");
+    read_expect(IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE after rst_n");
+    wait_first_flit();
+    read_expect(ID, ID_VALUE, '1, "ID after rst_n");
+  endtask
+
+  task automatic run_reset_datapath();
+    int lags [] = '{0, 32, 0, 0, 32, 0, 0, 32};
+    int edges;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    error_kind_t kinds [] = '{ERR_BIT, ERR_CLASS3, ERR_UNCORR_EQUAL, ERR_THREE_CW};
+    note("reset_datapath: rst_n alone in mid-traffic");
+    reset_all();
+    wait_pstatus_clear();
+    write_ok(PRECODE, 32'h81);
+    start_link(16, lags);
+    wait_first_flit();
+    tx.random_kinds = kinds;
+    tx.random_error_percent = 30;
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_flits(40);
+      note($sformatf("rst_n low for 4 cycles from cycle %0d of trg_clk", phase));
+      pulse_rst_n(phase, 4);
+      check_after_datapath_reset();
+    end
+
+    note("rst_n held 200 cycles with an access waiting");
+    wait_flits(20);
+    side_done = 0;
+    fork
+      begin
+        apb_transfer(0, FLIT_COUNT, '0, 0, data, error, aborted);
+        side_done = 1;
+      end
+    join_none
+    #25;
+    edges = cap_edges;
+    rst_n = 0;
+    wait_lane(12);
+    if (cap_edges == edges)
+      fail("cap_clk stopped at once when rst_n fell");
+    wait_lane(16);
+    edges = cap_edges;
+    wait_side();
+    if (!error)
+      note("access waiting at rst_n completed before the reset reached APB");
+    read_expect(PSTATUS, 32'h1, '1, "PSTATUS during rst_n");
+    read_expect(ID, ID_VALUE, '1, "ID during rst_n");
+    expect_slverr(0, STATUS, "STATUS read during rst_n");
+    while (lane_cycle < rst_fall_cycle + 200)
+      @(posedge clk_lane);
+    if (cap_edges != edges)
+      fail("cap_clk still running 28 cycles into rst_n");
+    rst_n = 1;
+    wait_lane(30);
+    if (cap_edges == edges)
+      fail("cap_clk did not restart after rst_n");
+    wait_pstatus_clear();
+    wait_first_flit();
+
+    note("traffic after the resets");
+    write_ok(IRQ_ENABLE, 32'hFF);
+    map_clear();
+    wait_flits(60);
+    map_reads = 16;
+  endtask
+
+  task automatic pulse_presetn(int cycles);
+    @(posedge pclk);
+    #(2.3);
+    presetn = 0;
+    repeat (cycles) @(posedge pclk);
+    #(2.3);
+    presetn = 1;
+  endtask
+
+  task automatic run_reset_apb();
+    int lags [] = '{32, 0, 32, 0, 64, 0, 32, 0};
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int waits;
+    bit irq_low;
+    realtime start;
+    error_kind_t kinds [] = '{ERR_BIT, ERR_CLASS3, ERR_PAIR};
+    note("reset_apb: presetn alone in mid-traffic");
+    reset_all();
+    start_link(16, lags);
+    wait_first_flit();
+    wait_pstatus_clear();
+    write_ok(IRQ_ENABLE, 32'h02);
+    map_clear();
+    tx.random_kinds = kinds;
+    tx.random_error_percent = 15;
+    write_ok(LOG_ADDR, 32'h0123);
+    plan_errors('{ERR_CLASS3}, 1, 0);
+    wait_plan_done();
+    wait_flits(40);
+    if (irq !== 1'b1)
+      fail("irq low after CRC failures with IRQ_ENABLE.1 set");
+
+    note("presetn with a write in flight");
+    side_done = 0;
+    fork
+      begin
+        apb_transfer(1, LOG_ADDR, 32'h0456, 0, data, error, aborted);
+        side_done = 1;
+      end
+    join_none
+    @(posedge pclk);
+    @(posedge pclk);
+    #(2.3);
+    presetn = 0;
+    irq_low = 0;
+    repeat (3) begin
+      @(negedge pclk);
+      irq_low |= (irq === 1'b0);
+    end
+    if (pready !== 1'b0)
+      fail("pready high during presetn");
+    #(7.3);
+    presetn = 1;
+    repeat (4) begin
+      @(negedge pclk);
+      irq_low |= (irq === 1'b0);
+    end
+    if (!irq_low)
+      fail("irq did not fall for presetn");
+    wait_side();
+    start = $realtime;
+    apb_transfer(0, ID, '0, 1, data, error, aborted);
+    waits = int'(($realtime - start) / pclk_period);
+    if (error || data != ID_VALUE)
+      fail($sformatf("access in the first pclk cycle after presetn: %h, PSLVERR %0d", data, error));
+    if (waits > 6)
+      fail($sformatf("access after presetn took %0d pclk cycles", waits));
+    read_ok(LOG_ADDR, data);
+    if (data != 32'h0123 && data != 32'h0456)
+      fail($sformatf("LOG_ADDR reads %h after a write cut by presetn", data));
+    read_expect(IRQ_ENABLE, 32'h02, '1, "IRQ_ENABLE after presetn");
+    wait_lane(500);
+    if (irq !== 1'b1)
+      fail("irq did not return after presetn");
+
+    note("access started during a longer presetn");
+    wait_flits(20);
+    apb_abort_on_reset = 0;
+    side_done = 0;
+    fork
+      begin
+        pulse_presetn(12);
+        side_done = 1;
+      end
+    join_none
+    repeat (5) @(posedge pclk);
+    #1;
+    if (irq !== 1'b0)
+      fail("irq high during presetn");
+    apb_transfer(0, ID, '0, 0, data, error, aborted);
+    if (presetn !== 1'b1)
+      fail("access completed during presetn");
+    if (error || data != ID_VALUE)
+      fail($sformatf("access waiting across presetn: %h, PSLVERR %0d", data, error));
+    apb_abort_on_reset = 1;
+    wait_side();
+
+    map_reads = 12;
+  endtask
+
+  task automatic run_reset_both();
+    int lags [] = new[8];
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    error_kind_t kinds [] = '{ERR_BIT, ERR_PAIR, ERR_OTHER, ERR_CLASS3, ERR_UNCORR_EQUAL, ERR_THREE_CW};
+    note($sformatf("reset_both: both resets from a random state (seed %0d)", seed));
+    for (int n = 0; n < 8; n++)
+      lags[n] = 32 * rng_below(DEPTH + 1);
+    reset_all();
+    start_link(12 + rng_below(40), lags);
+    wait_first_flit();
+    wait_pstatus_clear();
+    write_ok(IRQ_ENABLE, 32'hFF);
+    tx.random_kinds = kinds;
+    tx.random_error_percent = 20;
+    ready_mode = READY_MOSTLY;
+    wait_flits(20 + rng_below(200));
+    wait_lane(rng_below(64));
+    #(real'(rng_below(1000)) / 1000.0);
+
+    note("both resets");
+    ready_mode = READY_ALWAYS;
+    rst_n = 0;
+    presetn = 0;
+    side_done = 0;
+    fork
+      begin
+        #(4 * period);
+        rst_n = 1;
+        side_done = 1;
+      end
+    join_none
+    repeat (3) @(posedge pclk);
+    #(0.7);
+    presetn = 1;
+    apb_transfer(0, STATUS, '0, 1, data, error, aborted);
+    wait_side();
+    wait_pstatus_clear();
+    read_expect(IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE after both resets");
+    wait_first_flit();
+
+    note("full operation after the resets");
+    write_ok(IRQ_ENABLE, 32'hFF);
+    map_clear();
+    wait_flits(100);
+    check_link(8'hFF, 3);
+    map_reads = 20;
+  endtask
+
+  // flits in flight and until further notice may be garbled or dropped
+  task automatic open_drop_window();
+    garbage_allowed = 1;
+    tx.drop_os_left = 1000;
+    tx.mark_recent(4, tx.MAY_DROP | tx.GARBAGE);
+  endtask
+
+  task automatic run_lock();
+    int offsets [] = '{3, 1, 0, 2, 5, 4, 1, 2};
+    int lags [] = '{0, 32, 0, 64, 32, 0, 32, 64};
+    int expected [] = new[8];
+    longint limit;
+    logic [31:0] data;
+    error_kind_t kinds [] = '{ERR_BIT, ERR_OTHER, ERR_CLASS3};
+    note("lock: symbol lock through slips with precoding on some lanes");
+    reset_all();
+    wait_pstatus_clear();
+    write_ok(PRECODE, 32'h96);
+    wait_lane(20);
+    if (phy_ctl_precode !== 8'h96)
+      fail($sformatf("phy_ctl_precode is %h, expected 96", phy_ctl_precode));
+    for (int n = 0; n < 8; n++) begin
+      lags[n] += offsets[n];
+      expected[n] = offsets[n];
+    end
+    start_link(16, lags);
+    wait_first_flit();
+    read_ok(STATUS, data);
+    for (int n = 0; n < 8; n++)
+      if (slip_count[n] != expected[n])
+        fail($sformatf("lane %0d slipped %0d times from a symbol offset of %0d", n, slip_count[n], offsets[n]));
+    check_link(8'hFF, 3);
+    tx.random_kinds = kinds;
+    tx.random_error_percent = 10;
+    wait_flits(60);
+
+    note("CTRL.RELOCK with lane 5 moved by 3 symbols");
+    open_drop_window();
+    tx.lag[5] += 3;
+    expected[5] += 3;
+    write_ok(CTRL, 32'h1);
+    limit = lane_cycle + 6000;
+    do
+      read_ok(STATUS, data);
+    while (data[7:0] != 8'hFF && lane_cycle < limit);
+    wait_os(3);
+    tx.drop_os_left = 2;
+    garbage_allowed = 0;
+    wait_os(2);
+    wait_flits(40);
+    check_link(8'hFF, 3);
+    for (int n = 0; n < 8; n++)
+      if (slip_count[n] != expected[n])
+        fail($sformatf("lane %0d slipped %0d times in all, expected %0d", n, slip_count[n], expected[n]));
+
+    note("lane 2 sees SOS0 without SOS1");
+    wait_flits(20);
+    open_drop_window();
+    tx.os_interval = 60;
+    wait_os(1);
+    tx.broken_os = 8'h04;
+    limit = lane_cycle + 1000;
+    do
+      read_ok(STATUS, data);
+    while (data[2] && lane_cycle < limit);
+    if (data[2])
+      fail("lane 2 still locked after SOS0 without SOS1");
+    tx.os_interval = 16;
+    wait_os(3);
+    tx.drop_os_left = 2;
+    garbage_allowed = 0;
+    wait_os(2);
+    wait_flits(40);
+    check_link(8'hFF, 3);
+
+    note("new PRECODE and CTRL.RELOCK");
+    open_drop_window();
+    write_ok(PRECODE, 32'h69);
+    write_ok(CTRL, 32'h1);
+    wait_os(3);
+    tx.drop_os_left = 2;
+    garbage_allowed = 0;
+    wait_os(2);
+    wait_flits(40);
+    if (phy_ctl_precode !== 8'h69)
+      fail($sformatf("phy_ctl_precode is %h, expected 69", phy_ctl_precode));
+    check_link(8'hFF, 3);
+    expect_align_max = 1000;
+    expect_width_max = 1000;
+    expect_irq = 0;
+  endtask
+
+  task automatic run_vectors();
+    localparam int MAX_VECTORS = 1024;
+    flit_t memory [0:3*MAX_VECTORS];
+    int count;
+    int disagreements;
+    flit_t fixed;
+    verdict_t verdict;
+    verdict_t file_verdict;
+    int lags [] = '{0, 0, 0, 0, 0, 0, 0, 0};
+    note("vectors: flits from the reference model");
+    for (int k = 0; k <= 3 * MAX_VECTORS; k++)
+      memory[k] = '0;
+    $readmemh("tests/cases/flit_vectors.hex", memory);
+    count = int'(memory[0]);
+    if (count <= 0 || count > MAX_VECTORS) begin
+      fail($sformatf("vector file holds %0d vectors", count));
+      return;
+    end
+    note($sformatf("%0d vectors", count));
+    reset_all();
+    start_link(24, lags);
+    wait_first_flit();
+    wait_pstatus_clear();
+    write_ok(IRQ_ENABLE, 32'hFF);
+    map_clear();
+    disagreements = 0;
+    for (int v = 0; v < count; v++) begin
+      flit_decode(memory[1 + 3*v], fixed, verdict);
+      file_verdict = verdict;
+      file_verdict[6:0] = memory[3 + 3*v][6:0];
+      if (fixed != memory[2 + 3*v] || verdict[6:0] != memory[3 + 3*v][6:0]) begin
+        disagreements++;
+        note($sformatf("vector %0d: bench decoder gives verdict %02h, the file %02h", v, verdict[6:0], memory[3 + 3*v][6:0]));
+        file_verdict.corrected = 0;
+      end
+      tx.given_raw.push_back(memory[1 + 3*v]);
+      tx.given_fixed.push_back(memory[2 + 3*v]);
+      tx.given_verdict.push_back(file_verdict);
+    end
+    if (disagreements != 0)
+      note($sformatf("%0d vectors differ from the bench decoder; their position records are not compared", disagreements));
+    wait_plan_done();
+    wait_flits(20);
+    map_reads = 30;
+  endtask
+
+  // run selection
+  initial begin
+    codec_init();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng_seed(seed);
+    epoch_start();
+    note($sformatf("run %s, seed %0d, deskew depth %0d", test_name, seed, DEPTH));
+    fork
+      begin
+        #(WATCHDOG_NS);
+        fail("watchdog: run did not finish");
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    join_none
+    case (test_name)
+      "workload": run_workload();
+      "errors": run_errors();
+      "width": run_width();
+      "skew": run_skew();
+      "backpressure": run_backpressure();
+      "apb": run_apb();
+      "overflow": run_overflow();
+      "reset_datapath": run_reset_datapath();
+      "reset_apb": run_reset_apb();
+      "reset_both": run_reset_both();
+      "lock": run_lock();
+      "vectors": run_vectors();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    note("final checks");
+    drain();
+    check_counters();
+    if (map_reads > 0)
+      check_maps(map_reads, final_bundle_drops);
+    if (test_name == "errors")
+      after_errors();
+    if (test_name == "overflow")
+      after_overflow();
+    finish_run();
+  end
+
+endmodule
