@@ -717,7 +717,8 @@ cycles (30 ns).
      - ignored
      - unaffected
    * - ``cap_tvalid``, ``trg_rec_valid``
-     - 0 from the first divided-clock edge after the reset reaches that domain
+     - 0 from the first divided-clock edge after the reset reaches that domain, at most 12
+       clk_lane cycles after ``rst_n`` falls
      - unaffected
    * - ``cap_clk``, ``trg_clk``
      - running for 16 clk_lane cycles, then low until the internal reset ends
@@ -727,7 +728,7 @@ cycles (30 ns).
      - ``pready`` low; an access waits until the reset ends and is then served
    * - ``irq``
      - 0 once the pclk domain sees the cleared status
-     - 0
+     - 0, from 2 pclk cycles after ``presetn`` falls
 
 A datapath reset can cut a flit or a record pair at the ports: a flit whose first beat was taken
 may lose its last beat, and a summary record its position record. The capture and trigger blocks
