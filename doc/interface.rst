@@ -397,7 +397,8 @@ beat that moves to the port at the same edge counts as leaving the buffer empty.
 is dropped whole and counted once in CAP_DROP; the replay log, counters, maps and records still see
 it. A flit that is taken is never cut: once its first beat is valid, its last beat follows before
 any other. While ``cap_tvalid`` is high and ``cap_tready`` low, ``cap_tdata``, ``cap_tuser`` and
-``cap_tlast`` hold. With ``cap_tready`` high the last beat of a flit is valid one clk_flit cycle
+``cap_tlast`` hold. After a datapath reset ``cap_tvalid`` and ``cap_tlast`` are low until the
+first beat. With ``cap_tready`` high the last beat of a flit is valid one clk_flit cycle
 after its first.
 
 Records
@@ -760,7 +761,8 @@ Modes
    * - shift
      - 1
      - 1
-     - test_clk clocks every flip-flop; the divider is held and every clock gate is open
+     - test_clk clocks every flip-flop; the divider is held, every clock gate is open, and
+       ``cap_clk`` and ``trg_clk`` follow test_clk
 
 Timing and rate
 ---------------
