@@ -1,0 +1,50 @@
+Runs
+====
+
+Every run that decided something is listed here, with a short record beside this table. Figures
+are at the SS corner (0.63 V, 100 C) with 5% OCV and the specification's uncertainty. Slack at
+placement uses ideal clocks and placement parasitics. Area is standard cells plus macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - U1
+     - 8d5f3a0
+     - unit synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - deskew_depth.rst
+   * - P1
+     - 8d5f3a0
+     - placement
+     - -293 (clk_lane)
+     - -8,678
+     - not run
+     - not run
+     - not run
+     - 15,243 + 13,951
+     - p1_first_placement.rst
+   * - P2
+     - a5bbd1f
+     - placement
+     - -139 (clk_lane)
+     - -1,470
+     - not run
+     - not run
+     - not run
+     - 17,188 + 13,951
+     - p2_depth4.rst
