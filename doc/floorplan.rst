@@ -8,7 +8,8 @@ edges, beside the crossing bank that writes it, and the clk_log macros close the
 rows. Figures that depend on the fakeram and fakeregfile views are estimates, because those views
 are typical only.
 
-You build each stage with make (``make synth``, ``scan``, ``floorplan``, ``place``). A stage runs
+You build each stage with make (``make synth``, ``scan``, ``floorplan``, ``global-place``,
+``place``). A stage runs
 again only when the content of one of its inputs changes, and ``THREADS`` (default 8) sets the
 thread count. Every stage writes its database to ``build/fec_analyzer/<stage>.odb``, its log to
 ``logs/`` and its figures to ``reports/``. ``make check-floorplan`` holds the placed design to the
@@ -52,6 +53,9 @@ Macros
 All macro pins are on M4 along one vertical edge, and the macros block M1 to M4 only. Each macro is
 placed R0 (pins to the west) or MY (pins to the east), and two macros face one channel, so their
 backs need only the 2.16 um gap between them.
+Every macro pin lies 12 nm above a multiple of the 48 nm M4 track pitch, so each macro origin is
+rounded down to that pitch to put the pins on tracks. Without it the two record banks, whose height
+(28.0 um) is not a multiple of the pitch, had every pin off track.
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +198,13 @@ them in the rows beside the ``clk_lane`` pin before global placement, so that th
 start where clk_lane enters. clk_flit and clk_log are generated clocks on the outputs of their root
 muxes (``u_and_or/Y``), and cap_clk and trg_clk are generated on their output ports.
 
+The same step fixes the 16 phy_ctl port registers (``g_lane[N].u_lane_frontend.slip`` and
+``precode_enable``) beside their pins, which sit at the middle of the west edge around clk_lane.
+They are found from the ports: each port is driven by the register's QN through an inverter and the
+buffer that synthesis puts on a port, and the buffer, the inverter and the register are placed in
+that order from the pin in the row nearest to it. The clock cluster and the port registers share
+the first 4.32 um of those rows. All of them are released for legalization after global placement.
+
 .. list-table::
    :header-rows: 1
 
@@ -290,7 +301,10 @@ In func, ``test_mode`` and ``scan_en`` are 0, and ``test_clk`` and ``scan_in`` a
 the tester drives them only in shift. In shift, both controls are 1, every root mux selects
 test_clk, ``clk_lane`` and ``pclk`` are held low and the functional inputs are held steady with
 the resets released. The scan ports have 3,000 ps of input and output delay against test_clk, and
-the functional outputs, which toggle while the chains shift, get the same output delay.
+the functional outputs, which toggle while the chains shift, get the same output delay. The
+specification's limits give port budgets for functional mode only, so the sign-off configuration
+gives the scan ports and the functional outputs a shift-mode budget of 3 ns against test_clk. The
+tester masks the functional outputs while it shifts.
 
 Scan replacement
 ----------------
@@ -299,3 +313,118 @@ The scan stage swaps every DFFHQN flop for the SDFH flop of the same drive and t
 and connects its SE pin to ``scan_en``. The synchronizer stages of ``sync_bit`` are kit flops
 named ``u_flop`` and stay plain. SI pins stay open until the chains are stitched. 21,351 flops were
 swapped and 12 synchronizer flops were kept at the first scan netlist.
+
+Placement
+---------
+
+Placement runs in two stages. ``make global-place`` reads the floorplan, fixes the clock cluster and
+the phy_ctl port registers, splits the tie cells, and runs timing-driven and routability-driven
+global placement at a target density of 0.60, followed by legalization. ``make place`` then buffers
+every port with BUFx2, repairs slew, capacitance and fanout, repairs setup with a 10 ps margin and
+legalizes again. Hold is not repaired before the clock tree is built, because ideal clocks give it
+nothing to judge.
+
+Both stages stop with an error on any of the following:
+
+* an object named in ``constraints/func.sdc`` that the netlist lacks (the ``not found`` warning
+  of read_sdc),
+* an endpoint that ``check_setup`` reports unconstrained, or a register without a clock, other
+  than scan inputs that have no driver yet and the forwarded clock ports ``cap_clk`` and
+  ``trg_clk``,
+* a macro that is not fixed, lies outside the core, has a pin off its M4 track or overlaps another
+  macro,
+* a supply pin of a cell or macro that is not on the VDD or VSS net,
+* an illegal cell position reported by ``check_placement``.
+
+The placement figures below are at SS with ideal clocks and placement parasitics. The depth counts
+the cells between the launch and capture registers of the worst path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - WNS (ps)
+     - TNS (ps)
+     - Depth of worst path
+   * - clk_lane
+     - 11.3
+     - 0
+     - 18
+   * - clk_flit
+     - 236.5
+     - 0
+     - 16
+   * - clk_log
+     - 190.5
+     - 0
+     - 9
+   * - cap_clk
+     - 694.0
+     - 0
+     - 2
+   * - trg_clk
+     - 1,515.0
+     - 0
+     - 2
+   * - pclk
+     - 4,032.4
+     - 0
+     - 12
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Worst slack (ps)
+   * - ``phy_rx_*`` in
+     - 52.9
+   * - ``phy_ctl_*`` out
+     - 200.3, with ideal clocks
+   * - ``cap_tready`` in
+     - 236.5
+   * - ``cap_t*`` out
+     - 694.0
+   * - ``trg_rec_*`` out
+     - 1,515.0
+
+The placed design has 116,043 cells, 11.1% of them SLVT against the limit of 25%.
+
+The phy_ctl outputs bind once the clock tree is built. For the setup repair only, their 16
+registers are given the 190 ps of clock insertion that the port budget plans for them, so the
+repair treats those paths as they will be after the tree. Before that, the output stage of the
+lane 7 precode port took 268 ps at SS, because its inverter also drives the lane's own precode
+logic at the south end of the lane column (14.6 fF, 105 ps). The repair sized that stage, and every
+phy_ctl output now has 200 ps of slack with ideal clocks, which leaves about 10 ps once the
+registers are clocked at 190 ps.
+
+The placed design still has 27 slew violations. The four clock root muxes see 581 ps on their
+``test_clk`` input, because ``test_clk`` is held by case analysis in functional mode and is left
+to the clock tree stage. The rest are port buffers on the east and north edges, at most 10 ps over
+the 320 ps limit, for the repair after the clock tree.
+
+Continuous integration
+----------------------
+
+``make ci`` runs the checks of a landing in order and continues after a failed step, so that every
+result is printed. It ends with a list of the failed steps and a nonzero exit status. You must set
+``THREADS`` on its command line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+   * - tests
+     - ``python3 -m pytest -q tests``
+   * - function
+     - ``signoff run signoff/fec_analyzer.toml --only lock,design,bench``
+   * - global-place
+     - ``make global-place``, with synthesis, scan and floorplan before it
+   * - check-floorplan
+     - ``make check-floorplan`` on ``global_place.odb``
+   * - early
+     - ``signoff run signoff/fec_analyzer.toml --early`` on ``global_place.odb``
+   * - reset-xcheck
+     - ``scripts/reset_xcheck.sh``
+   * - formal
+     - ``make formal``

@@ -261,7 +261,7 @@ b = i div W, which is byte b mod 8 of the lane's word b div 8 after the flit's f
 Deskew, alignment and width
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane has a deskew FIFO of ``DESKEW_DEPTH`` words (6) and an output register. A word passes
+Each lane has a deskew FIFO of ``DESKEW_DEPTH`` words (4) and an output register. A word passes
 straight to the output register when the FIFO is empty, and a word can be written into a full FIFO
 in a cycle in which one is read, so skew of up to ``DESKEW_DEPTH`` clk_lane cycles between the
 earliest and the latest active lane, measured at the ports, is absorbed. Ordered-set words are not

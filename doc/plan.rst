@@ -275,6 +275,21 @@ root mux selects test_clk, the divider is held, and every clock gate is open. Sc
 stitched by location after placement, each inside one functional clock domain, and none ends on a
 synchronizer's first stage. There are 40 chains, so at about 21,000 flops a chain holds about 530.
 
+Size
+----
+
+The plan estimated about 60,000 cells against the specification's 50,000 placed instances. The
+first full synthesis (run P1, DESKEW_DEPTH 6) gave about 100,000 cells, and the second (run P2,
+depth 4) 110,252 cells with 20,786 flops, of which 116,521 cells were placed. The largest parts
+are the 1,024-bit CRC tree (about 19,000 cells in its unit synthesis), the deskew FIFOs and regather
+(about 22,000 at depth 4), the syndrome and correction stages (about 17,000), the 13,282 inverters
+that follow the scan flops' inverted outputs, and the data registers of the flit pipeline.
+
+``DESKEW_DEPTH`` moves the size the most, by about 3,000 cells an entry (run U1). It is set to 4,
+the value in the accepted range of 4 to 8 that comes nearest to the target, so the block absorbs
+4 ns of lane skew. The count stays about twice the target. Every cell serves the function, and the
+gap is listed as open in the README.
+
 Verification
 ------------
 
