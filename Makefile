@@ -16,7 +16,8 @@ export DESIGN THREADS PLATFORM_DIR MACROS RTL_FILES
 export BUILD_DIR := $(BUILD)
 export FLOW_DIR := flow
 
-.PHONY: synth scan floorplan place cts route final signoff check-floorplan early clean
+.PHONY: synth scan floorplan global-place place cts route final signoff check-floorplan early ci \
+  formal placed-picture clean
 
 synth:
 	@$(STAGE) synth --build $(BUILD) --settings "MACROS=$(MACROS)" \
@@ -37,10 +38,17 @@ floorplan: scan
 	  --outputs $(BUILD)/floorplan.odb \
 	  -- "PIN_ORDER=constraints/pin_order.cfg openroad -exit -no_init flow/floorplan.tcl"
 
-place: floorplan
+global-place: floorplan
+	@$(STAGE) global-place --build $(BUILD) --settings $(SETTINGS) \
+	  --inputs $(BUILD)/floorplan.odb flow/global_place.tcl flow/checks.tcl flow/settings.tcl \
+	    flow/setup.tcl constraints/func.sdc \
+	  --outputs $(BUILD)/global_place.odb \
+	  -- "openroad -exit -no_init flow/global_place.tcl"
+
+place: global-place
 	@$(STAGE) place --build $(BUILD) --settings $(SETTINGS) \
-	  --inputs $(BUILD)/floorplan.odb flow/place.tcl flow/place_report.tcl flow/settings.tcl flow/setup.tcl \
-	    constraints/func.sdc scripts/layout_picture.py \
+	  --inputs $(BUILD)/global_place.odb flow/place.tcl flow/place_report.tcl flow/checks.tcl \
+	    flow/settings.tcl flow/setup.tcl constraints/func.sdc scripts/layout_picture.py \
 	  --outputs $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.png \
 	  -- "openroad -exit -no_init flow/place.tcl && openroad -exit -no_init flow/place_report.tcl && klayout -zz -r scripts/layout_picture.py \
 	    -rd def_file=$(BUILD)/place.def -rd png=$(BUILD)/place.png -rd size=600 \
@@ -49,12 +57,30 @@ place: floorplan
 constraints/pin_order.cfg: scripts/pin_order.py
 	python3 scripts/pin_order.py $@
 
-check-floorplan: place
-	openroad -python -exit scripts/check_floorplan.py $(BUILD)/place.odb $(BUILD)/scan.odb \
+# Check a placed database against the floorplan settings
+PLACED_STAGE ?= place
+PLACED_DB ?= $(BUILD)/place.odb
+check-floorplan: $(PLACED_STAGE)
+	openroad -python -exit scripts/check_floorplan.py $(PLACED_DB) $(BUILD)/scan.odb \
 	  flow/settings.tcl constraints/pin_order.cfg
 
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb
+
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh
+
+formal:
+	bash formal/run.sh
+
+# Copy the placed picture for the documents
+# scripts/layout_picture.py draws it from the placed DEF at 600 pixels wide, about 20 kB.
+doc/images/placed.png: $(BUILD)/place.png
+	mkdir -p doc/images
+	cp $< $@
+
+placed-picture: place
+	@$(MAKE) --no-print-directory doc/images/placed.png
 
 cts route final signoff:
 	@echo "$@: not built yet"

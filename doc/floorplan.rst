@@ -324,7 +324,8 @@ every port with BUFx2, repairs slew, capacitance and fanout, repairs setup with 
 legalizes again. Hold is not repaired before the clock tree is built, because ideal clocks give it
 nothing to judge.
 
-Both stages stop with an error on any of the following:
+The global placement stage stops with an error on any of the following, and the placement stage
+repeats every check but the one on endpoints:
 
 * an object named in ``constraints/func.sdc`` that the netlist lacks (the ``not found`` warning
   of read_sdc),
@@ -393,14 +394,15 @@ The phy_ctl outputs bind once the clock tree is built. For the setup repair only
 registers are given the 190 ps of clock insertion that the port budget plans for them, so the
 repair treats those paths as they will be after the tree. Before that, the output stage of the
 lane 7 precode port took 268 ps at SS, because its inverter also drives the lane's own precode
-logic at the south end of the lane column (14.6 fF, 105 ps). The repair sized that stage, and every
-phy_ctl output now has 200 ps of slack with ideal clocks, which leaves about 10 ps once the
-registers are clocked at 190 ps.
+logic at the south end of the lane column (14.6 fF, 105 ps). The repair buffered that load and
+moved the register, the inverter and the port buffer to larger or SLVT cells, and the stage now
+takes 110 ps. Every phy_ctl output has at least 200 ps of slack with ideal clocks, which leaves
+about 10 ps once the registers are clocked at 190 ps.
 
 The placed design still has 27 slew violations. The four clock root muxes see 581 ps on their
 ``test_clk`` input, because ``test_clk`` is held by case analysis in functional mode and is left
-to the clock tree stage. The rest are port buffers on the east and north edges, at most 10 ps over
-the 320 ps limit, for the repair after the clock tree.
+to the clock tree stage. The rest are the ``test_clk`` port and port buffers on the east and north
+edges, at most 14 ps over the 320 ps limit, for the repair after the clock tree.
 
 Continuous integration
 ----------------------

@@ -85,10 +85,15 @@ proc height_of {name} {
 }
 
 # Place one macro and keep it fixed
+# Every macro pin is on M4 at 12 nm above a multiple of the 48 nm track pitch, so the origin is
+# rounded down to that pitch to put the pins on tracks.
 proc put {name x y orientation} {
   set inst [$::block findInst $name]
   $inst setOrient $orientation
-  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  set y_dbu [expr {round($y * $::dbu)}]
+  set y_dbu [expr {$y_dbu - $y_dbu % round(0.048 * $::dbu)}]
+  set y [expr {double($y_dbu) / $::dbu}]
+  $inst setLocation [expr {round($x * $::dbu)}] $y_dbu
   $inst setPlacementStatus FIRM
   puts [format "report: macro %s at %.3f %.3f %s" $name $x $y $orientation]
 }

@@ -1,13 +1,13 @@
 # Placement
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/settings.tcl
-read_db $build/floorplan.odb
+source $::env(FLOW_DIR)/checks.tcl
+read_db $build/global_place.odb
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Read the functional constraints with ideal clocks
 set ::clock_tree_built 0
-read_sdc constraints/func.sdc
+read_checked_sdc constraints/func.sdc
 
 # Set the parasitic estimates and layers
 source $platform/setRC.tcl
@@ -15,101 +15,42 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* SDFL*}
 
-# Find the clock roots and the divider
-# The root muxes of clk_lane, clk_flit and clk_log, and every flop that drives one of their
-# inputs, go in a cluster beside the clk_lane pin, so that the divided clocks start where
-# clk_lane enters.
-set root_cells {}
-foreach mux {u_lane_mux u_flit_mux u_log_mux} {
-  foreach part {u_select_inverter u_and_or} {
-    set inst [$block findInst u_clock_reset.$mux.$part]
-    if {$inst eq "NULL"} {
-      error "no clock root cell u_clock_reset.$mux.$part"
-    }
-    lappend root_cells $inst
-  }
-}
-set divider {}
-foreach inst $root_cells {
-  set frontier [list $inst]
-  for {set level 0} {$level < 3 && [llength $frontier]} {incr level} {
-    set next {}
-    foreach sink $frontier {
-      foreach iterm [$sink getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-          continue
-        }
-        foreach driver [$net getITerms] {
-          set driver_inst [$driver getInst]
-          if {[$driver getIoType] ne "OUTPUT" || $driver_inst in $root_cells} {
-            continue
-          }
-          if {[[$driver_inst getMaster] isSequential]} {
-            lappend divider $driver_inst
-          } elseif {[llength [$driver_inst getITerms]] <= 4} {
-            lappend next $driver_inst
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-}
-set divider [lsort -unique $divider]
-puts "report: divider flops [llength $divider]: [lmap inst $divider {$inst getName}]"
-
-# Place the cluster in the rows at the clk_lane pin
-set pin_box [[lindex [[$block findBTerm clk_lane] getBPins] 0] getBBox]
-set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set start_x [expr {round(($core_margin + 1.08) * $dbu)}]
-set rows {}
-foreach row [$block getRows] {
-  set row_y [[$row getBBox] yMin]
-  if {abs($row_y - $pin_y) < 3 * [[$row getBBox] dy]} {
-    lappend rows [list [expr {abs($row_y - $pin_y)}] $row]
-  }
-}
-set rows [lmap entry [lsort -real -index 0 $rows] {lindex $entry 1}]
-set members [concat $root_cells $divider]
-set row_index 0
-set x $start_x
-foreach inst $members {
-  set row [lindex $rows $row_index]
-  set width [[$inst getMaster] getWidth]
-  if {$x + $width > $start_x + round(4.32 * $dbu)} {
-    incr row_index
-    set row [lindex $rows $row_index]
-    set x $start_x
-  }
-  $inst setOrient [$row getOrient]
-  $inst setLocation $x [[$row getBBox] yMin]
-  $inst setPlacementStatus FIRM
-  set x [expr {$x + $width}]
-}
-
-# Split the tie cells
-repair_tie_fanout -separation 2.0 TIELOx1_ASAP7_75t_L/L
-repair_tie_fanout -separation 2.0 TIEHIx1_ASAP7_75t_L/H
-
-# Place globally
-global_placement -timing_driven -routability_driven -density $place_density -skip_io
-
 # Buffer the ports and repair slew and fanout
-# Lift the case analysis on scan_en first, or repair_design leaves its fanout of every scan flop
-# unbuffered. Shift mode times that net.
+# Lift the case analysis on scan_en and test_mode first, or repair_design leaves their nets
+# unbuffered. scan_en fans out to every scan flop and is timed in shift mode, and test_mode
+# reaches every clock root mux.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Repair setup
+# The phy_ctl outputs count from the clock pin, so their registers get the 190 ps of clock
+# insertion planned for them during this repair only. With ideal clocks the repair would leave
+# those paths that much short. Hold waits for the clock tree.
+set phy_ctl_ends [find_timing_paths -to [get_ports {phy_ctl_slip[*] phy_ctl_precode[*]}] \
+  -group_path_count 16 -endpoint_path_count 1]
+set port_registers [get_cells -of_objects [lmap path_end $phy_ctl_ends {get_property $path_end startpoint}]]
+set port_clock_pins [get_pins -of_objects $port_registers -filter "is_clock==1"]
+puts "report: phy_ctl register clock pins [llength $port_clock_pins]"
+set_clock_latency 190 $port_clock_pins
+repair_timing -setup -setup_margin 10
+unset_clock_latency $port_clock_pins
+global_connect
 
 # Legalize
-foreach inst $members {
-  $inst setPlacementStatus PLACED
+# The clock cluster and the port registers were fixed for global placement only.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 detailed_placement
 check_placement -verbose
+
+# Check the macros and supplies
+check_macros $block
+check_supplies $block
 write_db $build/place.odb
 write_def $build/place.def
-

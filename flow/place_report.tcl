@@ -60,6 +60,34 @@ foreach clock {clk_lane clk_flit clk_log cap_clk trg_clk pclk} {
   puts "report: $clock worst from $startpoint to $endpoint"
   report_checks -path_group $clock -path_delay max -format full -fields fanout >> $timing_report
 }
+
+# Report the ten worst clk_lane endpoints
+foreach path_end [find_timing_paths -path_group clk_lane -path_delay max -group_path_count 10] {
+  puts [format "report: clk_lane endpoint %.1f ps %s" [sta::time_sta_ui [$path_end slack]] \
+    [get_full_name [get_property $path_end endpoint]]]
+}
+
+# Report the port paths by interface
+foreach {interface direction ports} {
+  phy_rx in {phy_rx_data[*] phy_rx_valid[*]}
+  phy_ctl out {phy_ctl_slip[*] phy_ctl_precode[*]}
+  cap_tready in cap_tready
+  cap_t out {cap_tdata[*] cap_tuser[*] cap_tvalid cap_tlast}
+  trg_rec out {trg_rec_valid trg_rec_data[*]}
+} {
+  if {$direction eq "in"} {
+    set worst [find_timing_paths -from [get_ports $ports] -path_delay max -group_path_count 1]
+  } else {
+    set worst [find_timing_paths -to [get_ports $ports] -path_delay max -group_path_count 1]
+  }
+  if {![llength $worst]} {
+    error "no timed path at the $interface ports"
+  }
+  set path_end [lindex $worst 0]
+  puts [format "report: %s %s worst slack %.1f ps at %s" $interface $direction \
+    [sta::time_sta_ui [$path_end slack]] [get_full_name [get_property $path_end endpoint]]]
+}
+
 report_checks -path_delay max -group_path_count 3 > $build/reports/place_checks.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/place_electrical.txt
 

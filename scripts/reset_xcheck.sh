@@ -17,7 +17,7 @@ iverilog -g2012 -o "$out/xcheck.vvp" -s reset_xcheck_tb \
   "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" tb/reset_xcheck_tb.sv 2>&1 | grep -v "warning: " || true
 test -s "$out/xcheck.vvp"
 
-# run and judge the last line
+# run and judge the verdict line
 echo "xcheck: simulating"
 vvp -n "$out/xcheck.vvp" "$@" | tee "$out/xcheck.log"
-tail -n 1 "$out/xcheck.log" | grep -q "^XCHECK PASS"
+grep -q "^XCHECK PASS" "$out/xcheck.log" && ! grep -q "^XCHECK FAIL" "$out/xcheck.log"

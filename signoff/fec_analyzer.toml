@@ -34,3 +34,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow; functional mode holds test_mode and scan_en low"
+
+# Scan shift budgets
+# While the chains shift, the functional outputs toggle with the flops behind them and the tester
+# masks them. They carry the scan outputs' 3 ns against test_clk so that every output keeps a
+# delay in shift mode. The limits give port budgets for func only.
+[[timing.port]]
+name = "scan_in"
+modes = ["shift"]
+input_ns = [3.0, 3.0]
+
+[[timing.port]]
+name = ["scan_out", "phy_ctl_*", "cap_clk", "cap_t*", "trg_clk", "trg_rec_*", "prdata", "pready", "pslverr", "irq"]
+modes = ["shift"]
+output_ns = [0.0, 3.0]
