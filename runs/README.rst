@@ -48,3 +48,13 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - not run
      - 17,188 + 13,951
      - p2_depth4.rst
+   * - P3
+     - 8fa7af0
+     - placement
+     - +11.3 (clk_lane)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 17,158 + 13,951
+     - p3_port_registers.rst
