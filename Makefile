@@ -75,12 +75,10 @@ formal:
 
 # Copy the placed picture for the documents
 # scripts/layout_picture.py draws it from the placed DEF at 600 pixels wide, about 20 kB.
-doc/images/placed.png: $(BUILD)/place.png
-	mkdir -p doc/images
-	cp $< $@
-
+# The README's picture, drawn by scripts/unit_map.py from the placed database
 placed-picture: place
-	@$(MAKE) --no-print-directory doc/images/placed.png
+	mkdir -p doc/images
+	openroad -python -exit scripts/unit_map.py $(BUILD)/place.odb doc/images/unit_map.png 420
 
 cts route final signoff:
 	@echo "$@: not built yet"
