@@ -30,8 +30,9 @@ step early signoff run signoff/fec_analyzer.toml --early $build/global_place.odb
 step reset-xcheck scripts/reset_xcheck.sh
 step formal make --no-print-directory formal
 
+total=7
+echo "ci: $((total - ${#failed[@]})) passed, ${#failed[@]} failed"
 if [ ${#failed[@]} -ne 0 ]; then
-  echo "ci: FAILED: ${failed[*]}"
+  echo "ci: failed steps: ${failed[*]}"
   exit 1
 fi
-echo "ci: every step passed"
