@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 threads=${THREADS:?THREADS must be set by the caller}
 build=build/fec_analyzer
 failed=()
+passed=0
 
 # Run one step, print it and keep going on failure
 step() {
@@ -15,6 +16,7 @@ step() {
   local start=$SECONDS
   if "$@"; then
     echo "ci: $name passed in $((SECONDS - start)) s"
+    passed=$((passed + 1))
   else
     echo "ci: $name FAILED in $((SECONDS - start)) s"
     failed+=("$name")
@@ -30,8 +32,7 @@ step early signoff run signoff/fec_analyzer.toml --early $build/global_place.odb
 step reset-xcheck scripts/reset_xcheck.sh
 step formal make --no-print-directory formal
 
-total=7
-echo "ci: $((total - ${#failed[@]})) passed, ${#failed[@]} failed"
+echo "ci: $passed passed, ${#failed[@]} failed"
 if [ ${#failed[@]} -ne 0 ]; then
   echo "ci: failed steps: ${failed[*]}"
   exit 1
