@@ -181,6 +181,7 @@ module fec_analyzer_tb;
   bit datapath_ready = 0;
   bit apb_ready = 0;
   int cap_edges = 0;
+  int trg_edges = 0;
 
   always @(posedge clk_lane) begin
     lane_rise_time = $realtime;
@@ -197,6 +198,7 @@ module fec_analyzer_tb;
   always @(posedge trg_clk) begin
     trg_rise_time = $realtime;
     trg_rose = 1;
+    trg_edges++;
   end
 
   always @(negedge rst_n)
@@ -212,6 +214,7 @@ module fec_analyzer_tb;
   // Check the divided clocks only once the datapath reset has acted, because the divider starts
   // from an unknown state.
   bit clock_check = 0;
+  bit before_first_beat = 1;
 
   always @(negedge clk_lane) begin
     if (clock_check && cap_rose && cap_rise_time != lane_rise_time)
@@ -224,12 +227,19 @@ module fec_analyzer_tb;
     if (datapath_ready && $isunknown({cap_tvalid, trg_rec_valid, phy_ctl_slip, phy_ctl_precode}))
       fail("datapath control output unknown");
     if (in_datapath_reset()) begin
+      before_first_beat = 1;
       if (cap_tvalid)
         fail("cap_tvalid high during the datapath reset");
+      if (clock_check && cap_tlast)
+        fail("cap_tlast high during the datapath reset");
       if (trg_rec_valid)
         fail("trg_rec_valid high during the datapath reset");
       if (phy_ctl_slip != 0 || phy_ctl_precode != 0)
         fail("phy_ctl outputs not zero during the datapath reset");
+    end else if (cap_tvalid) begin
+      before_first_beat = 0;
+    end else if (clock_check && before_first_beat && cap_tlast) begin
+      fail("cap_tlast high after the datapath reset before the first beat");
     end
   end
 
@@ -1295,6 +1305,10 @@ module fec_analyzer_tb;
 
   task automatic run_width();
     int lags [] = '{64, 0, 96, 32, 0, 64, 32 * DEPTH, 32 * (DEPTH - 1)};
+    logic [31:0] align_before;
+    logic [31:0] align_after;
+    logic [31:0] width_before;
+    logic [31:0] width_after;
     error_kind_t kinds [] = '{ERR_BIT, ERR_PAIR, ERR_OTHER, ERR_CLASS3};
     note("width: L0p changes under skew");
     reset_all();
@@ -1352,8 +1366,41 @@ module fec_analyzer_tb;
       @(posedge clk_lane);
     wait_flits(20);
     check_link(8'hFF, 3);
-    expect_width_min = 2;
-    expect_width_max = 2;
+
+    note("every lane stops at a flit boundary");
+    wait_flits(20);
+    read_ok(ALIGN_ERR, align_before);
+    read_ok(WIDTH_ERR, width_before);
+    open_drop_window();
+    tx.illegal_request = 8'hFF;
+    while (tx.lane_on != 8'h00)
+      @(posedge clk_lane);
+    wait_lane(200);
+    read_expect(STATUS, 32'h0, 32'h0007_FFFF, "STATUS with every lane stopped");
+    read_ok(ALIGN_ERR, align_after);
+    read_ok(WIDTH_ERR, width_after);
+    note($sformatf("%0d alignment and %0d width errors counted as the lanes stopped",
+                   align_after - align_before, width_after - width_before));
+    if (align_before != 0)
+      fail($sformatf("ALIGN_ERR reads %0d before the lanes stopped, expected 0", align_before));
+    if (align_after - align_before > 1)
+      fail($sformatf("%0d alignment errors counted when every lane stopped", align_after - align_before));
+    if (width_after - width_before > 1)
+      fail($sformatf("%0d width errors counted when every lane stopped", width_after - width_before));
+
+    note("lanes return with ordered sets");
+    tx.illegal_active = 0;
+    tx.lane_on = 8'hFF;
+    wait_os(3);
+    tx.drop_os_left = 2;
+    garbage_allowed = 0;
+    wait_os(2);
+    wait_flits(40);
+    check_link(8'hFF, 3);
+    expect_align_min = int'(align_after - align_before);
+    expect_align_max = int'(align_after - align_before);
+    expect_width_min = 2 + int'(width_after - width_before);
+    expect_width_max = 2 + int'(width_after - width_before);
     expect_irq = 0;
   endtask
 
@@ -1752,20 +1799,123 @@ module fec_analyzer_tb;
     if (error || value != 200)
       fail($sformatf("lane 1 position 3 reads %0d after 200 single corrections", value));
 
+    map_access_under_load();
+    flits_without_correction();
+
     note("120 flits with three corrections on lane 0");
     plan_fixed(ERR_LANE_TRIPLE, 0, 8'h01, 120, 0);
     wait_plan_done();
-    expect_bundle_min = 1;
-    expect_bundle_max = 120;
+    expect_bundle_min = early_bundle_drops + 1;
+    expect_bundle_max = early_bundle_drops + 120;
     expect_record_drops = 1;
+  endtask
+
+  // Lane n, position 10, class 1 counts 2 + 3n, so that neighbouring lanes differ.
+  function automatic int lane_marker_count(int lane);
+    return 2 + 3 * lane;
+  endfunction
+
+  task automatic read_lane_markers(bit [7:0] cleared, bit reverse);
+    logic [63:0] value;
+    bit error;
+    int lane;
+    int expected;
+    for (int k = 0; k < 8; k++) begin
+      lane = reverse ? 7 - k : k;
+      expected = cleared[lane] ? 0 : lane_marker_count(lane);
+      read_map(lane * 128 + 10 * 4 + 1, value, error, k % 2);
+      if (error || value != 64'(expected))
+        fail($sformatf("lane %0d position 10 class 1 reads %0d (PSLVERR %0d), expected %0d",
+                       lane, value, error, expected));
+    end
+  endtask
+
+  // Bundles of three corrections on one lane, one every four flits, keep the mapper busy
+  // while the APB reads and clears counters that the bundles do not touch.
+  task automatic map_access_under_load();
+    int triples [8][2];
+    int lane;
+    int start;
+    int expected;
+    logic [63:0] value;
+    bit error;
+    note("map counters that differ on neighbouring lanes");
+    for (lane = 0; lane < 8; lane++)
+      plan_fixed(ERR_FIXED, 80 + lane, 8'h0C, lane_marker_count(lane), 0);
+    wait_plan_done();
+    wait_flits(20);
+    read_lane_markers(8'h00, 0);
+
+    note("map reads and clears while bundles of three corrections arrive");
+    for (lane = 0; lane < 8; lane++) begin
+      triples[lane][0] = 0;
+      triples[lane][1] = 0;
+    end
+    for (int k = 0; k < 320; k++) begin
+      lane = k % 8;
+      start = (k / 8) % 2;
+      plan_fixed(ERR_LANE_TRIPLE, lane + 8 * start, 8'h5A, 1, 3);
+      triples[lane][start]++;
+    end
+    wait_flits(8);
+    read_lane_markers(8'h00, 1);
+    for (lane = 1; lane < 8; lane += 2) begin
+      write_ok(MAP_ADDR, 32'(lane * 128 + 10 * 4 + 1));
+      write_ok(MAP_DATA_LO, 32'h0);
+    end
+    read_lane_markers(8'hAA, 0);
+    read_lane_markers(8'hAA, 1);
+    wait_plan_done();
+    wait_flits(20);
+    read_expect(BUNDLE_DROP, 32'd0, '1, "BUNDLE_DROP after bundles spaced four flits apart");
+
+    // Triples from position 0 and from position 1 overlap at positions 1 and 2.
+    for (lane = 0; lane < 8; lane++)
+      for (int position = 0; position < 4; position++) begin
+        expected = (position < 3 ? triples[lane][0] : 0) + (position > 0 ? triples[lane][1] : 0);
+        read_map(lane * 128 + position * 4 + 2, value, error, position == 0);
+        if (error || value != 64'(expected))
+          fail($sformatf("lane %0d position %0d class 2 reads %0d after the triples, expected %0d",
+                         lane, position, value, expected));
+      end
+  endtask
+
+  // Flits with only uncorrectable codewords or only a CRC failure arrive while the burst
+  // queue is full, and must not count in BUNDLE_DROP.
+  int early_bundle_drops = 0;
+
+  task automatic flits_without_correction();
+    logic [31:0] drops;
+    logic [63:0] value;
+    bit error;
+    int sent;
+    error_kind_t kinds [] = '{ERR_UNCORR_EQUAL, ERR_CRC_ONLY};
+    note("flits without a correction at a full burst queue");
+    plan_fixed(ERR_LANE_TRIPLE, 6, 8'h01, 30, 0);
+    sent = 30;
+    for (int k = 0; k < 24; k++) begin
+      tx.error_plan.push_back('{kind: kinds[k % 2], byte_index: 0, magnitude: 8'd0});
+      plan_fixed(ERR_LANE_TRIPLE, 6, 8'h01, 1, 0);
+      sent++;
+    end
+    wait_plan_done();
+    wait_flits(60);
+    read_ok(BUNDLE_DROP, drops);
+    read_map(6 * 128, value, error, 1);
+    note($sformatf("%0d of %0d bundles taken, %0d dropped", value, sent, drops));
+    if (drops == 0)
+      fail("burst queue never full during the triples on lane 6");
+    if (error || 64'(drops) != 64'(sent) - value)
+      fail($sformatf("BUNDLE_DROP reads %0d with %0d of %0d bundles taken on lane 6", drops, value, sent));
+    early_bundle_drops = int'(drops);
   endtask
 
   task automatic after_overflow();
     int accepted;
     logic [63:0] value;
     bit error;
-    accepted = 120 - final_bundle_drops;
-    note($sformatf("burst of 120: %0d bundles taken, %0d dropped", accepted, final_bundle_drops));
+    accepted = 120 - (final_bundle_drops - early_bundle_drops);
+    note($sformatf("burst of 120: %0d bundles taken, %0d dropped", accepted, final_bundle_drops - early_bundle_drops));
     if (accepted < 16 + 120 / 3 - 8 || accepted > 16 + 120 / 3 + 8)
       fail($sformatf("%0d of 120 bundles taken, expected about %0d", accepted, 16 + 120 / 3));
     for (int position = 0; position < 3; position++) begin
@@ -1801,6 +1951,91 @@ module fec_analyzer_tb;
     read_expect(ID, ID_VALUE, '1, "ID after rst_n");
   endtask
 
+  // shift mode, with the forwarded clocks taken from test_clk
+  task automatic check_shift_clocks();
+    int cap_before;
+    int trg_before;
+    int mismatches;
+    note("shift: cap_clk and trg_clk follow test_clk");
+    clock_check = 0;
+    capture_enabled = 0;
+    records_enabled = 0;
+    test_mode = 1;
+    scan_en = 1;
+    wait_lane(10);
+    cap_before = cap_edges;
+    trg_before = trg_edges;
+    mismatches = 0;
+    for (int k = 0; k < 20; k++) begin
+      #4.5;
+      test_clk = 1;
+      #0.5;
+      mismatches += (cap_clk !== 1'b1) + (trg_clk !== 1'b1);
+      #4.5;
+      test_clk = 0;
+      #0.5;
+      mismatches += (cap_clk !== 1'b0) + (trg_clk !== 1'b0);
+    end
+    if (mismatches != 0)
+      fail($sformatf("cap_clk or trg_clk differed from test_clk at %0d of 40 samples in shift mode", mismatches));
+    if (cap_edges - cap_before != 20 || trg_edges - trg_before != 20)
+      fail($sformatf("%0d cap_clk and %0d trg_clk rising edges for 20 test_clk cycles",
+                     cap_edges - cap_before, trg_edges - trg_before));
+
+    note("shift: test_clk stopped");
+    cap_before = cap_edges;
+    trg_before = trg_edges;
+    wait_lane(100);
+    if (cap_edges != cap_before || trg_edges != trg_before || cap_clk !== 1'b0 || trg_clk !== 1'b0)
+      fail("cap_clk or trg_clk moved in shift mode with test_clk stopped");
+
+    note("shift: back to functional mode");
+    test_mode = 0;
+    scan_en = 0;
+    reset_all();
+  endtask
+
+  // rst_n swept across one waiting read, then a write and reads that must be served normally
+  int refused = 0;
+
+  task automatic reset_during_access(int step);
+    logic [31:0] marker;
+    logic [31:0] data;
+    logic [31:0] wait_data;
+    bit error;
+    bit wait_error;
+    bit wait_aborted;
+    realtime offset;
+    marker = 32'(8'h5A ^ 8'(step * 13));
+    offset = 5.5 * step;
+    write_ok(IRQ_ENABLE, marker);
+    @(posedge pclk);
+    #1.0;
+    fork
+      apb_transfer(0, IRQ_ENABLE, '0, 0, wait_data, wait_error, wait_aborted);
+      begin
+        #(offset);
+        rst_n = 0;
+        #(4 * period);
+        rst_n = 1;
+      end
+    join
+    refused += wait_error;
+    if (!wait_error && wait_data != marker)
+      fail($sformatf("read waiting at rst_n (%0.1f ns after it started) returned %h without PSLVERR, expected %h",
+                     offset, wait_data, marker));
+
+    // Let PSTATUS.DP_RESET rise before polling for its fall, because a late rst_n may still be
+    // in its synchronizers when the waiting read has ended.
+    while (lane_cycle < rst_fall_cycle + 40)
+      @(posedge clk_lane);
+    wait_pstatus_clear();
+    write_ok(IRQ_ENABLE, ~marker);
+    read_expect(IRQ_ENABLE, ~marker, 32'hFF, $sformatf("IRQ_ENABLE after rst_n at %0.1f ns", offset));
+    read_expect(PRECODE, 32'h0, '1, "PRECODE after rst_n");
+    read_expect(MAP_ADDR, 32'h0, '1, "MAP_ADDR after rst_n");
+  endtask
+
   task automatic run_reset_datapath();
     int lags [] = '{0, 32, 0, 0, 32, 0, 0, 32};
     int edges;
@@ -1810,6 +2045,7 @@ module fec_analyzer_tb;
     error_kind_t kinds [] = '{ERR_BIT, ERR_CLASS3, ERR_UNCORR_EQUAL, ERR_THREE_CW};
     note("reset_datapath: rst_n alone in mid-traffic");
     reset_all();
+    check_shift_clocks();
     wait_pstatus_clear();
     write_ok(PRECODE, 32'h81);
     start_link(16, lags);
@@ -1857,9 +2093,19 @@ module fec_analyzer_tb;
     wait_pstatus_clear();
     wait_first_flit();
 
+    // Stop random errors until the maps are cleared, because bundles that arrive during the
+    // sweep after the last reset wait in the burst queue and can overflow it.
+    note("rst_n at every point of a waiting access");
+    tx.random_error_percent = 0;
+    for (int step = 0; step < 24; step++)
+      reset_during_access(step);
+    note($sformatf("%0d of 24 waiting reads ended with PSLVERR", refused));
+    wait_first_flit();
+
     note("traffic after the resets");
     write_ok(IRQ_ENABLE, 32'hFF);
     map_clear();
+    tx.random_error_percent = 30;
     wait_flits(60);
     map_reads = 16;
   endtask
