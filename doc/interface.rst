@@ -298,7 +298,9 @@ boundary the admitted lanes become those whose words have their valid bit set. L
 x8, lanes 0 to 3 give x4 and lanes 0 and 1 give x2. Any other pattern, and a valid bit that falls
 inside a flit, is a width error: it counts once in WIDTH_ERR, the flit in progress is dropped, and
 words are discarded up to the next marked word, where flits start again. STATUS shows width code
-0 until then. When no admitted lane is left the link is unaligned. A marked word read inside a
+0 until then. When every lane stops at a flit boundary, the empty pattern counts once in WIDTH_ERR,
+no alignment error is counted, and the link is unaligned until the lanes return with an ordered
+set. A marked word read inside a
 flit starts a new flit, and the partial flit is dropped without a count.
 
 An L0p change therefore looks like this at the ports. To narrow, the transmitter stops the upper
