@@ -17,34 +17,6 @@ module rs_syndrome
   output logic [7:0]          flit_log_tag
 );
 
-  // GF(2^8) arithmetic
-  function automatic logic [7:0] times_alpha(logic [7:0] value);
-    return {value[6:0], 1'b0} ^ (value[7] ? 8'h1D : 8'h00);
-  endfunction
-
-  function automatic logic [7:0] multiply(logic [7:0] value, logic [7:0] factor);
-    logic [7:0] product;
-    product = 8'h00;
-    for (int position = 0; position < 8; position++) begin
-      if (factor[position]) begin
-        product ^= value;
-      end
-      value = times_alpha(value);
-    end
-    return product;
-  endfunction
-
-  function automatic logic [8 * 255 - 1:0] alpha_powers();
-    logic [8 * 255 - 1:0] table_value;
-    logic [7:0] value;
-    value = 8'h01;
-    for (int exponent = 0; exponent < 255; exponent++) begin
-      table_value[8 * exponent +: 8] = value;
-      value = times_alpha(value);
-    end
-    return table_value;
-  endfunction
-
   localparam logic [8 * 255 - 1:0] ALPHA = alpha_powers();
 
   // Codeword layout
