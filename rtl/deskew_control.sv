@@ -167,14 +167,16 @@ module deskew_control
   end
 
   // Check indices and valid bits
-  // A stopped lane keeps no index, so only lanes with valid words are compared.
+  // A stopped lane keeps no index, so only lanes with valid words are compared. A bit differs
+  // only when one compared lane has it set and another has it clear, because a read in which
+  // every lane has stopped compares no lane and must not count as a mismatch.
   assign compared = admitted & valid;
 
   for (genvar b = 0; b < 4; b++) begin : g_index_bit
     for (genvar l = 0; l < LANES; l++) begin : g_lane
       assign index_bit[b][l] = index[l][b];
     end
-    assign index_differs[b] = &(index_bit[b] | ~compared) != |(index_bit[b] & compared);
+    assign index_differs[b] = |(index_bit[b] & compared) && !(&(index_bit[b] | ~compared));
   end
 
   assign index_mismatch = normal_read && |index_differs;

@@ -1383,7 +1383,7 @@ module fec_analyzer_tb;
                    align_after - align_before, width_after - width_before));
     if (align_before != 0)
       fail($sformatf("ALIGN_ERR reads %0d before the lanes stopped, expected 0", align_before));
-    if (align_after - align_before > 1)
+    if (align_after - align_before != 0)
       fail($sformatf("%0d alignment errors counted when every lane stopped", align_after - align_before));
     if (width_after - width_before > 1)
       fail($sformatf("%0d width errors counted when every lane stopped", width_after - width_before));
