@@ -40,9 +40,11 @@ at SS. The clock trees, routing, GDS and the whole sign-off run are not built ye
 | About 50,000 placed instances | 116,043 placed cells: open, see the plan's Size section | P3, 8fa7af0 |
 
 Function: the twelve testbench runs pass, line and branch coverage is above 90%, the mapper proof
-passes, and the four-state reset check passes. The mutant bar is not met yet: 22 of 30 mutants are
-caught in the general draw (26 needed) and 16 of 20 in the control draw; it stands in
-`signoff/pending`.
+passes, and the four-state reset check passes. The mutant bar is not met: 25 of 30 mutants are
+caught in the general draw (26 needed) and 18 of 20 in the control draw (14 needed). The five
+survivors of the general draw change only a clock edge, a value that a fixed pipeline delay masks,
+or a counter bit above 2^60, so no functional test found reaches them; the item stands in
+`signoff/pending` with that reason.
 
 Open items, each written down where it is judged:
 
