@@ -58,3 +58,13 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - not run
      - 17,158 + 13,951
      - p3_port_registers.rst
+   * - P4
+     - a1fc099
+     - placement
+     - +10.8 (clk_lane)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 17,186 + 13,951
+     - p4_head.rst

@@ -10,9 +10,9 @@ trigger block, and keeps the last 128 raw flits. Software reaches everything ove
 is built flat in ASAP7 with 18 SRAM macros, on-block divide-by-2 and divide-by-4 clocks, and a
 scan shift mode.
 
-![Placed flops by unit (run P3)](doc/images/unit_map.png)
+![Placed flops by unit (run P4)](doc/images/unit_map.png)
 
-The picture shows the flops of run P3 coloured by unit: lane front-ends and regather (blues) at
+The picture shows the flops of run P4 coloured by unit: lane front-ends and regather (blues) at
 the west edge, the crossing bank and syndromes (green), the corrector (light green) and the CRC
 (yellow, its tree is the grey mass in the middle), the capture port (orange) toward the east
 edge, the maps and records (red) beside their macros, and the replay-log macros in the north and
@@ -26,18 +26,18 @@ at SS. The clock trees, routing, GDS and the whole sign-off run are not built ye
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | +11.3 ps at placement, ideal clocks | P3, 8fa7af0 |
-| clk_flit 500 MHz, clk_log 250 MHz | +236.5 ps and +190.5 ps at placement | P3, 8fa7af0 |
-| Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | all met at placement; phy_ctl keeps about 10 ps once its flops are clocked at 190 ps | P3, 8fa7af0 |
+| clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | +10.8 ps at placement, ideal clocks | P4, a1fc099 |
+| clk_flit 500 MHz, clk_log 250 MHz | +238.6 ps and +248.6 ps at placement | P4, a1fc099 |
+| Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | all met at placement; phy_ctl keeps about 10 ps once its flops are clocked at 190 ps | P4, a1fc099 |
 | Hold at SS and FF | not run (no clock tree yet) | |
 | Skew 80 ps, insertion 350 ps (clk_lane) and 420 ps (divided clocks) | not built | |
-| SLVT at most 25% of cells | 11.1% | P3, 8fa7af0 |
-| Outline 1.3:1, long side north-south, 54% starting utilization | core 210.6 x 273.8 um at 54.0% of the scan netlist | P3, 8fa7af0 |
-| Signals on M1 to M7, power on M8 and M9 | power grid from the M1 rails to M9; routing not built | P3, 8fa7af0 |
+| SLVT at most 25% of cells | 12.9% | P4, a1fc099 |
+| Outline 1.3:1, long side north-south, 54% starting utilization | core 210.8 x 274.3 um at 54.0% of the scan netlist | P4, a1fc099 |
+| Signals on M1 to M7, power on M8 and M9 | power grid from the M1 rails to M9; routing not built | P4, a1fc099 |
 | Static IR drop at most 3% per rail | not run | |
 | Latency at most 11 clk_flit cycles | 8.00 cycles | bench workload |
 | One flit per two clk_flit cycles at x8 | 2.00 cycles | bench workload |
-| About 50,000 placed instances | 116,043 placed cells: open, see the plan's Size section | P3, 8fa7af0 |
+| About 50,000 placed instances | 116,460 placed cells: open, see the plan's Size section | P4, a1fc099 |
 
 Function: the twelve testbench runs pass, line and branch coverage is above 90%, the mapper proof
 passes, and the four-state reset check passes. The mutant bar is not met: 25 of 30 mutants are
@@ -52,7 +52,7 @@ Open items, each written down where it is judged:
 - Scan chain stitching and the scan shift simulation (flops are swapped to scan flops; chains are
   not stitched).
 - Static IR drop, which needs the routed design and the workload's power.
-- The size: 116,043 placed cells against about 50,000. DESKEW_DEPTH is at its smallest accepted
+- The size: 116,460 placed cells against about 50,000. DESKEW_DEPTH is at its smallest accepted
   value (4).
 
 ## Building and testing
@@ -92,4 +92,5 @@ into `build/fec_analyzer/`.
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `runs/` | Table of runs and their records |
 
-The figures above come from commit 8fa7af0.
+The layout figures above come from run P4 at commit a1fc099, and the function figures from the
+same commit.
