@@ -279,8 +279,8 @@ Size
 ----
 
 The plan estimated about 60,000 cells against the specification's 50,000 placed instances. The
-first full synthesis (run P1, DESKEW_DEPTH 6) gave about 100,000 cells, and the second (run P2,
-depth 4) 110,252 cells with 20,786 flops, of which 116,521 cells were placed. The largest parts
+first full synthesis (run P1, DESKEW_DEPTH 6) gave about 100,000 cells. At depth 4 the scan netlist
+of run P4 has 110,484 cells with 20,786 scan flops, and 116,460 cells are placed. The largest parts
 are the 1,024-bit CRC tree (about 19,000 cells in its unit synthesis), the deskew FIFOs and regather
 (about 22,000 at depth 4), the syndrome and correction stages (about 17,000), the 13,282 inverters
 that follow the scan flops' inverted outputs, and the data registers of the flit pipeline.
