@@ -337,8 +337,8 @@ repeats every check but the one on endpoints:
 * a supply pin of a cell or macro that is not on the VDD or VSS net,
 * an illegal cell position reported by ``check_placement``.
 
-The placement figures below are at SS with ideal clocks and placement parasitics. The depth counts
-the cells between the launch and capture registers of the worst path.
+The placement figures below are from run P4, at SS with ideal clocks and placement parasitics. The
+depth counts the cells between the launch and capture registers of the worst path.
 
 .. list-table::
    :header-rows: 1
@@ -348,29 +348,29 @@ the cells between the launch and capture registers of the worst path.
      - TNS (ps)
      - Depth of worst path
    * - clk_lane
-     - 11.3
+     - 10.8
      - 0
-     - 18
+     - 17
    * - clk_flit
-     - 236.5
+     - 238.6
      - 0
-     - 16
+     - 17
    * - clk_log
-     - 190.5
+     - 248.6
      - 0
-     - 9
+     - 5
    * - cap_clk
-     - 694.0
+     - 692.6
      - 0
      - 2
    * - trg_clk
-     - 1,515.0
+     - 1,518.8
      - 0
      - 2
    * - pclk
-     - 4,032.4
+     - 4,078.6
      - 0
-     - 12
+     - 13
 
 .. list-table::
    :header-rows: 1
@@ -378,17 +378,17 @@ the cells between the launch and capture registers of the worst path.
    * - Ports
      - Worst slack (ps)
    * - ``phy_rx_*`` in
-     - 52.9
+     - 73.7
    * - ``phy_ctl_*`` out
-     - 200.3, with ideal clocks
+     - 201.3, with ideal clocks
    * - ``cap_tready`` in
-     - 236.5
+     - 238.6
    * - ``cap_t*`` out
-     - 694.0
+     - 692.6
    * - ``trg_rec_*`` out
-     - 1,515.0
+     - 1,518.8
 
-The placed design has 116,043 cells, 11.1% of them SLVT against the limit of 25%.
+The placed design has 116,460 cells, 12.9% of them SLVT against the limit of 25%.
 
 The phy_ctl outputs bind once the clock tree is built. For the setup repair only, their 16
 registers are given the 190 ps of clock insertion that the port budget plans for them, so the
@@ -396,10 +396,10 @@ repair treats those paths as they will be after the tree. Before that, the outpu
 lane 7 precode port took 268 ps at SS, because its inverter also drives the lane's own precode
 logic at the south end of the lane column (14.6 fF, 105 ps). The repair buffered that load and
 moved the register, the inverter and the port buffer to larger or SLVT cells, and the stage now
-takes 110 ps. Every phy_ctl output has at least 200 ps of slack with ideal clocks, which leaves
+takes 110 ps (run P3). Every phy_ctl output has at least 200 ps of slack with ideal clocks, which leaves
 about 10 ps once the registers are clocked at 190 ps.
 
-The placed design still has 27 slew violations. The four clock root muxes see 581 ps on their
+The placed design of run P3 still had 27 slew violations. The four clock root muxes see 581 ps on their
 ``test_clk`` input, because ``test_clk`` is held by case analysis in functional mode and is left
 to the clock tree stage. The rest are the ``test_clk`` port and port buffers on the east and north
 edges, at most 14 ps over the 320 ps limit, for the repair after the clock tree.
