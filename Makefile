@@ -16,8 +16,8 @@ export DESIGN THREADS PLATFORM_DIR MACROS RTL_FILES
 export BUILD_DIR := $(BUILD)
 export FLOW_DIR := flow
 
-.PHONY: synth scan floorplan global-place place cts route final signoff check-floorplan early ci \
-  formal placed-picture clean
+.PHONY: synth scan floorplan global-place place stitch scan-sim cts route final signoff \
+  check-floorplan early ci formal placed-picture clean
 
 synth:
 	@$(STAGE) synth --build $(BUILD) --settings "MACROS=$(MACROS)" \
@@ -53,6 +53,16 @@ place: global-place
 	  -- "openroad -exit -no_init flow/place.tcl && openroad -exit -no_init flow/place_report.tcl && klayout -zz -r scripts/layout_picture.py \
 	    -rd def_file=$(BUILD)/place.def -rd png=$(BUILD)/place.png -rd size=600 \
 	    -rd layer_properties=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd 'lefs=$(LEFS)'"
+
+stitch: place
+	@$(STAGE) stitch --build $(BUILD) --settings $(SETTINGS) \
+	  --inputs $(BUILD)/place.odb flow/scan_stitch.tcl flow/checks.tcl flow/setup.tcl \
+	  --outputs $(BUILD)/stitched.odb $(BUILD)/stitched.v $(BUILD)/reports/scan_chains.txt \
+	  -- "openroad -exit -no_init flow/scan_stitch.tcl"
+
+# Shift every chain of the stitched netlist
+scan-sim: stitch
+	BUILD_DIR=$(BUILD) bash scripts/scan_shift_sim.sh
 
 constraints/pin_order.cfg: scripts/pin_order.py
 	python3 scripts/pin_order.py $@
