@@ -273,7 +273,37 @@ Modes and scan
 In func mode ``test_mode`` and ``scan_en`` are 0 by case analysis. In shift mode both are 1, every
 root mux selects test_clk, the divider is held, and every clock gate is open. Scan chains are
 stitched by location after placement, each inside one functional clock domain, and none ends on a
-synchronizer's first stage. There are 40 chains, so at about 21,000 flops a chain holds about 530.
+synchronizer's first stage. The 40 chains share the 20,786 scan flops in proportion to each
+domain's flops, so no chain is longer than 600 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Scan flops
+     - Chains
+     - Length
+   * - clk_lane
+     - 6,763
+     - 13 (scan_in 0 to 12)
+     - 520 to 521
+   * - clk_flit
+     - 11,393
+     - 21 (13 to 33)
+     - 542 to 543
+   * - clk_log
+     - 2,562
+     - 5 (34 to 38)
+     - 512 to 513
+   * - pclk
+     - 68
+     - 1 (39)
+     - 68
+
+The scan flop has only an inverted output, so a chain of odd length inverts from ``scan_in`` to
+``scan_out``. ``build/fec_analyzer/reports/scan_chains.txt`` lists each chain's length, polarity
+and end flops, and ``make scan-sim`` shifts patterns through every chain of the stitched netlist
+and checks each length and polarity. The 12 synchronizer flops stay plain flops on no chain.
 
 Size
 ----
