@@ -83,16 +83,17 @@ ci:
 formal:
 	bash formal/run.sh
 
-# Copy the placed picture for the documents
-# scripts/layout_picture.py draws it from the placed DEF at 600 pixels wide, about 20 kB.
-# The README's picture, drawn by scripts/unit_map.py from the placed database
+# Draw the README's picture from the placed database
 placed-picture: place
 	mkdir -p doc/images
 	openroad -python -exit scripts/unit_map.py $(BUILD)/place.odb doc/images/unit_map.png 420
 
-cts route final signoff:
-	@echo "$@: not built yet"
-	@exit 1
+include flow/backend.mk
+
+# Rebuild to GDS and run the sign-off command and the project's own checks
+signoff: gds views clock-report crossing-report scan-sim
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+	scripts/reset_xcheck.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,72 @@
+# fec_analyzer clock trees, routing and hand-off views
+# Included from the Makefile, whose variables it uses.
+
+CORNER_SETUP := flow/corners.tcl flow/settings.tcl flow/checks.tcl
+GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: global-route gds views clock-report crossing-report
+
+cts: stitch
+	@$(STAGE) cts --build $(BUILD) --settings $(SETTINGS) \
+	  --inputs $(BUILD)/stitched.odb flow/cts.tcl flow/timing_repair.tcl flow/hold_repair.tcl $(CORNER_SETUP) \
+	    constraints/func.sdc \
+	  --outputs $(BUILD)/clock_tree.odb $(BUILD)/repair_slow.odb $(BUILD)/cts.odb \
+	  -- "openroad -exit -no_init flow/cts.tcl && CORNERS=SS openroad -exit -no_init flow/timing_repair.tcl && \
+	    CORNERS=FF openroad -exit -no_init flow/hold_repair.tcl"
+
+global-route: cts
+	@$(STAGE) global-route --build $(BUILD) --settings $(SETTINGS) \
+	  --inputs $(BUILD)/cts.odb flow/global_route.tcl $(CORNER_SETUP) constraints/func.sdc \
+	  --outputs $(BUILD)/global_route.odb \
+	  -- "CORNERS=SS openroad -exit -no_init flow/global_route.tcl"
+
+route: global-route
+	@$(STAGE) route --build $(BUILD) --settings $(SETTINGS) \
+	  --inputs $(BUILD)/global_route.odb flow/route.tcl $(CORNER_SETUP) \
+	  --outputs $(BUILD)/route.odb \
+	  -- "openroad -exit -no_init flow/route.tcl"
+
+final: route
+	@$(STAGE) final --build $(BUILD) --settings $(SETTINGS) \
+	  --inputs $(BUILD)/route.odb flow/final.tcl $(CORNER_SETUP) \
+	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v \
+	  -- "openroad -exit -no_init flow/final.tcl"
+
+# Stream the GDS
+# KLayout reads the technology file's LEF paths from the DEF's folder, so a copy is written
+# with paths from the build folder. The fakeregfiles have no layout and stay empty.
+gds: final
+	@$(STAGE) gds --build $(BUILD) --settings $(SETTINGS) \
+	  --inputs $(BUILD)/final.def \
+	  --outputs $(BUILD)/final.gds \
+	  -- "python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) --lef-files $(LEFS) && \
+	    GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def \
+	    -rd 'in_files=$(GDS_FILES)' -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -rd seal_file= \
+	    -rd out_file=$(BUILD)/final.gds -r $(FLOW_HOME)/util/def2stream.py"
+
+# Write the hand-off views
+# Each Liberty corner is written in a session of its own.
+views: final
+	@mkdir -p $(BUILD)/views
+	@$(STAGE) views --build $(BUILD) --settings $(SETTINGS) \
+	  --inputs $(BUILD)/final.odb flow/views.tcl flow/timing_model.tcl $(CORNER_SETUP) \
+	    constraints/func.sdc constraints/shift.sdc \
+	  --outputs $(BUILD)/views/$(DESIGN)_SS.spef $(BUILD)/views/$(DESIGN)_FF.spef \
+	    $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_SS.lib $(BUILD)/views/$(DESIGN)_FF.lib \
+	    $(BUILD)/views/$(DESIGN).v $(BUILD)/views/$(DESIGN)_func.sdc $(BUILD)/views/$(DESIGN)_shift.sdc \
+	  -- "openroad -exit -no_init flow/views.tcl && \
+	    CORNERS=SS openroad -exit -no_init flow/timing_model.tcl && \
+	    CORNERS=FF openroad -exit -no_init flow/timing_model.tcl && \
+	    cp $(BUILD)/final.v $(BUILD)/views/$(DESIGN).v && \
+	    cp constraints/func.sdc $(BUILD)/views/$(DESIGN)_func.sdc && \
+	    cp constraints/shift.sdc $(BUILD)/views/$(DESIGN)_shift.sdc"
+
+# Check the clock trees and crossings on the extracted layout
+clock-report: views
+	python3 scripts/clock_report.py --db $(BUILD)/final.odb --spef $(BUILD)/views/$(DESIGN)_SS.spef \
+	  --out $(BUILD)/reports/clock
+
+crossing-report: views
+	python3 scripts/crossing_report.py --db $(BUILD)/final.odb --spef $(BUILD)/views/$(DESIGN)_SS.spef \
+	  --out $(BUILD)/reports/crossing
