@@ -68,3 +68,13 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - not run
      - 17,186 + 13,951
      - p4_head.rst
+   * - C1
+     - 8fa7af0 (flow scripts before their commit)
+     - global route; detailed route unfinished
+     - -257.6 (clk_lane, phy_ctl)
+     - -3,717
+     - +5.0 (SS and FF)
+     - 0
+     - 61,754 after the first pass
+     - not measured
+     - c1_first_clock_trees.rst
