@@ -57,7 +57,8 @@ Hold closed at +5.0 ps at SS (489 buffers) and FF (8,611 buffers, +1.9% area), m
 macro inputs, the gated capture-port registers and the crossings. Global routing had no overflow
 (M3 busiest at 51.8%, 1,527,721 um of wire). The first pass of detailed routing took 25.5 minutes
 and left 61,754 violations, 726 of them rectangle-only markers on M5 that likely come from the
-double-width clock rule.
+double-width clock rule. The second pass reported no progress in 45 minutes and was stopped,
+since its input predates the scan stitching.
 
 .. list-table::
    :header-rows: 1
