@@ -78,3 +78,13 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - 61,754 after the first pass
      - not measured
      - c1_first_clock_trees.rst
+   * - C2
+     - b23c333
+     - global route
+     - -279.4 (clk_lane, phy_ctl)
+     - not recorded
+     - +1.2 (FF, clk_flit)
+     - 0
+     - not run
+     - not measured
+     - c2_stitched_clock_trees.rst
