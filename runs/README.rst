@@ -88,3 +88,13 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - not run
      - not measured
      - c2_stitched_clock_trees.rst
+   * - C3
+     - b23c333 with three tree variants
+     - global route
+     - -29.8 (clk_lane, phy_ctl)
+     - not recorded
+     - -102.1 (SS, at global route)
+     - 0
+     - not run
+     - not measured
+     - c3_tree_attempts.rst
