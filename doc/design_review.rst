@@ -131,7 +131,8 @@ severity, the fix, and the testbench run (``+test=NAME``) or flow run that cover
      - The divider flops are clocked from the clk_lane root outside the balanced tree. phy_ctl
        registers stay near 190 ps, crossing launch leaves near 265 ps, capture leaves up to 80 ps
        later, with hold cells planned on every crossing bit.
-     - Clock tree and crossing timing report after the clock tree (not built yet)
+     - Clock and crossing reports of runs C2 and C3: crossings within 80 ps, the divider at 59 ps
+       off the trunk; insertion ceilings and phy_ctl still open
    * - 18
      - At first alignment the ordered-set gap leaves no lane presenting a word, so a release rule
        of "every valid lane is marked" admits no lane, or only the earliest one.

@@ -21,16 +21,18 @@ south rows. Grey cells are logic.
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the reference model, the constraints for
-both modes and the flow through placement are in place, and the placed design meets every clock
-at SS. The clock trees, routing, GDS and the whole sign-off run are not built yet.
+both modes and the flow through placement, scan stitching, clock trees and global routing are in
+place. The placed design meets every clock at SS. After the clock trees (run C2) skew is within
+80 ps and hold meets at SS and FF, but insertion delay is over the ceilings and the phy_ctl outputs
+miss. Detailed routing has not converged, so there is no GDS and no whole sign-off run yet.
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
 | clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | +10.8 ps at placement, ideal clocks | P4, a1fc099 |
 | clk_flit 500 MHz, clk_log 250 MHz | +238.6 ps and +248.6 ps at placement | P4, a1fc099 |
-| Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | all met at placement; phy_ctl keeps about 10 ps once its flops are clocked at 190 ps | P4, a1fc099 |
-| Hold at SS and FF | not run (no clock tree yet) | |
-| Skew 80 ps, insertion 350 ps (clk_lane) and 420 ps (divided clocks) | not built | |
+| Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | all met at placement; after the clock trees phy_ctl misses by 279.4 ps at global route: open | P4, a1fc099; C2, b23c333 |
+| Hold at SS and FF | +4.9 ps (clk_lane), +1.2 ps (clk_flit) at FF after repair; +4.0 ps worst at SS at global route | C2, b23c333 |
+| Skew 80 ps, insertion 350 ps (clk_lane) and 420 ps (divided clocks) | skew 52.6 to 58.2 ps within domains, crossings within 80 ps; insertion 504.9 / 496.2 / 489.8 ps at SS: open | C2, b23c333 |
 | SLVT at most 25% of cells | 12.9% | P4, a1fc099 |
 | Outline 1.3:1, long side north-south, 54% starting utilization | core 210.8 x 274.3 um at 54.0% of the scan netlist | P4, a1fc099 |
 | Signals on M1 to M7, power on M8 and M9 | power grid from the M1 rails to M9; routing not built | P4, a1fc099 |
@@ -48,9 +50,12 @@ or a counter bit above 2^60, so no functional test found reaches them; the item 
 
 Open items, each written down where it is judged:
 
-- Clock trees, hold repair, routing, fill, GDS, hand-off views and the whole sign-off run.
-- Scan chain stitching and the scan shift simulation (flops are swapped to scan flops; chains are
-  not stitched).
+- Clock insertion over 350 and 420 ps, and the phy_ctl outputs behind the late clk_lane tree
+  (runs C2 and C3).
+- Detailed routing, fill, GDS, hand-off views and the whole sign-off run. The stages exist
+  (`make signoff` chains them), but detailed routing has not converged.
+- Scan chains are stitched (40 chains, `make scan-sim` shifts through every one), but shift-mode
+  hold is not repaired yet.
 - Static IR drop, which needs the routed design and the workload's power.
 - The size: 116,460 placed cells against about 50,000. DESKEW_DEPTH is at its smallest accepted
   value (4).
@@ -92,5 +97,5 @@ into `build/fec_analyzer/`.
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `runs/` | Table of runs and their records |
 
-The layout figures above come from run P4 at commit a1fc099, and the function figures from the
-same commit.
+The placement figures above come from run P4 at commit a1fc099, the clock figures from run C2 at
+commit b23c333, and the function figures from the commit of this README.
