@@ -91,9 +91,16 @@ placed-picture: place
 include flow/backend.mk
 
 # Rebuild to GDS and run the sign-off command and the project's own checks
-signoff: gds views clock-report crossing-report scan-sim
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
-	scripts/reset_xcheck.sh
+# Every check runs, and the target fails at the end if any one failed.
+signoff: gds views
+	@failed=""; \
+	for check in clock-report crossing-report cell-report scan-sim-final; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
+	scripts/reset_xcheck.sh || failed="$$failed reset-xcheck"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
 
 clean:
 	rm -rf $(BUILD)

@@ -24,28 +24,30 @@ Outline
 -------
 
 The outline is a 1.3:1 rectangle, long side north-south, sized for 54% utilization of standard
-cells and macros over the core at the first scan netlist. The floorplan stage computes it from the
-scan database each time, so the outline follows the netlist until it is fixed at RTL freeze.
+cells and macros over the core. It was fixed at RTL freeze from the frozen scan netlist (commit of
+run P4's RTL). The floorplan stage still computes it from the scan database, so an RTL change after
+freeze that moves the area shows as a changed outline, and ``make check-floorplan`` fails on any
+die other than the frozen one.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Standard cells after scan replacement
-     - 99,222 cells, 15,243 um2
+   * - Standard cells of the frozen scan netlist
+     - 110,484 cells, 17,186 um2
    * - Macros (8 x 16.72 x 84.0, 8 x 8.36 x 33.6, 2 x 8.36 x 28.0 um)
      - 13,951 um2
-   * - Core area, (15,243 + 13,951) / 0.54
-     - 54,063 um2
+   * - Core area, (17,186 + 13,951) / 0.54
+     - 57,661 um2
    * - Core, width W = sqrt(A / 1.3), height 1.3 W
-     - 204.12 x 265.41 um
+     - 210.82 x 274.32 um
    * - Die, with a 2.16 um margin on each side
-     - 208.44 x 269.73 um
+     - 215.14 x 278.64 um
 
-The core width is rounded up to 0.216 um and the height to whole rows (0.27 um). Note that the cell
-count is well above the plan's 60,000, mostly XNOR trees and the inverters that the DFFHQN output
-polarity brings, so the core is larger than the plan's 51,000 um2.
+The core width is rounded up to 0.216 um and the height to whole rows (0.27 um), so the core is
+1.301:1 and the die 1.295:1, both within 1% of the ratio. The core is larger than the plan's
+51,000 um2 because the cell count is about twice the plan's 60,000 (see the plan's Size section).
 
 Macros
 ------

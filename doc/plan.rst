@@ -320,6 +320,14 @@ the value in the accepted range of 4 to 8 that comes nearest to the target, so t
 4 ns of lane skew. The count stays about twice the target. Every cell serves the function, and the
 gap is listed as open in the README.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it in the README. The frozen netlist fixes the
+outline at a die of 215.14 x 278.64 um (core 210.82 x 274.32 um), whose derivation is in the
+floorplan's Outline section. After freeze, an RTL change needs a reason from a report, a review
+finding or a failing test, written in its commit message, and the outline stays as it is.
+
 Verification
 ------------
 

@@ -4,7 +4,7 @@
 CORNER_SETUP := flow/corners.tcl flow/settings.tcl flow/checks.tcl
 GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: global-route gds views clock-report crossing-report
+.PHONY: global-route gds views clock-report crossing-report cell-report scan-sim-final
 
 cts: stitch
 	@$(STAGE) cts --build $(BUILD) --settings $(SETTINGS) \
@@ -70,3 +70,11 @@ clock-report: views
 crossing-report: views
 	python3 scripts/crossing_report.py --db $(BUILD)/final.odb --spef $(BUILD)/views/$(DESIGN)_SS.spef \
 	  --out $(BUILD)/reports/crossing
+
+# Count the cells by flavour and the utilization of the final layout
+cell-report: final
+	openroad -python -exit scripts/cell_report.py $(BUILD)/final.odb $(BUILD)/reports/cells
+
+# Shift every chain of the final netlist
+scan-sim-final: final
+	BUILD_DIR=$(BUILD) SCAN_NETLIST=$(BUILD)/final.v bash scripts/scan_shift_sim.sh

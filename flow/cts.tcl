@@ -336,8 +336,10 @@ while {$capture - $launch > -$lead && $added < 24} {
 puts [format "report: clk_lane delayed by %d buffers, latest clk_lane sink %.1f ps" $added $latest]
 
 # Put the non-default rule on the clock nets
-# The rule is built through odb, because create_ndr and assign_ndr look the block up through
-# getChip, which is empty for a database read with read_db.
+# The rule doubles the spacing on M5 to M7 and keeps the width, because double-width wires on M5
+# left rectangle-only markers that the detailed router did not clear. The rule is built through
+# odb, because create_ndr and assign_ndr look the block up through getChip, which is empty for a
+# database read with read_db.
 set tech [ord::get_db_tech]
 set clock_rule [odb::dbTechNonDefaultRule_create $block clock_double]
 foreach layer [$tech getLayers] {
@@ -346,7 +348,7 @@ foreach layer [$tech getLayers] {
   }
   set scale [expr {[$layer getName] in {M5 M6 M7} ? 2 : 1}]
   set rule [odb::dbTechLayerRule_create $clock_rule $layer]
-  $rule setWidth [expr {$scale * [$layer getWidth]}]
+  $rule setWidth [$layer getWidth]
   $rule setSpacing [expr {$scale * [$layer getSpacing]}]
 }
 set clock_nets [sta::find_all_clk_nets]

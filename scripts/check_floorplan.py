@@ -15,6 +15,9 @@ EDGES = ["west", "east", "north", "south"]
 VERTICAL_TRACKS = 1 / 0.036 + 1 / 0.048 + 1 / 0.064
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
+# Outline fixed at RTL freeze
+FROZEN_DIE_UM = (215.14, 278.64)
+
 failures = []
 
 
@@ -91,6 +94,9 @@ def main():
           f"core aspect {core_height / core_width:.3f}, north-south over east-west, target {aspect}")
     check(abs(die.dy() / die.dx() - aspect) <= 0.01 * aspect,
           f"die aspect {die.dy() / die.dx():.3f}, target {aspect}")
+    check(abs(die.dx() / units - FROZEN_DIE_UM[0]) < 0.005 and abs(die.dy() / units - FROZEN_DIE_UM[1]) < 0.005,
+          f"die {die.dx() / units:.2f} x {die.dy() / units:.2f} um, frozen at "
+          f"{FROZEN_DIE_UM[0]:.2f} x {FROZEN_DIE_UM[1]:.2f} um")
 
     # Utilization of the scan netlist
     _, scan_block = load(scan_path)

@@ -24,7 +24,7 @@ step() {
 }
 
 step tests python3 -m pytest -q tests
-step function signoff run signoff/fec_analyzer.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci-function
+step function signoff run signoff/fec_analyzer.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-function
 step global-place make --no-print-directory global-place THREADS="$threads"
 step check-floorplan make --no-print-directory check-floorplan THREADS="$threads" \
   PLACED_STAGE=global-place PLACED_DB=$build/global_place.odb

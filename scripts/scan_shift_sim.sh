@@ -5,7 +5,7 @@ set -euo pipefail
 build=${BUILD_DIR:-build/fec_analyzer}
 jobs=${JOBS:-4}
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
-netlist=$build/stitched.v
+netlist=${SCAN_NETLIST:-$build/stitched.v}
 chain_list=$build/reports/scan_chains.txt
 work=$build/scan_sim
 start=$(date +%s)
