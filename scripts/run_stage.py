@@ -55,8 +55,9 @@ def main():
     print(f"{args.stage}: running, log in {log_path}", flush=True)
     start = time.time()
     with open(log_path, "w") as log:
-        process = subprocess.Popen(" ".join(command), shell=True, stdout=subprocess.PIPE,
-                                   stderr=subprocess.STDOUT, text=True)
+        # Line-buffer the tools, which otherwise hold back their progress in a pipe
+        process = subprocess.Popen(["stdbuf", "-oL", "-eL", "bash", "-c", " ".join(command)],
+                                   stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
             log.write(line)
             if line.startswith(("stage:", "report:", "[ERROR", "ERROR", "Error")):
