@@ -187,3 +187,11 @@ severity, the fix, and the testbench run (``+test=NAME``) or flow run that cover
      - minor
      - Each outcome is stated in the interface specification.
      - ``apb``
+   * - 27
+     - The access-length check of the testbench found MAP_DATA_LO reads taking 9 and 10 pclk cycles
+       with the mapper idle, against 6 to 8 in the register section. The section left out the
+       mapper's issue, read and modify stages that a map access passes in clk_log.
+     - minor
+     - The register section gives 6 to 10 cycles for a map access with the mapper idle, and keeps
+       6 to 8 for every other datapath register.
+     - ``apb``, ``errors`` and every run that reads the maps

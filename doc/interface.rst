@@ -496,8 +496,9 @@ Registers
 
 Registers are 32 bits at word addresses (``paddr[1:0]`` is ignored). ID and PSTATUS are on pclk and
 always answer. The rest belong to the datapath and are reached through a handshake into the clk_log
-domain, so an access takes 6 to 8 pclk cycles, and a map access more while a bundle is being
-applied. While the datapath is in reset (PSTATUS.DP_RESET),
+domain, so an access takes 6 to 8 pclk cycles. A map access also passes the mapper's issue, read
+and modify stages, three clk_log cycles, so it takes 6 to 10 pclk cycles with the mapper idle, and
+more while a bundle is being applied. While the datapath is in reset (PSTATUS.DP_RESET),
 an access to them ends at once with PSLVERR, and one that is waiting when the reset comes ends with
 PSLVERR. An unmapped address ends with PSLVERR. A write to a read-only register is ignored.
 

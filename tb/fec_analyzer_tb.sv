@@ -176,7 +176,8 @@ module fec_analyzer_tb;
   bit cap_rose = 0;
   bit trg_rose = 0;
   longint lane_cycle = 0;
-  longint rst_fall_cycle = -1000;
+  // rst_n is low from time 0, which counts as its first fall
+  longint rst_fall_cycle = 0;
   longint rst_rise_cycle = -1000;
   bit datapath_ready = 0;
   bit apb_ready = 0;
@@ -270,6 +271,7 @@ module fec_analyzer_tb;
   bit in_flit = 0;
   logic [1023:0] first_beat;
   realtime beat_launch = 0;
+  bit last_beat_due = 0;
 
   // epoch bookkeeping, restarted by every datapath reset
   bit epoch_fresh = 1;
@@ -348,6 +350,7 @@ module fec_analyzer_tb;
     for (int k = 0; k < 128; k++)
       log_id[k] = -1;
     in_flit = 0;
+    last_beat_due = 0;
     previous_valid = 0;
     previous_ready = 1;
   endfunction
@@ -568,6 +571,9 @@ module fec_analyzer_tb;
         else if (snap_data != previous_data || snap_user != previous_user || snap_last != previous_last)
           fail("cap_tdata, cap_tuser or cap_tlast changed while cap_tready was low");
       end
+      if (last_beat_due && !(snap_valid && snap_last))
+        fail("last beat of a flit not valid one cycle after its first with cap_tready high");
+      last_beat_due = 0;
       if (snap_valid && (!previous_valid || previous_ready))
         beat_launch = cap_previous_rise;
       if (snap_valid && snap_ready) begin
@@ -578,6 +584,7 @@ module fec_analyzer_tb;
             fail($sformatf("cap_tuser %h on the first beat of a flit", snap_user));
           first_beat = snap_data;
           in_flit = !snap_last;
+          last_beat_due = in_flit && (!previous_valid || previous_ready);
         end else begin
           if (!snap_last) begin
             fail("second beat of a flit without cap_tlast");
@@ -740,6 +747,82 @@ module fec_analyzer_tb;
     pwrite = 0;
     ->apb_finish;
   end
+
+  // datapath access lengths
+  localparam int ACCESS_MIN_CYCLES = 6;
+  localparam int ACCESS_MAX_CYCLES = 8;
+  localparam int MAP_ACCESS_MAX_CYCLES = 10;
+  localparam realtime MAPPER_SETTLE_NS = 1000.0;
+
+  int access_cycles = 0;
+  bit access_timed = 0;
+  int access_rst_falls = 0;
+  realtime access_start = 0;
+  int presetn_high_cycles = 0;
+  int rst_falls = 0;
+  bit dp_clear_seen = 0;
+  int corrections_scanned = 0;
+  realtime last_correction_built = -1.0e9;
+
+  always @(negedge rst_n) begin
+    rst_falls++;
+    dp_clear_seen = 0;
+  end
+
+  // note when the transmitter builds a flit that the mapper will have to count
+  always @(posedge clk_lane)
+    while (corrections_scanned < tx.sent_count) begin
+      if (tx.sent_verdict[corrections_scanned].corrected != 0)
+        last_correction_built = $realtime;
+      corrections_scanned++;
+    end
+
+  always @(posedge pclk)
+    presetn_high_cycles = presetn ? presetn_high_cycles + 1 : 0;
+
+  // Count the pclk cycles of each transfer from its setup phase to the cycle with pready high.
+  // Transfers near a reset are left out, because the reset rules give them other lengths.
+  always @(negedge pclk) begin
+    if (psel && !penable) begin
+      access_cycles = 0;
+      access_timed = presetn_high_cycles > 4 && dp_clear_seen && rst_n && !test_mode;
+      access_rst_falls = rst_falls;
+      access_start = $realtime;
+    end
+    if (psel)
+      access_cycles++;
+    if (psel && penable && pready === 1'b1) begin
+      if (paddr[11:2] == PSTATUS[11:2] && !pwrite && prdata[0] === 1'b0 && rst_n)
+        dp_clear_seen = 1;
+      if (access_timed && rst_falls == access_rst_falls && presetn && paddr[11:3] != 0)
+        check_access_length(paddr, pwrite, pslverr, access_cycles,
+                            access_start - last_correction_built > MAPPER_SETTLE_NS);
+      access_timed = 0;
+    end
+  end
+
+  // A map access may take longer while a bundle is applied, so its upper bound holds only when no
+  // flit with a correction was built in the microsecond before the access.
+  function automatic void check_access_length(logic [11:0] address, bit write, bit error, int cycles,
+                                              bit mapper_idle);
+    string name;
+    bit map_served;
+    map_served = address[11:2] == MAP_DATA_LO[11:2] && !error;
+    name = "read";
+    if (write)
+      name = "write";
+    name = $sformatf("%s of %03h", name, address);
+    if (error)
+      name = {name, " with PSLVERR"};
+    if (map_served && mapper_idle)
+      name = {name, " with no bundle in the mapper"};
+    if (cycles < ACCESS_MIN_CYCLES)
+      fail($sformatf("%s took %0d pclk cycles, expected at least %0d", name, cycles, ACCESS_MIN_CYCLES));
+    else if (!map_served && cycles > ACCESS_MAX_CYCLES)
+      fail($sformatf("%s took %0d pclk cycles, expected at most %0d", name, cycles, ACCESS_MAX_CYCLES));
+    else if (map_served && mapper_idle && cycles > MAP_ACCESS_MAX_CYCLES)
+      fail($sformatf("%s took %0d pclk cycles, expected at most %0d", name, cycles, MAP_ACCESS_MAX_CYCLES));
+  endfunction
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               input bit immediate, output logic [31:0] rdata, output bit error,
@@ -2036,6 +2119,49 @@ module fec_analyzer_tb;
     read_expect(MAP_ADDR, 32'h0, '1, "MAP_ADDR after rst_n");
   endtask
 
+  // rst_n swept across a waiting read of a counter that holds 3
+  int map_refused = 0;
+
+  task automatic reset_during_map_read(int step);
+    localparam int KEY = 3 * 128 + 4 * 4 + 0;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int polls;
+    realtime offset;
+    offset = 2.0 * step;
+    polls = 0;
+    do begin
+      read_ok(STATUS, data);
+      polls++;
+    end while (data[20] && polls < 100);
+    if (data[20])
+      fail("map clear after rst_n never finished");
+    plan_fixed(ERR_FIXED, 35, 8'h04, 3, 0);
+    wait_plan_done();
+    wait_flits(10);
+    write_ok(MAP_ADDR, 32'(KEY));
+    @(posedge pclk);
+    #1.0;
+    fork
+      apb_transfer(0, MAP_DATA_LO, '0, 0, data, error, aborted);
+      begin
+        #(offset);
+        rst_n = 0;
+        #(4 * period);
+        rst_n = 1;
+      end
+    join
+    map_refused += error;
+    if (!error && data != 32'd3)
+      fail($sformatf("map read waiting at rst_n (%0.1f ns after it started) returned %0d without PSLVERR, expected 3",
+                     offset, data));
+    while (lane_cycle < rst_fall_cycle + 40)
+      @(posedge clk_lane);
+    wait_pstatus_clear();
+    wait_first_flit();
+  endtask
+
   task automatic run_reset_datapath();
     int lags [] = '{0, 32, 0, 0, 32, 0, 0, 32};
     int edges;
@@ -2101,6 +2227,11 @@ module fec_analyzer_tb;
       reset_during_access(step);
     note($sformatf("%0d of 24 waiting reads ended with PSLVERR", refused));
     wait_first_flit();
+
+    note("rst_n at every point of a waiting map read");
+    for (int step = 0; step < 50; step++)
+      reset_during_map_read(step);
+    note($sformatf("%0d of 50 waiting map reads ended with PSLVERR", map_refused));
 
     note("traffic after the resets");
     write_ok(IRQ_ENABLE, 32'hFF);
