@@ -4,7 +4,7 @@
 CORNER_SETUP := flow/corners.tcl flow/settings.tcl flow/checks.tcl
 GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: global-route gds views clock-report crossing-report cell-report scan-sim-final
+.PHONY: global-route gds views clock-report crossing-report cell-report scan-sim-final routed-picture
 
 cts: stitch
 	@$(STAGE) cts --build $(BUILD) --settings $(SETTINGS) \
@@ -78,3 +78,9 @@ cell-report: final
 # Shift every chain of the final netlist
 scan-sim-final: final
 	BUILD_DIR=$(BUILD) SCAN_NETLIST=$(BUILD)/final.v bash scripts/scan_shift_sim.sh
+
+# Draw the README's picture of the routed layout
+routed-picture: final
+	mkdir -p doc/images
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/final.def -rd png=doc/images/routed.png \
+	  -rd size=520 -rd hidden=M8,M9,V7,V8 -rd layer_properties=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd 'lefs=$(LEFS)'

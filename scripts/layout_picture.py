@@ -12,6 +12,16 @@ view = pya.LayoutView()
 view.load_layout(def_file, options, True)
 view.load_layer_props(layer_properties)
 view.max_hier()
+
+# Hide the top power layers, which would cover the whole core
+hidden = hidden.split(",") if "hidden" in globals() else []
+layer = view.begin_layers()
+while not layer.at_end():
+    if any(name in layer.current().name for name in hidden if name):
+        props = layer.current().dup()
+        props.visible = False
+        view.set_layer_properties(layer, props)
+    layer.next()
 view.zoom_fit()
 
 width = int(size)
