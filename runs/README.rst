@@ -98,3 +98,13 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - not run
      - not measured
      - c3_tree_attempts.rst
+   * - R1
+     - 1d7052a (final stage of a744539)
+     - routed, filled, GDS
+     - -284.8 (clk_lane, phy_ctl, at global route)
+     - -4,689.8 (at global route)
+     - +1.2 (FF, clk_flit)
+     - 0
+     - 0 router violations
+     - 18,210 + 13,951 (placed)
+     - r1_first_route.rst

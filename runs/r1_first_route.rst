@@ -1,0 +1,51 @@
+R1: first detailed route, fill and GDS
+======================================
+
+This run took the stitched P4 placement through the clock tree stage of C2, repair at SS and FF,
+global routing, detailed routing on M2 to M7, fill and GDS, on 8 threads. The only change to the
+C2 flow is the clock rule, which now doubles the spacing on M5 to M7 and keeps the width, because
+the double-width rule of C1 left rectangle-only markers on M5.
+
+Detailed routing converged in 112.6 minutes with no violation left, at a peak of 24 GB::
+
+  iteration      0       1       2     3   4  5  6  7   8
+  violations 55257   13737   10986   392  17  3  2  2   0
+  [INFO ANT-0002] Found 0 net violations.
+  Total number of vias = 1561508.
+
+The first pass took 27 minutes and the later ones a few minutes each. C1's report that the second
+pass made no progress came from the stage log, which the tools had not flushed. The stage runner
+now line-buffers them.
+
+The clock report on the extracted layout (``make clock-report``) repeats C2's figures. Skew and the
+crossings are within 80 ps at every corner in func mode, and insertion is over the ceilings::
+
+  clock_report: func SS clk_flit insertion max 509.5 mean 467.2 min 451.4 ps, 11409 sinks
+  clock_report: func SS clk_lane insertion max 504.7 mean 473.9 min 455.2 ps, 6763 sinks
+  clock_report: func SS clk_log insertion max 504.6 mean 448.8 min 434.9 ps, 2594 sinks
+  clock_report: func SS clk_lane -> clk_flit skew -25.9 to 15.9 ps, 1030 register pairs
+  clock_report: func SS clk_lane -> clk_log skew -65.3 to -18.6 ps, 99 register pairs
+  clock_report: func SS clock pins 24745 worst slew 270.0 ps at clkbuf_0_net2393/A, limit none
+  clock_report: shift SS test_clk skew 280.3 ps
+
+A trace of the trees at SS (on C3's database, which shares the structure) shows where the delay
+goes. The divided trunks start 156 ps after the clk_lane pin (lane mux 34 ps, divider flop 57 ps,
+inverter, divided mux and trunk driver 65 ps). The unrepeated trunk from the west edge to the tree
+root at the core's centre takes about 77 ps and sets the 270 ps slew above. The register trees
+below the root have six buffer levels of about 30 ps each. clk_lane gets 8 delay buffers at its root
+so that its launch leaves meet the divided capture leaves. A repeated trunk would save some 30 ps
+and shallower trees about 60 ps, which is not enough for 350 and 420 ps together with the 80 ps
+crossing skew. Meeting both needs a divider that starts the divided trees as early as the clk_lane
+tree, which is an architecture change.
+
+The first whole sign-off run (full1) found two faults of the flow, fixed in the final stage:
+
+- The floorplan had put every bump site 0.8 um off centre and on the other rail's M9 strap, so
+  grid and lvs reported VDD shorted to VSS and both rails unfed. Each site now moves onto the
+  nearest strap of its own net.
+- ``insert_buffer`` gave seven clock delay buffers and their nets one name, and Yosys stopped on
+  the netlist, so rtl, structure, crossings, equiv, gate simulation, power and IR could not run.
+  Those nets are renamed.
+
+Not run in this record: the whole sign-off run on the fixed final stage, which ``make signoff``
+starts after the own checks.

@@ -20,43 +20,54 @@ south rows. Grey cells are logic.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the reference model, the constraints for
-both modes and the flow through placement, scan stitching, clock trees and global routing are in
-place. The placed design meets every clock at SS. After the clock trees (run C2) skew is within
-80 ps and hold meets at SS and FF, but insertion delay is over the ceilings and the phy_ctl outputs
-miss. Detailed routing has not converged, so there is no GDS and no whole sign-off run yet.
+The design is **not signed off**. The RTL is frozen (see below). The full design is routed on M2 to
+M7 with no router violation, filled and streamed to GDS (run R1), and the hand-off views are
+written. Skew and the divided-clock crossings are within 80 ps at every corner, but the clock
+insertion delays are over their ceilings and the phy_ctl outputs miss their budget, both because
+of the late trees. The open items stand in `signoff/pending` and are listed below.
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | +10.8 ps at placement, ideal clocks | P4, a1fc099 |
-| clk_flit 500 MHz, clk_log 250 MHz | +238.6 ps and +248.6 ps at placement | P4, a1fc099 |
-| Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | all met at placement; after the clock trees phy_ctl misses by 279.4 ps at global route: open | P4, a1fc099; C2, b23c333 |
-| Hold at SS and FF | +4.9 ps (clk_lane), +1.2 ps (clk_flit) at FF after repair; +4.0 ps worst at SS at global route | C2, b23c333 |
-| Skew 80 ps, insertion 350 ps (clk_lane) and 420 ps (divided clocks) | skew 52.6 to 58.2 ps within domains, crossings within 80 ps; insertion 504.9 / 496.2 / 489.8 ps at SS: open | C2, b23c333 |
-| SLVT at most 25% of cells | 12.9% | P4, a1fc099 |
-| Outline 1.3:1, long side north-south, 54% starting utilization | core 210.8 x 274.3 um at 54.0% of the scan netlist | P4, a1fc099 |
-| Signals on M1 to M7, power on M8 and M9 | power grid from the M1 rails to M9; routing not built | P4, a1fc099 |
-| Static IR drop at most 3% per rail | not run | |
+| clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | +10.8 ps at placement, ideal clocks; -284.8 ps at global route, on the 16 phy_ctl outputs alone | P4, a1fc099; R1, 1d7052a |
+| clk_flit 500 MHz, clk_log 250 MHz | +131.8 ps and +161.3 ps at global route | R1, 1d7052a |
+| Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | phy_ctl misses by 284.8 ps at global route: open; the other ports meet | R1, 1d7052a |
+| Hold at SS and FF | +4.9 ps (clk_lane), +1.2 ps (clk_flit) at FF after repair | R1, 1d7052a |
+| Skew 80 ps within each domain | 49.5 / 58.0 / 69.8 ps (clk_lane, clk_flit, clk_log) at SS, extracted | R1, 1d7052a |
+| Skew 80 ps between clk_lane and divided-clock sinks at crossings | -65.3 to +50.3 ps at SS, -51.5 to +47.6 ps at FF | R1, 1d7052a |
+| Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 504.7 / 509.5 / 504.6 ps at SS: open | R1, 1d7052a |
+| SLVT at most 25% of cells | 12.9% at placement | P4, a1fc099 |
+| Outline 1.3:1, long side north-south, 54% starting utilization | frozen: die 215.14 x 278.64 um, core 210.82 x 274.32 um | P4, a1fc099 |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, power grid from the M1 rails to M9 | R1, 1d7052a |
+| Static IR drop at most 3% per rail | not measured yet: open | |
 | Latency at most 11 clk_flit cycles | 8.00 cycles | bench workload |
 | One flit per two clk_flit cycles at x8 | 2.00 cycles | bench workload |
 | About 50,000 placed instances | 116,460 placed cells: open, see the plan's Size section | P4, a1fc099 |
 
-Function: the twelve testbench runs pass, line and branch coverage is above 90%, the mapper proof
-passes, and the four-state reset check passes. The mutant bar is not met: 25 of 30 mutants are
-caught in the general draw (26 needed) and 18 of 20 in the control draw (14 needed). The five
-survivors of the general draw change only a clock edge, a value that a fixed pipeline delay masks,
-or a counter bit above 2^60, so no functional test found reaches them; the item stands in
-`signoff/pending` with that reason.
+Function: the twelve testbench runs pass, line and branch coverage is above 98%, the mapper proof
+passes, and the four-state reset check passes. The benches catch 26 of 30 mutants in the general
+draw and 19 of 20 in the control draw. Of the four survivors, one needs a map counter at or above
+2^60, and three change an internal value or a clock edge whose effect the design masks before any
+port (an issue bit flipped twice, a buffer slot loaded half a cycle early but never read then, a
+synchronizer stage within the crossing's own one-cycle uncertainty).
 
-Open items, each written down where it is judged:
+### RTL freeze
 
-- Clock insertion over 350 and 420 ps, and the phy_ctl outputs behind the late clk_lane tree
-  (runs C2 and C3).
-- Detailed routing, fill, GDS, hand-off views and the whole sign-off run. The stages exist
-  (`make signoff` chains them), but detailed routing has not converged.
-- Scan chains are stitched (40 chains, `make scan-sim` shifts through every one), but shift-mode
-  hold is not repaired yet.
-- Static IR drop, which needs the routed design and the workload's power.
+The RTL is frozen at this commit. The outline is fixed at a die of 215.14 x 278.64 um (core
+210.82 x 274.32 um, 1.3:1 with the long side north-south), from 54% utilization of the frozen scan
+netlist's 17,186 um2 of cells and 13,951 um2 of macros. The derivation is in the floorplan's Outline
+section, and `make check-floorplan` fails on any other die. From here on an RTL change needs a
+reason from a report, a review finding or a failing test, given in its commit.
+
+### Open items
+
+- Clock insertion over 350 and 420 ps at SS, and the phy_ctl outputs behind the late clk_lane tree
+  (runs C2, C3 and R1). The divided trees start about 156 ps after the clk_lane pin, and the
+  clk_lane tree is delayed to meet them at the crossings. Meeting both ceilings and the crossing
+  skew needs a divider that starts the divided trees as early as the clk_lane tree.
+- The clock-tree trunk from the west edge to the root has a 270 ps slew at SS (no limit is set in
+  the SDC, so the own report only shows it), and shift mode has 280 ps of skew on test_clk.
+- The whole sign-off run on the final layout: see `runs/r1_first_route.rst` for what the first run
+  found and what was fixed.
 - The size: 116,460 placed cells against about 50,000. DESKEW_DEPTH is at its smallest accepted
   value (4).
 
@@ -71,11 +82,16 @@ The test command, which CI runs, is:
 
     make ci THREADS=8
 
-It runs the model's tests, `signoff run --only lock,design,bench,mutants`, synthesis to global placement
+It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, synthesis to global placement
 with its own checks, the floorplan check, `signoff run --early` on the placed database, the
 four-state reset check and the mapper proof. The stages alone are `make synth`, `scan`,
-`floorplan`, `global-place` and `place`; each reruns only when the content of its inputs changes,
-into `build/fec_analyzer/`.
+`floorplan`, `global-place`, `place`, `stitch`, `cts`, `global-route`, `route`, `final`, `gds`
+and `views`; each reruns only when the content of its inputs changes, into `build/fec_analyzer/`.
+`make signoff` rebuilds everything to GDS and the hand-off views (GDS, LEF, Liberty at SS and FF,
+netlist, SPEF and the SDC of both modes in `build/fec_analyzer/views/`), then runs the clock,
+crossing and cell reports, the scan shift simulation on the final netlist, `signoff run` and the
+four-state reset check. It takes about three hours on 8 threads, most of it in detailed routing
+(113 minutes in run R1) and the sign-off run.
 
 ## Where things are
 
@@ -97,5 +113,5 @@ into `build/fec_analyzer/`.
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `runs/` | Table of runs and their records |
 
-The placement figures above come from run P4 at commit a1fc099, the clock figures from run C2 at
-commit b23c333, and the function figures from the commit of this README.
+The placement figures above come from run P4 at commit a1fc099, the clock-tree and routing figures
+from run R1 (flow of commit 1d7052a), and the function figures from the commit of this README.
