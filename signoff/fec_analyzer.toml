@@ -48,3 +48,24 @@ input_ns = [3.0, 3.0]
 name = ["scan_out", "phy_ctl_*", "cap_clk", "cap_t*", "trg_clk", "trg_rec_*", "prdata", "pready", "pslverr", "irq"]
 modes = ["shift"]
 output_ns = [0.0, 3.0]
+
+# Ports that the interface specification leaves unused
+[[allow]]
+what = "constant_output"
+names = ["cap_tuser[17]", "cap_tuser[18]", "cap_tuser[19]", "cap_tuser[20]", "cap_tuser[21]",
+         "cap_tuser[22]", "cap_tuser[23]", "cap_tuser[24]", "cap_tuser[25]", "cap_tuser[26]",
+         "cap_tuser[27]", "cap_tuser[28]", "cap_tuser[29]", "cap_tuser[30]", "cap_tuser[31]"]
+reason = "cap_tuser bits 31:17 are specified as zero on every beat"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words, so paddr[1:0] is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]",
+         "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]",
+         "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]",
+         "pwdata[31]"]
+reason = "no writable register field lies above bit 12"
