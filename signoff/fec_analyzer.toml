@@ -69,3 +69,32 @@ names = ["pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "
          "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]",
          "pwdata[31]"]
 reason = "no writable register field lies above bit 12"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["acknowledge", "g_lane[0].u_lane_frontend.rst", "irq_level", "request"]
+reason = "two-flop synchronizers: the APB request and acknowledge toggles, the irq level and the lane reset into pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_reset.u_rst_n_sync.g_stage[*].u_flop"]
+reason = "rst_n is synchronized on both edges by two clk_lane flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_clock_reset.u_presetn_sync.g_stage[*].u_flop"]
+reason = "presetn is synchronized on both edges by two pclk flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["acknowledge_error", "acknowledge_read_data"]
+to = ["pslverr", "prdata"]
+reason = "the reply is held in clk_log until the acknowledge toggle has crossed into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_address", "request_write", "request_write_data"]
+reason = "the request is held in pclk until the request toggle has crossed into clk_log"

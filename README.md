@@ -28,14 +28,14 @@ of the late trees. The open items stand in `signoff/pending` and are listed belo
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | +10.8 ps at placement, ideal clocks; -284.8 ps at global route, on the 16 phy_ctl outputs alone | P4, a1fc099; R1, 1d7052a |
-| clk_flit 500 MHz, clk_log 250 MHz | +131.8 ps and +161.3 ps at global route | R1, 1d7052a |
-| Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | phy_ctl misses by 284.8 ps at global route: open; the other ports meet | R1, 1d7052a |
-| Hold at SS and FF | +4.9 ps (clk_lane), +1.2 ps (clk_flit) at FF after repair | R1, 1d7052a |
+| clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | -265.4 ps at SS on the extracted layout, on the 16 phy_ctl outputs alone; every register path meets | R1, sign-off run full1 |
+| clk_flit 500 MHz, clk_log 250 MHz | met at SS on the extracted layout | R1, sign-off run full1 |
+| Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | phy_ctl misses by 265.4 ps at SS: open; the other ports meet | R1, sign-off run full1 |
+| Hold at SS and FF | func mode: +42.4 ps at SS, +12.5 ps at FF; shift mode: -119.0 ps at SS: open | R1, sign-off run full1 |
 | Skew 80 ps within each domain | 49.5 / 58.0 / 69.8 ps (clk_lane, clk_flit, clk_log) at SS, extracted | R1, 1d7052a |
 | Skew 80 ps between clk_lane and divided-clock sinks at crossings | -65.3 to +50.3 ps at SS, -51.5 to +47.6 ps at FF | R1, 1d7052a |
 | Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 504.7 / 509.5 / 504.6 ps at SS: open | R1, 1d7052a |
-| SLVT at most 25% of cells | 12.9% at placement | P4, a1fc099 |
+| SLVT at most 25% of cells | 13.1% of 130,562 cells in the final layout (`make cell-report`) | R1, a744539 |
 | Outline 1.3:1, long side north-south, 54% starting utilization | frozen: die 215.14 x 278.64 um, core 210.82 x 274.32 um | P4, a1fc099 |
 | Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, power grid from the M1 rails to M9 | R1, 1d7052a |
 | Static IR drop at most 3% per rail | not measured yet: open | |
