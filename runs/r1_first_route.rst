@@ -47,5 +47,15 @@ The first whole sign-off run (full1) found two faults of the flow, fixed in the 
   the netlist, so rtl, structure, crossings, equiv, gate simulation, power and IR could not run.
   Those nets are renamed.
 
-Not run in this record: the whole sign-off run on the fixed final stage, which ``make signoff``
-starts after the own checks.
+Sign-off timing of full1 on the extracted layout (the seven renamed nets had no parasitics there)::
+
+  fail setup/func/SS: -0.018169 ns, phy_rx_data[367] to g_lane[5].u_lane_frontend.input_data[47]$_DFF_P_/D; 45 of 43424 endpoints miss
+  fail output_setup/func/SS: -0.26536 ns, g_lane[2].u_lane_frontend.precode_enable$_SDFF_PP0_/QN to phy_ctl_precode[2]; 16 of 1191 endpoints miss
+  fail hold/func/FF: -0.026445 ns, result_corrected[2]$_DFFE_PP_/QN to u_capture_port.first_data[960]$_DFF_P_/SI; 2423 of 43418 endpoints miss
+  fail output_hold/shift/SS: -0.11905 ns, test_clk to trg_clk
+  fail slew/func/SS: 1248 pins over; worst u_burst_queue.entry_class[13][4]$_DFFE_PP_/SI 0.7402 ns (at most 0.32)
+
+The run inside ``make signoff`` on the fixed final stage passed lock, design, bench, coverage,
+mutants, size, equiv, placement and, after the configuration listed them, structure and crossings
+(run cross2). It failed gate simulation from random starts and the rtl check (119 registers). Its
+layout, power, IR and timing checks had not finished when this record was written.

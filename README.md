@@ -28,10 +28,10 @@ of the late trees. The open items stand in `signoff/pending` and are listed belo
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | -265.4 ps at SS on the extracted layout, on the 16 phy_ctl outputs alone; every register path meets | R1, sign-off run full1 |
+| clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | -18.2 ps at SS on 45 phy_rx input paths, read while seven clk_lane delay nets lacked parasitics: open | R1, sign-off run full1 |
 | clk_flit 500 MHz, clk_log 250 MHz | met at SS on the extracted layout | R1, sign-off run full1 |
 | Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | phy_ctl misses by 265.4 ps at SS: open; the other ports meet | R1, sign-off run full1 |
-| Hold at SS and FF | func mode: +42.4 ps at SS, +12.5 ps at FF; shift mode: -119.0 ps at SS: open | R1, sign-off run full1 |
+| Hold at SS and FF | func mode: -2.2 ps at SS, -26.4 ps at FF on scan inputs of the capture port; shift mode: -119.0 ps at SS: open | R1, sign-off run full1 |
 | Skew 80 ps within each domain | 49.5 / 58.0 / 69.8 ps (clk_lane, clk_flit, clk_log) at SS, extracted | R1, 1d7052a |
 | Skew 80 ps between clk_lane and divided-clock sinks at crossings | -65.3 to +50.3 ps at SS, -51.5 to +47.6 ps at FF | R1, 1d7052a |
 | Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 504.7 / 509.5 / 504.6 ps at SS: open | R1, 1d7052a |
@@ -66,8 +66,16 @@ reason from a report, a review finding or a failing test, given in its commit.
   skew needs a divider that starts the divided trees as early as the clk_lane tree.
 - The clock-tree trunk from the west edge to the root has a 270 ps slew at SS (no limit is set in
   the SDC, so the own report only shows it), and shift mode has 280 ps of skew on test_clk.
-- The whole sign-off run on the final layout: see `runs/r1_first_route.rst` for what the first run
-  found and what was fixed.
+- Hold: a hold ECO on the routed database for the scan inputs of the capture port (func mode), and
+  hold repair in shift mode.
+- Slew: 1,248 pins over the 320 ps limit at SS, since no slew repair has run after routing.
+- The rtl check finds 119 registers that differ from the RTL, apparently where synthesis re-encoded
+  the register bank's state machine, and gate simulation of the final netlist fails from random
+  start states. Neither is diagnosed yet.
+- The whole sign-off run on the fixed final stage (inside `make signoff`) had not finished its
+  layout, power and IR checks when these figures were taken, so IR drop is not measured and
+  `runs/signoff.csv` is not recorded. `runs/r1_first_route.rst` lists what the first run found and
+  what was fixed.
 - The size: 116,460 placed cells against about 50,000. DESKEW_DEPTH is at its smallest accepted
   value (4).
 
