@@ -33,7 +33,7 @@ scan: synth
 
 floorplan: scan
 	@$(STAGE) floorplan --build $(BUILD) --settings $(SETTINGS) \
-	  --inputs $(BUILD)/scan.odb flow/floorplan.tcl flow/pdn.tcl flow/settings.tcl flow/setup.tcl \
+	  --inputs $(BUILD)/scan.odb flow/floorplan.tcl flow/pdn.tcl flow/checks.tcl flow/settings.tcl flow/setup.tcl \
 	    constraints/pin_order.cfg \
 	  --outputs $(BUILD)/floorplan.odb \
 	  -- "PIN_ORDER=constraints/pin_order.cfg openroad -exit -no_init flow/floorplan.tcl"

@@ -156,3 +156,43 @@ proc check_supplies {block} {
   }
   puts "report: $pins supply pins connected"
 }
+
+# Stop on a bump site off its own rail's M9 straps
+proc check_bump_sites {block} {
+  set off_strap 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps {}
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M9"} {
+          lappend straps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    set sites 0
+    foreach bpin [[$block findBTerm $net_name] getBPins] {
+      foreach box [$bpin getBoxes] {
+        incr sites
+        set inside 0
+        foreach strap $straps {
+          lassign $strap x_min y_min x_max y_max
+          if {[$box xMin] >= $x_min && [$box xMax] <= $x_max && [$box yMin] >= $y_min && [$box yMax] <= $y_max} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          incr off_strap
+        }
+      }
+    }
+    puts "report: $net_name bump sites $sites"
+    if {!$sites} {
+      error "no bump sites on $net_name"
+    }
+  }
+  if {$off_strap} {
+    error "$off_strap bump sites lie off their own rail's M9 straps"
+  }
+}

@@ -325,7 +325,7 @@ while {$capture - $launch > -$lead && $added < 24} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [[$tree_root getNet] getName] \
       -load_pins [list "[[$tree_root getInst] getName]/[[$tree_root getMTerm] getName]"] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name lane_delay -net_name lane_delay
+      -buffer_name lane_delay -net_name lane_delay_net
     incr added
   }
   set previous $launch

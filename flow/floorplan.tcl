@@ -1,6 +1,7 @@
 # Floorplan
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/checks.tcl
 read_db $build/scan.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -264,5 +265,6 @@ puts "report: pins placed $placed"
 
 # Build the power grid
 source $::env(FLOW_DIR)/pdn.tcl
+check_bump_sites $block
 
 write_db $build/floorplan.odb

@@ -39,12 +39,12 @@ add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
 
 # Add the bump sites
-# Each rail gets M9 pins on its own straps, bump_pitch apart both ways, and the two rails are
-# offset by half a pitch. These pins are the only feed points of the grid.
+# Each rail gets M9 pins on every second strap of its own, bump_pitch apart both ways, and the
+# VSS sites stand half a pitch above the VDD sites. These pins are the only feed points of the grid.
 set tech [$db getTech]
-set vdd_strap [expr {$core_left + 4.0 + 0.8}]
-foreach net_name {VDD VSS} type {POWER GROUND} x_start [list $vdd_strap [expr {$vdd_strap + 30.0}]] \
-    y_start [list [expr {$core_bottom + 10.0}] [expr {$core_bottom + 30.0}]] {
+set m9 [$tech findLayer M9]
+foreach net_name {VDD VSS} type {POWER GROUND} \
+    y_start [list [expr {$core_bottom + 20.0}] [expr {$core_bottom + 40.0}]] {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} {
@@ -52,13 +52,30 @@ foreach net_name {VDD VSS} type {POWER GROUND} x_start [list $vdd_strap [expr {$
   }
   $bterm setSigType $type
   $bterm setIoType INOUT
+
+  # Find the rail's M9 strap centres
+  set centres {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [$shape getTechLayer] eq $m9} {
+        lappend centres [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      }
+    }
+  }
+  set centres [lsort -integer -unique $centres]
+  if {[llength $centres] < 2} {
+    error "too few M9 straps on $net_name"
+  }
+
+  # Place the sites
+  set half_width [expr {round(0.8 * $dbu)}]
   set bumps 0
-  for {set x $x_start} {$x < $core_right - 1.0} {set x [expr {$x + $bump_pitch}]} {
+  for {set index 0} {$index < [llength $centres]} {incr index 2} {
+    set x [lindex $centres $index]
     for {set y $y_start} {$y + $bump_size < $core_top} {set y [expr {$y + $bump_pitch}]} {
       set bpin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $bpin [$tech findLayer M9] \
-        [expr {round(($x - 0.8) * $dbu)}] [expr {round($y * $dbu)}] \
-        [expr {round(($x + 0.8) * $dbu)}] [expr {round(($y + $bump_size) * $dbu)}]
+      odb::dbBox_create $bpin $m9 [expr {$x - $half_width}] [expr {round($y * $dbu)}] \
+        [expr {$x + $half_width}] [expr {round(($y + $bump_size) * $dbu)}]
       $bpin setPlacementStatus FIRM
       incr bumps
     }

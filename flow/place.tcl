@@ -25,6 +25,17 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# Buffer test_clk beside its pin
+# buffer_ports leaves test_clk alone, because func mode holds it low, and it reaches four root
+# muxes.
+set test_clk_pin [[lindex [[$block findBTerm test_clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set x [expr {max([$core xMin], min([$core xMax], [$test_clk_pin xMin])) / double($dbu)}]
+set y [expr {max([$core yMin], min([$core yMax], [$test_clk_pin yMin])) / double($dbu)}]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net test_clk -location [list $x $y] \
+  -buffer_name test_clk_buffer -net_name test_clk_buffered
+
 # Repair setup
 # The phy_ctl outputs count from the clock pin, so their registers get the 190 ps of clock
 # insertion planned for them during this repair only. With ideal clocks the repair would leave

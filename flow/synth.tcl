@@ -40,7 +40,9 @@ read_slang --top $design --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
 # Elaborate and flatten
-synth -top $design -flatten -run :fine -noabc
+# -nofsm keeps each state machine in the RTL's encoding: re-encoding gave the register bank
+# state register bits that the RTL does not have, and the sign-off RTL match failed on them.
+synth -top $design -flatten -nofsm -run :fine -noabc
 
 # Finish the generic mapping
 synth -top $design -run fine:check -noabc
