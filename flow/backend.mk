@@ -4,7 +4,7 @@
 CORNER_SETUP := flow/corners.tcl flow/settings.tcl flow/checks.tcl
 GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: global-route gds views clock-report crossing-report cell-report scan-sim-final routed-picture
+.PHONY: global-route eco gds views clock-report crossing-report cell-report scan-sim-final routed-picture
 
 cts: stitch
 	@$(STAGE) cts --build $(BUILD) --settings $(SETTINGS) \
@@ -26,9 +26,21 @@ route: global-route
 	  --outputs $(BUILD)/route.odb \
 	  -- "openroad -exit -no_init flow/route.tcl"
 
-final: route
+# Repair slew, setup and hold on the routed database
+# Each corner and mode is repaired in a session of its own, and the changed nets are routed last.
+eco: route
+	@$(STAGE) eco --build $(BUILD) --settings $(SETTINGS) \
+	  --inputs $(BUILD)/route.odb flow/eco.tcl flow/eco_setup.tcl flow/eco_hold.tcl flow/eco_shift.tcl \
+	    flow/eco_route.tcl $(CORNER_SETUP) constraints/func.sdc constraints/shift.sdc \
+	  --outputs $(BUILD)/eco_setup.odb $(BUILD)/eco_hold.odb $(BUILD)/eco_shift.odb $(BUILD)/eco.odb \
+	  -- "CORNERS=SS openroad -exit -no_init flow/eco_setup.tcl && \
+	    CORNERS=FF openroad -exit -no_init flow/eco_hold.tcl && \
+	    CORNERS=FF openroad -exit -no_init flow/eco_shift.tcl && \
+	    openroad -exit -no_init flow/eco_route.tcl"
+
+final: eco
 	@$(STAGE) final --build $(BUILD) --settings $(SETTINGS) \
-	  --inputs $(BUILD)/route.odb flow/final.tcl $(CORNER_SETUP) \
+	  --inputs $(BUILD)/eco.odb flow/final.tcl $(CORNER_SETUP) \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v \
 	  -- "openroad -exit -no_init flow/final.tcl"
 

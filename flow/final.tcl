@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 set block [ord::get_db_block]
 
 # Fill the rows
@@ -19,18 +19,6 @@ check_supplies $block
 
 # Check the bump sites
 check_bump_sites $block
-
-# Rename nets that share a name with a cell
-# insert_buffer numbers the buffer and its net alike, and a Verilog reader rejects a net and a
-# cell of one name.
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "report: $renamed nets renamed apart from cells"
 
 # Write the database, the DEF and the netlist
 write_db $build/final.odb

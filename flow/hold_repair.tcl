@@ -20,10 +20,9 @@ report_worst_slack -min -digits 1
 # Repair hold
 # The SS setup slack is not visible here. Hold buffers of this corner add about 20 ps at SS,
 # which the setup margins outside phy_ctl cover. scan_en is left free, so that the shift paths
-# into SI get buffers too. The 20 ps margin covers the routed clock wires, which left 26 ps of
-# hold misses at FF on the scan inputs of the capture port's gated registers after a 5 ps margin.
+# into SI get buffers too.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 20 -max_buffer_percent 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -min -digits 1
 report_tns -digits 1

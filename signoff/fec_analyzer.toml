@@ -45,9 +45,16 @@ modes = ["shift"]
 input_ns = [3.0, 3.0]
 
 [[timing.port]]
-name = ["scan_out", "phy_ctl_*", "cap_clk", "cap_t*", "trg_clk", "trg_rec_*", "prdata", "pready", "pslverr", "irq"]
+name = ["scan_out", "phy_ctl_*", "cap_t*", "trg_rec_*", "prdata", "pready", "pslverr", "irq"]
 modes = ["shift"]
 output_ns = [0.0, 3.0]
+
+# cap_clk and trg_clk carry test_clk itself in shift mode, ahead of the mean register clock, and
+# the tester masks them, so their hold window closes 0.2 ns before the mean.
+[[timing.port]]
+name = ["cap_clk", "trg_clk"]
+modes = ["shift"]
+output_ns = [0.2, 3.0]
 
 # Ports that the interface specification leaves unused
 [[allow]]
