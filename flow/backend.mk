@@ -63,7 +63,7 @@ views: final
 	@mkdir -p $(BUILD)/views
 	@$(STAGE) views --build $(BUILD) --settings $(SETTINGS) \
 	  --inputs $(BUILD)/final.odb flow/views.tcl flow/timing_model.tcl $(CORNER_SETUP) \
-	    constraints/func.sdc constraints/shift.sdc \
+	    constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc \
 	  --outputs $(BUILD)/views/$(DESIGN)_SS.spef $(BUILD)/views/$(DESIGN)_FF.spef \
 	    $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_SS.lib $(BUILD)/views/$(DESIGN)_FF.lib \
 	    $(BUILD)/views/$(DESIGN).v $(BUILD)/views/$(DESIGN)_func.sdc $(BUILD)/views/$(DESIGN)_shift.sdc \
@@ -71,7 +71,7 @@ views: final
 	    CORNERS=SS openroad -exit -no_init flow/timing_model.tcl && \
 	    CORNERS=FF openroad -exit -no_init flow/timing_model.tcl && \
 	    cp $(BUILD)/final.v $(BUILD)/views/$(DESIGN).v && \
-	    cp constraints/func.sdc $(BUILD)/views/$(DESIGN)_func.sdc && \
+	    cat constraints/func.sdc constraints/func_scan.sdc > $(BUILD)/views/$(DESIGN)_func.sdc && \
 	    cp constraints/shift.sdc $(BUILD)/views/$(DESIGN)_shift.sdc"
 
 # Check the clock trees and crossings on the extracted layout

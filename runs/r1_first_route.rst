@@ -55,7 +55,39 @@ Sign-off timing of full1 on the extracted layout (the seven renamed nets had no 
   fail output_hold/shift/SS: -0.11905 ns, test_clk to trg_clk
   fail slew/func/SS: 1248 pins over; worst u_burst_queue.entry_class[13][4]$_DFFE_PP_/SI 0.7402 ns (at most 0.32)
 
-The run inside ``make signoff`` on the fixed final stage passed lock, design, bench, coverage,
-mutants, size, equiv, placement and, after the configuration listed them, structure and crossings
-(run cross2). It failed gate simulation from random starts and the rtl check (119 registers). Its
-layout, power, IR and timing checks had not finished when this record was written.
+The run inside ``make signoff`` on the fixed final stage was stopped before its layout checks
+ended. Run full2 is the whole sign-off run on the fixed final stage of R1, in func and shift mode
+at SS, TT and FF. Its verdict was ``SIGNOFF FAIL``: 21 checks passed (among them lock, design,
+bench, coverage, mutants, size, equiv, structure, crossings, placement, macros, grid, routing, lvs,
+drc, corners, parasitics, power, sdc and exceptions), ir, clocks, constrained and record failed,
+and gatesim, rtl, slack and electrical failed only on listed items. The figures::
+
+  fail drop/VSS: 3.9439 % (at most 3), 27.6 mV at input977 (2.403, 100.44)
+  fail slew/func/TT: 155.59 ps (at most 60), u_register_bank.last_uncorrectable[0]$_DFF_P_/CLK; 10 of 20798 pins over
+  fail output_delay/func: 40 outputs have no set_output_delay: scan_out[0], scan_out[10], ...
+  fail registers: 119 of 20854 registers' next states differ from the RTL
+  fail setup/func/SS: -0.018087 ns, phy_rx_data[367] to g_lane[5].u_lane_frontend.input_data[47]$_DFF_P_/D; 45 of 43424 endpoints miss
+  fail output_setup/func/SS: -0.26812 ns, ... to phy_ctl_precode[2]; 16 of 1191 endpoints miss
+  fail hold/func/FF: -0.026445 ns, ... to u_capture_port.first_data[960]$_DFF_P_/SI; 2420 of 43418 endpoints miss
+  fail hold/shift/FF: -0.10144 ns, request$_SDFFE_PP0P_/QN to u_register_bank.u_request_sync.g_stage[0].u_flop/D; 2643 of 42940 endpoints miss
+  fail output_hold/shift/SS: -0.11976 ns, test_clk to trg_clk
+  fail slew/func/SS: 1248 pins over; worst u_burst_queue.entry_class[13][4]$_DFFE_PP_/SI 0.7402 ns (at most 0.32)
+  fail port_buffers: test_clk
+  figures: die_area_um2=59945 cell_area_um2=19708 wire_length_um=1.3861e+06 power_mw=143.54
+
+The shift-mode TT corner of full2 read a shift SDC whose forwarded-clock hold budget had the wrong
+sign (-0.2 ns, which tightens the check), edited while the run was under way. The other corners read
+the committed SDC of the run's start.
+
+Causes and the fixes that followed, for run R2:
+
+- IR drop: the bump sites that the final stage moved left no VSS site west of x = 46 um. The grid
+  script now places the sites on their own straps from the west edge (35 VDD and 36 VSS sites).
+- Clock-pin slew: the macro clock pins joined to leaves after the tree, and a leaf whose nine
+  sinks spread over 109 um. The ECO stage buffers every clock sink over 62 ps at SS.
+- Scan outputs: func mode gave them no output delay. A second func SDC times each against its
+  chain's clock.
+- rtl: synthesis re-encoded the register bank state machine. It now keeps the RTL's encoding.
+- Hold, setup on phy_rx, slew and the test_clk port buffer: the ECO stage and the place stage.
+- Gate simulation: a design fault of the reset sequencer from random start states, and two bench
+  faults (see the design review).

@@ -10,7 +10,7 @@ gds = "build/fec_analyzer/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/func_scan.sdc"]
 
 [[mode]]
 name = "shift"

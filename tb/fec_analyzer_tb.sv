@@ -650,6 +650,7 @@ module fec_analyzer_tb;
   longint slip_last [8];
   logic [7:0] slip_previous = 0;
   int slip_total = 0;
+  bit slip_watch = 1;
 
   initial
     for (int n = 0; n < 8; n++) begin
@@ -657,8 +658,12 @@ module fec_analyzer_tb;
       slip_last[n] = -100000;
     end
 
+  // In shift mode the slip outputs carry chain data on test_clk, so the requests are judged only
+  // in functional mode, from the datapath reset that follows a shift.
   always @(negedge clk_lane) begin
-    for (int n = 0; n < 8; n++) begin
+    if (!slip_watch)
+      slip_previous = 0;
+    else for (int n = 0; n < 8; n++) begin
       if (phy_ctl_slip[n] && slip_previous[n])
         fail($sformatf("phy_ctl_slip[%0d] high for more than one cycle", n));
       if (phy_ctl_slip[n] && !slip_previous[n]) begin
@@ -669,7 +674,8 @@ module fec_analyzer_tb;
         slip_total++;
       end
     end
-    slip_previous = phy_ctl_slip;
+    if (slip_watch)
+      slip_previous = phy_ctl_slip;
   end
 
   // apply every datapath reset to the monitors
@@ -1424,9 +1430,13 @@ module fec_analyzer_tb;
     wait_flits(30);
     check_link(8'hFF, 3);
 
+    // Narrow only after the stop has reached a flit, because an ordered set already being sent
+    // would otherwise take the x4 width first and the stop would land in a legal x4 flit.
     note("lanes 4 to 7 stop inside a flit");
-    tx.after_os_width = 4;
     tx.midflit_request = 8'hF0;
+    while (tx.midflit_request != 0)
+      @(posedge clk_lane);
+    tx.after_os_width = 4;
     wait_sent(20);
     check_link(8'h0F, 2);
     tx.lag[4] = 32;
@@ -1440,6 +1450,8 @@ module fec_analyzer_tb;
 
     note("lanes 6 and 7 stop at a flit boundary");
     tx.illegal_request = 8'hC0;
+    while (tx.illegal_request != 0)
+      @(posedge clk_lane);
     tx.after_os_width = 4;
     while (tx.width != 4)
       @(posedge clk_lane);
@@ -2043,6 +2055,11 @@ module fec_analyzer_tb;
     clock_check = 0;
     capture_enabled = 0;
     records_enabled = 0;
+    slip_watch = 0;
+
+    // Switch modes on a falling clk_lane edge, because a scan_en change at a rising edge races
+    // that edge in a zero-delay netlist and shifts the chains once on clk_lane.
+    @(negedge clk_lane);
     test_mode = 1;
     scan_en = 1;
     wait_lane(10);
@@ -2073,9 +2090,12 @@ module fec_analyzer_tb;
       fail("cap_clk or trg_clk moved in shift mode with test_clk stopped");
 
     note("shift: back to functional mode");
+    @(negedge clk_lane);
     test_mode = 0;
     scan_en = 0;
+    @(posedge clk_lane);
     reset_all();
+    slip_watch = 1;
   endtask
 
   // rst_n swept across one waiting read, then a write and reads that must be served normally
