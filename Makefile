@@ -91,13 +91,14 @@ placed-picture: place
 include flow/backend.mk
 
 # Rebuild to GDS and run the sign-off command and the project's own checks
-# Every check runs, and the target fails at the end if any one failed.
+# Every check runs, and the target fails at the end if any one failed. SIGNOFF_FLAGS=--record
+# records the run in runs/signoff.csv.
 signoff: gds views
 	@failed=""; \
 	for check in clock-report crossing-report cell-report scan-sim-final; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	scripts/reset_xcheck.sh || failed="$$failed reset-xcheck"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"

@@ -181,15 +181,19 @@ Signals route on M1 to M7, and M8 and M9 carry only power.
 
 The cut pitches on V6 to V8 keep the via arrays at the spacing of the kit's rule deck. Each macro
 has its own grid of M5 straps over its M4 supply bars, joined to M6. The grid is fed only at bump
-sites, which are M9 pins of ``VDD`` and ``VSS`` (1.6 x 8 um) on their own straps, 40 um apart in
-both directions with the two rails offset by half a pitch. They give 35 VDD and 30 VSS sites, and
-you give these pins to signoff as the grid's sources.
+sites, which are M9 pins of ``VDD`` and ``VSS`` (1.6 x 8 um) on every second strap of their own
+rail, starting at the west edge, 40 um apart along the straps. The VSS sites stand 10 um west of
+and 20 um above the VDD sites. They give 35 VDD and 36 VSS sites, and you give these pins to
+signoff as the grid's sources. The floorplan and final stages stop on a site that is not on a strap
+of its own rail.
 
 The grid is sized from measurements on this kit: a mesh up to M9 dropped under 2%, and bumps 50 um
 apart fed as single points dropped 2.7% at 1.6 W/mm2. The bump pitch here is 40 um and each site is
 8 um long, so the static drop is expected to stay under the 3% limit with the macro powers of the
 specification (4 mW per 256x128, 1.5 mW per 128x64 and 0.8 mW per 64x64 macro, 40.6 mW in all). The
-drop has not been analyzed yet, and the macro share of it is an estimate.
+macro share of the drop is an estimate. On run R1, whose final stage moved the sites to the
+nearest strap of their own rail and left no VSS site west of x = 46 um, sign-off read 3.94% on VSS
+near the west edge (run full2).
 
 Clocks
 ------

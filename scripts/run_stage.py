@@ -54,8 +54,8 @@ def main():
     log_path = os.path.join(args.build, "logs", f"{args.stage}.log")
     print(f"{args.stage}: running, log in {log_path}", flush=True)
     start = time.time()
-    with open(log_path, "w") as log:
-        # Line-buffer the tools, which otherwise hold back their progress in a pipe
+    with open(log_path, "w", buffering=1) as log:
+        # Line-buffer the tools and the log, which otherwise hold back their progress
         process = subprocess.Popen(["stdbuf", "-oL", "-eL", "bash", "-c", " ".join(command)],
                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
