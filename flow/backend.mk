@@ -28,6 +28,8 @@ route: global-route
 
 # Repair slew, setup and hold on the routed database
 # Each corner and mode is repaired in a session of its own, and the changed nets are routed last.
+# The stage is not part of the chain to GDS yet: its detailed route reroutes every net over the
+# existing wires (2.47 million markers in the first pass of run R2) instead of the changed nets.
 eco: route
 	@$(STAGE) eco --build $(BUILD) --settings $(SETTINGS) \
 	  --inputs $(BUILD)/route.odb flow/eco.tcl flow/eco_setup.tcl flow/eco_hold.tcl flow/eco_shift.tcl \
@@ -38,9 +40,9 @@ eco: route
 	    CORNERS=FF openroad -exit -no_init flow/eco_shift.tcl && \
 	    openroad -exit -no_init flow/eco_route.tcl"
 
-final: eco
+final: route
 	@$(STAGE) final --build $(BUILD) --settings $(SETTINGS) \
-	  --inputs $(BUILD)/eco.odb flow/final.tcl $(CORNER_SETUP) \
+	  --inputs $(BUILD)/route.odb flow/final.tcl $(CORNER_SETUP) \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v \
 	  -- "openroad -exit -no_init flow/final.tcl"
 
