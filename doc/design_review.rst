@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed by engineers who had no part in it and who worked concrete cases through it.
 A second review of the plan added rows 14 to 17, and a review of the specification that the design
-was built from added rows 18 to 26. Each row gives the failing case, its
-severity, the fix, and the testbench run (``+test=NAME``) or flow run that covers it.
+was built from added rows 18 to 26. Rows 27 and 28 were found later, by the testbench and by gate
+simulation from random start states. Each row gives the failing case, its severity, the fix, and
+the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +196,15 @@ severity, the fix, and the testbench run (``+test=NAME``) or flow run that cover
      - The register section gives 6 to 10 cycles for a map access with the mapper idle, and keeps
        6 to 8 for every other datapath register.
      - ``apb``, ``errors`` and every run that reads the maps
+   * - 28
+     - The reset sequencer has no reset. Started in its stopped state with rst_n low, it keeps the
+       divided clocks stopped, so the flit and log resets never act and ``cap_tvalid``,
+       ``cap_tlast`` and ``trg_rec_valid`` keep their start values past the 12 clk_lane cycles
+       allowed for them.
+     - serious
+     - While the reset is requested, the stopped state returns to flushing until the flit and log
+       resets are asserted and the three outputs are low. Checking the outputs alone was not
+       enough, since a start with them low but the flit reset off still raised ``cap_tvalid``
+       before the reset ended. In normal operation the condition already holds there.
+     - Every run from the random starts of the sign-off gate simulation, and ``apb`` on the RTL
+       from random starts 12, 14, 15 and 49, which failed before the fix

@@ -260,6 +260,14 @@ the divider restarts with its fixed phase, and the flit and log resets end 16 cl
 The internal reset lasts at least 64 clk_lane cycles, long enough for the pclk copy to be seen and
 for any waiting APB access to be ended with PSLVERR.
 
+The sequencer itself has no reset. After power-up or a scan shift it can start in the stopped
+state, where the divided clocks would stay low, the flit and log resets would not act, and
+``cap_tvalid``, ``cap_tlast`` and ``trg_rec_valid`` would keep their start values. While the reset
+is requested, the stopped state therefore returns to flushing until both domain resets are
+asserted and those three outputs are low. In normal operation this already holds when the divider
+stops, so the sequence above is unchanged. The domain resets and the three outputs reach the
+clk_lane sequencer over timed single-cycle paths from clk_flit and clk_log.
+
 ``presetn`` is sampled by two pclk flops on both edges and resets the APB slave alone. Its request
 level falls, and a new request waits until the acknowledge of the last one has fallen, so the
 handshake restarts cleanly.

@@ -7,6 +7,7 @@ module clock_reset (
   input  logic test_mode,
   input  logic rst_n,
   input  logic presetn,
+  input  logic outputs_idle,
   output logic clk_lane_root,
   output logic clk_flit,
   output logic clk_log,
@@ -35,6 +36,7 @@ module clock_reset (
   logic rst_n_sync;
   logic presetn_sync;
   logic reset_request;
+  logic flushed;
   sequence_state_t state;
   logic [5:0] count;
   logic datapath_reset;
@@ -67,9 +69,14 @@ module clock_reset (
 
   assign reset_request = ~rst_n_sync;
 
+  // Check that the flush has acted
+  assign flushed = rst_flit && rst_log && outputs_idle;
+
   // Sequence the datapath reset
-  // An unknown state falls into the default branch, so rst_n alone brings the
-  // sequencer to a known state.
+  // The sequencer has no reset of its own, and an unknown code falls into the default branch.
+  // STOPPED goes back to FLUSHING until the flit and log resets are asserted and the valid
+  // outputs are low, because a start in STOPPED would otherwise keep the divided clocks stopped
+  // with those domains out of reset.
   always_ff @(posedge clk_lane_root) begin
     case (state)
       FLUSHING: begin
@@ -84,6 +91,9 @@ module clock_reset (
         end
         if (!reset_request && count >= 6'(STOP_END_CYCLE - 1)) begin
           state <= RESTARTING;
+          count <= 6'd0;
+        end else if (reset_request && !flushed) begin
+          state <= FLUSHING;
           count <= 6'd0;
         end
       end

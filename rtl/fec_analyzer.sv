@@ -54,6 +54,9 @@ module fec_analyzer
   logic rst_log;
   logic rst_apb;
   logic dp_reset_p;
+  logic outputs_idle;
+
+  assign outputs_idle = !cap_tvalid && !cap_tlast && !trg_rec_valid;
 
   clock_reset u_clock_reset (
     .clk_lane      (clk_lane),
@@ -62,6 +65,7 @@ module fec_analyzer
     .test_mode     (test_mode),
     .rst_n         (rst_n),
     .presetn       (presetn),
+    .outputs_idle  (outputs_idle),
     .clk_lane_root (clk_lane_root),
     .clk_flit      (clk_flit),
     .clk_log       (clk_log),
