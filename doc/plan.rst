@@ -336,6 +336,10 @@ outline at a die of 215.14 x 278.64 um (core 210.82 x 274.32 um), whose derivati
 floorplan's Outline section. After freeze, an RTL change needs a reason from a report, a review
 finding or a failing test, written in its commit message, and the outline stays as it is.
 
+One change has followed. Gate simulation from random start states showed that the reset
+sequencer could start stopped and hold the divided domains out of reset (design review row 28),
+so the stopped state now flushes again until both domain resets have acted.
+
 Verification
 ------------
 

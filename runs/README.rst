@@ -1,7 +1,9 @@
 Runs
 ====
 
-Every run that decided something is listed here, with a short record beside this table. Figures
+Every run that decided something is listed here, with a short record beside this table.
+``signoff.csv`` holds the figures of the last recorded sign-off run (full3 on R2), as written by
+``signoff run --record``. Figures
 are at the SS corner (0.63 V, 100 C) with 5% OCV and the specification's uncertainty. Slack at
 placement uses ideal clocks and placement parasitics. Area is standard cells plus macros.
 
@@ -108,3 +110,13 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - 0 router violations
      - 18,210 + 13,951 (placed)
      - r1_first_route.rst
+   * - R2
+     - 9289ecd
+     - routed, filled, GDS; ECO repaired to global route, its detailed route stopped
+     - -284.2 (clk_lane, phy_ctl, sign-off SS)
+     - -5,717 (sign-off SS, func)
+     - -28.4 (FF, func); -113.9 (FF, shift)
+     - 0
+     - 0 router violations; drc passes (full3)
+     - 19,660 + 13,951 (final, without fill and taps)
+     - r2_rebuild_eco.rst

@@ -56,6 +56,14 @@ name = ["cap_clk", "trg_clk"]
 modes = ["shift"]
 output_ns = [0.2, 3.0]
 
+# Scan outputs in func mode
+# Nothing outside reads them in func mode. The second func SDC gives each half its chain
+# clock's period against the mean arrival (0.5 ns on clk_lane chains, more on the others).
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
 # Ports that the interface specification leaves unused
 [[allow]]
 what = "constant_output"
