@@ -25,9 +25,10 @@ Outline
 
 The outline is a 1.3:1 rectangle, long side north-south, sized for 54% utilization of standard
 cells and macros over the core. It was fixed at RTL freeze from the frozen scan netlist (commit of
-run P4's RTL). The floorplan stage still computes it from the scan database, so an RTL change after
-freeze that moves the area shows as a changed outline, and ``make check-floorplan`` fails on any
-die other than the frozen one.
+run P4's RTL). The floorplan stage takes the frozen core from the flow settings and reports the
+outline that 54% of the current scan netlist would give beside it, so an RTL change after freeze
+shows only as a changed utilization. ``make check-floorplan`` fails on any die other than the
+frozen one.
 
 .. list-table::
    :header-rows: 1

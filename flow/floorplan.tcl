@@ -30,10 +30,18 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [snap [expr {sqrt($core_area / $aspect)}] 0.216]
 set core_height [snap [expr {$core_width * $aspect}] 0.27]
+puts [format "report: cells %.0f um2, macros %.0f um2, core at %.0f%% would be %.2f x %.2f um" \
+  $cell_area $macro_area [expr {$utilization * 100}] $core_width $core_height]
+
+# Keep the outline frozen at RTL freeze
+# An RTL change after freeze moves the cell area a little, and the outline must not follow it.
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "report: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "report: frozen core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] \

@@ -6,6 +6,8 @@ set abc_period_ps 1000
 # floorplan
 set utilization 0.54
 set aspect 1.3
+set frozen_core_width 210.816
+set frozen_core_height 274.32
 set core_margin 2.16
 set lane_column_width 30.24
 set east_strip_width 8.64

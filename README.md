@@ -95,6 +95,8 @@ built before this change.
 - The reset fault found by gate simulation is fixed in the RTL but not yet in a layout.
 - The clock-tree trunk from the west edge to the root has a 243 ps slew at SS (no limit is set in
   the SDC, so the own report only shows it), and shift mode has about 280 ps of skew on test_clk.
+- No picture of the routed layout is committed yet: `make routed-picture` renders the filled
+  layout washed out at this scale, so the picture above is of the placement.
 - The size: 130,364 cells against about 50,000. DESKEW_DEPTH is at its smallest accepted value (4).
 
 ## Building and testing
