@@ -8,30 +8,29 @@ set_clock_uncertainty -setup 30 [get_clocks clk_lane]
 set_clock_uncertainty -hold 10 [get_clocks clk_lane]
 
 # clk_flit
-# Generated on the output of its root test mux, where its tree starts, and not on the divider
-# flop, so that the tree builder sees one clock per pin.
-create_generated_clock -name clk_flit -source [get_ports clk_lane] -divide_by 2 \
-  [get_pins u_clock_reset.u_flit_mux.u_and_or/Y]
+# Generated on the output of its clock gate, which passes every second clk_lane pulse, so it is
+# high for 500 ps and low for 1500 ps and rises and falls with clk_lane.
+create_generated_clock -name clk_flit -source [get_ports clk_lane] -edges {1 2 5} \
+  [get_pins u_clock_reset.u_flit_gate.u_icg/GCLK]
 set_clock_uncertainty -setup 60 [get_clocks clk_flit]
 set_clock_uncertainty -hold 10 [get_clocks clk_flit]
 
 # clk_log
-# Generated on its root test mux like clk_flit. Its flop toggles only where the clk_flit flop
-# rises, so it rises on clk_lane edges 1, 9, ... and falls on edge 5, and every rising edge
-# lies on a clk_flit rising edge.
-create_generated_clock -name clk_log -source [get_ports clk_lane] -edges {1 5 9} \
-  [get_pins u_clock_reset.u_log_mux.u_and_or/Y]
+# Generated on its clock gate like clk_flit. The gate passes every fourth clk_lane pulse, each of
+# them one that the clk_flit gate passes too.
+create_generated_clock -name clk_log -source [get_ports clk_lane] -edges {1 2 9} \
+  [get_pins u_clock_reset.u_log_gate.u_icg/GCLK]
 set_clock_uncertainty -setup 120 [get_clocks clk_log]
 set_clock_uncertainty -hold 10 [get_clocks clk_log]
 
 # cap_clk and trg_clk
 # Forwarded copies of clk_flit and clk_log, generated on their own output ports so that the
 # capture and trigger budgets count from the pin.
-create_generated_clock -name cap_clk -source [get_pins u_clock_reset.u_flit_mux.u_and_or/Y] \
+create_generated_clock -name cap_clk -source [get_pins u_clock_reset.u_flit_gate.u_icg/GCLK] \
   -master_clock clk_flit -divide_by 1 [get_ports cap_clk]
 set_clock_uncertainty -setup 60 [get_clocks cap_clk]
 set_clock_uncertainty -hold 10 [get_clocks cap_clk]
-create_generated_clock -name trg_clk -source [get_pins u_clock_reset.u_log_mux.u_and_or/Y] \
+create_generated_clock -name trg_clk -source [get_pins u_clock_reset.u_log_gate.u_icg/GCLK] \
   -master_clock clk_log -divide_by 1 [get_ports trg_clk]
 set_clock_uncertainty -setup 120 [get_clocks trg_clk]
 set_clock_uncertainty -hold 10 [get_clocks trg_clk]

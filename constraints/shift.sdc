@@ -47,14 +47,12 @@ set_output_delay {*}$test_arrival -min 0 [get_ports {scan_out[*]}]
 # The tester holds every functional input steady while it shifts, resets released.
 set_case_analysis 1 [get_ports {rst_n presetn}]
 set_case_analysis 0 [get_ports {phy_rx_data[*] phy_rx_valid[*] cap_tready paddr[*] psel penable pwrite pwdata[*]}]
-set functional_outputs [get_ports {phy_ctl_slip[*] phy_ctl_precode[*] cap_tdata[*] cap_tuser[*] cap_tvalid cap_tlast trg_rec_valid trg_rec_data[*] prdata[*] pready pslverr irq}]
-set_output_delay {*}$test_arrival -max 3000 $functional_outputs
-set_output_delay {*}$test_arrival -min 0 $functional_outputs
 
-# Forwarded clock outputs
-# In shift mode cap_clk and trg_clk carry test_clk straight from the root muxes, about 120 ps
-# ahead of the mean register clock. The tester masks both while it shifts, so their hold
-# window closes 200 ps before that mean.
-set forwarded_clocks [get_ports {cap_clk trg_clk}]
-set_output_delay {*}$test_arrival -max 3000 $forwarded_clocks
-set_output_delay {*}$test_arrival -min 200 $forwarded_clocks
+# Masked outputs
+# The functional outputs and the forwarded clocks toggle while the chains shift, and the tester
+# masks all of them. Their hold window closes 200 ps before the mean register clock, because
+# the phy_ctl registers are clocked early for their pin timing and the pclk registers hang on a
+# short tree of their own.
+set masked_outputs [get_ports {phy_ctl_slip[*] phy_ctl_precode[*] cap_tdata[*] cap_tuser[*] cap_tvalid cap_tlast trg_rec_valid trg_rec_data[*] prdata[*] pready pslverr irq cap_clk trg_clk}]
+set_output_delay {*}$test_arrival -max 3000 $masked_outputs
+set_output_delay {*}$test_arrival -min 200 $masked_outputs

@@ -4,7 +4,10 @@ Design review
 The plan was reviewed by engineers who had no part in it and who worked concrete cases through it.
 A second review of the plan added rows 14 to 17, and a review of the specification that the design
 was built from added rows 18 to 26. Rows 27 and 28 were found later, by the testbench and by gate
-simulation from random start states. Each row gives the failing case, its severity, the fix, and
+simulation from random start states. Rows 29 to 40 come from a review of the change to the clock
+generation, in which the divided clocks are made by clock gates on clk_lane instead of divider
+flops and muxes, and from the trial trees of that change (run C4). Row 41 was found by the
+testbench's clock checks for that change. Each row gives the failing case, its severity, the fix, and
 the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
@@ -208,3 +211,96 @@ the testbench run (``+test=NAME``) or flow run that covers it.
        before the reset ended. In normal operation the condition already holds there.
      - Every run from the random starts of the sign-off gate simulation, and ``apb`` on the RTL
        from random starts 12, 14, 15 and 49, which failed before the fix
+   * - 29
+     - With the phy_ctl registers on the clk_lane tree at 200 to 220 ps, clock to QN, the inverter
+       and the port buffer (about 120 ps with derate at placement, 155 ps routed) take the data to
+       the pin at 330 to 386 ps against 320.
+     - serious
+     - The 16 registers hang on a leaf of their own on the clk_lane trunk (125 ps at SS in run C4)
+       and are listed in the sign-off configuration as clocked apart for pin timing. The clock
+       report gives their arrival apart from the clk_lane skew.
+     - Clock report (phy_ctl line) and sign-off ``output_setup/func``
+   * - 30
+     - The crossing skew, the port-register rule and the west budget cannot all hold with the
+       proposed windows (clk_lane mean 240 ps, divided mean 330 ps, 90 ps apart).
+     - serious
+     - Row 29 takes the phy_ctl registers out of that chain. The trees were built and measured
+       before the change was taken (run C4): lane to flit 25 to 48 ps, lane to log -16 to 52 ps at
+       SS.
+     - Clock and crossing reports at SS and FF
+   * - 31
+     - The tree latencies of the proposal were 90 to 130 ps below any tree built on this
+       placement.
+     - moderate
+     - The budget in the floorplan document is taken from the trial trees of run C4, with the
+       trunks repeated every 60 um and no delay buffers in the divided trees.
+     - Clock report at SS
+   * - 32
+     - The FF hold cells on the crossings were counted without derate, about 1,100 against 3,400 to
+       4,500 at the proposed skew.
+     - moderate
+     - The measured lane to flit skew at FF is 16 to 37 ps (run C4), and the hold cells are counted
+       by domain in the hold repair at global route.
+     - Hold repair report and sign-off ``hold/func/FF``
+   * - 33
+     - pclk keeps its own root mux, so test_clk still reaches the pclk and clk_log sinks through
+       two trees in shift mode (request synchronizer -113.9 ps, APB outputs -17 ps at FF in run
+       full3), and the early phy_ctl registers add output hold misses.
+     - moderate
+     - Shift-mode hold is repaired at global route in a session of its own. The functional outputs
+       and forwarded clocks, which the tester masks while it shifts, close their hold window 200 ps
+       before the mean, with that reason in the shift SDC.
+     - Sign-off ``hold/shift`` and ``output_hold/shift``
+   * - 34
+     - With a 25% cap_clk the testbench drew TREADY twice a cap_clk cycle, so the alternating
+       pattern held TREADY low at every edge and still passed.
+     - moderate
+     - The testbench draws TREADY once a cap_clk cycle and counts both levels per pattern.
+     - ``backpressure``
+   * - 35
+     - Three enable registers without reset give illegal first pulses from 11 of 16 start states,
+       such as clk_flit pulses 1 ns apart.
+     - minor
+     - The enables are decoded from the count and the registered stop, so every start state gives
+       legal pulses.
+     - Testbench clock checks and sign-off gate simulation from random starts
+   * - 36
+     - clk_log left the reset one clk_flit cycle after clk_flit, against the 16 cycles that the
+       specification gives for both.
+     - minor
+     - The stop clears the count to 2, so both gates pass the first pulse after the stop together.
+     - ``reset_datapath`` and ``reset_both``
+   * - 37
+     - The budget used a gate cell that neither the RTL nor the flow placed, and the capture-port
+       gates stayed ICGx1 in RVT (98 ps at SS).
+     - minor
+     - The clock tree stage swaps every clock gate to ICGx4_ASAP7_75t_SL, and the budget uses it.
+     - Clock tree stage log
+   * - 38
+     - The written reasons for the shift-mode budget of cap_clk and trg_clk said that both carry
+       test_clk straight from the root muxes, which no longer holds.
+     - minor
+     - The reasons in the shift SDC and the sign-off configuration are rewritten (row 33).
+     - Sign-off ``exceptions``
+   * - 39
+     - In test mode the gates are open and the count is held, so stuck-at faults of the count, the
+       stop and the clear are not observable by scan.
+     - minor
+     - None. The specification holds the dividers in shift mode. The generator is covered by the
+       testbench's clock checks and its mutants instead.
+     - Testbench clock checks and sign-off ``mutants``
+   * - 40
+     - The trial trees put the precode crossing from clk_log onto the early phy_ctl registers,
+       222 ps ahead of the clk_log launch, against the 80 ps crossing skew.
+     - moderate
+     - The precode controls are taken into an ordinary clk_lane register first, and the port
+       registers load from it one cycle later.
+     - Crossing report; ``apb`` checks phy_ctl_precode after each PRECODE write
+   * - 41
+     - The interface specification let the divided clocks restart when the internal reset ends and
+       the flit and log domains leave reset 16 cycles later, while the plan and the RTL restart
+       them 16 cycles before it ends and release both domains with it. The testbench's new restart
+       check, written from the interface text, failed in ``reset_datapath`` and ``reset_both``.
+     - minor
+     - The interface specification now gives the plan's order.
+     - ``reset_datapath``, ``reset_both``

@@ -199,11 +199,12 @@ near the west edge (run full2).
 Clocks
 ------
 
-clk_lane enters at the middle of the west edge. The placement stage fixes the three root muxes
-(``u_clock_reset.u_lane_mux``, ``u_flit_mux``, ``u_log_mux``) and the two divider flops that drive
-them in the rows beside the ``clk_lane`` pin before global placement, so that the divided clocks
-start where clk_lane enters. clk_flit and clk_log are generated clocks on the outputs of their root
-muxes (``u_and_or/Y``), and cap_clk and trg_clk are generated on their output ports.
+clk_lane enters at the middle of the west edge. The global placement stage fixes the clk_lane root
+mux (``u_clock_reset.u_lane_mux``), the two divided-clock gates (``u_flit_gate`` and
+``u_log_gate``) and the count flops that drive their enables in the rows beside the ``clk_lane``
+pin, so that the divided clocks start where clk_lane enters. clk_flit and clk_log are generated
+clocks on the gate outputs (``u_icg/GCLK``), and cap_clk and trg_clk are generated on their output
+ports.
 
 The same step fixes the 16 phy_ctl port registers (``g_lane[N].u_lane_frontend.slip`` and
 ``precode_enable``) beside their pins, which sit at the middle of the west edge around clk_lane.
@@ -211,6 +212,69 @@ They are found from the ports: each port is driven by the register's QN through 
 buffer that synthesis puts on a port, and the buffer, the inverter and the register are placed in
 that order from the pin in the row nearest to it. The clock cluster and the port registers share
 the first 4.32 um of those rows. All of them are released for legalization after global placement.
+
+Clock trees
+~~~~~~~~~~~
+
+``make cts`` builds the trees in this order:
+
+1. It swaps the root mux to SLVT and every clock gate to ICGx4_ASAP7_75t_SL, and moves the root
+   mux and the two gates beside the ``clk_lane`` pin.
+2. It takes the two divided-clock gates and the 28 macro clock pins off their nets and builds every
+   tree with TritonCTS (SLVT buffers from BUFx8 to BUFx24, sink clusters of 20 within 40 um, a
+   buffer at least every 60 um, no delay buffers for latency balancing).
+3. It puts the roots back at the pins, with a BUFx24 beside each, clocks the two gates from the
+   clk_lane trunk, and repeats each trunk with a BUFx24 every 60 um on the straight line to its
+   tree. test_clk is repeated the same way to both root muxes.
+4. It hangs each macro on a leaf buffer of its own beside it, driven by the net that drives the
+   nearest register leaf, and each capture-port gate on the clk_flit net whose arrival brings its
+   sinks to the mean of the other clk_flit sinks.
+5. It delays the clk_lane tree by one BUFx4 at a time while the clk_flit capture leaves of the
+   lane to flit crossing arrive more than 50 ps after the clk_lane launch leaves.
+6. It hangs the 16 phy_ctl registers on a leaf of their own on the clk_lane trunk, at about
+   120 ps, for the west output budget below. The sign-off configuration lists them as registers
+   clocked apart for pin timing, and the clock report gives them apart from the clk_lane skew.
+7. It buffers every clock pin whose slew is over 50 ps at SS on placement estimates, and puts a
+   non-default rule with double spacing on M5 to M7 on every clock net.
+
+The budget below is at SS without derate, from the kit's tables and the trial trees of run C4 on
+placement estimates. The trees are not balanced across clocks, so the divided sinks come later
+than the clk_lane sinks by the gate, the longer trunk and the larger tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - clk_lane (ps)
+     - clk_flit (ps)
+     - clk_log (ps)
+   * - Pin and root mux (AO22x2)
+     - 29
+     - 29
+     - 29
+   * - Root driver (BUFx24), and the gate (ICGx4) with its driver
+     - 57
+     - 100
+     - 100
+   * - Repeated trunk to the tree (105, 191 and 240 um)
+     - 118
+     - 183
+     - 184
+   * - Tree, 4 or 5 levels of BUFx24 and a leaf, about 30 ps each
+     - 292 to 348
+     - 324 to 398
+     - 299 to 374
+   * - Target
+     - 350
+     - 420
+     - 420
+
+Skew within each domain is the spread of the last row (56, 74 and 75 ps against 80). The phy_ctl
+registers sit at 125 ps. At the crossing registers the clk_flit capture leaves arrive 25 to 48 ps
+after the clk_lane launch leaves and the clk_log leaves -16 to 52 ps after them, against 80. At FF
+these figures shrink by about a third, so the lane to flit crossing needs hold cells for 16 to
+37 ps of skew, 10 ps of uncertainty and the capture flop's hold time, less its launch clock to
+output.
 
 .. list-table::
    :header-rows: 1
@@ -222,10 +286,10 @@ the first 4.32 um of those rows. All of them are released for legalization after
      - port, 1,000 ps
      - 30
    * - clk_flit
-     - clk_lane divided by 2
+     - clk_lane edges 1, 2, 5
      - 60
    * - clk_log
-     - clk_lane edges 1, 5, 9
+     - clk_lane edges 1, 2, 9
      - 120
    * - cap_clk, trg_clk
      - clk_flit and clk_log at their ports
@@ -281,8 +345,9 @@ edge at the pin, so insertion comes out of the margin.
      - 10,000 - 5,000 - 300 = 4,700
 
 The west outputs bind. With 5% late derate, about 70 ps of clock to output and 45 ps for the port
-buffer into 10 fF, the phy_ctl registers must be clocked by about 190 ps at SS, so they sit beside
-the clk_lane root and the clk_lane tree is a short spine along the west edge. cap_clk and trg_clk
+buffer into 10 fF, the phy_ctl registers must be clocked by about 190 ps at SS. The clk_lane sinks
+come at 290 to 350 ps, so the 16 registers hang on a leaf of their own on the clk_lane trunk and
+are clocked at about 125 ps. cap_clk and trg_clk
 reach the east and north edges over the same divided trees as their data, so a forwarded clock that
 arrives late at its pin also eats into the hold margin of its outputs (minimum output delay 0).
 
@@ -291,10 +356,11 @@ Crossings
 
 Paths among clk_lane, clk_flit and clk_log are timed single-cycle with no exception. The lane to
 flit crossing gets one clk_lane period (1,000 - 60 = 940 ps of setup margin) and the flit to log
-crossing one clk_flit period (2,000 - 120 = 1,880 ps). Both lose the divider's extra insertion
-(clock to output of the divider flop and the root mux), so the capture leaves of each crossing bank
-must arrive no later than the launch leaves and within 80 ps of them. Hold then rests on clock to
-output alone.
+crossing one clk_flit period (2,000 - 120 = 1,880 ps). Both gain the divided trees' extra insertion
+for setup, and the same skew must be covered by hold cells at FF. The capture leaves of each
+crossing bank must arrive within 80 ps of the launch leaves. The precode controls cross from
+clk_log into an ordinary clk_lane register before the phy_ctl port registers, so that no crossing
+ends on a register clocked apart.
 
 pclk is asynchronous. Every path between pclk and clk_log, and the datapath reset from clk_lane into
 pclk, has ``set_max_delay -ignore_clock_latency`` of the destination period (4,000 ps into clk_log,

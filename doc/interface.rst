@@ -68,7 +68,7 @@ Each port is driven or loaded as a BUFx2_ASAP7_75t_R with 10 fF. Budgets are the
      - 1
      - east
      - (clock)
-     - forwarded clk_flit, 500 MHz
+     - forwarded clk_flit, 500 MHz, high 0.5 ns and low 1.5 ns (see Clocks)
    * - ``cap_tdata``
      - out
      - 1024
@@ -98,7 +98,7 @@ Each port is driven or loaded as a BUFx2_ASAP7_75t_R with 10 fF. Budgets are the
      - 1
      - north
      - (clock)
-     - forwarded clk_log, 250 MHz
+     - forwarded clk_log, 250 MHz, high 0.5 ns and low 3.5 ns (see Clocks)
    * - ``trg_rec_valid``
      - out
      - 1
@@ -692,6 +692,16 @@ Where requests meet
    * - LOG_DATA read against RELEASE or FREEZE = 0
      - Both are APB accesses, so they never overlap: the read is served first or ends with PSLVERR.
 
+Clocks
+------
+
+The block makes clk_flit and clk_log from clk_lane by passing every second and every fourth
+clk_lane pulse. Both therefore rise and fall with clk_lane, and each is high for one clk_lane high
+phase (0.5 ns). clk_flit is low for 1.5 ns and clk_log for 3.5 ns. Every clk_log pulse is also a
+clk_flit pulse. ``cap_clk`` and ``trg_clk`` carry these waveforms to the capture and trigger blocks,
+which must accept a 25% and a 12.5% duty cycle and sample on the rising edge. No pulse is ever
+shorter than the clk_lane high phase, also when the clocks stop for a reset and when they restart.
+
 Resets
 ------
 
@@ -700,8 +710,8 @@ synchronized to clk_lane, which must run while it is low. The block then stretch
 clk_flit and clk_log logic is reset on running clocks first, so ``cap_tvalid`` and
 ``trg_rec_valid`` fall on a clock edge, and 16 clk_lane cycles later the divided clocks stop low.
 The internal reset lasts at least 64 clk_lane cycles, and at least until about 20 clk_lane cycles
-after ``rst_n`` rises. The divided clocks restart when it ends, and the flit and log domains leave
-reset 16 clk_lane cycles later. The minimum length of ``rst_n`` low is 4 clk_lane cycles (4 ns).
+after ``rst_n`` rises. The divided clocks restart 16 clk_lane cycles before it ends, so that the
+flit and log domains leave reset on running clocks when it ends. The minimum length of ``rst_n`` low is 4 clk_lane cycles (4 ns).
 After the reset the maps are cleared by a sweep of 128 clk_log cycles.
 
 ``presetn`` resets the pclk domain alone (the APB interface and the irq output register). Both of
@@ -725,7 +735,8 @@ cycles (30 ns).
        clk_lane cycles after ``rst_n`` falls
      - unaffected
    * - ``cap_clk``, ``trg_clk``
-     - running for 16 clk_lane cycles, then low until the internal reset ends
+     - running for 16 clk_lane cycles, then low until 16 clk_lane cycles before the internal reset
+       ends
      - unaffected
    * - APB
      - ID and PSTATUS answer; every other access ends with PSLVERR
@@ -764,8 +775,8 @@ Modes
    * - shift
      - 1
      - 1
-     - test_clk clocks every flip-flop; the divider is held, every clock gate is open, and
-       ``cap_clk`` and ``trg_clk`` follow test_clk
+     - test_clk clocks every flip-flop; the clock enables are held, every clock gate is open,
+       and ``cap_clk`` and ``trg_clk`` follow test_clk
 
 Timing and rate
 ---------------

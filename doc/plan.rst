@@ -205,13 +205,13 @@ Clocks
    * - clk_lane
      - port, from the PHY
      - 1.0 ns
-     - front-ends, FIFOs, regather, divider
+     - front-ends, FIFOs, regather, clock enables
    * - clk_flit
-     - divide by 2 of clk_lane, rising edges aligned
+     - clk_lane gated to every second pulse (25% duty cycle)
      - 2.0 ns
      - flit pipeline, capture port, replay log
    * - clk_log
-     - divide by 4 of clk_lane, rising edges aligned
+     - clk_lane gated to every fourth pulse (12.5% duty cycle)
      - 4.0 ns
      - burst queue, mapper, record queue, register bank
    * - pclk
@@ -227,11 +227,15 @@ Clocks
      - 2.0 and 4.0 ns
      - capture and trigger blocks
 
-The divider is two flops on clk_lane. The clk_flit flop toggles on every clk_lane edge. The clk_log
-flop toggles only on the edges at which the clk_flit flop rises, so every clk_log rising edge is a
-clk_flit rising edge. A plain 2-bit counter would put the clk_log rising edge on a clk_flit falling
-edge. Each divided clock leaves its flop through a ``clock_mux`` that selects test_clk in shift
-mode, and its generated clock is defined on that mux's output.
+The divided clocks are made by two integrated clock gates on clk_lane, ``u_flit_gate`` and
+``u_log_gate``, which sit beside the clk_lane root mux. A 2-bit count on clk_lane sets their
+registered enables, so that ``u_flit_gate`` passes every second clk_lane pulse and ``u_log_gate``
+every fourth, each of them one that ``u_flit_gate`` also passes. clk_flit is therefore high for
+0.5 ns and low for 1.5 ns, and clk_log high for 0.5 ns and low for 3.5 ns. Both rise and fall
+with clk_lane. The enables change only after a rising edge, while the gates' latches are closed,
+so no divided clock ever gets a short pulse. The generated clocks are defined on the gate
+outputs. In shift mode both gates are open, so test_clk reaches every clk_lane, clk_flit and
+clk_log sink through the one clk_lane root mux.
 
 All paths among clk_lane, clk_flit and clk_log are timed single-cycle, with no false path,
 multicycle path or clock group among them. A value crosses from a faster to a slower of these clocks
@@ -252,11 +256,12 @@ Resets
 ------
 
 The reset rules at the ports are in the interface specification. Inside, ``rst_n`` is sampled by
-two ordinary clk_lane flops on both edges, so no path from the pin reaches the divider or a clock
-without them. The clk_lane reset sequencer then asserts the clk_flit and clk_log resets, which act
+two ordinary clk_lane flops on both edges, so no path from the pin reaches the clock enables or a
+clock without them. The clk_lane reset sequencer then asserts the clk_flit and clk_log resets, which act
 on running clocks and clear ``cap_tvalid`` and ``trg_rec_valid`` on a clock edge. Sixteen clk_lane
-cycles later it holds the divider, so the divided clocks stop low with no runt pulse. After release
-the divider restarts with its fixed phase, and the flit and log resets end 16 clk_lane cycles later.
+cycles later it holds both clock enables low, so the divided clocks stop low after a whole pulse.
+Later in the stop it clears the count, so after release the divided clocks restart with a fixed
+phase, and the flit and log resets end 16 clk_lane cycles later.
 The internal reset lasts at least 64 clk_lane cycles, long enough for the pclk copy to be seen and
 for any waiting APB access to be ended with PSLVERR.
 
@@ -264,8 +269,8 @@ The sequencer itself has no reset. After power-up or a scan shift it can start i
 state, where the divided clocks would stay low, the flit and log resets would not act, and
 ``cap_tvalid``, ``cap_tlast`` and ``trg_rec_valid`` would keep their start values. While the reset
 is requested, the stopped state therefore returns to flushing until both domain resets are
-asserted and those three outputs are low. In normal operation this already holds when the divider
-stops, so the sequence above is unchanged. The domain resets and the three outputs reach the
+asserted and those three outputs are low. In normal operation this already holds when the clocks
+stop, so the sequence above is unchanged. The domain resets and the three outputs reach the
 clk_lane sequencer over timed single-cycle paths from clk_flit and clk_log.
 
 ``presetn`` is sampled by two pclk flops on both edges and resets the APB slave alone. Its request

@@ -17,64 +17,47 @@ set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* SDFL*}
 
 # Find the clock roots
-proc root_net {mux} {
-  return [[[$::block findInst u_clock_reset.$mux.u_and_or] findITerm Y] getNet]
+# clk_lane and pclk start at their root muxes, clk_flit and clk_log at their clock gates.
+proc root_net {name} {
+  set inst [$::block findInst u_clock_reset.$name]
+  set pin [expr {[string match *_gate.u_icg $name] ? "GCLK" : "Y"}]
+  return [[$inst findITerm $pin] getNet]
 }
 
 # Find the clock cluster
-# It holds the root muxes, the divider flops and the inverters between each divider flop and
-# its mux, since the kit's scan flops have only QN.
+# It holds the clk_lane root mux and the two divided-clock gates.
 set cluster {}
-foreach mux {u_lane_mux u_flit_mux u_log_mux} {
-  foreach part {u_select_inverter u_and_or} {
-    lappend cluster [$block findInst u_clock_reset.$mux.$part]
+foreach name {u_lane_mux.u_select_inverter u_lane_mux.u_and_or u_flit_gate.u_icg u_log_gate.u_icg} {
+  set inst [$block findInst u_clock_reset.$name]
+  if {$inst eq "NULL"} {
+    error "no clock root cell u_clock_reset.$name"
   }
+  lappend cluster $inst
 }
-foreach mux {u_flit_mux u_log_mux} {
-  set net [[[$block findInst u_clock_reset.$mux.u_and_or] findITerm A1] getNet]
-  for {set level 0} {$level < 4} {incr level} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      error "no driver on the divided clock input of $mux"
-    }
-    lappend cluster $driver
-    if {[[$driver getMaster] isSequential]} {
-      break
-    }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
-        set net [$iterm getNet]
-      }
-    }
-  }
+set gates [lrange $cluster 2 3]
+
+# Speed up the clock roots
+# The root mux and the gates sit ahead of every tree, so they get the fastest flavour and a
+# drive that suits the trunk buffer behind each.
+set db [ord::get_db]
+[$block findInst u_clock_reset.u_lane_mux.u_and_or] swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
+foreach inst $gates {
+  $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
 }
 
-# Speed up the divided clock path
-# The divider flops, their output inverters and the root muxes delay clk_flit and clk_log
-# only, so they get the fastest flavour and a stronger drive.
-set db [ord::get_db]
-foreach inst $cluster {
-  set master [[$inst getMaster] getName]
-  if {[string match *u_select_inverter [$inst getName]]} {
-    continue
+# Speed up the capture-port clock gates
+# They sit inside the clk_flit tree, so their delay adds to their own sinks alone.
+set inner_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $gates} {
+    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+    lappend inner_gates $inst
   }
-  if {[string match SDFH* $master]} {
-    set faster SDFHx4_ASAP7_75t_SL
-  } elseif {[string match INV* $master]} {
-    set faster INVx3_ASAP7_75t_SL
-  } else {
-    regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_SL faster
-  }
-  $inst swapMaster [$db findMaster $faster]
 }
+puts "report: inner clock gates [llength $inner_gates]: [lmap inst $inner_gates {$inst getName}]"
 
 # Move the clock cluster to the clk_lane pin
-# Placement can carry these cells far from the pin, and then the weak mux and inverter outputs
+# Placement can carry these cells far from the pin, and then the weak mux and gate outputs
 # drive long wires in the clock path. The cells are stacked beside the pin and legalized.
 set pin_box [[lindex [[$block findBTerm clk_lane] getBPins] 0] getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -82,8 +65,8 @@ set row_height [[[lindex [$block getRows] 0] getBBox] dy]
 set cluster_x [expr {[[$block getCoreArea] xMin] + round(2.0 * $dbu)}]
 set slot 0
 foreach inst $cluster {
-  set row_offset [expr {($slot % 6) - 3}]
-  set column [expr {$slot / 6}]
+  set row_offset [expr {($slot % 4) - 2}]
+  set column [expr {$slot / 4}]
   $inst setPlacementStatus PLACED
   $inst setLocation [expr {$cluster_x + $column * round(1.5 * $dbu)}] \
     [expr {$pin_y + $row_offset * $row_height}]
@@ -105,23 +88,13 @@ foreach part {u_select_inverter u_and_or} {
 detailed_placement
 set cluster_places [lmap inst $cluster {list $inst {*}[$inst getLocation]}]
 
-# Take the divider off the clk_lane tree
-# The divider flops are clocked straight from the root after the tree is built, so that the
-# divided clocks start as early as possible.
-set divider {}
-foreach inst [$block getInsts] {
-  if {[string match {u_clock_reset.flit_phase*} [$inst getName]] \
-      || [string match {u_clock_reset.log_phase*} [$inst getName]]} {
-    lappend divider $inst
-  }
-}
-if {[llength $divider] != 2} {
-  error "expected two divider flops, found [llength $divider]"
-}
-foreach inst $divider {
+# Take the divided-clock gates off the clk_lane tree
+# The tree builder would hang the gates on clk_lane leaves. They are clocked from the clk_lane
+# trunk after the tree is built, so that the divided trees start beside the clk_lane root.
+foreach inst $gates {
   [$inst findITerm CLK] disconnect
 }
-puts "report: divider flops off the tree: [lmap inst $divider {$inst getName}]"
+puts "report: clock gates off the tree: [lmap inst $gates {$inst getName}]"
 
 # Take the macro clock pins off their nets
 # The tree builder would give the macros their own balanced tree, clocked well before the
@@ -142,28 +115,34 @@ foreach inst [$block getInsts] {
 puts "report: macro clock pins off the tree: [llength $macro_pins]"
 
 # Build the trees
-# The non-default rule goes on after the build, because repair after a tree built with it
-# stops on ODB-0445.
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# Sinks are clustered to leaves that meet the clock-pin slew target, and wires longer than the
+# buffer distance are repeated. The builder adds no delay buffers to balance the branches behind
+# the capture-port gates with the rest of clk_flit, because those branches are balanced below by
+# moving their gates to an earlier net. The non-default rule goes on after the build, because
+# repair after a tree built with it stops on ODB-0445.
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 unset_dont_use $clock_buffers
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_buffers \
-  -sink_clustering_enable -balance_levels -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -delay_buffer_derate 0 -apply_ndr none
 
 # Put the clock cluster back at the pins
-# The tree builder moves each root mux towards the middle of its tree, so that the weak mux
-# output drives the whole trunk. The muxes go back beside their pins, and a strong buffer
-# beside each mux drives the trunk instead.
+# The tree builder moves each root towards the middle of its tree, so that the weak mux or gate
+# output drives the whole trunk. The roots go back beside the pins, and a strong buffer beside
+# each drives the trunk instead.
 foreach entry $cluster_places {
   lassign $entry inst x y
   $inst setLocation $x $y
 }
-foreach mux {u_lane_mux u_flit_mux u_log_mux u_pclk_mux} {
-  set net [root_net $mux]
-  lassign [[$block findInst u_clock_reset.$mux.u_and_or] getLocation] x y
+foreach {root label} {u_lane_mux.u_and_or lane u_flit_gate.u_icg flit u_log_gate.u_icg log \
+    u_pclk_mux.u_and_or pclk} {
+  set net [root_net $root]
+  lassign [[$block findInst u_clock_reset.$root] getLocation] x y
   insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net [$net getName] \
     -location [list [expr {double($x) / $dbu + 1.0}] [expr {double($y) / $dbu}]] \
-    -buffer_name ${mux}_driver -net_name ${mux}_trunk
+    -buffer_name ${label}_root_driver -net_name ${label}_trunk
 }
 foreach inst $cluster {
   lassign [$inst getLocation] x y
@@ -181,14 +160,79 @@ proc buffer_loads {net} {
   }
   return $loads
 }
-set lane_driver [[lindex [buffer_loads [root_net u_lane_mux]] 0] getInst]
+set lane_driver [[lindex [buffer_loads [root_net u_lane_mux.u_and_or]] 0] getInst]
 set lane_root [[$lane_driver findITerm Y] getNet]
 set tree_root [lindex [buffer_loads $lane_root] 0]
 puts "report: clk_lane trunk [$lane_root getName] from [$lane_driver getName] to [[$tree_root getInst] getName]"
 
-# Clock the divider from the clk_lane trunk
-foreach inst $divider {
+# Clock the divided-clock gates from the clk_lane trunk
+foreach inst $gates {
   [$inst findITerm CLK] connect $lane_root
+}
+
+# Repeat long clock nets
+# A repeater goes on the straight line from the driver to one load, every buffer distance,
+# counted back from the load.
+proc repeat_to {load label} {
+  global block dbu cts_buffer_distance
+  set net [$load getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [[$load getInst] getLocation] load_x load_y
+  set length [expr {double(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $dbu}]
+  set count [expr {int($length / $cts_buffer_distance)}]
+  set first $load
+  for {set i 1} {$i <= $count} {incr i} {
+    set share [expr {$i * $cts_buffer_distance / $length}]
+    set x [expr {($load_x + $share * ($driver_x - $load_x)) / double($dbu)}]
+    set y [expr {($load_y + $share * ($driver_y - $load_y)) / double($dbu)}]
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net [[$load getNet] getName] \
+      -load_pins [list "[[$load getInst] getName]/[[$load getMTerm] getName]"] -location [list $x $y] \
+      -buffer_name ${label}_repeater -net_name ${label}_repeated
+    foreach iterm [[$load getNet] getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set load [[$iterm getInst] findITerm A]
+      }
+    }
+  }
+  puts [format "report: %s %.1f um from %s to %s, %d repeaters" $label $length [$driver getName] \
+    [[$first getInst] getName] $count]
+}
+
+# Repeat the trunks
+# Each trunk runs from its root driver at the pin to the first buffer of its tree, up to 240 um
+# for clk_log, and one buffer would drive it with a slow edge. repair_clock_nets would also
+# repeat the nets inside the trees, which adds a stage to every sink.
+foreach {root label} {u_lane_mux.u_and_or lane u_flit_gate.u_icg flit u_log_gate.u_icg log \
+    u_pclk_mux.u_and_or pclk} {
+  set driver [[lindex [buffer_loads [root_net $root]] 0] getInst]
+  set trunk [[$driver findITerm Y] getNet]
+  lassign [$driver getLocation] driver_x driver_y
+  set far ""
+  set far_distance 0
+  foreach iterm [$trunk getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $far_distance} {
+      set far $iterm
+      set far_distance $distance
+    }
+  }
+  repeat_to $far ${label}_trunk
+}
+
+# Repeat test_clk to the root muxes
+# One port buffer at the test_clk pin drives both root muxes, and the pclk mux sits at the south
+# edge, so shift mode saw a 398 ps edge at the clk_lane mux.
+foreach mux {u_lane_mux u_pclk_mux} {
+  repeat_to [[$block findInst u_clock_reset.$mux.u_and_or] findITerm B1] ${mux}_test_clk
 }
 
 # Find the leaf nets of each tree
@@ -241,17 +285,43 @@ proc nearest_leaf {root x y} {
   return [list $best [expr {double($best_distance) / $::dbu}]]
 }
 
-# Join each macro clock pin to the nearest register leaf of its clock
+# Give each macro a leaf of its own
+# A macro's clock pins join the nearest register leaf of its clock first. A buffer beside the
+# macro then drives them, and it moves up to the net that drives that leaf, so that the macro
+# is clocked with the registers but its pins load no register leaf.
+set macro_groups [dict create]
 foreach entry $macro_pins {
   lassign $entry iterm old_net
-  set root [root_net [expr {[string match *fakeram* [[[$iterm getInst] getMaster] getName]] \
-    ? "u_flit_mux" : "u_log_mux"}]]
-  lassign [$iterm getAvgXY] found x y
-  lassign [nearest_leaf $root $x $y] leaf distance
-  $iterm connect $leaf
-  puts [format "report: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$leaf getName] $distance]
+  dict lappend macro_groups [[$iterm getInst] getName] $iterm
 }
+dict for {name iterms} $macro_groups {
+  set root [root_net [expr {[string match *fakeram* [[[$block findInst $name] getMaster] getName]] \
+    ? "u_flit_gate.u_icg" : "u_log_gate.u_icg"}]]
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  lassign [nearest_leaf $root $x $y] leaf distance
+  foreach iterm $iterms {
+    $iterm connect $leaf
+  }
+  foreach pin [$leaf getITerms] {
+    if {[$pin getIoType] eq "OUTPUT"} {
+      set parent [[[$pin getInst] findITerm A] getNet]
+    }
+  }
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [$leaf getName] \
+    -load_pins [lmap iterm $iterms {string cat $name / [[$iterm getMTerm] getName]}] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name macro_clock_buffer -net_name macro_clock_net
+  foreach pin [[[lindex $iterms 0] getNet] getITerms] {
+    if {[$pin getIoType] eq "OUTPUT"} {
+      set input [[$pin getInst] findITerm A]
+    }
+  }
+  $input disconnect
+  $input connect $parent
+  puts [format "report: %s on a leaf of its own under %s, %.1f um from the leaf it replaces" $name \
+    [$parent getName] $distance]
+}
+estimate_parasitics -placement
 
 # Join cap_clk to the nearest clk_flit register leaf
 # The tree builder hangs the port buffer on the gated branch behind its balancing delay
@@ -263,7 +333,7 @@ foreach iterm [$port_net getITerms] {
   }
 }
 lassign [$port_buffer getLocation] x y
-lassign [nearest_leaf [root_net u_flit_mux] $x $y] leaf distance
+lassign [nearest_leaf [root_net u_flit_gate.u_icg] $x $y] leaf distance
 set port_input [$port_buffer findITerm A]
 $port_input disconnect
 $port_input connect $leaf
@@ -298,42 +368,229 @@ proc crossing_arrivals {} {
     }
   }
   set latest 0.0
-  foreach pin [get_pins -of_objects [all_registers -clock clk_lane] -filter "is_register_clock == 1"] {
+  foreach pin [clock_sinks clk_lane] {
     set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
   }
   return [list [expr {$launch / $count}] [expr {$capture / $count}] $latest $count]
 }
 
-# Delay the clk_lane tree after the divider tap
-# The divided trees start after the divider flop and its mux, so their leaves come well after
-# the clk_lane leaves. Buffers go between the clk_lane root and its tree until the capture
-# leaves of the lane to flit crossing are no later than the launch leaves at SS. A lead of
-# 40 ps there would save the FF hold buffers of the crossing, but it took the lane to log
-# crossing to 125 ps of skew. This takes clk_lane past its 350 ps insertion target, which is
-# the smaller harm. The alternative is hold buffers on every crossing bit and failing clk_log
-# to clk_lane setup.
+# Find the register clock pins of one clock
+# all_registers -clock also returns the registers of clocks generated from it.
+proc clock_sinks {clock} {
+  set sinks {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_register_clock == 1"] {
+    if {[get_name [get_property $pin clocks]] eq $clock} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Find the tree net that best reaches a time near a point
+# Every buffer output below the root is a candidate. A micron of distance counts as 0.3 ps,
+# which is about what the new wire costs.
+proc tree_net_near {root goal x y} {
+  set best ""
+  set best_cost 0.0
+  set frontier [list $root]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+          continue
+        }
+        lappend next $output
+        lassign [$inst getLocation] driver_x driver_y
+        set distance [expr {abs(double($driver_x) / $::dbu - $x) + abs(double($driver_y) / $::dbu - $y)}]
+        set arrival [get_property [get_pins "[$inst getName]/Y"] arrival_max_rise]
+        set cost [expr {abs($arrival - $goal) + 0.3 * $distance}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best [list $output $arrival $distance]
+          set best_cost $cost
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $best
+}
+
+# Balance the branches behind the capture-port gates
+# Each gate hangs on a leaf of the clk_flit tree, so its sinks come a gate and a subtree later
+# than the other clk_flit sinks. Each gate moves to the clk_flit net whose arrival takes its
+# sinks' mean to the mean of the other clk_flit sinks.
+proc subtree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[subtree_sinks $output]
+      }
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $sinks
+}
+
+set gated_names [dict create]
+foreach gate $inner_gates {
+  foreach pin [subtree_sinks [[$gate findITerm GCLK] getNet]] {
+    dict set gated_names [get_full_name $pin] 1
+  }
+}
+set ungated {}
+foreach pin [clock_sinks clk_flit] {
+  if {![dict exists $gated_names [get_full_name $pin]]} {
+    lappend ungated $pin
+  }
+}
+set ungated_mean [mean_arrival $ungated]
+foreach gate $inner_gates {
+  set gated_mean [mean_arrival [subtree_sinks [[$gate findITerm GCLK] getNet]]]
+  set gate_clock [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]
+  lassign [$gate getLocation] x y
+  lassign [tree_net_near [root_net u_flit_gate.u_icg] [expr {$gate_clock - ($gated_mean - $ungated_mean)}] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] net arrival distance
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  estimate_parasitics -placement
+  puts [format "report: %s on %s (%.1f ps, %.1f um away): its sinks %.1f ps, now %.1f ps, other clk_flit sinks %.1f ps" \
+    [$gate getName] [$net getName] $arrival $distance $gated_mean \
+    [mean_arrival [subtree_sinks [[$gate findITerm GCLK] getNet]]] $ungated_mean]
+}
+
+# Delay the clk_lane tree when the divided trees lag
+# The divided trees start one gate after the clk_lane root and carry more sinks, so their
+# leaves can come later than the clk_lane leaves. Buffers go between the clk_lane root and its
+# tree until the capture leaves of the lane to flit crossing are at most the allowed lag after
+# the launch leaves. Each buffer also delays every clk_lane sink, so none is added that would
+# take the latest clk_lane sink past the specification's 350 ps insertion target.
 lassign [crossing_arrivals] launch capture latest count
 puts [format "report: lane to flit crossing, %d pairs: launch %.1f ps, capture %.1f ps, clk_lane latest %.1f ps" \
   $count $launch $capture $latest]
 set added 0
-set step 20.0
-set lead 0.0
-while {$capture - $launch > -$lead && $added < 24} {
-  set batch [expr {max(1, int(($capture - $launch + $lead) / $step))}]
-  for {set i 0} {$i < $batch} {incr i} {
-    lassign [[$tree_root getInst] getLocation] x y
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [[$tree_root getNet] getName] \
-      -load_pins [list "[[$tree_root getInst] getName]/[[$tree_root getMTerm] getName]"] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name lane_delay -net_name lane_delay_net
-    incr added
-  }
+# One BUFx4 here took about 22 ps in the trial trees of run C4.
+set step 22.0
+while {$capture - $launch > $crossing_lag_ps && $latest + $step <= 350.0 && $added < 8} {
   set previous $launch
+  lassign [[$tree_root getInst] getLocation] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [[$tree_root getNet] getName] \
+    -load_pins [list "[[$tree_root getInst] getName]/[[$tree_root getMTerm] getName]"] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name lane_delay -net_name lane_delay_net
+  incr added
   lassign [crossing_arrivals] launch capture latest count
-  set step [expr {max(5.0, ($launch - $previous) / $batch)}]
+  set step [expr {$launch - $previous}]
   puts [format "report: %d clk_lane delay buffers: launch %.1f ps, capture %.1f ps" $added $launch $capture]
 }
 puts [format "report: clk_lane delayed by %d buffers, latest clk_lane sink %.1f ps" $added $latest]
+
+# Clock the phy_ctl registers from an early clk_lane branch
+# Their outputs count from the clk_lane pin, so the registers are clocked apart from the rest
+# of clk_lane, at about phy_ctl_clock_ps, and the sign-off configuration lists them as clocked
+# apart for pin timing. They get a leaf buffer of their own on the clk_lane tree net that reaches
+# that time best, near the registers.
+set phy_ctl_ends [find_timing_paths -to [get_ports {phy_ctl_slip[*] phy_ctl_precode[*]}] \
+  -group_path_count 16 -endpoint_path_count 1]
+set phy_ctl_pins [lmap path_end $phy_ctl_ends \
+  {get_full_name [get_pins -of_objects [get_cells -of_objects [get_property $path_end startpoint]] -filter "is_clock==1"]}]
+if {[llength $phy_ctl_pins] != 16} {
+  error "expected 16 phy_ctl registers, found [llength $phy_ctl_pins]"
+}
+set lane_mean [mean_arrival [clock_sinks clk_lane]]
+set center_x 0.0
+set center_y 0.0
+foreach name $phy_ctl_pins {
+  lassign [[[sta::sta_to_db_pin [get_pins $name]] getInst] getLocation] x y
+  set center_x [expr {$center_x + double($x) / $dbu / 16}]
+  set center_y [expr {$center_y + double($y) / $dbu / 16}]
+}
+lassign [tree_net_near $lane_root [expr {$phy_ctl_clock_ps - $phy_ctl_leaf_ps}] $center_x $center_y] \
+  best best_arrival best_distance
+set phy_ctl_iterms [lmap name $phy_ctl_pins {sta::sta_to_db_pin [get_pins $name]}]
+set leaf_buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_SL] phy_ctl_clock_buffer]
+$leaf_buffer setLocation [expr {round(($center_x + 1.0) * $dbu)}] [expr {round($center_y * $dbu)}]
+$leaf_buffer setPlacementStatus PLACED
+set leaf_net [odb::dbNet_create $block phy_ctl_clock]
+$leaf_net setSigType CLOCK
+[$leaf_buffer findITerm A] connect $best
+[$leaf_buffer findITerm Y] connect $leaf_net
+foreach iterm $phy_ctl_iterms {
+  $iterm disconnect
+  $iterm connect $leaf_net
+}
+estimate_parasitics -placement
+set latest 0.0
+foreach name $phy_ctl_pins {
+  set latest [expr {max($latest, [get_property [get_pins $name] arrival_max_rise])}]
+}
+puts [format "report: phy_ctl registers on %s (%.1f ps, %.1f um away): latest %.1f ps, clk_lane mean %.1f ps" \
+  [$best getName] $best_arrival $best_distance $latest $lane_mean]
+
+# Buffer slow clock pins
+# Sign-off holds clock-pin slew to 60 ps at the typical corner. Pins over clock_slew_ps here at
+# SS are sinks far from their leaf and tree buffers at the end of a long branch. The slow
+# sinks of a net share a new buffer at their centre. Slow tree buffers share a strong one
+# halfway between their driver and their centre, which splits the long wire.
+estimate_parasitics -placement
+set slow_pins [dict create]
+foreach net [sta::find_all_clk_nets] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[get_property [get_pins $name] slew_max] > $clock_slew_ps} {
+      dict lappend slow_pins [$net getName] $iterm
+    }
+  }
+}
+dict for {net_name iterms} $slow_pins {
+  set net [$block findNet $net_name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      lassign [[$iterm getInst] getLocation] driver_x driver_y
+    }
+  }
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / double($dbu) / [llength $iterms]}]
+    set y [expr {$y + $pin_y / double($dbu) / [llength $iterms]}]
+  }
+  set cell BUFx12f_ASAP7_75t_SL
+  if {[string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    set cell BUFx24_ASAP7_75t_SL
+    set x [expr {($x + $driver_x / double($dbu)) / 2}]
+    set y [expr {($y + $driver_y / double($dbu)) / 2}]
+  }
+  insert_buffer -buffer_cell $cell -net $net_name \
+    -load_pins [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
+    -location [list $x $y] -buffer_name clock_slew_buffer -net_name clock_slew_net
+}
+puts "report: [dict size $slow_pins] nets with slow clock pins buffered"
 
 # Put the non-default rule on the clock nets
 # The rule doubles the spacing on M5 to M7 and keeps the width, because double-width wires on M5

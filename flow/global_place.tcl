@@ -21,21 +21,19 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* SDFL*}
 check_macros $block
 check_supplies $block
 
-# Find the clock roots and the divider
-# The root muxes of clk_lane, clk_flit and clk_log, and every flop that drives one of their
+# Find the clock roots and the enable flops
+# The clk_lane root mux, the two divided-clock gates, and every flop that drives one of their
 # inputs, go in a cluster beside the clk_lane pin, so that the divided clocks start where
 # clk_lane enters.
 set root_cells {}
-foreach mux {u_lane_mux u_flit_mux u_log_mux} {
-  foreach part {u_select_inverter u_and_or} {
-    set inst [$block findInst u_clock_reset.$mux.$part]
-    if {$inst eq "NULL"} {
-      error "no clock root cell u_clock_reset.$mux.$part"
-    }
-    lappend root_cells $inst
+foreach name {u_lane_mux.u_select_inverter u_lane_mux.u_and_or u_flit_gate.u_icg u_log_gate.u_icg} {
+  set inst [$block findInst u_clock_reset.$name]
+  if {$inst eq "NULL"} {
+    error "no clock root cell u_clock_reset.$name"
   }
+  lappend root_cells $inst
 }
-set divider {}
+set enable_flops {}
 foreach inst $root_cells {
   set frontier [list $inst]
   for {set level 0} {$level < 3 && [llength $frontier]} {incr level} {
@@ -52,7 +50,7 @@ foreach inst $root_cells {
             continue
           }
           if {[[$driver_inst getMaster] isSequential]} {
-            lappend divider $driver_inst
+            lappend enable_flops $driver_inst
           } elseif {[llength [$driver_inst getITerms]] <= 4} {
             lappend next $driver_inst
           }
@@ -62,8 +60,8 @@ foreach inst $root_cells {
     set frontier $next
   }
 }
-set divider [lsort -unique $divider]
-puts "report: divider flops [llength $divider]: [lmap inst $divider {$inst getName}]"
+set enable_flops [lsort -unique $enable_flops]
+puts "report: clock enable flops [llength $enable_flops]: [lmap inst $enable_flops {$inst getName}]"
 
 # Find the phy_ctl port registers
 # ASAP7 scan flops have only QN, so each port is driven through an inverter and the buffer that
@@ -152,7 +150,7 @@ foreach row [$block getRows] {
 # Place the clock cluster in the rows at the clk_lane pin
 set pin_box [[lindex [[$block findBTerm clk_lane] getBPins] 0] getBBox]
 set clock_rows [rows_near [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] [expr {3 * $row_height}]]
-set members [concat $root_cells $divider]
+set members [concat $root_cells $enable_flops]
 foreach inst $members {
   foreach row $clock_rows {
     if {[dict get $next_x [$row getName]] + [width_of $inst] <= $end_x} {

@@ -6,16 +6,19 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # Name the clock roots
+# clk_lane and pclk start at their root muxes, clk_flit and clk_log at their clock gates.
 set root_domains [dict create]
-foreach {mux domain} {u_lane_mux clk_lane u_flit_mux clk_flit u_log_mux clk_log u_pclk_mux pclk} {
-  set root [$block findInst u_clock_reset.$mux.u_and_or]
-  if {$root eq "NULL"} {
-    error "clock root mux u_clock_reset.$mux not found"
+foreach {root domain} {u_lane_mux.u_and_or/Y clk_lane u_flit_gate.u_icg/GCLK clk_flit \
+    u_log_gate.u_icg/GCLK clk_log u_pclk_mux.u_and_or/Y pclk} {
+  lassign [split $root /] name pin
+  set inst [$block findInst u_clock_reset.$name]
+  if {$inst eq "NULL"} {
+    error "clock root u_clock_reset.$name not found"
   }
-  dict set root_domains [[$root findITerm Y] getNet] $domain
+  dict set root_domains [[$inst findITerm $pin] getNet] $domain
 }
 
-# Trace a clock net back to its root mux
+# Trace a clock net back to its root
 # Only buffers, inverters and clock gates are passed, so a flop clocked from anywhere else gets
 # no domain and stops the stage.
 proc clock_domain {net} {

@@ -37,3 +37,19 @@ set signal_min_layer M2
 set signal_max_layer M7
 set clock_min_layer M4
 set clock_max_layer M7
+
+# clock trees
+# A stage variable of the same name in upper case overrides each, for trial trees.
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set cts_buffer_distance 60
+set crossing_lag_ps 50
+set phy_ctl_clock_ps 120
+set phy_ctl_leaf_ps 20
+set clock_slew_ps 50
+foreach name {cts_cluster_size cts_cluster_diameter cts_buffer_distance crossing_lag_ps \
+    phy_ctl_clock_ps} {
+  if {[info exists ::env([string toupper $name])]} {
+    set $name $::env([string toupper $name])
+  }
+}

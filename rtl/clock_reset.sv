@@ -42,8 +42,9 @@ module clock_reset (
   logic datapath_reset;
   logic divider_stop;
   logic divider_clear;
-  logic flit_phase;
-  logic log_phase;
+  logic [1:0] count_phase;
+  logic flit_enable;
+  logic log_enable;
 
   // Root clock muxes
   clock_mux u_lane_mux (
@@ -124,33 +125,36 @@ module clock_reset (
     divider_clear <= (state == STOPPED) && (count >= 6'(CLEAR_CYCLE));
   end
 
-  // Divide clk_lane by 2 and by 4
-  // The stop waits for the state where both phases are low, so no divided clock
-  // gets a short high pulse. The later clear changes nothing then, but it brings a
-  // divider with an unknown state to zero.
+  // Count the clk_lane cycles of each divided period
+  // The enables are decoded from the count, so every start state gives legal pulses. The stop
+  // holds both enables low, so both clocks stop low after a whole pulse. The clear loads 2, so
+  // that both gates pass the first pulse after the stop together.
   always_ff @(posedge clk_lane_root) begin
     if (test_mode || divider_clear) begin
-      flit_phase <= 1'b0;
-      log_phase <= 1'b0;
-    end else if (!(divider_stop && !flit_phase && !log_phase)) begin
-      flit_phase <= ~flit_phase;
-      log_phase <= log_phase ^ ~flit_phase;
+      count_phase <= 2'd2;
+    end else if (!divider_stop) begin
+      count_phase <= count_phase + 2'd1;
     end
   end
 
-  // Divided clock muxes
-  clock_mux u_flit_mux (
-    .clk0    (flit_phase),
-    .clk1    (test_clk),
-    .select  (test_mode),
-    .clk_out (clk_flit)
+  assign flit_enable = count_phase[0] && !divider_stop;
+  assign log_enable = (count_phase == 2'd3) && !divider_stop;
+
+  // Gate clk_lane into the divided clocks
+  // clk_flit passes every second clk_lane pulse and clk_log every fourth, so each clk_log pulse
+  // is a clk_flit pulse. In test_mode both gates are open and pass test_clk.
+  clock_gate u_flit_gate (
+    .clk         (clk_lane_root),
+    .enable      (flit_enable),
+    .test_enable (test_mode),
+    .gated_clk   (clk_flit)
   );
 
-  clock_mux u_log_mux (
-    .clk0    (log_phase),
-    .clk1    (test_clk),
-    .select  (test_mode),
-    .clk_out (clk_log)
+  clock_gate u_log_gate (
+    .clk         (clk_lane_root),
+    .enable      (log_enable),
+    .test_enable (test_mode),
+    .gated_clk   (clk_log)
   );
 
   // Forward the divided clocks

@@ -108,6 +108,19 @@ module fec_analyzer
     );
   end
 
+  // Take the precode controls into clk_lane
+  // The west port flops are clocked well ahead of the other clk_lane flops for their pin
+  // timing, so the crossing from clk_log ends on these ordinary flops instead.
+  logic [LANES-1:0] precode_lane;
+
+  always_ff @(posedge clk_lane_root) begin
+    if (rst_lane) begin
+      precode_lane <= '0;
+    end else begin
+      precode_lane <= precode;
+    end
+  end
+
   // Register the precode controls at the west port
   // The front-ends take their copy from these flops a cycle later. Fed from the same
   // source, the two copies would be merged, and the port flop would then also drive
@@ -116,7 +129,7 @@ module fec_analyzer
     if (rst_lane) begin
       phy_ctl_precode <= '0;
     end else begin
-      phy_ctl_precode <= precode;
+      phy_ctl_precode <= precode_lane;
     end
   end
 

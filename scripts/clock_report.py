@@ -52,14 +52,14 @@ def judge(path):
     failures = []
     rows = []
     for fields in sections["insertion"]:
-        if fields[0] == "divider":
-            rows.append(f"{mode} {corner} divider {fields[1]} at {fields[2]} ps")
+        if fields[0] == "offset":
+            values = dict(zip(fields[2::2], fields[3::2]))
+            rows.append(f"{mode} {corner} {fields[1]} registers clocked apart for pin timing: "
+                        f"{values['sinks']} at {values['min']} to {values['max']} ps")
             continue
         if fields[0] == "unclocked":
-            rows.append(f"{mode} {corner} {fields[1]}: {fields[2]} sinks behind a clock gate held "
-                        f"open have no arrival in OpenSTA")
-            if mode == "func":
-                failures.append(f"{mode} {corner} {fields[2]} {fields[1]} sinks have no clock arrival")
+            rows.append(f"{mode} {corner} {fields[1]}: {fields[2]} sinks have no clock arrival")
+            failures.append(f"{mode} {corner} {fields[2]} {fields[1]} sinks have no clock arrival")
             continue
         clock = fields[0]
         values = dict(zip(fields[1::2], fields[2::2]))

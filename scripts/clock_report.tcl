@@ -9,6 +9,14 @@ set block [ord::get_db_block]
 # Read the mode's constraints with the built trees
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+
+# Open the clock gates in shift mode
+# A clock gate whose test enable is held at 1 by case analysis passes no rising edge in
+# OpenSTA, so the shift-mode case analysis on test_mode and scan_en is lifted. test_clk still
+# reaches every tree, because clk_lane and pclk are held low at their root muxes.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+}
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
@@ -24,11 +32,21 @@ unset_timing_derate
 report_worst_slack -max > /dev/null
 
 # Collect the sinks of each clock
-# Clock gates feed sinks and are no sinks themselves. The divider flops are clocked from the
-# clk_lane root on purpose and are listed apart.
+# Clock gates feed sinks and are no sinks themselves.
 set sinks [dict create]
+
+# Find the registers clocked apart for pin timing
+# The phy_ctl registers hang on an early leaf of their own for the west output budget, as the
+# sign-off configuration lists them, so they are reported apart from the clk_lane sinks.
+set offset_names [dict create]
+set offset_arrivals {}
+if {$mode eq "func"} {
+  foreach path_end [find_timing_paths -to [get_ports {phy_ctl_slip[*] phy_ctl_precode[*]}] \
+      -group_path_count 16 -endpoint_path_count 1] {
+    dict set offset_names "[get_full_name [get_cells -of_objects [get_property $path_end startpoint]]]/CLK" 1
+  }
+}
 set unclocked [dict create]
-set divider_pins {}
 set sink_pins [get_pins -of_objects [all_registers] -filter "is_register_clock == 1"]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -56,8 +74,8 @@ foreach pin $sink_pins {
     dict incr unclocked [get_name [lindex $clocks 0]]
     continue
   }
-  if {[string match {u_clock_reset.flit_phase*} $name] || [string match {u_clock_reset.log_phase*} $name]} {
-    lappend divider_pins [list $name $arrival]
+  if {[dict exists $offset_names $name]} {
+    lappend offset_arrivals $arrival
     continue
   }
   dict lappend sinks [get_name [lindex $clocks 0]] [list $name $arrival]
@@ -87,8 +105,9 @@ foreach clock [lsort [dict keys $sinks]] {
   dict set spread $clock [expr {$latest - $earliest}]
   puts "clock_report: $mode $corner $clock insertion max [format %.1f $latest] ps"
 }
-foreach entry $divider_pins {
-  puts $report [format "divider %s %.1f" {*}$entry]
+if {[llength $offset_arrivals]} {
+  puts $report [format "offset phy_ctl sinks %d max %.1f min %.1f" [llength $offset_arrivals] \
+    [tcl::mathfunc::max {*}$offset_arrivals] [tcl::mathfunc::min {*}$offset_arrivals]]
 }
 dict for {clock count} $unclocked {
   puts $report "unclocked $clock $count"

@@ -36,23 +36,23 @@ stage = "layout"
 reason = "scan flops and chains are added by the flow; functional mode holds test_mode and scan_en low"
 
 # Scan shift budgets
-# While the chains shift, the functional outputs toggle with the flops behind them and the tester
-# masks them. They carry the scan outputs' 3 ns against test_clk so that every output keeps a
-# delay in shift mode. The limits give port budgets for func only.
+# While the chains shift, the functional outputs and the forwarded clocks toggle with the flops
+# behind them and the tester masks them. They carry the scan outputs' 3 ns against test_clk, so
+# that every output keeps a delay in shift mode, and their hold window closes 0.2 ns before the
+# mean register clock, because the phy_ctl registers are clocked early for pin timing and the
+# pclk registers hang on a short tree of their own. The limits give port budgets for func only.
 [[timing.port]]
 name = "scan_in"
 modes = ["shift"]
 input_ns = [3.0, 3.0]
 
 [[timing.port]]
-name = ["scan_out", "phy_ctl_*", "cap_t*", "trg_rec_*", "prdata", "pready", "pslverr", "irq"]
+name = "scan_out"
 modes = ["shift"]
 output_ns = [0.0, 3.0]
 
-# cap_clk and trg_clk carry test_clk itself in shift mode, ahead of the mean register clock, and
-# the tester masks them, so their hold window closes 0.2 ns before the mean.
 [[timing.port]]
-name = ["cap_clk", "trg_clk"]
+name = ["phy_ctl_*", "cap_t*", "trg_rec_*", "prdata", "pready", "pslverr", "irq", "cap_clk", "trg_clk"]
 modes = ["shift"]
 output_ns = [0.2, 3.0]
 
@@ -63,6 +63,13 @@ output_ns = [0.2, 3.0]
 name = "scan_out"
 modes = ["func"]
 output_ns = [0.0, 0.5]
+
+# phy_ctl registers
+# The phy_ctl outputs count from the clk_lane pin, so their 16 registers hang on a leaf of their
+# own near the clk_lane root and are clocked well ahead of the clk_lane mean.
+[[timing.offset]]
+name = ["phy_ctl_*"]
+reason = "the phy_ctl registers are clocked early from their own leaf for the pin-timed west outputs"
 
 # Ports that the interface specification leaves unused
 [[allow]]

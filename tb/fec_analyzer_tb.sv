@@ -43,7 +43,8 @@ module fec_analyzer_tb;
     READY_STALLS,
     READY_ALTERNATE,
     READY_FIRST_BEAT,
-    READY_MOSTLY
+    READY_MOSTLY,
+    READY_NEVER
   } ready_mode_t;
 
   // expected replay log writes
@@ -148,12 +149,18 @@ module fec_analyzer_tb;
   endfunction
 
   // clocks
+  // Each clk_lane edge time is recorded before the edge is made, so that a divided clock edge in
+  // the same time step can be matched to it whatever order the processes run in.
+  realtime lane_edge_time = 0;
+  realtime test_edge_time = 0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period))
       period = 1.0;
     tx.period = period;
     forever begin
       #(period / 2.0);
+      lane_edge_time = $realtime;
       clk_lane = ~clk_lane;
     end
   end
@@ -169,62 +176,258 @@ module fec_analyzer_tb;
   end
 
   // clock alignment, unknown outputs and reset windows
-  realtime lane_rise_time = 0;
-  realtime cap_rise_time = 0;
-  realtime cap_previous_rise = 0;
-  realtime trg_rise_time = 0;
-  bit cap_rose = 0;
-  bit trg_rose = 0;
+  localparam int STOP_AFTER_MIN = 16;
+  localparam int STOP_AFTER_MAX = 28;
+  localparam int STOP_AFTER_VALID = 16;
+  // The divided clocks restart 16 cycles before the 64-cycle minimum of the internal reset ends
+  localparam int RESTART_AFTER_MIN = 48;
+  localparam int RESTART_AFTER_RISE = 20;
+  // The specification gives the reset length after the rst_n rise only roughly, so a restart is
+  // taken as missing only 16 cycles after it.
+  localparam int RESTART_SLACK = 16;
+  // A short rst_n pulse leaves the end of the reset to the 64-cycle minimum
+  localparam int SHORT_PULSE_MAX = 32;
   longint lane_cycle = 0;
   // rst_n is low from time 0, which counts as its first fall
   longint rst_fall_cycle = 0;
   longint rst_rise_cycle = -1000;
+  realtime rst_fall_time = 0;
+  realtime rst_rise_time = 0;
   bit datapath_ready = 0;
   bit apb_ready = 0;
+  realtime cap_previous_rise = 0;
   int cap_edges = 0;
   int trg_edges = 0;
 
-  always @(posedge clk_lane) begin
-    lane_rise_time = $realtime;
+  // divided clocks, 0 for cap_clk and 1 for trg_clk
+  string divided_name [2] = '{"cap_clk", "trg_clk"};
+  int divided_period [2] = '{2, 4};
+  realtime divided_rise_time [2] = '{0.0, 0.0};
+  longint divided_rise_cycle [2] = '{0, 0};
+  bit divided_stopped [2] = '{0, 0};
+  bit divided_reset_pending [2] = '{0, 0};
+  bit divided_late [2] = '{0, 0};
+  int cap_rises_since_restart = 0;
+  bit reset_from_running = 0;
+
+  // A beat that cap_tready holds on the port can leave only through the reset, so its cap_tvalid
+  // fall marks the edge at which the reset reaches the flit domain.
+  bit reset_beat_held = 0;
+  longint reset_valid_fall = -1;
+  logic valid_before_edge = 0;
+  logic ready_before_edge = 1;
+
+  // Check the divided clocks only once the datapath reset has acted, because the generator starts
+  // from an unknown state.
+  bit clock_check = 0;
+  bit shift_check = 0;
+
+  // restart phase of the first short reset, -1 until then
+  longint restart_offset = -1;
+  int trg_restart_rise = -1;
+
+  always @(posedge clk_lane)
     lane_cycle++;
-  end
 
-  always @(posedge cap_clk) begin
-    cap_previous_rise = cap_rise_time;
-    cap_rise_time = $realtime;
-    cap_rose = 1;
-    cap_edges++;
-  end
-
-  always @(posedge trg_clk) begin
-    trg_rise_time = $realtime;
-    trg_rose = 1;
-    trg_edges++;
-  end
-
-  always @(negedge rst_n)
+  always @(negedge rst_n) begin
     rst_fall_cycle = lane_cycle;
+    rst_fall_time = $realtime;
+    reset_from_running = clock_check;
+    divided_reset_pending = '{1'b1, 1'b1};
+    reset_beat_held = 1;
+    reset_valid_fall = -1;
+  end
 
-  always @(posedge rst_n)
+  always @(posedge rst_n) begin
     rst_rise_cycle = lane_cycle;
+    rst_rise_time = $realtime;
+  end
 
   function automatic bit in_datapath_reset();
     return (lane_cycle >= rst_fall_cycle + 12) && (rst_n == 1'b0 || lane_cycle < rst_rise_cycle + 40);
   endfunction
 
-  // Check the divided clocks only once the datapath reset has acted, because the divider starts
-  // from an unknown state.
-  bit clock_check = 0;
   bit before_first_beat = 1;
 
-  always @(negedge clk_lane) begin
-    if (clock_check && cap_rose && cap_rise_time != lane_rise_time)
-      fail("cap_clk rose without a clk_lane rising edge");
-    if (clock_check && trg_rose && trg_rise_time != cap_rise_time)
-      fail("trg_clk rose without a cap_clk rising edge");
-    cap_rose = 0;
-    trg_rose = 0;
+  function automatic logic divided_level(int k);
+    return (k == 0) ? cap_clk : trg_clk;
+  endfunction
 
+  // A rst_n edge in the time step of a clk_lane edge may be taken a cycle early or late
+  function automatic bit on_lane_edge(realtime t);
+    real offset;
+    offset = t - (period / 2.0) * $floor(t / (period / 2.0));
+    return offset < 0.002 || offset > period / 2.0 - 0.002;
+  endfunction
+
+  // judge one divided clock edge against the clk_lane or test_clk edge of its time step
+  function automatic void divided_edge(int k, bit rising);
+    realtime now;
+    realtime width;
+    now = $realtime;
+    width = now - divided_rise_time[k];
+    if (clock_check) begin
+      if (now != lane_edge_time || clk_lane !== rising)
+        fail($sformatf("%s %s without a clk_lane %s edge", divided_name[k], rising ? "rose" : "fell",
+                       rising ? "rising" : "falling"));
+      else if (!rising && (width < period / 2.0 - 0.001 || width > period / 2.0 + 0.001))
+        fail($sformatf("%s high for %0.3f ns, expected one clk_lane high phase", divided_name[k], width));
+    end
+    if (shift_check && (now != test_edge_time || test_clk !== rising))
+      fail($sformatf("%s moved without a test_clk edge in shift mode", divided_name[k]));
+    if (rising)
+      divided_rise_time[k] = now;
+  endfunction
+
+  always @(posedge cap_clk) begin
+    cap_previous_rise = divided_rise_time[0];
+    divided_edge(0, 1'b1);
+    cap_edges++;
+  end
+
+  always @(negedge cap_clk)
+    divided_edge(0, 1'b0);
+
+  always @(posedge trg_clk) begin
+    divided_edge(1, 1'b1);
+    trg_edges++;
+  end
+
+  always @(negedge trg_clk)
+    divided_edge(1, 1'b0);
+
+  // Start watching during a datapath reset that began from an unknown state
+  function automatic void divided_watch_start();
+    for (int k = 0; k < 2; k++) begin
+      divided_stopped[k] = lane_cycle - divided_rise_cycle[k] > divided_period[k];
+      divided_reset_pending[k] = 1;
+      divided_late[k] = 0;
+    end
+  endfunction
+
+  // judge the first rise after a stop
+  function automatic void check_restart(int k);
+    longint after_fall;
+    longint low_cycles;
+    after_fall = lane_cycle - rst_fall_cycle;
+    low_cycles = rst_rise_cycle - rst_fall_cycle;
+    if (k == 0)
+      cap_rises_since_restart = 1;
+    if (!divided_reset_pending[k])
+      return;
+    divided_reset_pending[k] = 0;
+    divided_late[k] = 0;
+    if (rst_n !== 1'b1 || low_cycles < 0) begin
+      fail($sformatf("%s restarted while rst_n was low", divided_name[k]));
+      return;
+    end
+    if (after_fall < RESTART_AFTER_MIN)
+      fail($sformatf("%s restarted %0d clk_lane cycles after rst_n fell, expected at least %0d",
+                     divided_name[k], after_fall, RESTART_AFTER_MIN));
+
+    // Hold trg_clk to the cap_clk rise that it first took after the earlier resets
+    if (k == 1) begin
+      if (trg_restart_rise < 0)
+        trg_restart_rise = cap_rises_since_restart;
+      else if (cap_rises_since_restart != trg_restart_rise)
+        fail($sformatf("trg_clk restarted on cap_clk rise %0d after the stop, expected %0d as before",
+                       cap_rises_since_restart, trg_restart_rise));
+      return;
+    end
+
+    // Hold cap_clk to the phase of the earlier short resets that began with the clocks running
+    if (!reset_from_running || low_cycles >= SHORT_PULSE_MAX || on_lane_edge(rst_fall_time))
+      return;
+    if (restart_offset < 0)
+      restart_offset = after_fall;
+    else if (after_fall != restart_offset)
+      fail($sformatf("cap_clk restarted %0d clk_lane cycles after the rst_n fall, %0d after the earlier ones",
+                     after_fall, restart_offset));
+  endfunction
+
+  // judge one clk_lane cycle of both divided clocks
+  function automatic void check_divided_cycle();
+    bit rose [2];
+    longint gap;
+    longint limit;
+    for (int k = 0; k < 2; k++)
+      rose[k] = divided_rise_time[k] == lane_edge_time;
+
+    // Only follow the rises until the watch starts
+    if (!clock_check) begin
+      for (int k = 0; k < 2; k++)
+        if (rose[k])
+          divided_rise_cycle[k] = lane_cycle;
+      return;
+    end
+
+    if (rose[1] && !rose[0])
+      fail("trg_clk rose without a cap_clk rising edge");
+
+    // Find the edge at which the reset clears a held beat
+    if (rose[0] && divided_reset_pending[0] && reset_beat_held && reset_valid_fall < 0) begin
+      if (valid_before_edge !== 1'b1 || ready_before_edge !== 1'b0)
+        reset_beat_held = 0;
+      else if (cap_tvalid === 1'b0)
+        reset_valid_fall = lane_cycle;
+    end
+
+    for (int k = 0; k < 2; k++) begin
+      gap = lane_cycle - divided_rise_cycle[k];
+      if (!rose[k] && divided_level(k) !== 1'b0)
+        fail($sformatf("%s high without a rising edge", divided_name[k]));
+      if (rose[k]) begin
+        if (k == 0)
+          cap_rises_since_restart++;
+        if (divided_stopped[k])
+          check_restart(k);
+        else if (gap != divided_period[k])
+          fail($sformatf("%s rose %0d clk_lane cycles after its last rise, expected %0d",
+                         divided_name[k], gap, divided_period[k]));
+        else if (divided_reset_pending[k] && reset_from_running && lane_cycle >= rst_fall_cycle + STOP_AFTER_MAX)
+          fail($sformatf("%s still running %0d clk_lane cycles after rst_n fell",
+                         divided_name[k], lane_cycle - rst_fall_cycle));
+        else if (divided_reset_pending[k] && reset_valid_fall >= 0 && lane_cycle >= reset_valid_fall + STOP_AFTER_VALID)
+          fail($sformatf("%s still running %0d clk_lane cycles after the reset cleared cap_tvalid",
+                         divided_name[k], lane_cycle - reset_valid_fall));
+        divided_rise_cycle[k] = lane_cycle;
+        divided_stopped[k] = 0;
+      end else if (!divided_stopped[k] && gap > divided_period[k]) begin
+        divided_stopped[k] = 1;
+        if (!divided_reset_pending[k])
+          fail($sformatf("%s stopped outside a datapath reset", divided_name[k]));
+        else if (reset_from_running && lane_cycle - 1 <= rst_fall_cycle + STOP_AFTER_MIN)
+          fail($sformatf("%s stopped %0d clk_lane cycles after rst_n fell, expected at least %0d",
+                         divided_name[k], lane_cycle - 1 - rst_fall_cycle, STOP_AFTER_MIN));
+      end else if (divided_stopped[k] && divided_reset_pending[k] && !divided_late[k] && rst_n === 1'b1) begin
+        limit = rst_rise_cycle + RESTART_AFTER_RISE;
+        if (limit < rst_fall_cycle + RESTART_AFTER_MIN)
+          limit = rst_fall_cycle + RESTART_AFTER_MIN;
+        if (lane_cycle > limit + RESTART_SLACK) begin
+          divided_late[k] = 1;
+          fail($sformatf("%s did not restart after the datapath reset", divided_name[k]));
+        end
+      end
+    end
+  endfunction
+
+  // Sample a quarter period after each clk_lane edge, when every edge of that time step has settled
+  initial begin
+    forever begin
+      @(posedge clk_lane);
+      #(period / 4.0);
+      check_divided_cycle();
+      @(negedge clk_lane);
+      #(period / 4.0);
+      for (int k = 0; k < 2; k++)
+        if (clock_check && divided_level(k) !== 1'b0)
+          fail($sformatf("%s high in a clk_lane low phase", divided_name[k]));
+      valid_before_edge = cap_tvalid;
+      ready_before_edge = cap_tready;
+    end
+  end
+
+  always @(negedge clk_lane) begin
     if (datapath_ready && $isunknown({cap_tvalid, trg_rec_valid, phy_ctl_slip, phy_ctl_precode}))
       fail("datapath control output unknown");
     if (in_datapath_reset()) begin
@@ -324,14 +527,18 @@ module fec_analyzer_tb;
         return !(cap_tvalid && !cap_tlast && rng_below(2) == 0);
       READY_MOSTLY:
         return rng_below(10) != 0;
+      READY_NEVER:
+        return 1'b0;
       default:
         return 1'b1;
     endcase
   endfunction
 
+  // Draw cap_tready once a cap_clk cycle, at its fall, because every clk_lane fall has cap_clk low
+  always @(negedge cap_clk)
+    cap_tready = ready_value();
+
   always @(negedge clk_lane) begin
-    if (!cap_clk)
-      cap_tready = ready_value();
     snap_valid = cap_tvalid;
     snap_last = cap_tlast;
     snap_data = cap_tdata;
@@ -960,6 +1167,7 @@ module fec_analyzer_tb;
     presetn = 0;
     wait_lane(30);
     clock_check = 1;
+    divided_watch_start();
     repeat (5) @(posedge pclk);
     #1.3;
     presetn = 1;
@@ -2066,12 +2274,15 @@ module fec_analyzer_tb;
     cap_before = cap_edges;
     trg_before = trg_edges;
     mismatches = 0;
+    shift_check = 1;
     for (int k = 0; k < 20; k++) begin
       #4.5;
+      test_edge_time = $realtime;
       test_clk = 1;
       #0.5;
       mismatches += (cap_clk !== 1'b1) + (trg_clk !== 1'b1);
       #4.5;
+      test_edge_time = $realtime;
       test_clk = 0;
       #0.5;
       mismatches += (cap_clk !== 1'b0) + (trg_clk !== 1'b0);
@@ -2090,6 +2301,7 @@ module fec_analyzer_tb;
       fail("cap_clk or trg_clk moved in shift mode with test_clk stopped");
 
     note("shift: back to functional mode");
+    shift_check = 0;
     @(negedge clk_lane);
     test_mode = 0;
     scan_en = 0;
@@ -2202,6 +2414,21 @@ module fec_analyzer_tb;
       wait_flits(40);
       note($sformatf("rst_n low for 4 cycles from cycle %0d of trg_clk", phase));
       pulse_rst_n(phase, 4);
+      check_after_datapath_reset();
+    end
+
+    // Hold a beat on the port through the reset, at both cap_clk phases against rst_n
+    for (int phase = 0; phase < 2; phase++) begin
+      wait_flits(20);
+      note($sformatf("rst_n with a beat held by cap_tready, from cycle %0d of trg_clk", phase));
+      ready_mode = READY_NEVER;
+      repeat (4) @(posedge cap_clk);
+      pulse_rst_n(phase, 4);
+      while (lane_cycle < rst_fall_cycle + STOP_AFTER_MAX)
+        @(posedge clk_lane);
+      if (reset_valid_fall < 0)
+        fail("no held beat cleared by the reset");
+      ready_mode = READY_ALWAYS;
       check_after_datapath_reset();
     end
 

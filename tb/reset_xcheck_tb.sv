@@ -87,6 +87,20 @@ module reset_xcheck_tb;
     end
   endtask
 
+  // Check that both divided clocks stop low in the reset, although their enables start unknown
+  int stop_errors = 0;
+
+  always @(clk_lane) begin
+    if (!skip_reset && $realtime > 28.0 && $realtime < 58.0) begin
+      #0.25;
+      if (cap_clk !== 1'b0 || trg_clk !== 1'b0) begin
+        stop_errors++;
+        if (stop_errors <= 10)
+          $display("XCHECK divided clock not low in the reset stop at %0t: cap_clk=%b trg_clk=%b", $time, cap_clk, trg_clk);
+      end
+    end
+  end
+
   initial begin
     skip_reset = $test$plusargs("skip_reset");
 
@@ -103,6 +117,9 @@ module reset_xcheck_tb;
     pwdata = 'x;
     $display("XCHECK reset asserted with unknown inputs%s", skip_reset ? " (reset skipped)" : "");
     #60;
+
+    if (!skip_reset && stop_errors == 0)
+      $display("XCHECK divided clocks low in the reset stop");
 
     // Release both resets with the link idle
     phy_rx_valid = 8'h00;
@@ -122,10 +139,11 @@ module reset_xcheck_tb;
       check_controls("after reset");
     end
 
-    if (errors == 0) begin
+    if (errors == 0 && stop_errors == 0) begin
       $display("XCHECK PASS: no control output unknown after reset");
     end else begin
-      $display("XCHECK FAIL: %0d cycles with an unknown control output", errors);
+      $display("XCHECK FAIL: %0d cycles with an unknown control output, %0d samples of a divided clock not low in the stop",
+               errors, stop_errors);
     end
     $finish;
   end
