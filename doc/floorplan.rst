@@ -191,7 +191,7 @@ of its own rail.
 The grid is sized from measurements on this kit: a mesh up to M9 dropped under 2%, and bumps 50 um
 apart fed as single points dropped 2.7% at 1.6 W/mm2. The bump pitch here is 40 um and each site is
 8 um long, so the static drop is expected to stay under the 3% limit with the macro powers of the
-specification (4 mW per 256x128, 1.5 mW per 128x64 and 0.8 mW per 64x64 macro, 40.6 mW in all). The
+specification (4 mW per 256x128, 1.5 mW per 128x64 and 0.8 mW per 64x64 macro, 45.6 mW in all). The
 macro share of the drop is an estimate. On run R1, whose final stage moved the sites to the
 nearest strap of their own rail and left no VSS site west of x = 46 um, sign-off read 3.94% on VSS
 near the west edge (run full2).
