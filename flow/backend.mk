@@ -14,6 +14,11 @@ cts: stitch
 	  -- "openroad -exit -no_init flow/cts.tcl && CORNERS=SS openroad -exit -no_init flow/timing_repair.tcl && \
 	    CORNERS=FF openroad -exit -no_init flow/hold_repair.tcl"
 
+# Route globally and repair setup and slew on the global routes at SS
+# Hold stays with the repair after the clock tree. The hold repair on the global routes
+# (flow/global_route_hold.tcl) is not in the chain: the incremental router ended its reroute with
+# a heap underflow (GRT-0183) in run R3, and without incremental routing the repair had not
+# finished its first pass after 35 minutes.
 global-route: cts
 	@$(STAGE) global-route --build $(BUILD) --settings $(SETTINGS) \
 	  --inputs $(BUILD)/cts.odb flow/global_route.tcl $(CORNER_SETUP) constraints/func.sdc \
@@ -48,7 +53,8 @@ final: route
 
 # Stream the GDS
 # KLayout reads the technology file's LEF paths from the DEF's folder, so a copy is written
-# with paths from the build folder. The fakeregfiles have no layout and stay empty.
+# with paths from the build folder. The kit has no layout of the SRAM macros, so all 18 stay empty
+# cells in the GDS.
 gds: final
 	@$(STAGE) gds --build $(BUILD) --settings $(SETTINGS) \
 	  --inputs $(BUILD)/final.def \
@@ -96,5 +102,13 @@ scan-sim-final: final
 # Draw the README's picture of the routed layout
 routed-picture: final
 	mkdir -p doc/images
-	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/final.def -rd png=doc/images/routed.png \
-	  -rd size=520 -rd hidden=M8,M9,V7,V8 -rd layer_properties=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd 'lefs=$(LEFS)'
+	openroad -python -exit scripts/routed_picture.py layout --db $(BUILD)/final.odb \
+	  --png doc/images/routed.png --width 520
+
+# Draw the README's picture of the clock trees
+# The trees start at the clocks of the run's own copy of the SDC, which matches its database.
+.PHONY: clock-picture
+clock-picture: views
+	mkdir -p doc/images
+	openroad -python -exit scripts/routed_picture.py clocks --db $(BUILD)/final.odb \
+	  --sdc $(BUILD)/views/$(DESIGN)_func.sdc --png doc/images/clock_trees.png --width 520
