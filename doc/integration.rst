@@ -341,7 +341,7 @@ The block has two modes, functional and scan shift, and the constraints time no 
      - high
      - steady
 
-In shift mode every root mux selects test_clk, the divider is held and both clock gates are open,
+In shift mode both root muxes select test_clk, the clock enables are held and every clock gate is open,
 so test_clk clocks every scan flop. The 40 chains run from ``scan_in[n]`` to ``scan_out[n]``. Each
 is stitched by location inside one functional clock domain, and none is longer than 600 flops. The
 12 synchronizer flops stay plain and are on no chain.

@@ -75,7 +75,7 @@ Units
      - APB3 slave, ID and PSTATUS, pclk side of the handshake, interrupt output
    * - ``clock_reset``
      - all
-     - Root clock muxes, divider, reset synchronizers and sequence, forwarded clocks
+     - Root clock muxes, divided-clock gates and their count, reset synchronizers and sequence, forwarded clocks
 
 Clock gates, clock muxes, synchronizers and SRAMs are instantiated only through the wrappers
 ``clock_gate``, ``clock_mux``, ``sync_bit``, ``replay_ram``, ``map_ram`` and ``record_ram``.
@@ -221,7 +221,7 @@ Clocks
    * - test_clk
      - port, shift mode only
      - 10.0 ns
-     - every flop through the root muxes
+     - every flop through the two root muxes and the open clock gates
    * - cap_clk, trg_clk
      - clk_flit and clk_log forwarded to output ports
      - 2.0 and 4.0 ns
@@ -283,10 +283,10 @@ has an asynchronous reset.
 Modes and scan
 --------------
 
-In func mode ``test_mode`` and ``scan_en`` are 0 by case analysis. In shift mode both are 1, every
-root mux selects test_clk, the divider is held, and every clock gate is open. Scan chains are
+In func mode ``test_mode`` and ``scan_en`` are 0 by case analysis. In shift mode both are 1, both
+root muxes select test_clk, the clock enables are held, and every clock gate is open. Scan chains are
 stitched by location after placement, each inside one functional clock domain, and none ends on a
-synchronizer's first stage. The 40 chains share the 20,786 scan flops in proportion to each
+synchronizer's first stage. The 40 chains share the 20,790 scan flops of run R3 in proportion to each
 domain's flops, so no chain is longer than 600 flops.
 
 .. list-table::
@@ -297,7 +297,7 @@ domain's flops, so no chain is longer than 600 flops.
      - Chains
      - Length
    * - clk_lane
-     - 6,763
+     - 6,771
      - 13 (scan_in 0 to 12)
      - 520 to 521
    * - clk_flit
@@ -305,13 +305,13 @@ domain's flops, so no chain is longer than 600 flops.
      - 21 (13 to 33)
      - 542 to 543
    * - clk_log
-     - 2,562
+     - 2,560
      - 5 (34 to 38)
-     - 512 to 513
+     - 512
    * - pclk
-     - 68
+     - 66
      - 1 (39)
-     - 68
+     - 66
 
 The scan flop has only an inverted output, so a chain of odd length inverts from ``scan_in`` to
 ``scan_out``. ``build/fec_analyzer/reports/scan_chains.txt`` lists each chain's length, polarity

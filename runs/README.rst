@@ -120,3 +120,23 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - 0 router violations; drc passes (full3)
      - 19,660 + 13,951 (final, without fill and taps)
      - r2_rebuild_eco.rst
+   * - C4
+     - 99354a4
+     - clock tree, seven trial trees
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - c4_clock_gates.rst
+   * - R3
+     - 42b15f9
+     - global route; detailed routing running
+     - -0.9 (clk_lane, phy_ctl slip register, at global route)
+     - -0.9 (at global route)
+     - -57.7 (FF, func, at global route, before a repair that is not in the chain)
+     - 0
+     - not run
+     - not measured
+     - r3_clock_gates.rst

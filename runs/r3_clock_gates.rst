@@ -1,0 +1,81 @@
+R3: rebuild with the clock gates
+================================
+
+R3 is the first layout of the divided clocks made by clock gates (run C4, design review rows 29
+to 41), with the reset sequencer fix of row 28. It was rebuilt from synthesis by the flow of
+commit 42b15f9. Its detailed routing was still running when this record was written, so it has
+no figure after global routing yet.
+
+Clock trees
+-----------
+
+The tree stage followed C4's variant 7 with the rule that keeps clk_lane within 350 ps. The lane to
+flit capture leaves came 51 ps after the launch leaves at SS, and no clk_lane delay buffer was
+added::
+
+  report: lane_trunk 107.8 um from lane_root_driver5835 to clkbuf_0_clk_lane_root, 1 repeaters
+  report: flit_trunk 193.2 um from flit_root_driver5836 to clkbuf_0_net1266, 3 repeaters
+  report: log_trunk 240.0 um from log_root_driver5837 to clkbuf_0_net2393, 3 repeaters
+  report: u_capture_port.u_first_gate.u_icg on flit_trunk_repeated5839 (208.9 ps, 42.5 um away): its sinks 412.0 ps, now 362.3 ps, other clk_flit sinks 348.6 ps
+  report: lane to flit crossing, 1030 pairs: launch 299.8 ps, capture 350.6 ps, clk_lane latest 339.6 ps
+  report: phy_ctl registers on lane_trunk_repeated5838 (89.7 ps, 49.0 um away): latest 128.7 ps, clk_lane mean 301.5 ps
+
+The clock report on the tree stage's database, at SS without derate on placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS
+     - FF
+   * - clk_lane insertion max / mean
+     - 354.7 / 298.0
+     - 256.2 / 210.8
+   * - clk_flit insertion max / mean
+     - 398.7 / 345.3
+     - 285.1 / 241.0
+   * - clk_log insertion max / mean
+     - 401.3 / 366.2
+     - 284.5 / 258.0
+   * - skew clk_lane / clk_flit / clk_log
+     - 73.6 / 79.3 / 69.3
+     - 59.3 / 62.9 / 52.0
+   * - phy_ctl registers
+     - 123.2 to 123.6
+     - 81.8 to 82.3
+   * - lane to flit, lane to log crossings
+     - -3.4 to 76.7, -17.4 to 54.8
+     - -8.5 to 53.1, -18.2 to 37.0
+   * - log to lane crossing
+     - -100.8 to 8.0
+     - -72.6 to 10.5
+   * - worst clock-pin slew
+     - 96.6 (``g_lane[0].u_lane_frontend.relock``)
+     - 92.2
+
+Against R2 on its extracted layout (559.5, 532.4 and 504.6 ps), the insertion fell by 205, 134 and
+103 ps. clk_lane misses its ceiling by 4.7 ps on these estimates, and the log to lane crossing
+misses 80 ps by 20.8 ps: the clk_log tree ends 70 ps after clk_lane on average, and the lane
+registers that capture from clk_log sit at the early end of clk_lane. The slowest clock pin is a
+clk_log register placed at the west edge, far from its leaf.
+
+Repair
+------
+
+After the tree, setup at SS went from -145.2 ps to +6.6 ps on placement estimates. Hold at SS took
+3,013 buffers and hold at FF 10,825 more (7,143 endpoints, from -47.4 ps to +5.0 ps), so 13,838
+hold buffers in all before routing.
+
+At global route, setup read -117.8 ps at SS, on the phy_ctl_precode outputs. The repair on the
+global routes took it to -0.9 ps with 192 cells, and slew, capacitance and fanout to 219 slew pins
+at SS, most on long scan links. Hold read -57.7 ps at FF on 5,987 endpoints there, mostly scan
+inputs. Its repair at FF inserted 7,235 buffers, but the incremental reroute around them ended on
+a heap underflow in the global router, and a full reroute after it stopped on an invalid grid
+position::
+
+  [ERROR GRT-0183] Net net18114: heap underflow during 3D maze routing.
+  [ERROR GRT-0171] Invalid index for position (172, 158).
+
+Without incremental routing the same repair had not finished its first pass after 35 minutes, so
+the hold repair on the global routes is not in the chain, and R3 is routed with the hold repair of
+the tree stage only.

@@ -10,58 +10,56 @@ trigger block, and keeps the last 128 raw flits. Software reaches everything ove
 is built flat in ASAP7 with 18 SRAM macros, on-block divide-by-2 and divide-by-4 clocks, and a
 scan shift mode.
 
-![Placed flops by unit (run P4)](doc/images/unit_map.png)
+![Routed layout of run R2](doc/images/routed.png)
 
-The picture shows the flops of run P4 coloured by unit: lane front-ends and regather (blues) at
-the west edge, the crossing bank and syndromes (green), the corrector (light green) and the CRC
-(yellow, its tree is the grey mass in the middle), the capture port (orange) toward the east
-edge, the maps and records (red) beside their macros, and the replay-log macros in the north and
-south rows. Grey cells are logic.
+Routed layout of run R2: the 18 SRAM macros (outlined), the M8 and M9 power straps (gold), and
+the M6 (cyan) and M7 (pink) signal routing over the dim M2 to M5 routing. The replay-log macros
+stand in the north and south rows, the map and record macros beside them at the east, and the lane
+front-ends along the west edge.
 
 ## Status
 
-The design is **not signed off**. The full design is rebuilt from synthesis, routed on M2 to M7
-with no router violation, filled and streamed to GDS (run R2, flow of commit 9289ecd), and the
-hand-off views are written. The whole sign-off run on it (run full3, both modes, SS, TT and FF)
-passes lock, design, bench, coverage, mutants, size, equiv, structure, crossings, placement,
-macros, grid, routing, lvs, drc, corners, parasitics, power, IR drop, constrained, exceptions and
-goals, and is recorded in `runs/signoff.csv`. It failed sdc because the configuration gave the
-scan outputs no func-mode port entry; the entry has been added since, and no run has read it yet.
-Its other failures are the open items below. The clock insertion
-delays are over their ceilings and the phy_ctl outputs miss their budget, both because of the late
-trees. Hold, slew and clock-pin slew wait for the routed-database ECO, whose repairs work but whose
-detailed routing does not yet keep the unchanged nets. The RTL after this layout fixes a reset
-fault that gate simulation found from random start states, so the layout does not contain it.
-The open items stand in `signoff/pending` and are listed below.
+The design is **not signed off**. The divided clocks are now made by two clock gates on clk_lane
+instead of divider flops and root muxes (design review rows 29 to 41), because the old structure
+started the divided trees 156 ps after the clk_lane pin, and no tree built on it could meet the
+insertion ceilings or the phy_ctl budget (runs C2, C3 and R2). Run R3 rebuilds the full design
+with the clock gates and the reset sequencer fix, from synthesis through the clock trees, the
+repair on the global routes and detailed routing. Its tree-stage figures below are on placement
+estimates. The last layout with a whole sign-off run is R2 (flow of commit 9289ecd, sign-off run
+full3), whose figures the table keeps where R3 has not been measured yet. The open items stand in
+`signoff/pending` and are listed below.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | -27.5 ps at SS on 71 clk_lane endpoints, mostly from the admitted-lanes register into the regather: open | R2, full3 |
-| clk_flit 500 MHz, clk_log 250 MHz | met at SS on the extracted layout | R2, full3 |
-| Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | phy_ctl misses by 284.2 ps at SS: open; the other ports meet in func mode. In shift mode 22 APB outputs miss hold by up to 17.4 ps at FF: open | R2, full3 |
-| Hold at SS and FF | func mode: -28.4 ps at FF on 2,077 endpoints, -7.7 ps at SS; shift mode: -113.9 ps at FF: open. The ECO sessions reached +5.0 ps before their routing was stopped | R2, full3 |
-| Skew 80 ps within each domain | 75.8 / 64.7 / 82.0 ps (clk_lane, clk_flit, clk_log) at SS: clk_log open | R2, `make clock-report` |
-| Skew 80 ps between clk_lane and divided-clock sinks at crossings | clk_lane to clk_flit -34.2 to 3.6 ps, clk_lane to clk_log -133.6 to -60.8 ps at SS: open (R1: -65.3 to +50.3 ps) | R2, `make clock-report` |
-| Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 559.5 / 532.4 / 504.6 ps at SS: open | R2, `make clock-report` |
-| Clock-pin slew (sign-off, 60 ps at TT) | 8 sink pins over at TT, 200.3 ps worst: open (the ECO sessions buffer them) | R2, full3 |
-| Slew 320 ps (Liberty and SDC) | 1,432 pins over at SS (worst 748 ps at a scan input), and one output at 46.45 fF against its 46.08 fF limit: open | R2, full3 |
-| SLVT at most 25% of cells | 12.4% of 130,364 cells in the final layout (`make cell-report`) | R2 |
-| Outline 1.3:1, long side north-south, 54% starting utilization | frozen: die 215.14 x 278.64 um, core 210.82 x 274.32 um | P4, R2 |
+| clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | -0.9 ps at SS on the global routes, at a phy_ctl slip register; R2 signed off at -27.5 ps: open | R3 global route; R2, full3 |
+| clk_flit 500 MHz, clk_log 250 MHz | +213.2 and +226.6 ps at SS on the global routes | R3 global route |
+| Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | phy_ctl met on the global routes after repair (from -117.8 ps); R2 missed by 284.2 ps at sign-off: open until R3 is signed off | R3 global route; R2, full3 |
+| Hold at SS and FF | R3 is routed with the hold repair of the tree stage only (13,838 buffers, +5.0 ps at FF on placement estimates); on the global routes hold read -57.7 ps at FF on 5,987 endpoints, and the repair there is not in the chain: open | R3 |
+| Skew 80 ps within each domain | 73.6 / 79.3 / 69.3 ps (clk_lane, clk_flit, clk_log) at SS, the 16 phy_ctl registers reported apart | R3 tree stage |
+| Skew 80 ps between clk_lane and divided-clock sinks at crossings | lane to flit -3.4 to 76.7 ps, lane to log -17.4 to 54.8 ps, flit to log -31.4 to 51.6 ps, log to lane -100.8 to 8.0 ps at SS: log to lane open | R3 tree stage |
+| Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 354.7 / 398.7 / 401.3 ps at SS: clk_lane open by 4.7 ps (R2: 559.5 / 532.4 / 504.6) | R3 tree stage |
+| Clock-pin slew (sign-off, 60 ps at TT) | worst 96.6 ps at SS on one clk_log register at the west edge: open | R3 tree stage |
+| Slew 320 ps (Liberty and SDC) | 219 pins over at SS on the global routes, most on long scan links: open | R3 global route |
+| SLVT at most 25% of cells | 12.4% of 130,364 cells in the final layout of R2 (`make cell-report`) | R2 |
+| Outline 1.3:1, long side north-south, 54% starting utilization | frozen: die 215.14 x 278.64 um, core 210.82 x 274.32 um | P4, R2, R3 |
 | Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, power grid from the M1 rails to M9 | R2 |
 | Static IR drop at most 3% per rail | VDD 2.59% (18.1 mV), VSS 1.37% (9.6 mV), fed at 35 and 36 bump sites | R2, full3 |
-| Latency at most 11 clk_flit cycles | 8.00 cycles | bench workload |
+| Latency at most 11 clk_flit cycles | 8.50 cycles | bench workload |
 | One flit per two clk_flit cycles at x8 | 2.00 cycles | bench workload |
-| About 50,000 placed instances | 130,364 cells in the final layout, without fill and taps: open, see the plan's Size section | R2 |
+| About 50,000 placed instances | 130,364 cells in the final layout of R2, without fill and taps: open, see the plan's Size section | R2 |
 
-Function: the twelve testbench runs pass on the RTL, line and branch coverage is above 98%, the
-mapper proof passes, the four-state reset check passes, and the scan shift simulation passes all
-40 chains of the final netlist. The benches catch 26 of 30 mutants in the general draw and 19 of
-20 in the control draw. Of the four survivors, one needs a map counter at or above 2^60, and three
-change an internal value or a clock edge whose effect the design masks before any port (an issue
-bit flipped twice, a buffer slot loaded half a cycle early but never read then, a synchronizer
-stage within the crossing's own one-cycle uncertainty). Gate simulation passes every run on the
-synthesized netlist and fails on the final netlist from one random start, on the reset fault that
-the RTL now fixes.
+Function: the twelve testbench runs pass on the RTL of this commit, including the checks of the
+divided-clock waveforms (one clk_lane high phase, rises 2 and 4 clk_lane cycles apart, stop and
+restart across every reset, test_clk in shift mode). Line and branch coverage is above 90%, the
+mapper proof passes, the four-state reset check passes, and the benches catch the bars of the
+mutant draws (four survivors, listed by the sign-off run). The gate simulation of R2's final
+netlist failed from one random start on the reset fault that the RTL now fixes; R3 carries the
+fix and has not been simulated at gate level yet.
+
+![Clock trees of run R2](doc/images/clock_trees.png)
+
+Clock trees of run R2, each buffer joined to its loads: clk_lane (blue), clk_flit (green),
+clk_log (orange) and pclk (magenta). R2 still has the divider structure.
 
 ### RTL freeze
 
@@ -71,33 +69,31 @@ netlist's 17,186 um2 of cells and 13,951 um2 of macros. The derivation is in the
 section, and `make check-floorplan` fails on any other die. From there on an RTL change needs a
 reason from a report, a review finding or a failing test, given in its commit.
 
-One RTL change followed, for a failing test: the reset sequencer in `clock_reset` flushes the
-datapath again when it starts in its stopped state (design review row 28). Gate simulation of the
-final netlist failed from random start states with `trg_rec_valid` high at 12.0 ns, and the RTL
-bench failed the same way from 21 of 100 random starts; with the fix all 100 pass. Run R2 was
-built before this change.
+Three RTL changes followed. The reset sequencer flushes the datapath again when it starts in its
+stopped state (design review row 28, from gate simulation). The divided clocks come from clock
+gates on clk_lane, with the enables decoded from a count that the stop clears to 2 (rows 29 to 39,
+from the clock report of R2 and a review of the change). The precode controls cross from clk_log
+into an ordinary clk_lane register before the phy_ctl port registers (row 40, from the clock report
+of the trial trees).
 
 ### Open items
 
-- Clock insertion over 350 and 420 ps at SS, and the phy_ctl outputs behind the late clk_lane tree
-  (runs C2, C3, R1 and R2). The divided trees start about 156 ps after the clk_lane pin, and the
-  clk_lane tree is delayed to meet them at the crossings. Meeting both ceilings and the crossing
-  skew needs a divider that starts the divided trees as early as the clk_lane tree. In R2 the
-  clk_log tree also came out 40 ps earlier against clk_lane than in R1, which puts its skew at
-  82.0 ps and the clk_lane to clk_log crossings at up to 133.6 ps, with a 0.1 ps hold miss at FF on
-  one clk_flit to clk_log crossing (own crossing report).
-- The routed-database ECO (`make eco`): its sessions clear the slew, setup (all but phy_ctl),
-  clock-pin slew and hold misses in both modes up to global routing, but its detailed route
-  reroutes every net over the kept wires and was stopped. Until that works, hold at FF in func
-  mode, hold in shift mode, slew and clock-pin slew stay open as listed above.
-- The rtl check proves every register's next state equal to the RTL, but its random runs find
-  `u_error_mapper.issue_address` different in their first cycle, which is not traced yet.
-- The reset fault found by gate simulation is fixed in the RTL but not yet in a layout.
-- The clock-tree trunk from the west edge to the root has a 243 ps slew at SS (no limit is set in
-  the SDC, so the own report only shows it), and shift mode has about 280 ps of skew on test_clk.
-- No picture of the routed layout is committed yet: `make routed-picture` renders the filled
-  layout washed out at this scale, so the picture above is of the placement.
-- The size: 130,364 cells against about 50,000. DESKEW_DEPTH is at its smallest accepted value (4).
+- R3 has no whole sign-off run yet, so every layout figure of the sign-off command (timing after
+  extraction, electrical, IR drop, DRC, LVS, gate simulation) is still R2's.
+- Hold: the hold repair on the global routes is written but not in the chain, because the
+  incremental global router ends with a heap underflow (GRT-0183) after the hold buffers go in.
+  R3 is routed with the hold repair of the tree stage, which works on placement estimates.
+- The routed-database ECO (`make eco`) is not in the chain: its detailed route rerouted every net
+  in run R2, because the extraction in the same session rewrote every routed wire. A fix that
+  extracts in a session of its own is being tried.
+- clk_lane insertion (354.7 ps against 350) and the log to lane crossing (-100.8 ps against 80) at
+  SS on placement estimates: the clk_log tree ends about 70 ps after clk_lane on average.
+- The 16 phy_ctl registers are clocked at about 123 ps at SS, ahead of the other clk_lane sinks
+  (281 to 355 ps), for the west output budget. The sign-off configuration lists them as registers
+  clocked apart for pin timing, and the own clock report gives the clk_lane skew without them.
+- Slew: 219 pins over 320 ps at SS on the global routes, on long scan links and new repair cells.
+- The size: 130,364 cells against about 50,000 (R2). DESKEW_DEPTH is at its smallest accepted
+  value (4). R3 adds about 14,000 hold buffers before routing.
 
 ## Building and testing
 
@@ -115,7 +111,8 @@ with its own checks, the floorplan check, `signoff run --early` on the placed da
 four-state reset check and the mapper proof. The stages alone are `make synth`, `scan`,
 `floorplan`, `global-place`, `place`, `stitch`, `cts`, `global-route`, `route`, `final`, `gds`
 and `views`; each reruns only when the content of its inputs changes, into `build/fec_analyzer/`.
-`make eco` runs the routed-database ECO on its own; it is not yet part of the chain to GDS.
+`make eco` runs the routed-database ECO on its own; it is not yet part of the chain to GDS, and
+neither is the hold repair on the global routes (`flow/global_route_hold.tcl`).
 `make signoff` rebuilds everything to GDS and the hand-off views (GDS, LEF, Liberty at SS and FF,
 netlist, SPEF and the SDC of both modes in `build/fec_analyzer/views/`), then runs the clock,
 crossing and cell reports, the scan shift simulation on the final netlist, `signoff run` and the
@@ -131,7 +128,7 @@ four-state reset check. `make signoff SIGNOFF_FLAGS=--record` also records the r
 | `doc/interface.rst` | Ports, lane coding, flit coding, capture stream, records, maps, registers, resets |
 | `doc/floorplan.rst` | Outline, macros, channels, pins, power grid, placement |
 | `doc/design_review.rst` | Review findings, fixes and the tests that cover them |
-| `doc/integration.rst` | What the chip must provide |
+| `doc/integration.rst` | The hand-off: views, constraints, clocks, resets, scan, pins and power |
 | `rtl/` | SystemVerilog, one module per file; `fec_analyzer.sv` is the top |
 | `sim/` | Behavioural models of the three SRAM macros with their LEF pins |
 | `tb/` | Top-level testbench and the four-state reset bench |
@@ -143,6 +140,6 @@ four-state reset check. `make signoff SIGNOFF_FLAGS=--record` also records the r
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `runs/` | Table of runs and their records |
 
-The layout, timing, clock and IR figures above come from run R2, built by the flow of commit
-9289ecd, and its whole sign-off run full3 at that commit. The function figures (bench, coverage,
-mutants) come from the commit of this README, whose RTL adds the reset sequencer fix to R2's.
+The figures above name their runs. R3's come from the flow of commit 42b15f9; R2's from the flow
+of commit 9289ecd and its whole sign-off run full3 at that commit. The function figures (bench,
+coverage, mutants) come from the RTL and testbench of this commit.
