@@ -3,8 +3,7 @@ R3: rebuild with the clock gates
 
 R3 is the first layout of the divided clocks made by clock gates (run C4, design review rows 29
 to 41), with the reset sequencer fix of row 28. It was rebuilt from synthesis by the flow of
-commit 42b15f9. Its detailed routing was still running when this record was written, so it has
-no figure after global routing yet.
+commit 42b15f9, routed in detail, filled and streamed to GDS, and its views were written.
 
 Clock trees
 -----------
@@ -79,3 +78,67 @@ position::
 Without incremental routing the same repair had not finished its first pass after 35 minutes, so
 the hold repair on the global routes is not in the chain, and R3 is routed with the hold repair of
 the tree stage only.
+
+Detailed routing
+----------------
+
+Detailed routing converged to no violation in 126.0 minutes at 8 threads (R2: 125.5), through
+55,175, 13,782, 11,152, 416 and 9 violations in the passes before the last::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 14:54:34, elapsed time = 01:56:18, memory = 21861.66 (MB), peak = 24397.75 (MB)
+
+The final layout has 132,022 cells without fill and taps (R2: 130,364), 11.3% of them SLVT
+(``make cell-report``).
+
+Extracted clock and crossing figures
+------------------------------------
+
+``make clock-report`` and ``make crossing-report`` on the SPEF of the views (SS and FF, without
+derate for the clock figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - R2, SS
+     - R3, SS
+     - R3, FF
+   * - clk_lane insertion max / mean
+     - 559.5 / 498.4
+     - 372.0 / 302.3
+     - 272.2 / 215.5
+   * - clk_flit insertion max / mean
+     - 532.4 / 484.3
+     - 424.6 / 354.2
+     - 311.9 / 250.2
+   * - clk_log insertion max / mean
+     - 504.6 / 438.1
+     - 403.4 / 363.9
+     - 289.5 / 257.2
+   * - skew clk_lane / clk_flit / clk_log
+     - 75.8 / 64.7 / 82.0
+     - 88.0 / 94.5 / 76.5
+     - 72.6 / 81.5 / 62.3
+   * - phy_ctl registers
+     - on the clk_lane tree
+     - 125.8 to 126.3
+     - 84.4 to 85.0
+   * - lane to flit crossing skew
+     - -34.2 to 3.6
+     - -6.7 to 76.9
+     - -12.2 to 61.3
+   * - log to lane crossing skew
+     - 8.1 to 64.5
+     - -100.9 to 20.8
+     - -77.1 to 24.2
+   * - worst crossing hold
+     - -0.1 at FF (flit to log)
+     - +3.4 (lane to flit)
+     - -23.7 (lane to flit), -3.5 (log to lane)
+
+Extraction took every tree figure up by 15 to 25 ps against the tree stage's placement estimates,
+and the tails more than the means: clk_lane and clk_flit miss their ceilings by 22.0 and 4.6 ps at
+SS, and their skews by 8.0 and 14.5 ps. The crossing hold misses at FF are the cost of the hold
+repair on the global routes being out of the chain. Shift mode has every register clocked through
+the open gates (no unclocked sink), with 298.9 ps of test_clk spread at SS.
