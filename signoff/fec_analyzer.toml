@@ -68,7 +68,7 @@ output_ns = [0.0, 0.5]
 # The phy_ctl outputs count from the clk_lane pin, so their 16 registers hang on a leaf of their
 # own near the clk_lane root and are clocked well ahead of the clk_lane mean.
 [[timing.offset]]
-name = ["phy_ctl_*"]
+name = ["g_lane*.u_lane_frontend.slip*", "g_lane*.u_lane_frontend.precode_enable*"]
 reason = "the phy_ctl registers are clocked early from their own leaf for the pin-timed west outputs"
 
 # Ports that the interface specification leaves unused

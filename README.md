@@ -22,31 +22,33 @@ front-ends along the west edge.
 The design is **not signed off**. The divided clocks are now made by two clock gates on clk_lane
 instead of divider flops and root muxes (design review rows 29 to 41), because the old structure
 started the divided trees 156 ps after the clk_lane pin, and no tree built on it could meet the
-insertion ceilings or the phy_ctl budget (runs C2, C3 and R2). Run R3 rebuilds the full design
-with the clock gates and the reset sequencer fix, from synthesis through the clock trees, the
-repair on the global routes and detailed routing. Its tree-stage figures below are on placement
-estimates. The last layout with a whole sign-off run is R2 (flow of commit 9289ecd, sign-off run
-full3), whose figures the table keeps where R3 has not been measured yet. The open items stand in
-`signoff/pending` and are listed below.
+insertion ceilings or the phy_ctl budget (runs C2, C3 and R2). Run R3 rebuilds the full design with
+the clock gates and the reset sequencer fix, from synthesis to a detailed route with no violation,
+filled, streamed to GDS and with its views written (flow of commit 42b15f9). On R3 the timing and
+electrical checks of the sign-off command were run (run r3_timing, with `--only` slack, clocks,
+electrical, sdc, constrained and exceptions), and the own clock, crossing and cell reports. Every
+other check of the command (function on the netlists, equivalence, layout, IR drop, DRC, LVS) was
+last run on R2 (flow of commit 9289ecd, whole sign-off run full3), and no whole run of R3 has been
+made. The open items stand in `signoff/pending` and are listed below.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | -0.9 ps at SS on the global routes, at a phy_ctl slip register; R2 signed off at -27.5 ps: open | R3 global route; R2, full3 |
-| clk_flit 500 MHz, clk_log 250 MHz | +213.2 and +226.6 ps at SS on the global routes | R3 global route |
-| Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | phy_ctl met on the global routes after repair (from -117.8 ps); R2 missed by 284.2 ps at sign-off: open until R3 is signed off | R3 global route; R2, full3 |
-| Hold at SS and FF | R3 is routed with the hold repair of the tree stage only (13,838 buffers, +5.0 ps at FF on placement estimates); on the global routes hold read -57.7 ps at FF on 5,987 endpoints, and the repair there is not in the chain: open | R3 |
-| Skew 80 ps within each domain | 73.6 / 79.3 / 69.3 ps (clk_lane, clk_flit, clk_log) at SS, the 16 phy_ctl registers reported apart | R3 tree stage |
-| Skew 80 ps between clk_lane and divided-clock sinks at crossings | lane to flit -3.4 to 76.7 ps, lane to log -17.4 to 54.8 ps, flit to log -31.4 to 51.6 ps, log to lane -100.8 to 8.0 ps at SS: log to lane open | R3 tree stage |
-| Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 354.7 / 398.7 / 401.3 ps at SS: clk_lane open by 4.7 ps (R2: 559.5 / 532.4 / 504.6) | R3 tree stage |
-| Clock-pin slew (sign-off, 60 ps at TT) | worst 96.6 ps at SS on one clk_log register at the west edge: open | R3 tree stage |
-| Slew 320 ps (Liberty and SDC) | 219 pins over at SS on the global routes, most on long scan links: open | R3 global route |
-| SLVT at most 25% of cells | 12.4% of 130,364 cells in the final layout of R2 (`make cell-report`) | R2 |
-| Outline 1.3:1, long side north-south, 54% starting utilization | frozen: die 215.14 x 278.64 um, core 210.82 x 274.32 um | P4, R2, R3 |
-| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, power grid from the M1 rails to M9 | R2 |
+| clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | -5.8 ps at SS on 6 endpoints, from phy_rx_data inputs into the lane front-ends: open (R2: -27.5 ps on 71) | R3, r3_timing |
+| clk_flit 500 MHz, clk_log 250 MHz | met at SS on the extracted layout | R3, r3_timing |
+| Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | met at every corner in func mode, phy_ctl included (R2: -284.2 ps); the func-mode scan output budget misses by 45.8 ps at scan_out[11]: open | R3, r3_timing |
+| Hold at SS and FF | func mode -49.1 ps at FF on 2,110 endpoints, -13.6 ps at SS on 8, mostly scan inputs; shift mode -150.8 ps at FF, from pclk into clk_log: open | R3, r3_timing |
+| Skew 80 ps within each domain | 88.0 / 94.5 / 76.5 ps (clk_lane, clk_flit, clk_log) at SS, the 16 phy_ctl registers reported apart: clk_lane and clk_flit open | R3, `make clock-report` |
+| Skew 80 ps between clk_lane and divided-clock sinks at crossings | lane to flit -6.7 to 76.9 ps, lane to log -35.5 to 47.5 ps, flit to log -35.1 to 55.7 ps, log to lane -100.9 to 20.8 ps at SS: log to lane open | R3, `make clock-report` |
+| Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 372.0 / 424.6 / 403.4 ps at SS: clk_lane and clk_flit open (R2: 559.5 / 532.4 / 504.6) | R3, `make clock-report` |
+| Clock-pin slew (sign-off, 60 ps at TT) | worst 122.4 ps at SS on one clk_log register at the west edge | R3, `make clock-report` |
+| Slew 320 ps (Liberty and SDC) | 919 pins over at SS (worst 785 ps at a scan input), 126 at TT, 71 at FF; capacitance met: slew open | R3, r3_timing |
+| SLVT at most 25% of cells | 11.3% of 132,022 cells in the final layout | R3, `make cell-report` |
+| Outline 1.3:1, long side north-south, 54% starting utilization | frozen: die 215.14 x 278.64 um, core 210.82 x 274.32 um | P4, R3 |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7 with no router violation, power grid from the M1 rails to M9 | R3 |
 | Static IR drop at most 3% per rail | VDD 2.59% (18.1 mV), VSS 1.37% (9.6 mV), fed at 35 and 36 bump sites | R2, full3 |
 | Latency at most 11 clk_flit cycles | 8.50 cycles | bench workload |
 | One flit per two clk_flit cycles at x8 | 2.00 cycles | bench workload |
-| About 50,000 placed instances | 130,364 cells in the final layout of R2, without fill and taps: open, see the plan's Size section | R2 |
+| About 50,000 placed instances | 132,022 cells in the final layout, without fill and taps: open, see the plan's Size section | R3 |
 
 Function: the twelve testbench runs pass on the RTL of this commit, including the checks of the
 divided-clock waveforms (one clk_lane high phase, rises 2 and 4 clk_lane cycles apart, stop and
@@ -54,7 +56,7 @@ restart across every reset, test_clk in shift mode). Line and branch coverage is
 mapper proof passes, the four-state reset check passes, and the benches catch the bars of the
 mutant draws (four survivors, listed by the sign-off run). The gate simulation of R2's final
 netlist failed from one random start on the reset fault that the RTL now fixes; R3 carries the
-fix and has not been simulated at gate level yet.
+fix and its gate simulation has not been run yet.
 
 ![Clock trees of run R3](doc/images/clock_trees.png)
 
@@ -80,22 +82,25 @@ of the trial trees).
 
 ### Open items
 
-- R3 has no whole sign-off run yet, so every layout figure of the sign-off command (timing after
-  extraction, electrical, IR drop, DRC, LVS, gate simulation) is still R2's.
-- Hold: the hold repair on the global routes is written but not in the chain, because the
-  incremental global router ends with a heap underflow (GRT-0183) after the hold buffers go in.
-  R3 is routed with the hold repair of the tree stage, which works on placement estimates.
-- The routed-database ECO (`make eco`) is not in the chain: its detailed route rerouted every net
-  in run R2, because the extraction in the same session rewrote every routed wire. A fix that
+- No whole sign-off run of R3 yet: gate simulation, equivalence, layout checks, IR drop, DRC and
+  LVS were last run on R2.
+- Hold (func -49.1 ps and shift -150.8 ps at FF on R3): the hold repair on the global routes is
+  written but not in the chain, because the incremental global router ends with a heap underflow
+  (GRT-0183) after the hold buffers go in, and R3 is routed with the hold repair of the tree stage
+  on placement estimates. In shift mode pclk keeps its own root mux and short tree.
+- The routed-database ECO (`make eco`) is not in the chain: in run R2 its detailed route rerouted
+  every net, because the extraction in the same session rewrote every routed wire. A fix that
   extracts in a session of its own is being tried.
-- clk_lane insertion (354.7 ps against 350) and the log to lane crossing (-100.8 ps against 80) at
-  SS on placement estimates: the clk_log tree ends about 70 ps after clk_lane on average.
-- The 16 phy_ctl registers are clocked at about 123 ps at SS, ahead of the other clk_lane sinks
-  (281 to 355 ps), for the west output budget. The sign-off configuration lists them as registers
-  clocked apart for pin timing, and the own clock report gives the clk_lane skew without them.
-- Slew: 219 pins over 320 ps at SS on the global routes, on long scan links and new repair cells.
-- The size: 130,364 cells against about 50,000 (R2). DESKEW_DEPTH is at its smallest accepted
-  value (4). R3 adds about 14,000 hold buffers before routing.
+- Clock trees on R3's extracted layout: clk_lane insertion 372.0 ps and clk_flit 424.6 ps, skews of
+  88.0 and 94.5 ps, and the log to lane crossing at -100.9 ps. The tails grew more than the means
+  after extraction.
+- The 16 phy_ctl registers are clocked at about 126 ps at SS, ahead of the other clk_lane sinks,
+  for the west output budget, which they now meet. The sign-off configuration lists them as
+  registers clocked apart for pin timing, and the own clock report gives the clk_lane skew without
+  them.
+- Slew: 919 pins over 320 ps at SS on R3, on long scan links and repair cells.
+- The size: 132,022 cells against about 50,000. DESKEW_DEPTH is at its smallest accepted value
+  (4), and the tree stage adds about 14,000 hold buffers.
 
 ## Building and testing
 
@@ -142,6 +147,7 @@ four-state reset check. `make signoff SIGNOFF_FLAGS=--record` also records the r
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `runs/` | Table of runs and their records |
 
-The figures above name their runs. R3's come from the flow of commit 42b15f9; R2's from the flow
-of commit 9289ecd and its whole sign-off run full3 at that commit. The function figures (bench,
+The figures above name their runs. R3's come from the flow of commit 42b15f9 and the sign-off
+configuration of this commit (run r3_timing); R2's from the flow of commit 9289ecd and its whole
+sign-off run full3 at that commit. The function figures (bench,
 coverage, mutants) come from the RTL and testbench of this commit.
