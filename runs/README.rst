@@ -132,11 +132,11 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - c4_clock_gates.rst
    * - R3
      - 42b15f9
-     - global route; detailed routing running
-     - -0.9 (clk_lane, phy_ctl slip register, at global route)
-     - -0.9 (at global route)
-     - -57.7 (FF, func, at global route, before a repair that is not in the chain)
+     - routed, filled, GDS, views; partial sign-off (r3_timing, r3_clocks, r3_gatesim)
+     - -5.8 (clk_lane, phy_rx inputs, sign-off SS); -45.8 at scan_out[11]
+     - -21.7 (sign-off SS, func, core endpoints)
+     - -49.1 (FF, func); -150.8 (FF, shift)
      - 0
-     - not run
-     - not measured
+     - 0 router violations; drc not run
+     - not measured (132,022 cells without fill and taps)
      - r3_clock_gates.rst

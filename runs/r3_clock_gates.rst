@@ -142,3 +142,58 @@ and the tails more than the means: clk_lane and clk_flit miss their ceilings by 
 SS, and their skews by 8.0 and 14.5 ps. The crossing hold misses at FF are the cost of the hold
 repair on the global routes being out of the chain. Shift mode has every register clocked through
 the open gates (no unclocked sink), with 298.9 ps of test_clk spread at SS.
+
+Sign-off checks
+---------------
+
+Three partial runs of the sign-off command were made on R3, each with its own output folder:
+r3_timing (``--only slack,clocks,electrical,sdc,constrained,exceptions``), r3_clocks (``--only
+clocks``, after the offset entry was changed from the phy_ctl ports to their registers, which the
+first run rejected) and r3_gatesim (``--only gatesim,rtl``). No whole run was made::
+
+  PASS  exceptions   3 of 3 items passed, 3458 s
+  PASS  sdc          22 of 22 items passed, 3459 s
+  fail setup/func/SS: -0.005848 ns (at least 0), phy_rx_data[393] to g_lane[6].u_lane_frontend.input_data[9]$_DFF_P_/D; 6 of 43434 endpoints miss
+  fail output_setup/func/SS: -0.04578 ns (at least 0), u_lane_regather.g_lane[5].u_fifo.storage[3][29]$_DFFE_PP_/QN to scan_out[11]; 1 of 1231 endpoints miss
+  fail hold/func/FF: -0.049111 ns (at least 0), ... to g_lane[3].u_lane_frontend.search_count[2]$_SDFF_PP0_/SI; 2110 of 43428 endpoints miss
+  fail hold/shift/FF: -0.15076 ns (at least 0), request_write_data[2]$_DFFE_PP_/QN to u_register_bank.irq_status[2]$_SDFF_PP0_/D; 2191 of 42950 endpoints miss
+  fail slew/func/SS: 919 pins over; worst u_lane_regather.g_lane[5].u_fifo.storage[0][47]$_DFFE_PP_/SI 0.7848 ns (at most 0.32)
+  FAIL  gatesim      24 of 25 items passed, 419 s
+        fail pending/final/*: nothing fails under the pending row fec_analyzer:gatesim:final/*: remove the row
+  fail registers: 455 of 20862 registers' next states differ from the RTL
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - R2 (full3)
+     - R3
+   * - phy_ctl outputs at SS
+     - -284.2 ps
+     - met
+   * - setup at SS, core endpoints
+     - -27.5 ps on 71
+     - -5.8 ps on 6
+   * - hold at FF, func / shift
+     - -28.4 / -113.9 ps
+     - -49.1 / -150.8 ps
+   * - slew pins over 320 ps at SS
+     - 1,432
+     - 919
+   * - capacitance
+     - 1 pin over
+     - met
+   * - shift output hold at FF
+     - -17.4 ps
+     - met
+   * - gate simulation of the final netlist
+     - fails from one random start
+     - passes every run
+
+Every phy_ctl output now meets its pin budget at every corner. Hold is worse than R2's, because R2
+had no repair on the global routes either but its crossings were balanced by clk_lane delay
+buffers, and R3 leaves the crossing skew to hold cells that the repair on placement estimates
+undercounts. The shift-mode misses are pclk-to-clk_log paths, whose trees differ by about 100 ps.
+The rtl check's register differences all pass through 14 bits of ``u_error_mapper.issue_op`` that
+have no partner in the netlist. Not run on R3: equivalence, structure, crossings, layout checks,
+power, IR drop, DRC and LVS.

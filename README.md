@@ -26,7 +26,9 @@ insertion ceilings or the phy_ctl budget (runs C2, C3 and R2). Run R3 rebuilds t
 the clock gates and the reset sequencer fix, from synthesis to a detailed route with no violation,
 filled, streamed to GDS and with its views written (flow of commit 42b15f9). On R3 the timing and
 electrical checks of the sign-off command were run (run r3_timing, with `--only` slack, clocks,
-electrical, sdc, constrained and exceptions), and the own clock, crossing and cell reports. Every
+electrical, sdc, constrained and exceptions, of which sdc, constrained and exceptions pass; clocks
+was run again as r3_clocks after its offset entry was corrected), gate simulation and the rtl
+check (run r3_gatesim), and the own clock, crossing and cell reports. Every
 other check of the command (function on the netlists, equivalence, layout, IR drop, DRC, LVS) was
 last run on R2 (flow of commit 9289ecd, whole sign-off run full3), and no whole run of R3 has been
 made. The open items stand in `signoff/pending` and are listed below.
