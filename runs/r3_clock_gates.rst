@@ -194,6 +194,8 @@ Every phy_ctl output now meets its pin budget at every corner. Hold is worse tha
 had no repair on the global routes either but its crossings were balanced by clk_lane delay
 buffers, and R3 leaves the crossing skew to hold cells that the repair on placement estimates
 undercounts. The shift-mode misses are pclk-to-clk_log paths, whose trees differ by about 100 ps.
-The rtl check's register differences all pass through 14 bits of ``u_error_mapper.issue_op`` that
+The clocks check of r3_clocks leaves only 2 clock pins over 60 ps at TT (119.0 ps at
+``g_lane[0].u_lane_frontend.relock``, a clk_log register at the west edge), with the 16 phy_ctl
+registers not held to the mean arrival as listed. The rtl check's register differences all pass through 14 bits of ``u_error_mapper.issue_op`` that
 have no partner in the netlist. Not run on R3: equivalence, structure, crossings, layout checks,
 power, IR drop, DRC and LVS.

@@ -42,7 +42,7 @@ made. The open items stand in `signoff/pending` and are listed below.
 | Skew 80 ps within each domain | 88.0 / 94.5 / 76.5 ps (clk_lane, clk_flit, clk_log) at SS, the 16 phy_ctl registers reported apart: clk_lane and clk_flit open | R3, `make clock-report` |
 | Skew 80 ps between clk_lane and divided-clock sinks at crossings | lane to flit -6.7 to 76.9 ps, lane to log -35.5 to 47.5 ps, flit to log -35.1 to 55.7 ps, log to lane -100.9 to 20.8 ps at SS: log to lane open | R3, `make clock-report` |
 | Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 372.0 / 424.6 / 403.4 ps at SS: clk_lane and clk_flit open (R2: 559.5 / 532.4 / 504.6) | R3, `make clock-report` |
-| Clock-pin slew (sign-off, 60 ps at TT) | worst 122.4 ps at SS on one clk_log register at the west edge | R3, `make clock-report` |
+| Clock-pin slew (sign-off, 60 ps at TT) | 2 pins over at TT, worst 119.0 ps on one clk_log register at the west edge: open (R2: 8 pins, 200.3 ps); port registers meet the arrival rule | R3, r3_clocks |
 | Slew 320 ps (Liberty and SDC) | 919 pins over at SS (worst 785 ps at a scan input), 126 at TT, 71 at FF; capacitance met: slew open | R3, r3_timing |
 | SLVT at most 25% of cells | 11.3% of 132,022 cells in the final layout | R3, `make cell-report` |
 | Outline 1.3:1, long side north-south, 54% starting utilization | frozen: die 215.14 x 278.64 um, core 210.82 x 274.32 um | P4, R3 |
