@@ -14,16 +14,17 @@ cts: stitch
 	  -- "openroad -exit -no_init flow/cts.tcl && CORNERS=SS openroad -exit -no_init flow/timing_repair.tcl && \
 	    CORNERS=FF openroad -exit -no_init flow/hold_repair.tcl"
 
-# Route globally and repair setup and slew on the global routes at SS
-# Hold stays with the repair after the clock tree. The hold repair on the global routes
-# (flow/global_route_hold.tcl) is not in the chain: the incremental router ended its reroute with
-# a heap underflow (GRT-0183) in run R3, and without incremental routing the repair had not
-# finished its first pass after 35 minutes.
+# Route globally and repair on the global routes
+# Slew and setup are repaired at SS, then hold at FF in func mode and in shift mode, each in a
+# session of its own, and each repair routes only its changed nets again.
 global-route: cts
 	@$(STAGE) global-route --build $(BUILD) --settings $(SETTINGS) \
-	  --inputs $(BUILD)/cts.odb flow/global_route.tcl $(CORNER_SETUP) constraints/func.sdc \
-	  --outputs $(BUILD)/global_route.odb \
-	  -- "CORNERS=SS openroad -exit -no_init flow/global_route.tcl"
+	  --inputs $(BUILD)/cts.odb flow/global_route.tcl flow/global_route_hold.tcl $(CORNER_SETUP) \
+	    constraints/func.sdc constraints/shift.sdc \
+	  --outputs $(BUILD)/global_route_setup.odb $(BUILD)/global_route_hold.odb $(BUILD)/global_route.odb \
+	  -- "CORNERS=SS openroad -exit -no_init flow/global_route.tcl && \
+	    MODE=func CORNERS=FF openroad -exit -no_init flow/global_route_hold.tcl && \
+	    MODE=shift CORNERS=FF openroad -exit -no_init flow/global_route_hold.tcl"
 
 route: global-route
 	@$(STAGE) route --build $(BUILD) --settings $(SETTINGS) \
@@ -31,10 +32,9 @@ route: global-route
 	  --outputs $(BUILD)/route.odb \
 	  -- "openroad -exit -no_init flow/route.tcl"
 
-# Repair slew, setup and hold on the routed database
-# Each corner and mode is repaired in a session of its own, and the changed nets are routed last.
-# The stage is not part of the chain to GDS yet: its detailed route reroutes every net over the
-# existing wires (2.47 million markers in the first pass of run R2) instead of the changed nets.
+# Repair the last slew, setup and hold misses on the routed database
+# Each corner and mode is repaired in a session of its own on extracted parasitics, and the
+# detailed router then routes only the nets whose wires the repairs removed.
 eco: route
 	@$(STAGE) eco --build $(BUILD) --settings $(SETTINGS) \
 	  --inputs $(BUILD)/route.odb flow/eco.tcl flow/eco_setup.tcl flow/eco_hold.tcl flow/eco_shift.tcl \
@@ -45,9 +45,9 @@ eco: route
 	    CORNERS=FF openroad -exit -no_init flow/eco_shift.tcl && \
 	    openroad -exit -no_init flow/eco_route.tcl"
 
-final: route
+final: eco
 	@$(STAGE) final --build $(BUILD) --settings $(SETTINGS) \
-	  --inputs $(BUILD)/route.odb flow/final.tcl $(CORNER_SETUP) \
+	  --inputs $(BUILD)/eco.odb flow/final.tcl $(CORNER_SETUP) \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v \
 	  -- "openroad -exit -no_init flow/final.tcl"
 

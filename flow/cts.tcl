@@ -548,6 +548,67 @@ foreach name $phy_ctl_pins {
 puts [format "report: phy_ctl registers on %s (%.1f ps, %.1f um away): latest %.1f ps, clk_lane mean %.1f ps" \
   [$best getName] $best_arrival $best_distance $latest $lane_mean]
 
+# Balance the pclk tree with the link clocks in shift mode
+# In shift mode test_clk drives every tree. It reaches the pclk tree through the pclk mux at the
+# south edge, and that tree is short, so in run R3 the pclk registers were clocked about 220 ps at
+# FF before the clk_log registers that they write, and every such capture path missed hold in
+# shift mode (-150.8 ps at FF). Buffers on the test_clk input of the pclk mux delay the pclk tree
+# in shift mode alone, until its registers come as late as the registers across their crossings.
+# The arrivals are taken at SS on the functional trees: a register's shift-mode arrival is its
+# functional arrival, less the functional arrival at its root mux output, plus the test_clk
+# arrival at that mux's test input. The two muxes' own delays are taken as equal.
+proc crossing_partners {} {
+  set pins {}
+  foreach {from to} {pclk {clk_lane clk_flit clk_log} {clk_lane clk_flit clk_log} pclk} {
+    foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+        -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      set point [get_property $path_end [expr {$from eq "pclk" ? "endpoint" : "startpoint"}]]
+      set cell [get_cells -quiet -of_objects $point]
+      if {[llength $cell]} {
+        lappend pins {*}[get_pins -of_objects $cell -filter "is_clock==1"]
+      }
+    }
+  }
+  return $pins
+}
+proc test_clk_at {mux} {
+  unset_case_analysis [get_ports test_clk]
+  create_clock -name test_probe -period 10000 [get_ports test_clk]
+  set_propagated_clock [get_clocks test_probe]
+  set arrival [get_property [get_pins u_clock_reset.$mux.u_and_or/B1] arrival_max_rise]
+  delete_clock [get_clocks test_probe]
+  set_case_analysis 0 [get_ports test_clk]
+  return $arrival
+}
+proc shift_offset {mux} {
+  return [expr {[test_clk_at $mux] - [get_property [get_pins u_clock_reset.$mux.u_and_or/Y] arrival_max_rise]}]
+}
+estimate_parasitics -placement
+set partners [crossing_partners]
+set pclk_pins [clock_sinks pclk]
+set partner_shift [expr {[mean_arrival $partners] + [shift_offset u_lane_mux]}]
+set pclk_shift [expr {[mean_arrival $pclk_pins] + [shift_offset u_pclk_mux]}]
+puts [format "report: shift mode at SS: pclk registers %.1f ps, the %d registers across their crossings %.1f ps" \
+  $pclk_shift [llength $partners] $partner_shift]
+set pclk_input [[$block findInst u_clock_reset.u_pclk_mux.u_and_or] findITerm B1]
+lassign [[$pclk_input getInst] getLocation] mux_x mux_y
+set added 0
+set step 0.0
+while {$partner_shift - $pclk_shift > $step / 2 && $added < 60} {
+  set x [expr {double($mux_x) / $dbu + 1.0 + 0.5 * ($added % 20)}]
+  set y [expr {double($mux_y) / $dbu + $row_height / double($dbu) * (1 + $added / 20)}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$pclk_input getNet] getName] \
+    -load_pins [list u_clock_reset.u_pclk_mux.u_and_or/B1] -location [list $x $y] \
+    -buffer_name pclk_test_delay -net_name pclk_test_delay_net
+  incr added
+  estimate_parasitics -placement
+  set previous $pclk_shift
+  set pclk_shift [expr {[mean_arrival $pclk_pins] + [shift_offset u_pclk_mux]}]
+  set step [expr {$pclk_shift - $previous}]
+}
+puts [format "report: %d delay buffers on test_clk to the pclk mux: pclk registers %.1f ps in shift mode" \
+  $added $pclk_shift]
+
 # Buffer slow clock pins
 # Sign-off holds clock-pin slew to 60 ps at the typical corner. Pins over clock_slew_ps here at
 # SS are sinks far from their leaf and tree buffers at the end of a long branch. The slow

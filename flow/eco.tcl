@@ -1,27 +1,22 @@
 # Routed-database ECO procedures
 
 # Open a routed database at one corner with extracted parasitics
-# Every net that still has its wires is annotated from a fresh extraction, and the others, and
-# those that the repair changes, get placement estimates. Estimates from the stored guides stop
-# the repair (RSZ-0074), because some guides do not reach every pin of their net.
+# The database is extracted in a child session, because extract_parasitics rewrites every routed
+# wire in its own order, and the detailed router then reads the rewritten wires as millions of
+# violations. Nets that the repair changes get placement estimates. The incremental global router
+# runs at full capacity, because with the layer adjustment of the global-route stage it found no
+# path for a net out of a congested column (GRT-0183 in run R3).
 proc eco_open {database sdc} {
   global build platform clock_wire_layer signal_min_layer signal_max_layer clock_min_layer \
-    clock_max_layer corners
+    clock_max_layer
+  file mkdir $build/eco
+  set spef $build/eco/[file rootname [file tail $database]].spef
+  set ::env(ECO_EXTRACT) $database
+  set ::env(ECO_SPEF) $spef
+  exec openroad -exit -no_init $::env(FLOW_DIR)/eco.tcl >@ stdout 2>@ stderr
+  unset ::env(ECO_EXTRACT) ::env(ECO_SPEF)
+
   read_db $database
-  set block [ord::get_db_block]
-
-  # Rename nets that share a name with a cell
-  # insert_buffer numbers a buffer and its net alike, and neither a SPEF nor a Verilog reader
-  # tells the two apart.
-  set renamed 0
-  foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-      $net rename "[$net getName]_net"
-      incr renamed
-    }
-  }
-  puts "report: $renamed nets renamed apart from cells"
-
   set ::clock_tree_built 1
   read_checked_sdc $sdc
   source $platform/setRC.tcl
@@ -29,16 +24,21 @@ proc eco_open {database sdc} {
   set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* SDFL*}
 
+  set_global_routing_layer_adjustment $signal_min_layer-$signal_max_layer 0
   global_route -start_incremental
   estimate_parasitics -placement
-  define_process_corner -ext_model_index 0 rcx
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set spef $build/eco/[file rootname [file tail $database]]_[lindex $corners 0].spef
-  write_spef $spef
   read_spef $spef
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
+}
+
+# Leave the phy_ctl outputs no setup room at the fast corner
+# A hold session sees FF only, and the west port leaves these paths about 320 ps at SS. With no
+# setup slack here, a hold repair buffers only the other loads of a net that they share.
+proc eco_guard_phy_ctl {clock} {
+  set_output_delay -clock $clock -max [get_property [get_clocks $clock] period] \
+    [get_ports {phy_ctl_slip[*] phy_ctl_precode[*]}]
 }
 
 # Record each cell's master, place and connections
@@ -65,6 +65,9 @@ proc eco_cell_state {inst} {
 # Cells that kept their master and place are locked, so that only new and resized cells move.
 # A new, resized, moved or removed cell's nets lose their wires, and so does each net that a
 # kept cell was connected to or from. The incremental global router then gives them new guides.
+# Nets whose M1 or M2 wires run over a placed or resized cell lose their wires too and keep
+# their guides, because the detailed router leaves a net without guides where it is and could
+# not clear the shorts with the new pins.
 proc eco_legalize {block snapshot} {
   set locked {}
   foreach inst [$block getInsts] {
@@ -83,6 +86,7 @@ proc eco_legalize {block snapshot} {
 
   set touched [dict create]
   set present [dict create]
+  set boxes {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     dict set present $name 1
@@ -109,12 +113,21 @@ proc eco_legalize {block snapshot} {
     foreach {pin net} [concat [lindex $state 3] [lindex $before 3]] {
       dict set touched $net 1
     }
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   dict for {name state} $snapshot {
     if {![dict exists $present $name]} {
       foreach {pin net} [lindex $state 3] {
         dict set touched $net 1
       }
+    }
+  }
+  set crossing 0
+  foreach name [eco_crossing_nets $block $boxes] {
+    if {![dict exists $touched $name]} {
+      dict set touched $name 1
+      incr crossing
     }
   }
   set unwired 0
@@ -127,20 +140,153 @@ proc eco_legalize {block snapshot} {
   }
   global_connect
   global_route -end_incremental
-  puts "report: [expr {[llength [$block getInsts]] - [dict size $snapshot]}] cells added, [dict size $touched] nets touched, $unwired wires removed"
+  puts "report: [expr {[llength [$block getInsts]] - [dict size $snapshot]}] cells added,\
+    [llength $boxes] placed or resized, [dict size $touched] nets touched ($crossing crossing\
+    those cells), $unwired wires removed"
+}
+
+# Find the routed nets with M1 or M2 shapes over any of the boxes
+# A box is widened by 0.2 um on each side, which covers the pin access of its neighbours. Only
+# the nets whose pins come within 4 um of a box are decoded.
+proc eco_crossing_nets {block boxes} {
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round(0.2 * $dbu)}]
+  set reach [expr {round(4.0 * $dbu)}]
+  set bucket [expr {round(2.0 * $dbu)}]
+  set grid [dict create]
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    set box [list [expr {$x_min - $margin}] $y_min [expr {$x_max + $margin}] $y_max]
+    for {set i [expr {($x_min - $margin) / $bucket}]} {$i <= ($x_max + $margin) / $bucket} {incr i} {
+      for {set j [expr {$y_min / $bucket}]} {$j <= $y_max / $bucket} {incr j} {
+        dict lappend grid "$i $j" $box
+      }
+    }
+  }
+
+  set crossing {}
+  set decoder [odb::new_dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+
+    # Skip nets whose pins are far from every box
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend pins [list $x $y]
+      }
+    }
+    if {![llength $pins]} {
+      continue
+    }
+    set xs [lsort -integer [lmap pin $pins {lindex $pin 0}]]
+    set ys [lsort -integer [lmap pin $pins {lindex $pin 1}]]
+    set near 0
+    for {set i [expr {([lindex $xs 0] - $reach) / $bucket}]} \
+        {$i <= ([lindex $xs end] + $reach) / $bucket && !$near} {incr i} {
+      for {set j [expr {([lindex $ys 0] - $reach) / $bucket}]} \
+          {$j <= ([lindex $ys end] + $reach) / $bucket} {incr j} {
+        if {[dict exists $grid "$i $j"]} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {!$near} {
+      continue
+    }
+
+    # Walk the wire and test each M1 or M2 segment and each via onto them
+    $decoder begin $wire
+    set layer ""
+    set previous {}
+    set hit 0
+    while {!$hit} {
+      set opcode [$decoder next]
+      if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+          $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        set layer [[$decoder getLayer] getName]
+        set previous {}
+        continue
+      }
+      if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$layer in {M1 M2}} {
+          set start [expr {[llength $previous] ? $previous : $point}]
+          set hit [eco_segment_hits $grid $bucket $start $point]
+        }
+        set previous $point
+        continue
+      }
+      if {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA] && [llength $previous]} {
+        set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+        set bottom [[$via getBottomLayer] getName]
+        set top [[$via getTopLayer] getName]
+        if {$bottom in {M1 M2} || $top in {M1 M2}} {
+          set hit [eco_segment_hits $grid $bucket $previous $previous]
+        }
+        set layer [expr {$layer eq $bottom ? $top : $bottom}]
+      }
+    }
+    if {$hit} {
+      lappend crossing [$net getName]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $crossing
+}
+
+proc eco_segment_hits {grid bucket start end} {
+  lassign $start x0 y0
+  lassign $end x1 y1
+  set x_min [expr {min($x0, $x1)}]
+  set x_max [expr {max($x0, $x1)}]
+  set y_min [expr {min($y0, $y1)}]
+  set y_max [expr {max($y0, $y1)}]
+  for {set i [expr {$x_min / $bucket}]} {$i <= $x_max / $bucket} {incr i} {
+    for {set j [expr {$y_min / $bucket}]} {$j <= $y_max / $bucket} {incr j} {
+      if {![dict exists $grid "$i $j"]} {
+        continue
+      }
+      foreach box [dict get $grid "$i $j"] {
+        lassign $box box_x_min box_y_min box_x_max box_y_max
+        if {$x_min <= $box_x_max && $x_max >= $box_x_min && $y_min <= $box_y_max && $y_max >= $box_y_min} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
 }
 
 # Report the worst slack of each clock
-proc eco_report {label} {
+# The hold sessions report hold alone, because their phy_ctl guard makes setup meaningless there.
+proc eco_report {label checks} {
   global corners
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    foreach delay {max min} check {setup hold} {
-      set paths [find_timing_paths -path_group $name -path_delay $delay]
+    foreach check $checks {
+      set paths [find_timing_paths -path_group $name -path_delay [dict get {setup max hold min} $check]]
       if {[llength $paths]} {
         puts [format "report: %s %s %s %.1f ps at %s" $label $name $check \
           [sta::time_sta_ui [[lindex $paths 0] slack]] [lindex $corners 0]]
       }
     }
   }
+}
+
+# Extract a routed database when run as the child session of eco_open
+if {[info exists ::env(ECO_EXTRACT)]} {
+  set_thread_count $::env(THREADS)
+  read_db $::env(ECO_EXTRACT)
+  define_process_corner -ext_model_index 0 rcx
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(ECO_SPEF)
 }

@@ -11,13 +11,14 @@ set snapshot [eco_snapshot $block]
 
 # Repair hold
 # scan_en is left free, so that the scan paths into SI get buffers too.
+eco_guard_phy_ctl clk_lane
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # Legalize and reroute globally
 eco_legalize $block $snapshot
-eco_report hold_eco
+eco_report hold_eco hold
 write_db $build/eco_hold.odb

@@ -3,17 +3,18 @@ source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/eco.tcl
-file mkdir $build/eco
 eco_open $build/route.odb constraints/func.sdc
 set block [ord::get_db_block]
 set snapshot [eco_snapshot $block]
 
 # Repair slew, capacitance and fanout on the routed loads
-# Lift the case analysis on scan_en and test_mode, so that their nets and the scan paths are
-# repaired too.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# Lift the case analysis on scan_en, test_mode and the scan inputs, so that their nets and the
+# scan paths are repaired too. The repair skips a net held constant.
+set scan_ports [get_ports {scan_en test_mode scan_in[*]}]
+unset_case_analysis $scan_ports
 repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "report: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations left at SS"
+set_case_analysis 0 $scan_ports
 
 # Repair setup
 repair_timing -setup -setup_margin 0 -repair_tns 50 -skip_pin_swap
@@ -53,5 +54,5 @@ dict for {key pins} $slow_sinks {
 
 # Legalize and reroute globally
 eco_legalize $block $snapshot
-eco_report setup_eco
+eco_report setup_eco {setup hold}
 write_db $build/eco_setup.odb

@@ -9,12 +9,19 @@ eco_open $build/eco_hold.odb constraints/shift.sdc
 set block [ord::get_db_block]
 set snapshot [eco_snapshot $block]
 
+# Open the clock gates
+# A clock gate whose test enable is held at 1 passes no rising edge in OpenSTA, which would leave
+# the registers behind it unclocked here. clk_lane and pclk stay held low at their root muxes,
+# so test_clk still reaches every tree.
+unset_case_analysis [get_ports {test_mode scan_en}]
+
 # Repair hold
+eco_guard_phy_ctl test_clk
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # Legalize and reroute globally
 eco_legalize $block $snapshot
-eco_report shift_eco
+eco_report shift_eco hold
 write_db $build/eco_shift.odb

@@ -28,24 +28,60 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-set cells_before [llength [$block getInsts]]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 
 # Repair slew, capacitance and fanout
-# The case analysis on scan_en and test_mode is lifted, so that the chain nets are repaired too.
+# The clock nets' non-default rule is taken off while the incremental router runs, because with it
+# the router stopped on a heap underflow (GRT-0183) in run R3, and it goes back on afterwards. The
+# case analysis on scan_en, test_mode and the scan inputs is lifted, so that the chain nets
+# are repaired too. The repair skips a net that case analysis holds constant, and sign-off still
+# judges its slew (748 ps at a scan input after run R2).
+# The margin covers the longer routed wires: in run R3 the extracted layout had 919 pins over the
+# limit at SS where the global routes showed 24.
+set scan_ports [get_ports {scan_en test_mode scan_in[*]}]
+set clock_rules {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend clock_rules $net [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+}
 global_route -start_incremental
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+unset_case_analysis $scan_ports
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 $scan_ports
 
 # Repair setup
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
-# Legalize and route the changed nets
+# Legalize the new and resized cells
+# The other cells are locked, so that no net outside the repair needs a new route.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] \
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
-# The incremental router can end with overflow that a full run clears, so the routes are
-# made again from scratch, which stops on any overflow left.
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Route the changed nets
+# The routes are kept as the incremental router leaves them, with some gcells a track or two
+# over. A second full route clears that but moves other nets and takes back part of the repair.
+# In run R3 it left 219 slew violations at SS against 24 without it, and after the hold repair it
+# cost 24 ps of FF hold.
 global_route -end_incremental -allow_congestion
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/global_route_setup_congestion.rpt
+foreach {net rule} $clock_rules {
+  $net setNonDefaultRule $rule
+}
 check_placement -verbose
 global_connect
 check_supplies $block
@@ -54,7 +90,7 @@ check_supplies $block
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
-puts "report: setup repair at SS added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+puts "report: setup repair at SS added [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells"
 foreach clock {clk_lane clk_flit clk_log cap_clk trg_clk pclk} {
   set setup [find_timing_paths -path_group $clock -path_delay max]
   if {[llength $setup]} {
@@ -62,11 +98,11 @@ foreach clock {clk_lane clk_flit clk_log cap_clk trg_clk pclk} {
       [get_full_name [get_property [lindex $setup 0] endpoint]]]
   }
 }
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis $scan_ports
 puts "report: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count] fanout violations at SS"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/global_route_electrical.txt
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 $scan_ports
 report_checks -path_delay max -group_path_count 5 -format full -fields {fanout capacitance} \
   > $build/reports/global_route_setup.txt
 
-write_db $build/global_route.odb
+write_db $build/global_route_setup.odb
