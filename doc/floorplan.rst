@@ -234,7 +234,13 @@ Clock trees
 6. It hangs the 16 phy_ctl registers on a leaf of their own on the clk_lane trunk, at about
    120 ps, for the west output budget below. The sign-off configuration lists them as registers
    clocked apart for pin timing, and the clock report gives them apart from the clk_lane skew.
-7. It buffers every clock pin whose slew is over 50 ps at SS on placement estimates, and puts a
+7. It delays test_clk into the pclk mux with BUFx2 buffers until, in shift mode, the pclk
+   registers are clocked as late as the registers across their crossings with the link clocks
+   (8 buffers, from 317 to 524 ps against 518 ps at SS on placement estimates in run R4). The pclk
+   tree is short, so without them the pclk registers were clocked about 220 ps at FF before the
+   clk_log registers that they write in shift mode, and every such path missed hold (run R3). In
+   func mode test_clk is held low and the buffers are not in any clock path.
+8. It buffers every clock pin whose slew is over 50 ps at SS on placement estimates, and puts a
    non-default rule with double spacing on M5 to M7 on every clock net.
 
 The budget below is at SS without derate, from the kit's tables and the trial trees of run C4 on

@@ -38,7 +38,8 @@ route: global-route
 eco: route
 	@$(STAGE) eco --build $(BUILD) --settings $(SETTINGS) \
 	  --inputs $(BUILD)/route.odb flow/eco.tcl flow/eco_setup.tcl flow/eco_hold.tcl flow/eco_shift.tcl \
-	    flow/eco_route.tcl $(CORNER_SETUP) constraints/func.sdc constraints/shift.sdc \
+	    flow/eco_route.tcl $(CORNER_SETUP) constraints/func.sdc constraints/func_scan.sdc \
+	    constraints/shift.sdc \
 	  --outputs $(BUILD)/eco_setup.odb $(BUILD)/eco_hold.odb $(BUILD)/eco_shift.odb $(BUILD)/eco.odb \
 	  -- "CORNERS=SS openroad -exit -no_init flow/eco_setup.tcl && \
 	    CORNERS=FF openroad -exit -no_init flow/eco_hold.tcl && \

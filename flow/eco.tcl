@@ -6,7 +6,7 @@
 # violations. Nets that the repair changes get placement estimates. The incremental global router
 # runs at full capacity, because with the layer adjustment of the global-route stage it found no
 # path for a net out of a congested column (GRT-0183 in run R3).
-proc eco_open {database sdc} {
+proc eco_open {database sdc_files} {
   global build platform clock_wire_layer signal_min_layer signal_max_layer clock_min_layer \
     clock_max_layer
   file mkdir $build/eco
@@ -18,7 +18,9 @@ proc eco_open {database sdc} {
 
   read_db $database
   set ::clock_tree_built 1
-  read_checked_sdc $sdc
+  foreach sdc $sdc_files {
+    read_checked_sdc $sdc
+  }
   source $platform/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
   set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer

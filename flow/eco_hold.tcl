@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/eco.tcl
-eco_open $build/eco_setup.odb constraints/func.sdc
+eco_open $build/eco_setup.odb {constraints/func.sdc constraints/func_scan.sdc}
 set block [ord::get_db_block]
 set snapshot [eco_snapshot $block]
 

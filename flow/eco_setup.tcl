@@ -3,7 +3,9 @@ source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/eco.tcl
-eco_open $build/route.odb constraints/func.sdc
+# Read the scan outputs' func-mode budget too
+# The earlier stages leave those ports free, and sign-off reads them with the func mode.
+eco_open $build/route.odb {constraints/func.sdc constraints/func_scan.sdc}
 set block [ord::get_db_block]
 set snapshot [eco_snapshot $block]
 
