@@ -1,0 +1,106 @@
+R4: hold repair on the global routes and the routed ECO
+======================================================
+
+R4 reuses R3's synthesis, floorplan, placement and scan stitch (their inputs did not change) and
+runs the tree stage, global route, detailed route, the routed ECO and the final stages again with
+the flow of commit 66df7c9. It is the first run with the hold repair on the global routes and the
+routed ECO in the chain.
+
+Tree stage
+----------
+
+The trees are R3's, with one addition. In shift mode test_clk reached the pclk tree about 220 ps
+at FF before the clk_log registers that the pclk registers write, which was the cause of R3's
+shift-mode hold (-150.8 ps at FF). The stage now puts BUFx2 buffers on test_clk ahead of the pclk
+mux until the pclk registers come as late in shift mode as the registers across their
+crossings::
+
+  report: shift mode at SS: pclk registers 317.3 ps, the 139 registers across their crossings 517.6 ps
+  report: 8 delay buffers on test_clk to the pclk mux: pclk registers 523.9 ps in shift mode
+
+In func mode test_clk is held low and the buffers are in no clock path.
+
+Global route
+------------
+
+R3's hold repair on the global routes stopped on a heap underflow of the incremental router
+(GRT-0183) once the hold buffers went in, and the full reroute after it failed (GRT-0171). Each
+repair session now takes the clock nets' non-default rule off while the incremental router runs
+and puts it back afterwards, and the hold sessions load the stored routes at full layer capacity.
+A trial on R3's global routes routed both repairs. The setup session also keeps a 20% slew margin,
+because R3's extracted layout had 919 pins over the limit at SS where its global routes showed 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before
+     - After
+     - Cells added
+   * - Slew and setup, SS
+     - -117.9 ps setup (TNS -536.0 ps), 701 slew violations
+     - -3.0 ps at phy_ctl_precode[5], 15 slew violations
+     - 1,042
+   * - Hold, func, FF
+     - -50.8 ps on 6,346 endpoints (TNS -25,236.6 ps)
+     - -0.7 ps
+     - 7,928
+   * - Hold, shift, FF
+     - -62.5 ps on 81 endpoints (TNS -402.1 ps)
+     - +9.6 ps
+     - 89
+
+The func-mode hold cells went to the D inputs of clk_flit registers (3,899), the scan inputs of
+clk_flit registers (2,485), clk_log D inputs (717), clk_lane scan inputs (567), clk_log scan inputs
+(220), clk_lane D inputs (33), pclk D inputs (3) and output ports (4). By block: top-level
+registers 3,774, the capture port 2,212, the error mapper 536, the replay log 506, the regather
+357, the corrector 253 and 290 elsewhere. The top-level and capture-port cells sit on the short
+register-to-register paths of the flit output and the capture port, whose ends lie on different
+clk_flit leaves. In shift mode 77 cells went to D inputs and 12 to scan inputs, 59 of them on
+top-level registers and 16 in the register bank, against 381 for the same repair on R3's trees
+without the pclk delay.
+
+Detailed route
+--------------
+
+The router ended with no violation after eight passes in 106.5 minutes (57,831, 14,359, 12,123,
+570, 13, 5, 5 and 0 violations), with a peak of 25.0 GB.
+
+Routed ECO
+----------
+
+Each repair opens the routed database in a session of its own, with parasitics extracted in a
+child session, because extracting in the same session rewrote every routed wire and the detailed
+router then rerouted every net (run R2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before
+     - After
+     - Cells added
+   * - Slew and setup, SS
+     - -3.7 ps setup on 1 endpoint, 35 slew violations
+     - +1.8 ps, 17 slew violations
+     - 43 (two of them clock sink buffers)
+   * - Hold, func, FF
+     - -29.3 ps on 37 endpoints
+     - +5.0 ps
+     - 30
+   * - Hold, shift, FF
+     - -29.3 ps on 29 endpoints
+     - +5.0 ps
+     - 14
+
+The detailed route of the ECO routed 534 of 143,078 nets::
+
+  report: 534 of 143078 nets to route, 142522 keep their wires
+
+The router's passes left 5,489, 367, 203, 80, 75, 75, 10, 10 and then 8 violations in every pass
+up to the 64th, and it changed the wires of 5 kept nets. The stage took 138 minutes, most of them
+in those last passes. Seven violations stayed, every one of them between the clock net
+``clknet_leaf_2_u_capture_port.first_clk``, which the slew session had split with a clock sink
+buffer, and kept wires beside it (four signal nets and the VDD and VSS straps), on M3, M5 and M6.
+The kept nets have no guides in that route, so the router could not move them, and the clock
+net's double spacing found no room between them.

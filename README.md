@@ -123,8 +123,9 @@ with its own checks, the floorplan check, `signoff run --early` on the placed da
 four-state reset check and the mapper proof. The stages alone are `make synth`, `scan`,
 `floorplan`, `global-place`, `place`, `stitch`, `cts`, `global-route`, `route`, `final`, `gds`
 and `views`; each reruns only when the content of its inputs changes, into `build/fec_analyzer/`.
-`make eco` runs the routed-database ECO on its own; it is not yet part of the chain to GDS, and
-neither is the hold repair on the global routes (`flow/global_route_hold.tcl`).
+The `global-route` stage repairs slew and setup at SS and then hold at FF in func and in shift
+mode, each in a session of its own, and the `eco` stage between `route` and `final` repairs what is
+left on the routed and extracted database and routes only the nets that it changed.
 `make signoff` rebuilds everything to GDS and the hand-off views (GDS, LEF, Liberty at SS and FF,
 netlist, SPEF and the SDC of both modes in `build/fec_analyzer/views/`), then runs the clock,
 crossing and cell reports, the scan shift simulation on the final netlist, `signoff run` and the
