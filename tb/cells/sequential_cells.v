@@ -62,6 +62,16 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   assign GCLK = CLK & enable;
 endmodule
 
+// The tree stage swaps every clock gate to the x4 drive
+module ICGx4_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+
+  always_latch if (!CLK) enable = ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+
 module DLLx1_ASAP7_75t_R (Q, D, CLK);
   output reg Q;
   input D, CLK;
