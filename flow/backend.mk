@@ -43,7 +43,7 @@ eco: route
 	  --outputs $(BUILD)/eco_setup.odb $(BUILD)/eco_hold.odb $(BUILD)/eco_shift.odb $(BUILD)/eco.odb \
 	  -- "CORNERS=SS openroad -exit -no_init flow/eco_setup.tcl && \
 	    CORNERS=FF openroad -exit -no_init flow/eco_hold.tcl && \
-	    CORNERS=FF openroad -exit -no_init flow/eco_shift.tcl && \
+	    CORNERS='SS FF' openroad -exit -no_init flow/eco_shift.tcl && \
 	    openroad -exit -no_init flow/eco_route.tcl"
 
 final: eco

@@ -29,7 +29,9 @@ proc eco_open {database sdc_files} {
   set_global_routing_layer_adjustment $signal_min_layer-$signal_max_layer 0
   global_route -start_incremental
   estimate_parasitics -placement
-  read_spef $spef
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1

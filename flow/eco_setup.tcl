@@ -18,6 +18,19 @@ repair_design
 puts "report: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations left at SS"
 set_case_analysis 0 $scan_ports
 
+# Size up the drivers of constant outputs
+# repair_design leaves a net that it finds constant, so the tied-off capture outputs kept BUFx2
+# drivers with up to 535 ps of slew at SS into their port load (run R4).
+foreach port [get_ports -filter "direction == output"] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == output"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin slew_max] > 256.0 && [string match BUF* [get_property $cell ref_name]]} {
+      replace_cell [get_full_name $cell] BUFx6f_ASAP7_75t_SL
+      puts "report: [get_full_name $cell] driving [get_full_name $port] sized up"
+    }
+  }
+}
+
 # Repair setup
 repair_timing -setup -setup_margin 0 -repair_tns 50 -skip_pin_swap
 report_worst_slack -max -digits 1
@@ -49,8 +62,16 @@ dict for {key pins} $slow_sinks {
     set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
     set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
   }
+  set sink [sta::sta_to_db_pin [lindex $pins 0]]
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets -of_objects [lindex $pins 0]] \
     -load_pins $pins -location [list $x $y] -buffer_name clock_sink_buffer -net_name clock_sink_net
+  # Drop the split net's double spacing, which the ECO route could not fit between the kept
+  # wires and the power straps in run R4 (seven violations, one LVS short).
+  foreach iterm [[$sink getNet] getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      [[[$iterm getInst] findITerm A] getNet] setNonDefaultRule NULL
+    }
+  }
   puts "report: clock sink buffer for [llength $pins] pins on [lindex $key 0]"
 }
 

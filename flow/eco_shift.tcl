@@ -1,6 +1,8 @@
-# Shift-mode hold ECO at the fast corner
+# Shift-mode hold ECO at the slow and fast corners
 # test_clk reaches the four trees through their root muxes, so paths between trees see the
-# trees' whole spread in insertion delay.
+# trees' whole spread in insertion delay. Shift mode defines no generated clock, so both corners
+# load in one session: in run R4, repaired at FF alone, two clk_log to pclk paths missed hold by
+# up to 9.5 ps at SS, where the test_clk delay into the pclk tree is longest.
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
@@ -17,7 +19,7 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 
 # Repair hold
 eco_guard_phy_ctl test_clk
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
