@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something is listed here, with a short record beside this table.
-``signoff.csv`` holds the figures of the last recorded sign-off run (full3 on R2), as written by
+``signoff.csv`` holds the figures of the last recorded sign-off run (the whole run on R4), as written by
 ``signoff run --record``. Figures
 are at the SS corner (0.63 V, 100 C) with 5% OCV and the specification's uncertainty. Slack at
 placement uses ideal clocks and placement parasitics. Area is standard cells plus macros.
@@ -140,3 +140,13 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - 0 router violations; drc not run
      - not measured (132,022 cells without fill and taps)
      - r3_clock_gates.rst
+   * - R4
+     - 66df7c9
+     - routed, ECO, filled, GDS, views; whole sign-off run (SIGNOFF FAIL)
+     - met at every corner
+     - 0
+     - -7.6 (FF, func); -9.5 (SS, shift)
+     - 0
+     - 7 router violations left by the ECO route; drc passes; one LVS short
+     - 20,616 + 13,951 (140,966 cells)
+     - r4_hold_repair.rst

@@ -104,3 +104,80 @@ in those last passes. Seven violations stayed, every one of them between the clo
 buffer, and kept wires beside it (four signal nets and the VDD and VSS straps), on M3, M5 and M6.
 The kept nets have no guides in that route, so the router could not move them, and the clock
 net's double spacing found no room between them.
+
+Whole sign-off run
+------------------
+
+The sign-off command ran every check on R4 at commit 66df7c9 with the own checks beside it, and
+recorded its figures in ``runs/signoff.csv``. Its verdict is ``SIGNOFF FAIL``. Passed: lock, size,
+structure, design, crossings, coverage, equiv, bench, placement, grid, gatesim, mutants, power,
+drc, macros, parasitics, corners, exceptions, clocks, constrained, sdc, ir and goals (power
+147.8 mW, IR drop 2.63%). The failures, with routing failing on the same clock net as LVS::
+
+  fail rules/Short/M3: 1 in violations.txt: _067526_ and clknet_leaf_2_u_capture_port.first_clk at 157.797 161.148 um
+  fail shorts: 1 shorts: _062099_ to _065571_ to _067526_ to clknet_leaf_2_u_capture_port.first_clk
+  fail slew/func/SS: 17 pins over; worst _190501_/Y 0.5352 ns (at most 0.32), _190499_/Y 0.5163 ns (at most 0.32)
+  fail hold/func/FF: -0.007574 ns (at least 0), out_data[180]$_DFF_P_/QN to u_capture_port.first_data[180]$_DFF_P_/D; 4 of 43428 endpoints miss
+  fail hold/shift/SS: -0.009463 ns (at least 0), irq_level$_SDFF_PP0_/QN to u_apb_regs.u_irq_sync.g_stage[0].u_flop/D; 2 of 42950 endpoints miss
+  fail registers: 455 of 20862 registers' next states differ from the RTL
+  fail macros: 7 of 2568 macro inputs differ from the RTL
+
+Against R3, setup, the port budgets (phy_ctl and the scan outputs included), clock-pin slew and
+capacitance now pass, and hold falls from -49.1 ps (func, FF) and -150.8 ps (shift, FF) on over
+2,000 endpoints each to under 10 ps on six. The slew failures are the BUFx2 drivers of the
+tied-off ``cap_tuser`` outputs, which repair_design leaves because their nets are constant. The
+rtl failures are R3's, on the same synthesized netlist: synthesis merges the eight lanes' copies of
+the mapper's operation registers, and the check pairs a merged copy by a search from reset whose
+draw does not settle bit 1 alike in both designs.
+
+The own checks on the final layout:
+
+.. code-block:: text
+
+   clock_report: FAIL func SS clk_lane insertion 353.9 ps over 350
+   clock_report: FAIL func SS clk_flit skew 141.5 ps over 80
+   clock_report: FAIL func SS clk_log -> clk_lane skew -107.3 to 10.2 ps over 80
+   crossing_report: FAIL SS clk_log -> clk_lane skew -112.7 to 10.7 ps over 80
+   cell_report: PASS SLVT 15076 of 140966 cells (10.695%), at most 25%
+   scan_shift: PASS, 40 chains
+   XCHECK PASS: no control output unknown after reset
+
+Every crossing meets setup and hold at SS and FF in the crossing report. The clk_flit maximum
+(470.9 ps against a mean of 353.2 ps) stands beside the ECO's clock sink buffer on the net with the
+router violations, whose input slew is the worst of the clock network (118.3 ps); the sinks behind
+the maximum were not traced. The scan shift simulation first failed to build, because the own cell
+models lacked the x4 clock gate that the tree stage puts in; with the model added, every chain
+shifts.
+
+Fixes for the next run, none of them run yet: the ECO's hold margin goes from 5 to 10 ps (sign-off
+read up to 12.6 ps less than the ECO's extraction), the shift-mode ECO loads SS and FF together,
+the ECO sizes up buffers that drive output ports over 256 ps, and the ECO drops the double
+spacing of a clock net that it splits. A trial session on R4's ECO database that took the wires off
+every net in the router's markers (6 nets) and routed them again went from 466 violations after its
+first pass to 1 after its eighth (spacing to a power strap on M6) and stayed there, so it was not
+put in the chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R3
+     - R4
+   * - Setup, worst (sign-off)
+     - -45.8 ps (scan_out[11], SS)
+     - met
+   * - Hold, func, FF
+     - -49.1 ps on 2,110 endpoints
+     - -7.6 ps on 4
+   * - Hold, shift
+     - -150.8 ps on 2,191 endpoints (FF)
+     - -9.5 ps on 2 (SS), -7.6 ps on 4 (FF)
+   * - Slew over 320 ps at SS
+     - 919 pins
+     - 17 pins
+   * - Clock pins over 60 ps at TT
+     - 2
+     - 0
+   * - Cells
+     - 132,022
+     - 140,966

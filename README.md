@@ -10,62 +10,60 @@ trigger block, and keeps the last 128 raw flits. Software reaches everything ove
 is built flat in ASAP7 with 18 SRAM macros, on-block divide-by-2 and divide-by-4 clocks, and a
 scan shift mode.
 
-![Routed layout of run R3](doc/images/routed.png)
+![Routed layout of run R4](doc/images/routed.png)
 
-Routed layout of run R3: the 18 SRAM macros (outlined), the M8 and M9 power straps (gold), and
+Routed layout of run R4: the 18 SRAM macros (outlined), the M8 and M9 power straps (gold), and
 the M6 (cyan) and M7 (pink) signal routing over the dim M2 to M5 routing. The replay-log macros
 stand in the north and south rows, the map and record macros beside them at the east, and the lane
 front-ends along the west edge.
 
 ## Status
 
-The design is **not signed off**. The divided clocks are now made by two clock gates on clk_lane
-instead of divider flops and root muxes (design review rows 29 to 41), because the old structure
-started the divided trees 156 ps after the clk_lane pin, and no tree built on it could meet the
-insertion ceilings or the phy_ctl budget (runs C2, C3 and R2). Run R3 rebuilds the full design with
-the clock gates and the reset sequencer fix, from synthesis to a detailed route with no violation,
-filled, streamed to GDS and with its views written (flow of commit 42b15f9). On R3 the timing and
-electrical checks of the sign-off command were run (run r3_timing, with `--only` slack, clocks,
-electrical, sdc, constrained and exceptions, of which sdc, constrained and exceptions pass; clocks
-was run again as r3_clocks after its offset entry was corrected), gate simulation and the rtl
-check (run r3_gatesim), and the own clock, crossing and cell reports. Every
-other check of the command (function on the netlists, equivalence, layout, IR drop, DRC, LVS) was
-last run on R2 (flow of commit 9289ecd, whole sign-off run full3), and no whole run of R3 has been
-made. The open items stand in `signoff/pending` and are listed below.
+The design is **not signed off**. Run R4 (flow of commit 66df7c9) rebuilds R3's layout from the
+tree stage with the hold repair on the global routes and the routed ECO in the chain, and a whole
+sign-off run was made on it at that commit and recorded in `runs/signoff.csv`. Its verdict is
+SIGNOFF FAIL: bench, coverage, mutants, gate simulation, equivalence, structure, crossings, size,
+placement, macros, grid, DRC, power (147.8 mW), IR drop (2.63%), parasitics, corners, sdc,
+constrained, exceptions, goals and clocks pass. What fails is small: hold by up to 9.5 ps on six endpoints, slew on 17 pins (15 of them
+tied-off output drivers), five router violations and one LVS short that the routed ECO's detailed
+route left around one clock net, and the rtl check's pairing of 14 merged mapper registers. Each is listed below and in `signoff/pending`, with its cause. The
+own clock report still misses the clk_lane insertion ceiling by 3.9 ps, the skew ceiling on
+clk_flit and the clk_log to clk_lane crossing.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | -5.8 ps at SS on 6 endpoints, from phy_rx_data inputs into the lane front-ends: open (R2: -27.5 ps on 71) | R3, r3_timing |
-| clk_flit 500 MHz, clk_log 250 MHz | met at SS on the extracted layout | R3, r3_timing |
-| Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | met at every corner in func mode, phy_ctl included (R2: -284.2 ps); the func-mode scan output budget misses by 45.8 ps at scan_out[11]: open | R3, r3_timing |
-| Hold at SS and FF | func mode -49.1 ps at FF on 2,110 endpoints, -13.6 ps at SS on 8, mostly scan inputs; shift mode -150.8 ps at FF, from pclk into clk_log: open | R3, r3_timing |
-| Skew 80 ps within each domain | 88.0 / 94.5 / 76.5 ps (clk_lane, clk_flit, clk_log) at SS, the 16 phy_ctl registers reported apart: clk_lane and clk_flit open | R3, `make clock-report` |
-| Skew 80 ps between clk_lane and divided-clock sinks at crossings | lane to flit -6.7 to 76.9 ps, lane to log -35.5 to 47.5 ps, flit to log -35.1 to 55.7 ps, log to lane -100.9 to 20.8 ps at SS: log to lane open | R3, `make clock-report` |
-| Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 372.0 / 424.6 / 403.4 ps at SS: clk_lane and clk_flit open (R2: 559.5 / 532.4 / 504.6) | R3, `make clock-report` |
-| Clock-pin slew (sign-off, 60 ps at TT) | 2 pins over at TT, worst 119.0 ps on one clk_log register at the west edge: open (R2: 8 pins, 200.3 ps); port registers meet the arrival rule | R3, r3_clocks |
-| Slew 320 ps (Liberty and SDC) | 919 pins over at SS (worst 785 ps at a scan input), 126 at TT, 71 at FF; capacitance met: slew open | R3, r3_timing |
-| SLVT at most 25% of cells | 11.3% of 132,022 cells in the final layout | R3, `make cell-report` |
-| Outline 1.3:1, long side north-south, 54% starting utilization | frozen: die 215.14 x 278.64 um, core 210.82 x 274.32 um | P4, R3 |
-| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7 with no router violation, power grid from the M1 rails to M9 | R3 |
-| Static IR drop at most 3% per rail | VDD 2.59% (18.1 mV), VSS 1.37% (9.6 mV), fed at 35 and 36 bump sites | R2, full3 |
+| clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | met at SS, TT and FF (R3: -5.8 ps) | R4, whole run |
+| clk_flit 500 MHz, clk_log 250 MHz | met | R4, whole run |
+| Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | met at every corner in both modes, phy_ctl and the func-mode scan outputs included (R3: -45.8 ps at scan_out[11]) | R4, whole run |
+| Hold at SS and FF | func mode -7.6 ps at FF on 4 capture-port endpoints; shift mode -9.5 ps at SS on 2 endpoints into the pclk irq synchronizer and -7.6 ps at FF on the same 4: open (R3: -49.1 and -150.8 ps at FF on over 2,000 endpoints each) | R4, whole run |
+| Skew 80 ps within each domain | 69.3 / 141.5 / 76.7 ps (clk_lane, clk_flit, clk_log) at SS, the 16 phy_ctl registers reported apart: clk_flit open | R4, `make clock-report` |
+| Skew 80 ps between clk_lane and divided-clock sinks at crossings | lane to flit -6.4 to 76.2 ps, lane to log -16.2 to 60.4, flit to log -29.5 to 59.1, log to lane -107.3 to 10.2 at SS: log to lane open | R4, `make clock-report` |
+| Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 353.9 / 470.9 / 406.5 ps at SS: clk_lane and clk_flit open (R3: 372.0 / 424.6 / 403.4) | R4, `make clock-report` |
+| Clock-pin slew (sign-off, 60 ps at TT) | met on every clock pin; port registers meet the arrival rule (R3: 2 pins over) | R4, whole run |
+| Slew 320 ps (Liberty and SDC) | 17 pins over at SS and 3 at TT, worst 535 ps: 15 on the BUFx2 drivers of tied-off capture outputs, one on the buffer of scan_out[17] and one logic input; capacitance met: open (R3: 919 pins) | R4, whole run |
+| SLVT at most 25% of cells | 10.7% of 140,966 cells in the final layout | R4, `make cell-report` |
+| Outline 1.3:1, long side north-south, 54% starting utilization | frozen: die 215.14 x 278.64 um, core 210.82 x 274.32 um, 59.8% final utilization | P4, R4 |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7; DRC passes; five router violations and one LVS short between a clock net and three signal nets: open | R4, whole run |
+| Static IR drop at most 3% per rail | 2.63% (18.4 mV), fed at 35 VDD and 36 VSS bump sites | R4, whole run |
 | Latency at most 11 clk_flit cycles | 8.50 cycles | bench workload |
 | One flit per two clk_flit cycles at x8 | 2.00 cycles | bench workload |
-| About 50,000 placed instances | 132,022 cells in the final layout, without fill and taps: open, see the plan's Size section | R3 |
+| About 50,000 placed instances | 140,966 cells in the final layout, without fill and taps; the size check passes | R4 |
 
 Function: the twelve testbench runs pass on the RTL of this commit, including the checks of the
 divided-clock waveforms (one clk_lane high phase, rises 2 and 4 clk_lane cycles apart, stop and
 restart across every reset, test_clk in shift mode). Line and branch coverage is above 90%, the
 mapper proof passes, the four-state reset check passes, and the benches catch the bars of the
-mutant draws (four survivors, listed by the sign-off run). Gate simulation of R3's final netlist
-passes every run from every start (run r3_gatesim), where R2's had failed from one random start on
-the reset fault that the RTL now fixes.
+mutant draws (four survivors, listed by the sign-off run). Gate simulation of R4's final netlist
+passes every run from every start, equivalence with the synthesized netlist passes, and all 40
+scan chains of the final netlist shift clean.
 
-![Clock trees of run R3](doc/images/clock_trees.png)
+![Clock trees of run R4](doc/images/clock_trees.png)
 
-Clock trees of run R3, each buffer joined to its loads: clk_lane (blue), clk_flit (green),
+Clock trees of run R4, each buffer joined to its loads: clk_lane (blue), clk_flit (green),
 clk_log (orange) and pclk (magenta). All three link clocks start at the clk_lane pin on the west
 edge (white), where the two clock gates sit beside the root mux, and reach their trees over
-repeated trunks. pclk enters at the south-west corner and runs to the APB logic at the east.
+repeated trunks. pclk enters at the south-west corner and runs to the APB logic at the east. The
+trees are R3's, with eight buffers added on test_clk ahead of the pclk mux.
 
 ### RTL freeze
 
@@ -84,28 +82,35 @@ of the trial trees).
 
 ### Open items
 
-- No whole sign-off run of R3 yet: equivalence, layout checks, IR drop, DRC and LVS were last run
-  on R2.
-- The rtl check on R3 (run r3_gatesim) finds 455 registers and 7 macro inputs of the mapper whose
-  next states differ from the RTL, all through 14 bits of `u_error_mapper.issue_op` that have no
-  partner in the netlist after synthesis of the new RTL. Its random runs, which failed on R2, pass.
-- Hold (func -49.1 ps and shift -150.8 ps at FF on R3): the hold repair on the global routes is
-  written but not in the chain, because the incremental global router ends with a heap underflow
-  (GRT-0183) after the hold buffers go in, and R3 is routed with the hold repair of the tree stage
-  on placement estimates. In shift mode pclk keeps its own root mux and short tree.
-- The routed-database ECO (`make eco`) is not in the chain: in run R2 its detailed route rerouted
-  every net, because the extraction in the same session rewrote every routed wire. A fix that
-  extracts in a session of its own is being tried.
-- Clock trees on R3's extracted layout: clk_lane insertion 372.0 ps and clk_flit 424.6 ps, skews of
-  88.0 and 94.5 ps, and the log to lane crossing at -100.9 ps. The tails grew more than the means
-  after extraction.
+- Hold: -7.6 ps at FF on four `out_data` to `u_capture_port.first_data` endpoints, where the routed
+  ECO's own extraction read +5.0 ps, and -9.5 ps at SS in shift mode on two clk_log to pclk
+  synchronizer paths, which the ECO repaired at FF alone. The ECO now keeps a 10 ps margin and
+  repairs shift mode at SS and FF together. No run has used that yet.
+- One LVS short: the routed ECO split the clock net `clknet_leaf_2_u_capture_port.first_clk` with a
+  clock sink buffer, and its detailed route, which leaves the kept nets without guides, ended with
+  seven violations around that net, which the routing check also reports. A trial session that took
+  the wires off every net in the router's markers and routed them again left one spacing violation
+  to a power strap on M6. The ECO now drops the split net's double spacing instead, in no run yet.
+- Slew: 15 of the 17 pins over the limit at SS are the BUFx2 drivers of the tied-off `cap_tuser`
+  outputs, which repair_design leaves because their nets are constant. The ECO now sizes up every
+  buffer that drives an output port over 256 ps. One more is the port buffer of `scan_out[17]`
+  (344 ps) and one a logic input (341 ps) that the ECO's repair did not reach.
+- The rtl check finds 455 registers and 7 macro inputs of the mapper that differ, all through 14
+  merged copies of `u_error_mapper.issue_op` and `modify_op`. Every lane loads the same operation,
+  synthesis merges the copies, and behind the clk_log gate the check pairs a merged copy only when
+  its search from reset settles it alike in both designs. The same inputs pass with another draw
+  (`--seed 1`). The RTL now holds one operation register per stage, which no layout has used yet.
+- Clock trees: clk_lane insertion 353.9 ps against 350, clk_flit skew 141.5 ps (max 470.9 against
+  a mean of 353.2 ps; the slowest clock-network pin is the input of the ECO's clock sink buffer),
+  and the clk_log to clk_lane crossing at -107.3 ps, because the clk_log tree ends about 66 ps after
+  clk_lane on average.
 - The 16 phy_ctl registers are clocked at about 126 ps at SS, ahead of the other clk_lane sinks,
-  for the west output budget, which they now meet. The sign-off configuration lists them as
+  for the west output budget, which they meet. The sign-off configuration lists them as
   registers clocked apart for pin timing, and the own clock report gives the clk_lane skew without
   them.
-- Slew: 919 pins over 320 ps at SS on R3, on long scan links and repair cells.
-- The size: 132,022 cells against about 50,000. DESKEW_DEPTH is at its smallest accepted value
-  (4), and the tree stage adds about 14,000 hold buffers.
+- The size: 140,966 cells against about 50,000. DESKEW_DEPTH is at its smallest accepted value
+  (4), and the hold repairs add about 8,000 buffers, most on the capture port's direct register
+  to register paths and on scan links.
 
 ## Building and testing
 
@@ -153,7 +158,10 @@ four-state reset check. `make signoff SIGNOFF_FLAGS=--record` also records the r
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `runs/` | Table of runs and their records |
 
-The figures above name their runs. R3's come from the flow of commit 42b15f9 and the sign-off
-configuration of this commit (run r3_timing); R2's from the flow of commit 9289ecd and its whole
-sign-off run full3 at that commit. The function figures (bench,
-coverage, mutants) come from the RTL and testbench of this commit.
+The figures above name their runs. R4's come from the flow of commit 66df7c9 and the whole
+sign-off run at that commit, with the own clock, crossing and cell reports, the scan shift
+simulation and the four-state reset check on its final layout; the scan shift simulation ran with
+the x4 clock gate model of commit 21e14c6. R3's figures, given for comparison, come from the flow
+of commit 42b15f9. The function figures (bench, coverage, mutants) come from the RTL and testbench
+of commit 66df7c9; the RTL of this commit differs from it only in the error mapper's operation
+registers, and its bench, coverage and mutant checks were run on it as well.
