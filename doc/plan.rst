@@ -341,9 +341,18 @@ outline at a die of 215.14 x 278.64 um (core 210.82 x 274.32 um), whose derivati
 floorplan's Outline section. After freeze, an RTL change needs a reason from a report, a review
 finding or a failing test, written in its commit message, and the outline stays as it is.
 
-One change has followed. Gate simulation from random start states showed that the reset
+Four changes have followed. Gate simulation from random start states showed that the reset
 sequencer could start stopped and hold the divided domains out of reset (design review row 28),
-so the stopped state now flushes again until both domain resets have acted.
+so the stopped state now flushes again until both domain resets have acted. The divided clocks
+became clock gates on clk_lane (design review rows 29 to 39, from the clock report of run R2), and
+the precode controls cross into an ordinary clk_lane register before the phy_ctl port registers
+(row 40).
+
+The error mapper had a copy of the operation register for each lane in its issue and modify
+stages, although every lane loads the same operation. Synthesis merged the eight copies into
+one, and after the divided clocks became clock gates the rtl check of sign-off could no longer
+pair the merged copies in every run. The RTL now holds one operation register per stage, as the
+netlist already did.
 
 Verification
 ------------

@@ -166,7 +166,7 @@ module mapper_proof #(
 
     after_modify = after_write;
     if (u_mapper.modify_valid[entry_lane] && u_mapper.modify_address[entry_lane] == entry_address) begin
-      case (u_mapper.modify_op[entry_lane])
+      case (u_mapper.modify_op)
         OP_INCREMENT: after_modify = after_write + 64'd1;
         OP_CLEAR: after_modify = 64'd0;
         default: after_modify = after_write;
@@ -175,7 +175,7 @@ module mapper_proof #(
 
     after_issue = after_modify;
     if (u_mapper.issue_valid[entry_lane] && u_mapper.issue_address[entry_lane] == entry_address) begin
-      case (u_mapper.issue_op[entry_lane])
+      case (u_mapper.issue_op)
         OP_INCREMENT: after_issue = after_modify + 64'd1;
         OP_CLEAR: after_issue = 64'd0;
         default: after_issue = after_modify;
@@ -230,14 +230,14 @@ module mapper_proof #(
         assert ((u_mapper.issued & ~head_corrected) == 3'b000);
       end
       if (u_mapper.issue_valid[entry_lane]) begin
-        assert (u_mapper.issue_op[entry_lane] != 2'd3);
+        assert (u_mapper.issue_op != 2'd3);
       end
       if (u_mapper.modify_valid[entry_lane]) begin
-        assert (u_mapper.modify_op[entry_lane] != 2'd3);
+        assert (u_mapper.modify_op != 2'd3);
       end
       if (u_mapper.last_valid[entry_lane] && u_mapper.last_address[entry_lane] == entry_address) begin
         assert (u_mapper.last_data[entry_lane] == stored);
-      end else if (u_mapper.modify_valid[entry_lane] && u_mapper.modify_op[entry_lane] != OP_CLEAR
+      end else if (u_mapper.modify_valid[entry_lane] && u_mapper.modify_op != OP_CLEAR
                    && u_mapper.modify_address[entry_lane] == entry_address) begin
         assert (u_mapper.read_data[entry_lane] == stored);
       end
@@ -252,13 +252,13 @@ module mapper_proof #(
       end
       if (read_tracked && u_mapper.access_in_issue) begin
         assert (u_mapper.issue_valid[entry_lane]);
-        assert (u_mapper.issue_op[entry_lane] == OP_READ);
+        assert (u_mapper.issue_op == OP_READ);
         assert (u_mapper.issue_address[entry_lane] == entry_address);
         assert (snapshot == after_modify);
       end
       if (read_tracked && u_mapper.access_in_modify) begin
         assert (u_mapper.modify_valid[entry_lane]);
-        assert (u_mapper.modify_op[entry_lane] == OP_READ);
+        assert (u_mapper.modify_op == OP_READ);
         assert (u_mapper.modify_address[entry_lane] == entry_address);
         assert (snapshot == after_write);
       end
@@ -268,11 +268,11 @@ module mapper_proof #(
   // Show that the forwarding paths are reached
   always_comb begin
     if (initialized) begin
-      cover (u_mapper.modify_valid[entry_lane] && u_mapper.modify_op[entry_lane] == OP_INCREMENT
+      cover (u_mapper.modify_valid[entry_lane] && u_mapper.modify_op == OP_INCREMENT
              && u_mapper.modify_address[entry_lane] == entry_address
              && u_mapper.write_valid[entry_lane] && u_mapper.write_address[entry_lane] == entry_address
              && u_mapper.last_valid[entry_lane] && u_mapper.last_address[entry_lane] == entry_address);
-      cover (u_mapper.modify_valid[entry_lane] && u_mapper.modify_op[entry_lane] == OP_INCREMENT
+      cover (u_mapper.modify_valid[entry_lane] && u_mapper.modify_op == OP_INCREMENT
              && u_mapper.modify_address[entry_lane] == entry_address
              && !(u_mapper.write_valid[entry_lane] && u_mapper.write_address[entry_lane] == entry_address)
              && u_mapper.last_valid[entry_lane] && u_mapper.last_address[entry_lane] == entry_address);

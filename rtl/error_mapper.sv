@@ -46,15 +46,15 @@ module error_mapper
   logic [2:0] access_lane;
 
   logic [LANES-1:0] next_valid;
-  logic [LANES-1:0][1:0] next_op;
+  logic [1:0] next_op;
   logic [LANES-1:0][6:0] next_address;
 
   logic [LANES-1:0] issue_valid;
-  logic [LANES-1:0][1:0] issue_op;
+  logic [1:0] issue_op;
   logic [LANES-1:0][6:0] issue_address;
 
   logic [LANES-1:0] modify_valid;
-  logic [LANES-1:0][1:0] modify_op;
+  logic [1:0] modify_op;
   logic [LANES-1:0][6:0] modify_address;
   logic [LANES-1:0][63:0] read_data;
   logic [LANES-1:0][63:0] base;
@@ -127,18 +127,25 @@ module error_mapper
     end
   end
 
+  // Pick the operation for every lane
+  always_comb begin
+    next_op = OP_INCREMENT;
+    if (sweep_issue) begin
+      next_op = OP_CLEAR;
+    end else if (access_issue) begin
+      next_op = access_pending_clear ? OP_CLEAR : OP_READ;
+    end
+  end
+
   // Route each operation to its lane
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       next_valid[lane] = 1'b0;
-      next_op[lane] = OP_INCREMENT;
       next_address[lane] = sweep_address;
       if (sweep_issue) begin
         next_valid[lane] = 1'b1;
-        next_op[lane] = OP_CLEAR;
       end else if (access_issue) begin
         next_valid[lane] = access_pending_address[9:7] == 3'(lane);
-        next_op[lane] = access_pending_clear ? OP_CLEAR : OP_READ;
         next_address[lane] = access_pending_address[6:0];
       end else begin
         for (int codeword = 0; codeword < 3; codeword++) begin
@@ -198,7 +205,7 @@ module error_mapper
       end else begin
         base[lane] = read_data[lane];
       end
-      result[lane] = modify_op[lane] == OP_CLEAR ? 64'd0 : base[lane] + 64'd1;
+      result[lane] = modify_op == OP_CLEAR ? 64'd0 : base[lane] + 64'd1;
     end
   end
 
@@ -209,7 +216,7 @@ module error_mapper
       last_valid <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        write_valid[lane] <= modify_valid[lane] && modify_op[lane] != OP_READ;
+        write_valid[lane] <= modify_valid[lane] && modify_op != OP_READ;
       end
       last_valid <= write_valid;
     end
@@ -241,7 +248,7 @@ module error_mapper
   for (genvar lane = 0; lane < LANES; lane++) begin : map_lane
     map_ram u_map (
       .clk           (clk_log),
-      .read_enable   (issue_valid[lane] && issue_op[lane] != OP_CLEAR),
+      .read_enable   (issue_valid[lane] && issue_op != OP_CLEAR),
       .read_address  (issue_address[lane]),
       .read_data     (read_data[lane]),
       .write_enable  (write_valid[lane]),

@@ -73,12 +73,15 @@ netlist's 17,186 um2 of cells and 13,951 um2 of macros. The derivation is in the
 section, and `make check-floorplan` fails on any other die. From there on an RTL change needs a
 reason from a report, a review finding or a failing test, given in its commit.
 
-Three RTL changes followed. The reset sequencer flushes the datapath again when it starts in its
+Four RTL changes followed. The reset sequencer flushes the datapath again when it starts in its
 stopped state (design review row 28, from gate simulation). The divided clocks come from clock
 gates on clk_lane, with the enables decoded from a count that the stop clears to 2 (rows 29 to 39,
 from the clock report of R2 and a review of the change). The precode controls cross from clk_log
 into an ordinary clk_lane register before the phy_ctl port registers (row 40, from the clock report
 of the trial trees).
+The error mapper holds one operation register per stage instead of a copy for each lane, which
+synthesis had merged into one and the rtl check could not always pair (from that check on R3 and
+R4). The netlist already had that structure; no layout has been built from this RTL yet.
 
 ### Open items
 
