@@ -21,12 +21,11 @@ set_case_analysis 0 $scan_ports
 # Size up the drivers of constant outputs
 # repair_design leaves a net that it finds constant, so the tied-off capture outputs kept BUFx2
 # drivers with up to 535 ps of slew at SS into their port load (run R4).
-foreach port [get_ports -filter "direction == output"] {
-  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == output"] {
-    set cell [get_cells -of_objects $pin]
+foreach cell [get_fanin -to [all_outputs] -flat -only_cells -levels 1] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
     if {[get_property $pin slew_max] > 256.0 && [string match BUF* [get_property $cell ref_name]]} {
       replace_cell [get_full_name $cell] BUFx6f_ASAP7_75t_SL
-      puts "report: [get_full_name $cell] driving [get_full_name $port] sized up"
+      puts "report: output driver [get_full_name $cell] sized up"
     }
   }
 }
