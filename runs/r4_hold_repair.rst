@@ -181,3 +181,34 @@ put in the chain.
    * - Cells
      - 132,022
      - 140,966
+
+Trial of the revised ECO
+------------------------
+
+The revised ECO scripts (commit 921b8c8) were run on R4's routed database in a folder of their
+own, at 6 threads. The first try stopped in the slow-corner session on STA-0100 (get_nets does not
+take a port), which commit 921b8c8 fixes. The sessions then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before
+     - After
+     - Cells added
+     - Wires removed
+   * - Slew and setup, SS (22 output drivers sized up)
+     - -3.7 ps, 35 slew violations
+     - +8.6 ps, 17 slew violations
+     - 43
+     - 313
+   * - Hold, func, FF, 10 ps margin
+     - -29.3 ps, 635 endpoints under the margin
+     - +10.0 ps
+     - 617
+     - 2,716
+   * - Hold, shift, SS and FF, 10 ps margin
+     - -24.3 ps, 524 endpoints under the margin
+     - +10.0 ps
+     - 411
+     - 1,449
