@@ -138,7 +138,7 @@ left on the routed and extracted database and routes only the nets that it chang
 netlist, SPEF and the SDC of both modes in `build/fec_analyzer/views/`), then runs the clock,
 crossing and cell reports, the scan shift simulation on the final netlist, `signoff run` and the
 four-state reset check. `make signoff SIGNOFF_FLAGS=--record` also records the run in
-`runs/signoff.csv`. From an empty build folder it takes about six hours on 8 threads, most of it
+`runs/signoff.csv`. From an empty build folder it takes about seven hours on 8 threads, most of it
 in detailed routing (106.5 minutes in run R4), the routed ECO (138 minutes in R4, whose route ran
 all 64 passes on violations that it could not clear) and the sign-off run (65 minutes in R4).
 
