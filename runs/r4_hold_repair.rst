@@ -212,3 +212,9 @@ take a port), which commit 921b8c8 fixes. The sessions then read:
      - +10.0 ps
      - 411
      - 1,449
+
+The trial's detailed route had 5,560 of 144,062 nets to route and ended its first pass with 28,696
+violations (R4's own ECO route: 534 nets, 5,489). It was stopped there at the end of the session,
+so the trial gives no routed result. With the 10 ps margin the hold sessions touch about ten times
+as many nets, and the route of the ECO grows with them; whether that margin belongs in the ECO or in
+the repair on the global routes is open.
