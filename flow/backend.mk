@@ -15,15 +15,17 @@ cts: stitch
 	    CORNERS=FF openroad -exit -no_init flow/hold_repair.tcl"
 
 # Route globally and repair on the global routes
-# Slew and setup are repaired at SS, then hold at FF in func mode and in shift mode, each in a
-# session of its own, and each repair routes only its changed nets again.
+# Slew and setup are repaired at SS, then hold at FF in func mode and at SS and FF in shift mode,
+# each in a session of its own, and each repair routes only its changed nets again.
 global-route: cts
 	@$(STAGE) global-route --build $(BUILD) --settings $(SETTINGS) \
-	  --inputs $(BUILD)/cts.odb flow/global_route.tcl flow/global_route_hold.tcl $(CORNER_SETUP) \
-	    constraints/func.sdc constraints/shift.sdc \
-	  --outputs $(BUILD)/global_route_setup.odb $(BUILD)/global_route_hold.odb $(BUILD)/global_route.odb \
+	  --inputs $(BUILD)/cts.odb flow/global_route.tcl flow/global_route_hold.tcl flow/clock_sinks.tcl \
+	    $(CORNER_SETUP) constraints/func.sdc constraints/shift.sdc \
+	  --outputs $(BUILD)/global_route_setup.odb $(BUILD)/global_route_hold.odb \
+	    $(BUILD)/global_route_shift_ss.odb $(BUILD)/global_route.odb \
 	  -- "CORNERS=SS openroad -exit -no_init flow/global_route.tcl && \
 	    MODE=func CORNERS=FF openroad -exit -no_init flow/global_route_hold.tcl && \
+	    MODE=shift CORNERS=SS openroad -exit -no_init flow/global_route_hold.tcl && \
 	    MODE=shift CORNERS=FF openroad -exit -no_init flow/global_route_hold.tcl"
 
 route: global-route
@@ -38,12 +40,14 @@ route: global-route
 eco: route
 	@$(STAGE) eco --build $(BUILD) --settings $(SETTINGS) \
 	  --inputs $(BUILD)/route.odb flow/eco.tcl flow/eco_setup.tcl flow/eco_hold.tcl flow/eco_shift.tcl \
-	    flow/eco_route.tcl $(CORNER_SETUP) constraints/func.sdc constraints/func_scan.sdc \
-	    constraints/shift.sdc \
-	  --outputs $(BUILD)/eco_setup.odb $(BUILD)/eco_hold.odb $(BUILD)/eco_shift.odb $(BUILD)/eco.odb \
+	    flow/eco_route.tcl flow/clock_sinks.tcl $(CORNER_SETUP) constraints/func.sdc \
+	    constraints/func_scan.sdc constraints/shift.sdc \
+	  --outputs $(BUILD)/eco_setup.odb $(BUILD)/eco_hold.odb $(BUILD)/eco_shift_ss.odb \
+	    $(BUILD)/eco_shift.odb $(BUILD)/eco.odb \
 	  -- "CORNERS=SS openroad -exit -no_init flow/eco_setup.tcl && \
 	    CORNERS=FF openroad -exit -no_init flow/eco_hold.tcl && \
-	    CORNERS='SS FF' openroad -exit -no_init flow/eco_shift.tcl && \
+	    CORNERS=SS openroad -exit -no_init flow/eco_shift.tcl && \
+	    CORNERS=FF openroad -exit -no_init flow/eco_shift.tcl && \
 	    openroad -exit -no_init flow/eco_route.tcl"
 
 final: eco

@@ -26,8 +26,11 @@ foreach net [$block getNets] {
 puts "report: $unrouted of $total nets to route, [dict size $kept] keep their wires"
 
 # Route the changed nets
+# The passes stop at 30. In run R4 the router held 8 violations on one net from its 9th pass to
+# its 64th, 138 minutes in all; whatever is left after 30 passes stands in the report below and
+# in sign-off's routing check.
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
-detailed_route -output_drc $build/reports/eco_route_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/eco_route_drc.rpt -verbose 1 -droute_end_iter 30
 
 # Count the kept nets whose wires the router changed
 # Shapes are counted, because the router writes its rule marks into the wires of the clock nets

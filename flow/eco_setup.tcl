@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/eco.tcl
+source $::env(FLOW_DIR)/clock_sinks.tcl
 # Read the scan outputs' func-mode budget too
 # The earlier stages leave those ports free, and sign-off reads them with the func mode.
 eco_open $build/route.odb {constraints/func.sdc constraints/func_scan.sdc}
@@ -35,43 +36,13 @@ repair_timing -setup -setup_margin 0 -repair_tns 50 -skip_pin_swap
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
-# Buffer slow clock sinks
-# Sign-off holds clock-pin slew to 60 ps at the typical corner, where the extracted sinks read
-# 86 to 94% of their SS slew. Sinks over 62 ps here at SS are the macro clock pins that were
-# joined to a leaf after the tree and sinks far from their leaf driver. Each macro pin gets a
-# buffer of its own beside it, and the other slow sinks of a net share one at their centre.
-set clock_slew_limit 62.0
-set slow_sinks [dict create]
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > $clock_slew_limit} {
-    set iterm [sta::sta_to_db_pin $pin]
-    set key [get_full_name [get_nets -of_objects $pin]]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set key "$key [[$iterm getInst] getName]"
-    }
-    dict lappend slow_sinks $key $pin
-  }
-}
-set dbu [$block getDbUnitsPerMicron]
-dict for {key pins} $slow_sinks {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
-  }
-  set sink [sta::sta_to_db_pin [lindex $pins 0]]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets -of_objects [lindex $pins 0]] \
-    -load_pins $pins -location [list $x $y] -buffer_name clock_sink_buffer -net_name clock_sink_net
-  # Drop the split net's double spacing, which the ECO route could not fit between the kept
-  # wires and the power straps in run R4 (seven violations, one LVS short).
-  foreach iterm [[$sink getNet] getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      [[[$iterm getInst] findITerm A] getNet] setNonDefaultRule NULL
-    }
-  }
-  puts "report: clock sink buffer for [llength $pins] pins on [lindex $key 0]"
+# Buffer the clock sinks that are still slow
+# The global-route stage buffers the slow sinks that its routes show (flow/clock_sinks.tcl); this
+# catches those that only the routed wires make slow. The split net's double spacing is dropped,
+# because the ECO route could not fit it between the kept wires and the power straps in run R4
+# (seven violations, one LVS short).
+foreach net [buffer_slow_clock_sinks $block 62.0] {
+  $net setNonDefaultRule NULL
 }
 
 # Legalize and reroute globally

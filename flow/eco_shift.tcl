@@ -1,13 +1,17 @@
-# Shift-mode hold ECO at the slow and fast corners
+# Shift-mode hold ECO at one corner
 # test_clk reaches the four trees through their root muxes, so paths between trees see the
-# trees' whole spread in insertion delay. Shift mode defines no generated clock, so both corners
-# load in one session: in run R4, repaired at FF alone, two clk_log to pclk paths missed hold by
-# up to 9.5 ps at SS, where the test_clk delay into the pclk tree is longest.
+# trees' whole spread in insertion delay, and the delay chain into the pclk tree grows most at
+# SS: in run R4, repaired at FF alone, two clk_log to pclk paths missed hold by up to 9.5 ps at SS.
+# The session runs at SS and then at FF, one corner loaded in each: with both loaded, the trial
+# on run R4's routes read -50.9 ps at a replay-log macro input at SS, where sign-off, one corner
+# at a time, found no miss there.
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/eco.tcl
-eco_open $build/eco_hold.odb constraints/shift.sdc
+set corner [lindex $corners 0]
+set database [dict get {SS eco_hold FF eco_shift_ss} $corner]
+eco_open $build/$database.odb constraints/shift.sdc
 set block [ord::get_db_block]
 set snapshot [eco_snapshot $block]
 
@@ -19,11 +23,11 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 
 # Repair hold
 eco_guard_phy_ctl test_clk
-repair_timing -hold -hold_margin 10 -max_buffer_percent 2
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # Legalize and reroute globally
 eco_legalize $block $snapshot
 eco_report shift_eco hold
-write_db $build/eco_shift.odb
+write_db $build/[dict get {SS eco_shift_ss FF eco_shift} $corner].odb

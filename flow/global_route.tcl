@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/clock_sinks.tcl
 read_db $build/cts.odb
 set block [ord::get_db_block]
 
@@ -53,6 +54,15 @@ global_route -start_incremental
 unset_case_analysis $scan_ports
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 $scan_ports
+
+# Buffer slow clock sinks
+# In run R4 the routed ECO buffered two sinks of clknet_leaf_2_u_capture_port.first_clk far from
+# their leaf; the routed buffer added 54.5 ps that the ECO's placement estimate had not shown, and
+# four registers behind it missed hold by up to 7.6 ps at sign-off. Buffered here, the sinks get
+# their hold repair at FF on the global routes and their wires from the full detailed route. The
+# limit is below the ECO's 62 ps, because routed wires read slower than global routes (run R3:
+# 919 pins over the limit on the extracted layout where the global routes showed 24).
+buffer_slow_clock_sinks $block 55.0
 
 # Repair setup
 repair_timing -setup -setup_margin 0 -repair_tns 100

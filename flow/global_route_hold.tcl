@@ -1,11 +1,17 @@
-# Fast-corner hold repair on the global routes
-# MODE selects func or shift. The fast corner is loaded alone, because with both loaded a divided
-# clock takes the slow latency up to its divider and shows false hold misses.
+# Hold repair on the global routes at one corner
+# MODE selects func or shift, and CORNERS the one corner that is loaded: with both loaded a
+# divided clock takes the slow latency up to its divider and shows false hold misses. func is
+# repaired at FF; shift at SS and then at FF, because test_clk reaches the pclk tree through the
+# delay chain of the tree stage, whose delay grows most at SS (two shift-mode paths into pclk
+# registers missed hold by up to 9.5 ps at SS in run R4, repaired at FF alone).
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
 set mode $::env(MODE)
-set database [dict get {func global_route_setup shift global_route_hold} $mode]
+set corner [lindex $corners 0]
+set step "$mode $corner"
+set database [dict get {"func FF" global_route_setup "shift SS" global_route_hold \
+  "shift FF" global_route_shift_ss} $step]
 read_db $build/$database.odb
 set block [ord::get_db_block]
 
@@ -52,11 +58,11 @@ foreach inst [$block getInsts] {
 }
 
 # Leave the phy_ctl outputs no setup room at this corner
-# The west port leaves these paths about 320 ps at SS, which this corner does not see. In run R3
+# The west port leaves these paths about 320 ps at SS, which an FF session does not see. In run R3
 # hold buffers for a scan input that shares the first nets of such a path took
 # phy_ctl_precode[1] from -0.9 to -126.8 ps at SS. With an output delay that leaves no setup slack
-# here, the repair buffers only the other loads of a shared net. Only the setup checks change,
-# and the session reports hold alone.
+# here, the repair buffers only the other loads of a shared net; the SS session keeps the same
+# guard. Only the setup checks change, and the session reports hold alone.
 set phy_ctl [get_ports {phy_ctl_slip[*] phy_ctl_precode[*]}]
 set launch_clock [expr {$mode eq "func" ? "clk_lane" : "test_clk"}]
 set_output_delay -clock $launch_clock -max [get_property [get_clocks $launch_clock] period] $phy_ctl
@@ -99,8 +105,8 @@ report_tns -min -digits 1
 foreach clock [all_clocks] {
   set hold [find_timing_paths -path_group [get_name $clock] -path_delay min]
   if {[llength $hold]} {
-    puts [format "report: %s %s hold %.1f ps at FF" $mode [get_name $clock] \
-      [sta::time_sta_ui [[lindex $hold 0] slack]]]
+    puts [format "report: %s %s hold %.1f ps at %s" $mode [get_name $clock] \
+      [sta::time_sta_ui [[lindex $hold 0] slack]] $corner]
   }
 }
 
@@ -136,12 +142,14 @@ foreach inst [$block getInsts] {
   dict incr by_target $target
   dict incr by_block $group
 }
-puts "report: $mode hold repair at FF added $added cells"
+puts "report: $mode hold repair at $corner added $added cells"
 foreach target [lsort [dict keys $by_target]] {
   puts "report: $mode hold cells to $target: [dict get $by_target $target]"
 }
 set blocks [lsort -stride 2 -index 1 -integer -decreasing $by_block]
 puts "report: $mode hold cells by block: [join [lmap {name count} $blocks {list $name $count}] {, }]"
-report_checks -path_delay min -group_path_count 5 -format full > $build/reports/global_route_${mode}_hold.txt
+report_checks -path_delay min -group_path_count 5 -format full \
+  > $build/reports/global_route_${mode}_${corner}_hold.txt
 
-write_db $build/[dict get {func global_route_hold shift global_route} $mode].odb
+write_db $build/[dict get {"func FF" global_route_hold "shift SS" global_route_shift_ss \
+  "shift FF" global_route} $step].odb
