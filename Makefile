@@ -91,14 +91,21 @@ placed-picture: place
 include flow/backend.mk
 
 # Rebuild to GDS and run the sign-off command and the project's own checks
-# Every check runs, and the target fails at the end if any one failed. SIGNOFF_FLAGS=--record
-# records the run in runs/signoff.csv.
+# Every check runs, and the target fails at the end if any one failed. The own checks run beside
+# the sign-off command, each into its log under $(BUILD)/logs, which is printed when it ends.
+# SIGNOFF_FLAGS=--record records the run in runs/signoff.csv.
+OWN_CHECKS := clock-report crossing-report cell-report scan-sim-final
 signoff: gds views
-	@failed=""; \
-	for check in clock-report crossing-report cell-report scan-sim-final; do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
+	@rm -f $(BUILD)/logs/own_failed; \
+	( for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check > $(BUILD)/logs/own_$$check.log 2>&1 \
+	      || echo $$check >> $(BUILD)/logs/own_failed; \
+	  done ) & own=$$!; \
+	failed=""; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	wait $$own || failed="$$failed own-checks"; \
+	for check in $(OWN_CHECKS); do cat $(BUILD)/logs/own_$$check.log; done; \
+	if [ -f $(BUILD)/logs/own_failed ]; then failed="$$failed $$(cat $(BUILD)/logs/own_failed | tr '\n' ' ')"; fi; \
 	scripts/reset_xcheck.sh || failed="$$failed reset-xcheck"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
