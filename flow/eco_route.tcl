@@ -4,6 +4,47 @@ source $::env(FLOW_DIR)/settings.tcl
 read_db $build/eco_shift.odb
 set block [ord::get_db_block]
 
+# Take the wires off around pins that the router found blocked
+# An ECO route can stop with DRT-1231 on a pin that has no access point among the new cells and
+# the kept wires (run R5, u_capture_port.first_data[679] SE, 11 minutes in). scripts/eco_route.sh
+# then routes again with those pins in ECO_BLOCKED_PINS: every net of the pin's cell and every
+# net with M1 or M2 wires over it loses its wires and keeps its guides.
+if {[info exists ::env(ECO_BLOCKED_PINS)]} {
+  source $::env(FLOW_DIR)/eco.tcl
+  set boxes {}
+  set unwire [dict create]
+  foreach pin [lsearch -all -inline -not [split $::env(ECO_BLOCKED_PINS) " "] {}] {
+    set name [string range $pin 0 [string last / $pin]-1]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "blocked pin $pin: no cell $name"
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set unwire [$net getName] 1
+      }
+    }
+  }
+  foreach name [eco_crossing_nets $block $boxes] {
+    dict set unwire $name 1
+  }
+  set count 0
+  foreach name [dict keys $unwire] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "report: [llength $boxes] blocked pins, wires taken off $count nets around them"
+}
+
 # Take the guides off the nets that kept their wires
 # The detailed router routes every net that has guides, wires or not, and the guides of the
 # global route stay on every net. Only the nets whose wires the ECO removed keep them.
