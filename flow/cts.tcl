@@ -285,6 +285,76 @@ proc nearest_leaf {root x y} {
   return [list $best [expr {double($best_distance) / $::dbu}]]
 }
 
+# Find the driver of a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Join far registers to a nearer leaf
+# Sink clustering can put a few registers in a cluster far from the rest, and the leaf buffer
+# then sits between them on a long wire. In run R4 two capture-port registers hung 60 um from
+# their first_clk leaf, and the routed ECO split that net with a clock sink buffer behind which
+# clk_flit reached 470.9 ps. A register further than the cluster diameter from its leaf buffer
+# moves to the leaf of the same tree whose buffer is nearest, if that one is within the diameter.
+set tree_roots [lmap name {u_lane_mux.u_and_or u_flit_gate.u_icg u_log_gate.u_icg u_pclk_mux.u_and_or} \
+  {root_net $name}]
+foreach gate $inner_gates {
+  lappend tree_roots [[$gate findITerm GCLK] getNet]
+}
+set joined 0
+foreach root $tree_roots {
+  set leaves [leaf_nets $root]
+  set far_pins {}
+  foreach net $leaves {
+    lassign [[net_driver $net] getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm getIoType] ne "INPUT" || ![$master isSequential] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+      if {$distance > $cts_cluster_diameter} {
+        lappend far_pins [list $iterm $net $distance]
+      }
+    }
+  }
+  foreach entry $far_pins {
+    lassign $entry iterm net distance
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance 0.0
+    foreach leaf $leaves {
+      if {$leaf eq $net} {
+        continue
+      }
+      lassign [[net_driver $leaf] getLocation] driver_x driver_y
+      set leaf_distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+      if {$best eq "" || $leaf_distance < $best_distance} {
+        set best $leaf
+        set best_distance $leaf_distance
+      }
+    }
+    set name [[$iterm getInst] getName]
+    if {$best eq "" || $best_distance > $cts_cluster_diameter} {
+      puts [format "report: %s stays on %s, %.1f um from its buffer, no leaf within %.0f um" \
+        $name [$net getName] $distance $cts_cluster_diameter]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr joined
+    puts [format "report: %s from %s (%.1f um) to %s (%.1f um)" $name [$net getName] $distance \
+      [$best getName] $best_distance]
+  }
+}
+puts "report: $joined far registers joined to a nearer leaf"
+
 # Give each macro a leaf of its own
 # A macro's clock pins join the nearest register leaf of its clock first. A buffer beside the
 # macro then drives them, and it moves up to the net that drives that leaf, so that the macro
@@ -652,6 +722,302 @@ dict for {net_name iterms} $slow_pins {
     -location [list $x $y] -buffer_name clock_slew_buffer -net_name clock_slew_net
 }
 puts "report: [dict size $slow_pins] nets with slow clock pins buffered"
+
+# Find the tree net that best drives a new branch near a point
+# Every buffer output below the root that drives no register is a candidate, except the net
+# that drives the branch now and the nets below it. A branch longer than the buffer distance is
+# repeated, and such a branch cost about 0.45 ps a micron in the trial trees of run C5, a
+# shorter one about 0.3 ps a micron.
+proc subtree_nets {net} {
+  set nets [list $net]
+  foreach iterm [buffer_loads $net] {
+    set output [[[$iterm getInst] findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend nets {*}[subtree_nets $output]
+    }
+  }
+  return $nets
+}
+
+proc register_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm getIoType] eq "INPUT" && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+proc branch_source {root goal x y skip} {
+  set best ""
+  set best_cost 0.0
+  set frontier [list $root]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [buffer_loads $net] {
+        set inst [$iterm getInst]
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || $output in $skip} {
+          continue
+        }
+        lappend next $output
+        set leaf 0
+        foreach load [$output getITerms] {
+          set master [[$load getInst] getMaster]
+          if {[$load getIoType] eq "INPUT" && [$master isSequential] && ![string match ICG* [$master getName]]} {
+            set leaf 1
+            break
+          }
+        }
+        if {$leaf} {
+          continue
+        }
+        lassign [$inst getLocation] driver_x driver_y
+        set distance [expr {abs(double($driver_x) / $::dbu - $x) + abs(double($driver_y) / $::dbu - $y)}]
+        set rate [expr {$distance > $::cts_buffer_distance ? 0.45 : 0.3}]
+        set arrival [get_property [get_pins "[$inst getName]/Y"] arrival_max_rise]
+        set cost [expr {abs($arrival + $rate * $distance - $goal) + 0.1 * $distance}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best [list $output $arrival $distance]
+          set best_cost $cost
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $best
+}
+
+# Remove buffers left without loads
+proc drop_unloaded {net} {
+  while {[llength [$net getITerms]] == 1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return
+    }
+    set above [[$driver findITerm A] getNet]
+    puts "report: [$driver getName] removed, its loads moved"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+# Move a tree buffer to a new source net
+# The buffer's input moves to the net that branch_source finds for an arrival branch_early_ps
+# before the goal, and a long branch is repeated. BUFx4 delay buffers then go in ahead of the
+# buffer, one at a time, until the mean of the given sinks is within half a delay buffer of the
+# target, because the branch estimate was off by up to 25 ps either way in the trial trees of
+# run C5. A BUFx4 in SLVT adds about 21 ps there, and a BUFx2 in RVT about 30 ps, too coarse.
+set branch_early_ps 20.0
+proc hang_branch {buffer root goal pins target label} {
+  global block dbu
+  lassign [$buffer getLocation] x y
+  set input [$buffer findITerm A]
+  set old_net [$input getNet]
+  lassign [branch_source $root [expr {$goal - $::branch_early_ps}] [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}] [list $old_net {*}[subtree_nets [[$buffer findITerm Y] getNet]]]] \
+    net arrival distance
+  if {$old_net ne "NULL"} {
+    $input disconnect
+    drop_unloaded $old_net
+  }
+  $input connect $net
+
+  # Estimate the moved net before any buffer goes in, because insert_buffer on a net that odb
+  # has changed since the last estimate leaves the parasitics inconsistent (EST-0104)
+  estimate_parasitics -placement
+  set repeaters 0
+  if {$distance > $::cts_buffer_distance} {
+    repeat_to $input $label
+    set repeaters [expr {int($distance / $::cts_buffer_distance)}]
+    estimate_parasitics -placement
+  }
+  set added 0
+  set step 22.0
+  set now [mean_arrival $pins]
+  set first $now
+  while {$target - $now > $step / 2 && $added < 8} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [[$input getNet] getName] \
+      -load_pins [list "[$buffer getName]/A"] \
+      -location [list [expr {double($x) / $dbu - 1.0 - 0.5 * $added}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${label}_delay -net_name ${label}_delay_net
+    incr added
+    estimate_parasitics -placement
+    set previous $now
+    set now [mean_arrival $pins]
+    set step [expr {$now - $previous}]
+  }
+  puts [format "report: %s on %s (%.1f ps, %.1f um away, %d repeaters): sinks %.1f ps, %d delay buffers, now %.1f ps for %.1f ps" \
+    [$buffer getName] [$net getName] $arrival $distance $repeaters $first $added $now $target]
+}
+
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+# Measure the next two steps without the OCV derates
+# Their limits are the specification's insertion and skew targets, which the clock report
+# measures without derates. The constraints are read again afterwards.
+unset_timing_derate
+
+# Pull in the late clk_lane leaves
+# Leaves at the far end of a long branch come late, and the slow-pin buffers above add a stage
+# to some of them (the lane and align status registers at the east edge reached 354.7 ps, over
+# the specification's 350 ps). Leaves whose latest sink is within lane_late_margin of 350 ps
+# share a new branch buffer with the late leaves near them, and the branch moves to the
+# clk_lane net that brings their latest sink to twice the margin below 350 ps, which leaves room
+# for routing. A single late leaf moves by itself.
+set lane_late_margin 10.0
+set lane_late_target [expr {350.0 - 2 * $lane_late_margin}]
+estimate_parasitics -placement
+set late_leaves {}
+set branches 0
+foreach leaf [leaf_nets $lane_root] {
+  if {[latest_arrival [register_pins $leaf]] > 350.0 - $lane_late_margin} {
+    lappend late_leaves $leaf
+  }
+}
+while {[llength $late_leaves]} {
+  lassign [[net_driver [lindex $late_leaves 0]] getLocation] first_x first_y
+  set group {}
+  set rest {}
+  foreach leaf $late_leaves {
+    lassign [[net_driver $leaf] getLocation] x y
+    if {abs($x - $first_x) + abs($y - $first_y) <= 2 * $cts_cluster_diameter * $dbu} {
+      lappend group $leaf
+    } else {
+      lappend rest $leaf
+    }
+  }
+  set late_leaves $rest
+  set pins {}
+  foreach leaf $group {
+    lappend pins {*}[register_pins $leaf]
+  }
+  set latest [latest_arrival $pins]
+  set mean [mean_arrival $pins]
+  set target [expr {$lane_late_target - ($latest - $mean)}]
+  set buffer [net_driver [lindex $group 0]]
+  set goal [expr {[get_property [get_pins "[$buffer getName]/A"] arrival_max_rise] - ($mean - $target)}]
+  if {[llength $group] > 1} {
+    set x 0.0
+    set y 0.0
+    set leaf_stage 0.0
+    foreach leaf $group {
+      set leaf_buffer [net_driver $leaf]
+      lassign [$leaf_buffer getLocation] leaf_x leaf_y
+      set x [expr {$x + double($leaf_x) / [llength $group]}]
+      set y [expr {$y + double($leaf_y) / [llength $group]}]
+      set leaf_stage [expr {$leaf_stage + ([mean_arrival [register_pins $leaf]] \
+        - [get_property [get_pins "[$leaf_buffer getName]/A"] arrival_max_rise]) / [llength $group]}]
+    }
+    incr branches
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] lane_late_branch$branches]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    set branch_net [odb::dbNet_create $block lane_late_branch_net$branches]
+    $branch_net setSigType CLOCK
+    [$buffer findITerm Y] connect $branch_net
+    foreach leaf $group {
+      set leaf_input [[net_driver $leaf] findITerm A]
+      set old_net [$leaf_input getNet]
+      $leaf_input disconnect
+      drop_unloaded $old_net
+      $leaf_input connect $branch_net
+    }
+    estimate_parasitics -placement
+    # A BUFx24 that drives a few leaf buffers nearby takes about 25 ps.
+    set goal [expr {$target - $leaf_stage - 25.0}]
+  }
+  puts "report: late clk_lane leaves [lmap leaf $group {$leaf getName}], latest sink [format %.1f $latest] ps"
+  hang_branch $buffer $lane_root $goal $pins $target lane_late
+}
+
+# Clock the launch registers of crossings into clk_lane within the window
+# The capture leaves of a crossing must come within crossing_window of its launch leaves, and
+# each domain's sinks within crossing_window of each other. A divided-clock register that
+# launches into clk_lane within crossing_margin of the edge of that window, or outside it, gets
+# a leaf buffer of its own aimed at the middle of the window, shared with the registers of its
+# old leaf that move too. In run R4 the relock register of lane 0 hung 111 um from its clk_log
+# leaf, and two precode registers sat on a late clk_log leaf, which put the clk_log launch up to
+# 107 ps after the clk_lane capture.
+set crossing_window 80.0
+set crossing_margin 10.0
+set crossing_leaf_ps 20.0
+foreach {clock gate} {clk_flit u_flit_gate.u_icg clk_log u_log_gate.u_icg} {
+  estimate_parasitics -placement
+  set domain [lmap pin [clock_sinks $clock] {get_property $pin arrival_max_rise}]
+  set domain_max [tcl::mathfunc::max {*}$domain]
+  set domain_min [tcl::mathfunc::min {*}$domain]
+  set captures [dict create]
+  foreach path_end [find_timing_paths -from [get_clocks $clock] -to [get_clocks clk_lane] \
+      -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    dict lappend captures [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]] \
+      [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
+  }
+
+  # Read the arrivals only after the paths, because a query can free them
+  set groups [dict create]
+  dict for {launch ends} $captures {
+    set launch_pin [get_pins -quiet $launch/CLK]
+    if {![llength $launch_pin]} {
+      continue
+    }
+    set capture_arrivals {}
+    foreach end $ends {
+      set capture_pin [get_pins -quiet $end/CLK]
+      if {[llength $capture_pin]} {
+        lappend capture_arrivals [get_property $capture_pin arrival_max_rise]
+      }
+    }
+    if {![llength $capture_arrivals]} {
+      continue
+    }
+    set arrival [get_property $launch_pin arrival_max_rise]
+    set low [expr {max([tcl::mathfunc::max {*}$capture_arrivals], $domain_max) - $crossing_window}]
+    set high [expr {min([tcl::mathfunc::min {*}$capture_arrivals], $domain_min) + $crossing_window}]
+    if {$arrival >= $low + $crossing_margin && $arrival <= $high - $crossing_margin} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $launch_pin]
+    dict lappend groups [[$iterm getNet] getName] [list $iterm [expr {($low + $high) / 2}] $arrival $low $high]
+  }
+  dict for {leaf_name entries} $groups {
+    set x 0.0
+    set y 0.0
+    set target 0.0
+    foreach entry $entries {
+      lassign $entry iterm goal
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      set x [expr {$x + double($pin_x) / $dbu / [llength $entries]}]
+      set y [expr {$y + double($pin_y) / $dbu / [llength $entries]}]
+      set target [expr {$target + $goal / [llength $entries]}]
+    }
+    set load_names [lmap entry $entries {string cat [[[lindex $entry 0] getInst] getName] /CLK}]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -net $leaf_name -load_pins $load_names \
+      -location [list [expr {$x + 1.0}] $y] -buffer_name crossing_clock_buffer -net_name crossing_clock_net
+    set buffer [net_driver [[lindex $entries 0 0] getNet]]
+    set pins [lmap name $load_names {get_pins $name}]
+    hang_branch $buffer [root_net $gate] [expr {$target - $crossing_leaf_ps}] $pins $target crossing_branch
+    foreach entry $entries {
+      lassign $entry iterm goal before low high
+      set name "[[$iterm getInst] getName]/CLK"
+      puts [format "report: %s launch into clk_lane %.1f ps, window %.1f to %.1f ps, now %.1f ps" \
+        $name $before $low $high [get_property [get_pins $name] arrival_max_rise]]
+    }
+  }
+}
+
+# Restore the derates
+read_checked_sdc constraints/func.sdc
 
 # Put the non-default rule on the clock nets
 # The rule doubles the spacing on M5 to M7 and keeps the width, because double-width wires on M5
