@@ -21,14 +21,37 @@ set_case_analysis 0 $scan_ports
 
 # Size up the drivers of constant outputs
 # repair_design leaves a net that it finds constant, so the tied-off capture outputs kept BUFx2
-# drivers with up to 535 ps of slew at SS into their port load (run R4).
+# drivers with up to 606 ps of slew at SS into their port load (runs R4 and R5). STA leaves a
+# buffer behind a tie cell out of the outputs' fanin and gives it no slew, so those buffers are
+# found in the database and sized up whatever their slew.
+set port_drivers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "OUTPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach source [[[$inst findITerm A] getNet] getITerms] {
+      if {[$source getIoType] eq "OUTPUT" && [string match TIE* [[[$source getInst] getMaster] getName]]} {
+        lappend port_drivers [$inst getName]
+      }
+    }
+  }
+}
 foreach cell [get_fanin -to [all_outputs] -flat -only_cells -levels 1] {
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
     if {[get_property $pin slew_max] > 256.0 && [string match BUF* [get_property $cell ref_name]]} {
-      replace_cell [get_full_name $cell] BUFx6f_ASAP7_75t_SL
-      puts "report: output driver [get_full_name $cell] sized up"
+      lappend port_drivers [get_full_name $cell]
     }
   }
+}
+foreach name [lsort -unique $port_drivers] {
+  replace_cell $name BUFx6f_ASAP7_75t_SL
+  puts "report: output driver $name sized up"
 }
 
 # Repair setup
