@@ -868,126 +868,135 @@ proc latest_arrival {pins} {
 # measures without derates. The constraints are read again afterwards.
 unset_timing_derate
 
-# Pull in the late clk_lane leaves
+# Pull in the late leaves
 # Leaves at the far end of a long branch come late, and the slow-pin buffers above add a stage
 # to some of them (the lane and align status registers at the east edge reached 354.7 ps, over
-# the specification's 350 ps). Leaves whose latest sink is within lane_late_margin of 350 ps
-# share a new branch buffer with the late leaves near them, and the branch moves to the
-# clk_lane net that brings their latest sink to twice the margin below 350 ps, which leaves room
-# for routing. A single late leaf moves by itself.
-set lane_late_margin 10.0
-set lane_late_target [expr {350.0 - 2 * $lane_late_margin}]
-estimate_parasitics -placement
-set late_leaves {}
+# the specification's 350 ps). Leaves whose latest sink is within late_margin of the clock's
+# insertion ceiling share a new branch buffer with the late leaves near them, and the branch
+# moves to the tree net that brings their latest sink to twice the margin below the ceiling. A
+# single late leaf moves by itself. The margin leaves room for routing, which made every
+# clock's sinks 14 to 18 ps later at global route than this estimate in run B6.
+set late_margin 20.0
 set branches 0
-foreach leaf [leaf_nets $lane_root] {
-  if {[latest_arrival [register_pins $leaf]] > 350.0 - $lane_late_margin} {
-    lappend late_leaves $leaf
-  }
-}
-while {[llength $late_leaves]} {
-  lassign [[net_driver [lindex $late_leaves 0]] getLocation] first_x first_y
-  set group {}
-  set rest {}
-  foreach leaf $late_leaves {
-    lassign [[net_driver $leaf] getLocation] x y
-    if {abs($x - $first_x) + abs($y - $first_y) <= 2 * $cts_cluster_diameter * $dbu} {
-      lappend group $leaf
-    } else {
-      lappend rest $leaf
+foreach {clock root ceiling} [list clk_lane $lane_root 350.0 clk_flit [root_net u_flit_gate.u_icg] 420.0 \
+    clk_log [root_net u_log_gate.u_icg] 420.0] {
+  estimate_parasitics -placement
+  set late_target [expr {$ceiling - 2 * $late_margin}]
+  set late_leaves {}
+  foreach leaf [leaf_nets $root] {
+    if {[latest_arrival [register_pins $leaf]] > $ceiling - $late_margin} {
+      lappend late_leaves $leaf
     }
   }
-  set late_leaves $rest
-  set pins {}
-  foreach leaf $group {
-    lappend pins {*}[register_pins $leaf]
-  }
-  set latest [latest_arrival $pins]
-  set mean [mean_arrival $pins]
-  set target [expr {$lane_late_target - ($latest - $mean)}]
-  set buffer [net_driver [lindex $group 0]]
-  set goal [expr {[get_property [get_pins "[$buffer getName]/A"] arrival_max_rise] - ($mean - $target)}]
-  if {[llength $group] > 1} {
-    set x 0.0
-    set y 0.0
-    set leaf_stage 0.0
+  while {[llength $late_leaves]} {
+    lassign [[net_driver [lindex $late_leaves 0]] getLocation] first_x first_y
+    set group {}
+    set rest {}
+    foreach leaf $late_leaves {
+      lassign [[net_driver $leaf] getLocation] x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= 2 * $cts_cluster_diameter * $dbu} {
+        lappend group $leaf
+      } else {
+        lappend rest $leaf
+      }
+    }
+    set late_leaves $rest
+    set pins {}
     foreach leaf $group {
-      set leaf_buffer [net_driver $leaf]
-      lassign [$leaf_buffer getLocation] leaf_x leaf_y
-      set x [expr {$x + double($leaf_x) / [llength $group]}]
-      set y [expr {$y + double($leaf_y) / [llength $group]}]
-      set leaf_stage [expr {$leaf_stage + ([mean_arrival [register_pins $leaf]] \
-        - [get_property [get_pins "[$leaf_buffer getName]/A"] arrival_max_rise]) / [llength $group]}]
+      lappend pins {*}[register_pins $leaf]
     }
-    incr branches
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] lane_late_branch$branches]
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-    set branch_net [odb::dbNet_create $block lane_late_branch_net$branches]
-    $branch_net setSigType CLOCK
-    [$buffer findITerm Y] connect $branch_net
-    foreach leaf $group {
-      set leaf_input [[net_driver $leaf] findITerm A]
-      set old_net [$leaf_input getNet]
-      $leaf_input disconnect
-      drop_unloaded $old_net
-      $leaf_input connect $branch_net
+    set latest [latest_arrival $pins]
+    set mean [mean_arrival $pins]
+    set target [expr {$late_target - ($latest - $mean)}]
+    set buffer [net_driver [lindex $group 0]]
+    set goal [expr {[get_property [get_pins "[$buffer getName]/A"] arrival_max_rise] - ($mean - $target)}]
+    if {[llength $group] > 1} {
+      set x 0.0
+      set y 0.0
+      set leaf_stage 0.0
+      foreach leaf $group {
+        set leaf_buffer [net_driver $leaf]
+        lassign [$leaf_buffer getLocation] leaf_x leaf_y
+        set x [expr {$x + double($leaf_x) / [llength $group]}]
+        set y [expr {$y + double($leaf_y) / [llength $group]}]
+        set leaf_stage [expr {$leaf_stage + ([mean_arrival [register_pins $leaf]] \
+          - [get_property [get_pins "[$leaf_buffer getName]/A"] arrival_max_rise]) / [llength $group]}]
+      }
+      incr branches
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] late_branch$branches]
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+      set branch_net [odb::dbNet_create $block late_branch_net$branches]
+      $branch_net setSigType CLOCK
+      [$buffer findITerm Y] connect $branch_net
+      foreach leaf $group {
+        set leaf_input [[net_driver $leaf] findITerm A]
+        set old_net [$leaf_input getNet]
+        $leaf_input disconnect
+        drop_unloaded $old_net
+        $leaf_input connect $branch_net
+      }
+      estimate_parasitics -placement
+      # A BUFx24 that drives a few leaf buffers nearby takes about 25 ps.
+      set goal [expr {$target - $leaf_stage - 25.0}]
     }
-    estimate_parasitics -placement
-    # A BUFx24 that drives a few leaf buffers nearby takes about 25 ps.
-    set goal [expr {$target - $leaf_stage - 25.0}]
+    puts "report: late $clock leaves [lmap leaf $group {$leaf getName}], latest sink [format %.1f $latest] ps"
+    hang_branch $buffer $root $goal $pins $target late_branch
   }
-  puts "report: late clk_lane leaves [lmap leaf $group {$leaf getName}], latest sink [format %.1f $latest] ps"
-  hang_branch $buffer $lane_root $goal $pins $target lane_late
 }
 
-# Clock the launch registers of crossings into clk_lane within the window
+# Clock the divided-clock registers of crossings with clk_lane within the window
 # The capture leaves of a crossing must come within crossing_window of its launch leaves, and
 # each domain's sinks within crossing_window of each other. A divided-clock register that
-# launches into clk_lane within crossing_margin of the edge of that window, or outside it, gets
-# a leaf buffer of its own aimed at the middle of the window, shared with the registers of its
-# old leaf that move too. In run R4 the relock register of lane 0 hung 111 um from its clk_log
-# leaf, and two precode registers sat on a late clk_log leaf, which put the clk_log launch up to
-# 107 ps after the clk_lane capture.
+# launches into clk_lane or captures from it within crossing_margin of the edge of that window,
+# or outside it, gets a leaf buffer of its own aimed at the middle of the window, shared with the
+# registers of its old leaf that move too. In run R4 the relock register of lane 0 hung 111 um
+# from its clk_log leaf, and two precode registers sat on a late clk_log leaf, which put the
+# clk_log launch up to 107 ps after the clk_lane capture. In the tree of run B6 the register bank's
+# clk_log captures of clk_lane status came up to 85.4 ps after their launch, and 92.5 ps at global
+# route, so clk_log's margin allows for the 11 ps that routing added. clk_flit keeps 10 ps,
+# because its own sinks spread over about 80 ps and with 20 ps most of the 1,030 capture_half
+# registers would move.
 set crossing_window 80.0
-set crossing_margin 10.0
 set crossing_leaf_ps 20.0
-foreach {clock gate} {clk_flit u_flit_gate.u_icg clk_log u_log_gate.u_icg} {
+foreach {clock gate crossing_margin} {clk_flit u_flit_gate.u_icg 10.0 clk_log u_log_gate.u_icg 20.0} {
   estimate_parasitics -placement
   set domain [lmap pin [clock_sinks $clock] {get_property $pin arrival_max_rise}]
   set domain_max [tcl::mathfunc::max {*}$domain]
   set domain_min [tcl::mathfunc::min {*}$domain]
-  set captures [dict create]
-  foreach path_end [find_timing_paths -from [get_clocks $clock] -to [get_clocks clk_lane] \
-      -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    dict lappend captures [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]] \
-      [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
+  set partners [dict create]
+  foreach {from to own other} [list $clock clk_lane startpoint endpoint clk_lane $clock endpoint startpoint] {
+    foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+        -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      dict lappend partners [get_full_name [get_cells -of_objects [get_property $path_end $own]]] \
+        [get_full_name [get_cells -of_objects [get_property $path_end $other]]]
+    }
   }
 
   # Read the arrivals only after the paths, because a query can free them
   set groups [dict create]
-  dict for {launch ends} $captures {
-    set launch_pin [get_pins -quiet $launch/CLK]
-    if {![llength $launch_pin]} {
+  dict for {register others} $partners {
+    set register_pin [get_pins -quiet $register/CLK]
+    if {![llength $register_pin]} {
       continue
     }
-    set capture_arrivals {}
-    foreach end $ends {
-      set capture_pin [get_pins -quiet $end/CLK]
-      if {[llength $capture_pin]} {
-        lappend capture_arrivals [get_property $capture_pin arrival_max_rise]
+    set partner_arrivals {}
+    foreach other [lsort -unique $others] {
+      set partner_pin [get_pins -quiet $other/CLK]
+      if {[llength $partner_pin]} {
+        lappend partner_arrivals [get_property $partner_pin arrival_max_rise]
       }
     }
-    if {![llength $capture_arrivals]} {
+    if {![llength $partner_arrivals]} {
       continue
     }
-    set arrival [get_property $launch_pin arrival_max_rise]
-    set low [expr {max([tcl::mathfunc::max {*}$capture_arrivals], $domain_max) - $crossing_window}]
-    set high [expr {min([tcl::mathfunc::min {*}$capture_arrivals], $domain_min) + $crossing_window}]
+    set arrival [get_property $register_pin arrival_max_rise]
+    set low [expr {max([tcl::mathfunc::max {*}$partner_arrivals], $domain_max) - $crossing_window}]
+    set high [expr {min([tcl::mathfunc::min {*}$partner_arrivals], $domain_min) + $crossing_window}]
     if {$arrival >= $low + $crossing_margin && $arrival <= $high - $crossing_margin} {
       continue
     }
-    set iterm [sta::sta_to_db_pin $launch_pin]
+    set iterm [sta::sta_to_db_pin $register_pin]
     dict lappend groups [[$iterm getNet] getName] [list $iterm [expr {($low + $high) / 2}] $arrival $low $high]
   }
   dict for {leaf_name entries} $groups {
@@ -1010,7 +1019,7 @@ foreach {clock gate} {clk_flit u_flit_gate.u_icg clk_log u_log_gate.u_icg} {
     foreach entry $entries {
       lassign $entry iterm goal before low high
       set name "[[$iterm getInst] getName]/CLK"
-      puts [format "report: %s launch into clk_lane %.1f ps, window %.1f to %.1f ps, now %.1f ps" \
+      puts [format "report: %s across with clk_lane %.1f ps, window %.1f to %.1f ps, now %.1f ps" \
         $name $before $low $high [get_property [get_pins $name] arrival_max_rise]]
     }
   }
