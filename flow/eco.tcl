@@ -45,6 +45,28 @@ proc eco_guard_phy_ctl {clock} {
     [get_ports {phy_ctl_slip[*] phy_ctl_precode[*]}]
 }
 
+# Raise the hold margin at the SRAM clock pins
+# The SRAMs need 50 ps of hold, so the hold repair leaves their data inputs at its margin, behind
+# new buffers whose nets it judges by placement estimates. In run R5 the shift-mode repair left
+# wd_in[114] of replay-log macro 5 at 6.7 ps with its new buffer's net estimated at 7.3 fF. Routed
+# at 4.9 fF, that net made the path 7.4 ps faster, and sign-off read -0.7 ps at FF in both modes.
+# A pin uncertainty replaces the clock's for both checks, so the setup value is set again at 3% of
+# the period.
+proc eco_guard_macro_hold {uncertainty} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock == 1"] {
+      set clock [lindex [get_property $pin clocks] 0]
+      if {$clock ne ""} {
+        set_clock_uncertainty -setup [expr {0.03 * [get_property $clock period]}] $pin
+        set_clock_uncertainty -hold $uncertainty $pin
+      }
+    }
+  }
+}
+
 # Record each cell's master, place and connections
 proc eco_snapshot {block} {
   set snapshot [dict create]

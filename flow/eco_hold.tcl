@@ -17,6 +17,7 @@ set snapshot [eco_snapshot $block]
 # 28,696 router violations after the first pass.
 # scan_en is left free, so that the scan paths into SI get buffers too.
 eco_guard_phy_ctl clk_lane
+eco_guard_macro_hold 15
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 set_case_analysis 0 [get_ports scan_en]

@@ -17,6 +17,41 @@ set scan_ports [get_ports {scan_en test_mode scan_in[*]}]
 unset_case_analysis $scan_ports
 repair_design
 puts "report: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations left at SS"
+
+# Buffer the loads that are still slow
+# repair_design finds these loads on the extracted wires but places its buffers by the Steiner
+# tree of the placement. In run R5 that tree showed 65 ps at the far loads of net19467, whose
+# routed wire (211 um over a 67 um spread, with 186 vias) gave them 412 ps at SS, so no buffer
+# went in and ten such loads failed sign-off. A buffer halfway between the driver and the slow
+# loads takes them over.
+set slow_loads [dict create]
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > 320.0} {
+    dict lappend slow_loads [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+dict for {name pins} $slow_loads {
+  set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+  if {[llength $driver] != 1 || \
+      [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 4.0 / $dbu / [llength $pins]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 4.0 / $dbu / [llength $pins]}]
+  }
+  set box [[sta::sta_to_db_pin $driver] getBBox]
+  set x [expr {$x + ([$box xMin] + [$box xMax]) / 4.0 / $dbu}]
+  set y [expr {$y + ([$box yMin] + [$box yMax]) / 4.0 / $dbu}]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [get_nets $name] -load_pins $pins \
+    -location [list $x $y] -buffer_name slow_load_buffer -net_name slow_load_net
+  puts "report: slow load buffer for [llength $pins] pins on $name"
+}
 set_case_analysis 0 $scan_ports
 
 # Size up the drivers of constant outputs

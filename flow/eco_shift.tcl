@@ -23,6 +23,7 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 
 # Repair hold
 eco_guard_phy_ctl test_clk
+eco_guard_macro_hold 15
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
