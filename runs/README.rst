@@ -170,3 +170,13 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - 4 router violations left by the ECO route; 2 M4.S.2 markers; LVS passes
      - 20,431 + 13,951 (138,858 cells)
      - r5_release.rst
+   * - B6
+     - ba6f4f2 (first tree 08f6c6d)
+     - clock trees and global-route stage on R5's placement, two trees, judged on global routes
+     - -6.2 (phy_ctl_precode[5], global route)
+     - not read
+     - -0.8 (FF, func, global route)
+     - 0
+     - not run
+     - not measured
+     - b6_trees.rst
