@@ -128,24 +128,6 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_buffers \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -delay_buffer_derate 0 -apply_ndr none
 
-# Scale the clock wire estimate to the global routes
-# Every step below aims leaves at a time on this estimate. On run B6's global-route database the
-# Steiner wires at M5's resistance and capacitance put the clk_lane sinks 21 ps early at the mean
-# and 31 ps at the latest, and the phy_ctl registers 8 ps early, so the late-leaf step missed two
-# leaves and the phy_ctl outputs lost 6 ps of setup at global route. Clock wires 1.3 times as long
-# read every clock's mean and latest sink within 19 ps of the global routes, and 1.25 lies
-# between that and the unscaled estimate.
-set clock_wire_scale 1.25
-set rc_file [open $platform/setRC.tcl]
-if {![regexp -line "set_layer_rc -layer $clock_wire_layer -resistance (\\S+) -capacitance (\\S+)" \
-    [read $rc_file] -> resistance capacitance]} {
-  error "no resistance and capacitance for $clock_wire_layer in $platform/setRC.tcl"
-}
-close $rc_file
-set_wire_rc -clock -resistance [expr {$clock_wire_scale * $resistance}] \
-  -capacitance [expr {$clock_wire_scale * $capacitance}]
-estimate_parasitics -placement
-
 # Put the clock cluster back at the pins
 # The tree builder moves each root towards the middle of its tree, so that the weak mux or gate
 # output drives the whole trunk. The roots go back beside the pins, and a strong buffer beside
@@ -892,9 +874,9 @@ unset_timing_derate
 # the specification's 350 ps). Leaves whose latest sink is within late_margin of the clock's
 # insertion ceiling share a new branch buffer with the late leaves near them, and the branch
 # moves to the tree net that brings their latest sink to twice the margin below the ceiling. A
-# single late leaf moves by itself. The margin leaves room for the estimate's error, which the
-# scaled clock wires above bring to about 10 ps.
-set late_margin 10.0
+# single late leaf moves by itself. The margin leaves room for routing, which made every
+# clock's sinks 14 to 18 ps later at global route than this estimate in run B6.
+set late_margin 20.0
 set branches 0
 foreach {clock root ceiling} [list clk_lane $lane_root 350.0 clk_flit [root_net u_flit_gate.u_icg] 420.0 \
     clk_log [root_net u_log_gate.u_icg] 420.0] {

@@ -171,8 +171,8 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - 20,431 + 13,951 (138,858 cells)
      - r5_release.rst
    * - B6
-     - ba6f4f2 (first tree 08f6c6d)
-     - clock trees and global-route stage on R5's placement, two trees, judged on global routes
+     - ba6f4f2 (first tree 08f6c6d, third 6dd17b2 stopped)
+     - clock trees and global-route stage on R5's placement, three trees, two judged on global routes
      - -6.2 (phy_ctl_precode[5], global route)
      - not read
      - -0.8 (FF, func, global route)

@@ -85,6 +85,30 @@ M5's resistance and capacitance) fell 13 ps short of the global routes at the cl
 either reads its arrivals from global routes of the clock nets or scales the clock wire estimate
 to what the global routes of B6 gave.
 
+Third tree (6dd17b2, reverted)
+------------------------------
+
+A probe on the second tree's global-route database read the clock arrivals on placement
+estimates with the clock wires scaled in length, against the global routes (SS, no derates)::
+
+  CAL k 1.0 clk_lane max 323.4 mean 294.0 min 124.1 | clk_flit max 388.8 mean 336.4 min 310.4 | clk_log max 385.6 mean 353.3 min 327.3
+  CAL k 1.3 clk_lane max 356.5 mean 324.8 min 134.8 | clk_flit max 433.8 mean 368.4 min 338.5 | clk_log max 422.8 mean 389.5 min 360.3
+  CAL gr clk_lane max 353.9 mean 315.0 min 130.7 | clk_flit max 414.7 mean 361.4 min 339.3 | clk_log max 417.3 mean 375.1 min 347.7
+
+The third tree read every step after the tree builder with clock wires 1.25 times as long and a
+late-leaf margin of 10 ps. On that estimate the clk_lane mean was 321.0 ps, so 34 leaves in one
+area came within 10 ps of 350 ps, and the late-leaf step hung them all on one BUFx24, whose sinks
+then came at 382.9 ps::
+
+  report: phy_ctl registers on lane_trunk_repeated5531 (94.4 ps, 51.0 um away): latest 138.5 ps, clk_lane mean 321.0 ps
+  report: late_branch1 on clknet_3_6_0_clk_lane_root (240.4 ps, 9.7 um away, 0 repeaters): sinks 382.9 ps, 0 delay buffers, now 382.9 ps for 308.3 ps
+
+The run was stopped in the tree stage and the change reverted. With a realistic estimate the
+clk_lane tree spreads from about 296 to 354 ps, and moving leaves one group at a time cannot take
+a tenth of the tree under 350 ps; the tree itself has to be about 20 ps faster (fewer levels or a
+faster trunk, as the clock budget in the floorplan asks), and the phy_ctl leaf has no net early
+enough on the scaled estimate.
+
 Figures
 -------
 
