@@ -275,7 +275,10 @@ than the clk_lane sinks by the gate, the longer trunk and the larger tree.
      - 420
      - 420
 
-Skew within each domain is the spread of the last row (56, 74 and 75 ps against 80). The phy_ctl
+Skew within each domain is the spread of the last row (56, 74 and 75 ps against 80). The budget does
+not close once the trees are routed: on the global routes of run B6 every clock's sinks came 14 to
+32 ps later than on placement estimates, and the latest clk_lane sinks, on ordinary leaves, reached
+353.9 ps. The clk_lane tree needs about 20 ps less from its trunk or its levels. The phy_ctl
 registers sit at 125 ps. At the crossing registers the clk_flit capture leaves arrive 25 to 48 ps
 after the clk_lane launch leaves and the clk_log leaves -16 to 52 ps after them, against 80. At FF
 these figures shrink by about a third, so the lane to flit crossing needs hold cells for 16 to
