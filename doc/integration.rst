@@ -59,9 +59,11 @@ typical timing model. The flow reads the same model at SS and FF, and the SDC de
 each way. Liberty arcs and timing figures that pass through a macro are therefore estimates.
 
 Each Liberty corner is written in an OpenROAD session of its own, because a model written with
-both corners loaded takes the slow clock-to-output at the fast corner too. The clock ports are
-given a zero input transition while the model is written, since ``write_timing_model`` would
-otherwise count the port's driving cell into every arc. The model covers functional mode only.
+both corners loaded takes the slow clock-to-output at the fast corner too. The model is written
+from a copy of ``func.sdc`` that puts the BUFx2 driving cell on the data inputs only, since
+``write_timing_model`` would otherwise count it into every clock arc. The views of release 1.0
+(run R5) were written before that change and carry it: about 2.5 ps on every clock arc at FF,
+as a probe on run R4's views showed. The model covers functional mode only.
 In the views of run R2 it has arcs on the PHY and APB ports and a clock-tree path on clk_lane and
 pclk, but the capture and trigger ports and the scan outputs of the clk_flit and clk_log chains
 carry no arcs, and cap_clk and trg_clk have no arc from clk_lane. You time those interfaces with
