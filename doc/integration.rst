@@ -9,10 +9,9 @@ link direction. The die is 215.14 x 278.64 um, and the block brings its own cloc
 grid, bump sites and scan chains. The ports and registers are specified in the interface
 specification (fec_analyzer interface), and the structure behind them in the plan.
 
-The block is not signed off. The README lists the open items, among them the phy_ctl output budget
-and hold at the fast corner. Figures below that were measured on a layout name their run. Run R2,
-the last routed layout, was built from commit 9289ecd, before the reset sequencer fix and before
-the divided clocks moved to clock gates.
+The block is not signed off. The README and the release note list the open items. Figures below
+that were measured on a layout name their run. Run R5, the release run of 1.0, was built from
+commit ce14d27.
 
 Hand-off
 --------
@@ -64,9 +63,10 @@ from a copy of ``func.sdc`` that puts the BUFx2 driving cell on the data inputs 
 ``write_timing_model`` would otherwise count it into every clock arc. The views of release 1.0
 (run R5) were written before that change and carry it: about 2.5 ps on every clock arc at FF,
 as a probe on run R4's views showed. The model covers functional mode only.
-In the views of run R2 it has arcs on the PHY and APB ports and a clock-tree path on clk_lane and
-pclk, but the capture and trigger ports and the scan outputs of the clk_flit and clk_log chains
-carry no arcs, and cap_clk and trg_clk have no arc from clk_lane. You time those interfaces with
+In the SS view of run R5 it has arcs on the PHY ports, the APB ports (10 of the 12 paddr and
+13 of the 32 pwdata bits), clk_lane, pclk, cap_clk and
+trg_clk, and on 14 of the 40 scan outputs, but the capture and trigger data ports, their valid,
+last and ready signals and the other scan outputs carry no arcs. You time those interfaces with
 the port budgets below, which sign-off checks at the pins, or with the netlist and SPEF.
 
 Constraints
@@ -82,8 +82,8 @@ written above it.
      - Files
    * - Implementation
      - The placement, clock tree and repair stages read ``func.sdc``, and the shift-mode hold
-       repairs read ``shift.sdc``. ``func_scan.sdc`` is not read, so the flow leaves the scan
-       outputs free.
+       repairs read ``shift.sdc``. Only the routed ECO reads ``func_scan.sdc`` as well, so the
+       earlier stages leave the scan outputs free.
    * - Sign-off (``signoff/fec_analyzer.toml``)
      - ``func.sdc`` and ``func_scan.sdc`` in func mode, ``shift.sdc`` in shift mode
    * - Liberty views
@@ -434,7 +434,7 @@ which come in VDD and VSS pairs every 20 um. It is fed only at bump sites, which
    * - Site
      - 1.6 x 8 um on an M9 strap
    * - Sites
-     - 35 VDD and 36 VSS (run R2)
+     - 35 VDD and 36 VSS (run R5)
    * - Placement
      - on every second M9 strap of their own rail, counted from the west edge, 40 um apart along
        the strap
@@ -443,14 +443,14 @@ which come in VDD and VSS pairs every 20 um. It is fed only at bump sites, which
    * - Static IR drop share
      - at most 3% per rail, from the bump sites to the cells
    * - Last measured
-     - VDD 2.59% (18.1 mV), VSS 1.37% (9.6 mV), on run R2 in its sign-off run full3
+     - VDD 2.63% (18.4 mV), VSS 1.38% (9.7 mV), on run R5
 
 The drop is measured with the macro powers of the specification: 4 mW per fakeram_256x128, 1.5 mW
 per fakeregfile_128x64 and 0.8 mW per fakeregfile_64x64. The macro share of it is an estimate.
 The drops of the levels add, so the chip's bumps and grid up to the sites must fit in what your
 budget leaves after the block's 3%.
 
-Signals use M1 to M7 (M2 to M7 in run R2), and M8 and M9 carry the block's power. No layer is
+Signals use M1 to M7 (M2 to M7 in run R5), and M8 and M9 carry the block's power. No layer is
 left free for chip signals above the block, and the LEF obstructs all of them.
 
 The block's power at the activity of the testbench's sustained x8 workload is given in the

@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something is listed here, with a short record beside this table.
-``signoff.csv`` holds the figures of the last recorded sign-off run (the whole run on R4), as written by
+``signoff.csv`` holds the figures of the last recorded sign-off run (the release run R5), as written by
 ``signoff run --record``. Figures
 are at the SS corner (0.63 V, 100 C) with 5% OCV and the specification's uncertainty. Slack at
 placement uses ideal clocks and placement parasitics. Area is standard cells plus macros.
@@ -150,3 +150,23 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - 7 router violations left by the ECO route; drc passes; one LVS short
      - 20,616 + 13,951 (140,966 cells)
      - r4_hold_repair.rst
+   * - C5
+     - 08f6c6d
+     - clock tree on R4's stitched placement, three variants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - c5_late_leaves.rst
+   * - R5
+     - 7fbd536 to route, ce14d27 from the ECO on
+     - release run from an empty build: routed, ECO, filled, GDS, views; whole sign-off run (SIGNOFF FAIL)
+     - met at every corner (+3.4)
+     - 0
+     - -0.7 (FF, func and shift, one SRAM input)
+     - 0
+     - 4 router violations left by the ECO route; 2 M4.S.2 markers; LVS passes
+     - 20,431 + 13,951 (138,858 cells)
+     - r5_release.rst

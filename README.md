@@ -10,60 +10,72 @@ trigger block, and keeps the last 128 raw flits. Software reaches everything ove
 is built flat in ASAP7 with 18 SRAM macros, on-block divide-by-2 and divide-by-4 clocks, and a
 scan shift mode.
 
-![Routed layout of run R4](doc/images/routed.png)
+![Routed layout of run R5](doc/images/routed.png)
 
-Routed layout of run R4: the 18 SRAM macros (outlined), the M8 and M9 power straps (gold), and
-the M6 (cyan) and M7 (pink) signal routing over the dim M2 to M5 routing. The replay-log macros
-stand in the north and south rows, the map and record macros beside them at the east, and the lane
-front-ends along the west edge.
+Routed layout of run R5, the release run: the 18 SRAM macros (outlined), the M8 and M9 power
+straps (gold), and the M6 (cyan) and M7 (pink) signal routing over the dim M2 to M5 routing. The
+replay-log macros stand in the north and south rows, the map and record macros beside them at the
+east, and the lane front-ends along the west edge.
 
 ## Status
 
-The design is **not signed off**. Run R4 (flow of commit 66df7c9) rebuilds R3's layout from the
-tree stage with the hold repair on the global routes and the routed ECO in the chain, and a whole
-sign-off run was made on it at that commit and recorded in `runs/signoff.csv`. Its verdict is
-SIGNOFF FAIL: bench, coverage, mutants, gate simulation, equivalence, structure, crossings, size,
-placement, macros, grid, DRC, power (147.8 mW), IR drop (2.63%), parasitics, corners, sdc,
-constrained, exceptions, goals and clocks pass. What fails is small: hold by up to 9.5 ps on six endpoints, slew on 17 pins (15 of them
-tied-off output drivers), five router violations and one LVS short that the routed ECO's detailed
-route left around one clock net, and the rtl check's pairing of 14 merged mapper registers. Each is listed below and in `signoff/pending`, with its cause. The
-own clock report still misses the clk_lane insertion ceiling by 3.9 ps, the skew ceiling on
-clk_flit and the clk_log to clk_lane crossing.
+Release 1.0 is the commit tagged v1.0 on the branch release/1.0, and the design is **not signed
+off**. Its flow is that of commit ce14d27 for every stage to the end of sign-off, and it writes the
+Liberty views without the clock ports' driving cell. The figures below are those of run R5, which
+made the layout of that flow (synthesis to detailed route at commit 7fbd536, whose stage inputs equal
+ce14d27's, the ECO and later stages at ce14d27), recorded in `runs/r5_release.rst`. The release run
+of this commit is one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout into an empty
+build folder; its record follows it in `runs/`. The release note (`doc/release_1.0.rst`) lists what
+is delivered.
 
-| Target (specification) | Result | Run |
+The sign-off verdict of R5 is SIGNOFF FAIL with 22 checks passed: bench, coverage, mutants, gate
+simulation, equivalence, structure, crossings, size, placement, macros, grid, power (147.0 mW),
+IR drop (2.63%), parasitics, corners, sdc, constrained, exceptions, clocks, goals and lock; LVS and
+the rtl check pass every item of their own. What fails is small: hold by 0.7 ps at FF on
+one SRAM data input, slew on 26 pins at SS (15 of them tied-off output drivers), two M4 spacing
+markers where the ECO route left four violations on two signal nets, and nothing else. R5 also
+failed two stale pending rows (R4's LVS short and rtl pairing), which this commit removes. The own
+clock report misses the clk_lane insertion
+ceiling (389.1 ps against 350), clk_lane skew (100.7 ps against 80) and the clk_log to clk_lane
+crossing (-88.0 to -36.2 ps against 80); all three come from four clk_lane leaves at the east edge
+that a slow-pin buffer in the west drives over a 124 um wire.
+
+| Target (specification) | Result | Run, commit |
 |---|---|---|
-| clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | met at SS, TT and FF (R3: -5.8 ps) | R4, whole run |
-| clk_flit 500 MHz, clk_log 250 MHz | met | R4, whole run |
-| Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | met at every corner in both modes, phy_ctl and the func-mode scan outputs included (R3: -45.8 ps at scan_out[11]) | R4, whole run |
-| Hold at SS and FF | func mode -7.6 ps at FF on 4 capture-port endpoints; shift mode -9.5 ps at SS on 2 endpoints into the pclk irq synchronizer and -7.6 ps at FF on the same 4: open (R3: -49.1 and -150.8 ps at FF on over 2,000 endpoints each) | R4, whole run |
-| Skew 80 ps within each domain | 69.3 / 141.5 / 76.7 ps (clk_lane, clk_flit, clk_log) at SS, the 16 phy_ctl registers reported apart: clk_flit open | R4, `make clock-report` |
-| Skew 80 ps between clk_lane and divided-clock sinks at crossings | lane to flit -6.4 to 76.2 ps, lane to log -16.2 to 60.4, flit to log -29.5 to 59.1, log to lane -107.3 to 10.2 at SS: log to lane open | R4, `make clock-report` |
-| Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 353.9 / 470.9 / 406.5 ps at SS: clk_lane and clk_flit open (R3: 372.0 / 424.6 / 403.4) | R4, `make clock-report` |
-| Clock-pin slew (sign-off, 60 ps at TT) | met on every clock pin; port registers meet the arrival rule (R3: 2 pins over) | R4, whole run |
-| Slew 320 ps (Liberty and SDC) | 17 pins over at SS and 3 at TT, worst 535 ps: 15 on the BUFx2 drivers of tied-off capture outputs, one on the buffer of scan_out[17] and one logic input; capacitance met: open (R3: 919 pins) | R4, whole run |
-| SLVT at most 25% of cells | 10.7% of 140,966 cells in the final layout | R4, `make cell-report` |
-| Outline 1.3:1, long side north-south, 54% starting utilization | frozen: die 215.14 x 278.64 um, core 210.82 x 274.32 um, 59.8% final utilization | P4, R4 |
-| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7; DRC passes; five router violations and one LVS short between a clock net and three signal nets: open | R4, whole run |
-| Static IR drop at most 3% per rail | 2.63% (18.4 mV), fed at 35 VDD and 36 VSS bump sites | R4, whole run |
-| Latency at most 11 clk_flit cycles | 8.50 cycles | bench workload |
-| One flit per two clk_flit cycles at x8 | 2.00 cycles | bench workload |
-| About 50,000 placed instances | 140,966 cells in the final layout, without fill and taps; the size check passes | R4 |
+| clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | met at SS, TT and FF (R4: met) | R5, ce14d27 |
+| clk_flit 500 MHz, clk_log 250 MHz | met | R5, ce14d27 |
+| Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | met at every corner in both modes, phy_ctl and the func-mode scan outputs included | R5, ce14d27 |
+| Hold at SS and FF | -0.7 ps at FF on one replay-log SRAM data input (wd_in[114] of macro 5), in func and shift mode; met at SS (R4: -7.6 and -9.5 ps on six endpoints): open | R5, ce14d27 |
+| Skew 80 ps within each domain | 100.7 / 78.9 / 73.8 ps (clk_lane, clk_flit, clk_log) at SS, 84.8 / 70.1 / 56.7 at FF, the 16 phy_ctl registers reported apart: clk_lane open | R5, `make clock-report` |
+| Skew 80 ps between clk_lane and divided-clock sinks at crossings | lane to flit -3.6 to 73.1 ps, lane to log -48.1 to 64.4, flit to log -5.4 to 38.6, log to lane -88.0 to -36.2 at SS: log to lane open; every crossing meets setup and hold at SS and FF | R5, `make clock-report`, `make crossing-report` |
+| Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 389.1 / 413.5 / 403.7 ps at SS: clk_lane open (R4: 353.9 / 470.9 / 406.5) | R5, `make clock-report` |
+| Clock-pin slew (sign-off, 60 ps at TT) | met on every clock pin; port registers meet the arrival rule | R5, ce14d27 |
+| Slew 320 ps (Liberty and SDC) | 26 pins over at SS, 11 at TT and 10 at FF, worst 606 ps: 15 on the BUFx2 drivers of tied-off capture outputs, the rest logic inputs up to 407 ps; capacitance met: open (R4: 17 pins at SS) | R5, ce14d27 |
+| SLVT at most 25% of cells | 13.6% of 138,858 cells in the final layout | R5, `make cell-report` |
+| Outline 1.3:1, long side north-south, 54% starting utilization | frozen: die 215.14 x 278.64 um, core 210.82 x 274.32 um, 59.5% final utilization | P4, R5 |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7; LVS passes (R4: one short); four router violations left by the ECO route on two signal nets, two M4 spacing markers in DRC: open | R5, ce14d27 |
+| Static IR drop at most 3% per rail | VDD 2.63% (18.4 mV), VSS 1.38% (9.7 mV), fed at 35 VDD and 36 VSS bump sites | R5, ce14d27 |
+| Latency at most 11 clk_flit cycles | 8.50 cycles | R5 bench, ce14d27 |
+| One flit per two clk_flit cycles at x8 | 2.00 cycles | R5 bench, ce14d27 |
+| Power (sustained x8 workload activity) | 147.0 mW at TT with the activity of the bench's sustained x8 workload (R4: 147.8 mW) | R5, ce14d27 |
+| About 50,000 placed instances | 138,858 cells in the final layout, without fill and taps; the size check passes. The plan's estimate was about 60,000; the 1,024-bit CRC tree, the deskew FIFOs at depth 4, the syndrome and correction stages, the inverters behind the scan flops' inverted outputs and about 6,900 hold buffers make up the difference (doc/plan.rst, Size) | R5, ce14d27 |
 
-Function: the twelve testbench runs pass on the RTL of this commit, including the checks of the
-divided-clock waveforms (one clk_lane high phase, rises 2 and 4 clk_lane cycles apart, stop and
+Function: the twelve testbench runs pass on the RTL of the release commit, including the checks of
+the divided-clock waveforms (one clk_lane high phase, rises 2 and 4 clk_lane cycles apart, stop and
 restart across every reset, test_clk in shift mode). Line and branch coverage is above 90%, the
 mapper proof passes, the four-state reset check passes, and the benches catch the bars of the
-mutant draws (four survivors, listed by the sign-off run). Gate simulation of R4's final netlist
-passes every run from every start, equivalence with the synthesized netlist passes, and all 40
-scan chains of the final netlist shift clean.
+mutant draws (four survivors, listed by the sign-off run). Gate simulation of R5's final netlist
+passes every run from every start, equivalence with the synthesized netlist passes, the rtl
+check pairs every register and macro input, and all 40 scan chains of the final netlist shift
+clean.
 
-![Clock trees of run R4](doc/images/clock_trees.png)
+![Clock trees of run R5](doc/images/clock_trees.png)
 
-Clock trees of run R4, each buffer joined to its loads: clk_lane (blue), clk_flit (green),
+Clock trees of run R5, each buffer joined to its loads: clk_lane (blue), clk_flit (green),
 clk_log (orange) and pclk (magenta). All three link clocks start at the clk_lane pin on the west
 edge (white), where the two clock gates sit beside the root mux, and reach their trees over
 repeated trunks. pclk enters at the south-west corner and runs to the APB logic at the east. The
-trees are R3's, with eight buffers added on test_clk ahead of the pclk mux.
+long blue branches to the east edge carry the late clk_lane leaves of the status registers.
 
 ### RTL freeze
 
@@ -81,38 +93,39 @@ into an ordinary clk_lane register before the phy_ctl port registers (row 40, fr
 of the trial trees).
 The error mapper holds one operation register per stage instead of a copy for each lane, which
 synthesis had merged into one and the rtl check could not always pair (from that check on R3 and
-R4). The netlist already had that structure; no layout has been built from this RTL yet.
+R4). Run R5 is the first layout of that RTL, and its rtl check pairs every register.
 
 ### Open items
 
-- Hold: -7.6 ps at FF on four `out_data` to `u_capture_port.first_data` endpoints, where the routed
-  ECO's own extraction read +5.0 ps, and -9.5 ps at SS in shift mode on two clk_log to pclk
-  synchronizer paths, which the ECO repaired at FF alone. The ECO now keeps a 10 ps margin and
-  repairs shift mode at SS and FF together. No run has used that yet.
-- One LVS short: the routed ECO split the clock net `clknet_leaf_2_u_capture_port.first_clk` with a
-  clock sink buffer, and its detailed route, which leaves the kept nets without guides, ended with
-  seven violations around that net, which the routing check also reports. A trial session that took
-  the wires off every net in the router's markers and routed them again left one spacing violation
-  to a power strap on M6. The ECO now drops the split net's double spacing instead, in no run yet.
-- Slew: 15 of the 17 pins over the limit at SS are the BUFx2 drivers of the tied-off `cap_tuser`
-  outputs, which repair_design leaves because their nets are constant. The ECO now sizes up every
-  buffer that drives an output port over 256 ps. One more is the port buffer of `scan_out[17]`
-  (344 ps) and one a logic input (341 ps) that the ECO's repair did not reach.
-- The rtl check finds 455 registers and 7 macro inputs of the mapper that differ, all through 14
-  merged copies of `u_error_mapper.issue_op` and `modify_op`. Every lane loads the same operation,
-  synthesis merges the copies, and behind the clk_log gate the check pairs a merged copy only when
-  its search from reset settles it alike in both designs. The same inputs pass with another draw
-  (`--seed 1`). The RTL now holds one operation register per stage, which no layout has used yet.
-- Clock trees: clk_lane insertion 353.9 ps against 350, clk_flit skew 141.5 ps (max 470.9 against
-  a mean of 353.2 ps; the slowest clock-network pin is the input of the ECO's clock sink buffer),
-  and the clk_log to clk_lane crossing at -107.3 ps, because the clk_log tree ends about 66 ps after
-  clk_lane on average.
-- The 16 phy_ctl registers are clocked at about 126 ps at SS, ahead of the other clk_lane sinks,
+The figures are those of run R5 at commit ce14d27. Fixes for the clock trees and the tied-off
+output drivers are on the main line after this release, and no layout has been built with them yet.
+
+- Clock trees: four clk_lane leaves of the status registers at the east edge hang on a slow-pin
+  buffer in the west (`clock_slew_net5580`, 124 um of wire to `clkbuf_leaf_298_clk_lane_root`,
+  whose input sees 157.6 ps of slew). They set the clk_lane insertion (389.1 ps at SS against 350)
+  and skew (100.7 ps), and the clk_log launch registers of the clk_log to clk_lane crossing sit
+  36 to 88 ps after their captures. A tree stage on the main line after the release moves the late leaves to a
+  branch of their own, gives each launch register outside its window a leaf of its own and joins
+  registers far from their leaf to a nearer one. On R4's placement it met every figure of the clock
+  report at the tree stage (run C5: 333.5 ps, skews 52.4 / 79.3 / 66.8 ps, log to lane -69.4 to
+  -6.7 ps); it has not been routed.
+- Slew: the 15 BUFx2 drivers of the tied-off `cap_tuser` outputs read up to 606 ps at SS. STA
+  gives a buffer behind a tie cell no slew, so the ECO's test did not see them; an ECO on the main line after the
+  release finds them in the database. The other 11 pins are logic inputs at up to 407 ps at TT and
+  FF, not traced yet.
+- Hold: one SRAM data input of replay-log macro 5 misses by 0.7 ps at FF, behind the SRAM's 50 ps
+  hold requirement, where the ECO's own extraction read at least its 5 ps margin.
+- Routing: the ECO route left four violations (end-of-line spacing on M4 between `_062781_` and
+  `_068522_` at 163.5, 114.3 um) after 30 passes, which DRC reports as two M4.S.2 markers. The
+  route had first stopped on a pin without access point (DRT-1231), which the retry fixed.
+- The 16 phy_ctl registers are clocked at about 127 ps at SS, ahead of the other clk_lane sinks,
   for the west output budget, which they meet. The sign-off configuration lists them as
   registers clocked apart for pin timing, and the own clock report gives the clk_lane skew without
   them.
-- The size: 140,966 cells against about 50,000. DESKEW_DEPTH is at its smallest accepted value
-  (4), and the hold repairs add about 8,000 buffers, most on the capture port's direct register
+- The Liberty views of R5 counted the BUFx2 driving cell of the clock ports into every clock arc
+  (about 2.5 ps at FF). This release writes them without it.
+- The size: 138,858 cells against about 50,000. DESKEW_DEPTH is at its smallest accepted value
+  (4), and the hold repairs add about 6,900 buffers, most on the capture port's direct register
   to register paths and on scan links.
 
 ## Building and testing
@@ -131,16 +144,18 @@ with its own checks, the floorplan check, `signoff run --early` on the placed da
 four-state reset check and the mapper proof. The stages alone are `make synth`, `scan`,
 `floorplan`, `global-place`, `place`, `stitch`, `cts`, `global-route`, `route`, `final`, `gds`
 and `views`; each reruns only when the content of its inputs changes, into `build/fec_analyzer/`.
-The `global-route` stage repairs slew and setup at SS and then hold at FF in func and in shift
-mode, each in a session of its own, and the `eco` stage between `route` and `final` repairs what is
-left on the routed and extracted database and routes only the nets that it changed.
-`make signoff` rebuilds everything to GDS and the hand-off views (GDS, LEF, Liberty at SS and FF,
-netlist, SPEF and the SDC of both modes in `build/fec_analyzer/views/`), then runs the clock,
-crossing and cell reports, the scan shift simulation on the final netlist, `signoff run` and the
-four-state reset check. `make signoff SIGNOFF_FLAGS=--record` also records the run in
-`runs/signoff.csv`. From an empty build folder it takes about seven hours on 8 threads, most of it
-in detailed routing (106.5 minutes in run R4), the routed ECO (138 minutes in R4, whose route ran
-all 64 passes on violations that it could not clear) and the sign-off run (65 minutes in R4).
+The `global-route` stage repairs slew and setup at SS, buffers clock sinks that are slow on the
+global routes, and then repairs hold at FF in func mode and at SS and at FF in shift mode, each in
+a session of its own. The `eco` stage between `route` and `final` repairs what is left on the
+routed and extracted database in the same way, one corner a session, and routes only the nets
+that it changed. `make signoff` rebuilds everything to GDS and the hand-off views (GDS, LEF,
+Liberty at SS and FF, netlist, SPEF and the SDC of both modes in `build/fec_analyzer/views/`),
+then runs `signoff run` with the clock, crossing and cell reports and the scan shift simulation on
+the final netlist beside it, and last the four-state reset check. `make signoff
+SIGNOFF_FLAGS=--record` also records the run in `runs/signoff.csv`. From an empty build folder it
+takes about five hours on 8 threads (run R5: 154 minutes to the end of detailed routing, 77.5
+for the ECO with one retry of its route, 5 for the final stages and views, and 45 for the sign-off
+run with the own checks beside it).
 
 ## Where things are
 
@@ -151,6 +166,7 @@ all 64 passes on violations that it could not clear) and the sign-off run (65 mi
 | `doc/floorplan.rst` | Outline, macros, channels, pins, power grid, placement |
 | `doc/design_review.rst` | Review findings, fixes and the tests that cover them |
 | `doc/integration.rst` | The hand-off: views, constraints, clocks, resets, scan, pins and power |
+| `doc/release_1.0.rst` | Release note of 1.0: what is delivered, how to rebuild it, its figures and open items |
 | `rtl/` | SystemVerilog, one module per file; `fec_analyzer.sv` is the top |
 | `sim/` | Behavioural models of the three SRAM macros with their LEF pins |
 | `tb/` | Top-level testbench and the four-state reset bench |
@@ -162,10 +178,9 @@ all 64 passes on violations that it could not clear) and the sign-off run (65 mi
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `runs/` | Table of runs and their records |
 
-The figures above name their runs. R4's come from the flow of commit 66df7c9 and the whole
-sign-off run at that commit, with the own clock, crossing and cell reports, the scan shift
-simulation and the four-state reset check on its final layout; the scan shift simulation ran with
-the x4 clock gate model of commit 21e14c6. R3's figures, given for comparison, come from the flow
-of commit 42b15f9. The function figures (bench, coverage, mutants) come from the RTL and testbench
-of commit 66df7c9; the RTL of this commit differs from it only in the error mapper's operation
-registers, and its bench, coverage and mutant checks were run on it as well.
+The figures above name their runs. R5's come from the release run at commit ce14d27: the whole
+sign-off run, with the own clock, crossing and cell reports, the scan shift simulation and the
+four-state reset check on its final layout, and the function figures (bench, coverage, mutants,
+gate simulation) of the same run. R4's figures, given for comparison, come from the flow of commit
+66df7c9. Commits on the main line after the release change the tree stage and the ECO's
+output-driver sizing for the next run; none of them has been run through routing.
