@@ -10,8 +10,8 @@ grid, bump sites and scan chains. The ports and registers are specified in the i
 specification (fec_analyzer interface), and the structure behind them in the plan.
 
 The block is not signed off. The README and the release note list the open items. Figures below
-that were measured on a layout name their run. Run R5, the release run of 1.0, was built from
-commit ce14d27.
+that were measured on a layout name their run. Run R6, the release run of 1.0, was built from
+commit 49aef4d, and its layout is byte for byte that of run R5 (commit ce14d27).
 
 Hand-off
 --------
@@ -60,9 +60,9 @@ each way. Liberty arcs and timing figures that pass through a macro are therefor
 Each Liberty corner is written in an OpenROAD session of its own, because a model written with
 both corners loaded takes the slow clock-to-output at the fast corner too. The model is written
 from a copy of ``func.sdc`` that puts the BUFx2 driving cell on the data inputs only, since
-``write_timing_model`` would otherwise count it into every clock arc. The views of release 1.0
-(run R5) were written before that change and carry it: about 2.5 ps on every clock arc at FF,
-as a probe on run R4's views showed. The model covers functional mode only.
+``write_timing_model`` would otherwise count it into every clock arc (about 2.5 ps on every clock
+arc at FF, as a probe on run R4's views showed). The views of run R5 carried it, and those of the
+release run R6 do not. The model covers functional mode only.
 In the SS view of run R5 it has arcs on the PHY ports, the APB ports (10 of the 12 paddr and
 13 of the 32 pwdata bits), clk_lane, pclk, cap_clk and
 trg_clk, and on 14 of the 40 scan outputs, but the capture and trigger data ports, their valid,

@@ -3,14 +3,14 @@ fec_analyzer 1.0
 
 Release 1.0 of fec_analyzer is the RTL, testbench, constraints, flow and hand-off views of the
 receive error analyzer, and the routed layout that ``make`` builds from them. It is released from
-the commit tagged v1.0 on the branch release/1.0. Its flow is that of commit ce14d27 for every
-stage to the end of sign-off, and it writes the Liberty views without the clock ports' driving
-cell. The figures below are those of run R5, which built that flow's layout: ``make signoff
-SIGNOFF_FLAGS=--record`` from a clean checkout into an empty build folder, started at commit 7fbd536
-(whose stage inputs equal ce14d27's), stopped in the ECO stage on a router error (DRT-1231), and run
-on at ce14d27, which adds a retry of that route. The release run of the tagged commit follows it in
-the run records. The block is not signed off: the sign-off verdict of R5 is SIGNOFF FAIL, and the
-open items below say why.
+commit 49aef4d, tagged v1.0 on the branch release/1.0. Its flow is that of commit ce14d27 for
+every stage to the end of sign-off, and it writes the Liberty views without the clock ports'
+driving cell. The figures below come from its release run R6, ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` from a clean checkout into an empty build folder. The machine's
+out-of-memory killer stopped R6's detailed route once, and the same command at the same commit
+went on from that stage. R6 built exactly the layout of run R5 (the same final DEF and netlist).
+The block is not signed off: the sign-off verdict of R6 is SIGNOFF OPEN, with every open item
+under a pending row, and the open items below say why.
 
 Delivered
 ---------
@@ -64,10 +64,10 @@ Release run
    :header-rows: 1
 
    * - Figure
-     - R5
+     - R6
    * - Sign-off verdict
-     - SIGNOFF FAIL, 22 checks passed; rtl and lvs fail only stale pending rows; drc, routing,
-       slack and electrical fail as listed below
+     - SIGNOFF OPEN, 24 checks passed; drc, routing, slack and electrical open, each item under a
+       pending row, as listed below
    * - Setup at SS, TT and FF, both modes
      - met, worst +3.4 ps
    * - Port budgets, both modes
@@ -96,7 +96,8 @@ Release run
      - pass (40 chains)
 
 The clock-tree and crossing report excerpts, the stage figures and the sign-off lines are in
-``runs/r5_release.rst``, and the recorded figures in ``runs/signoff.csv``.
+``runs/r6_release.rst`` and, for the stages that R6 repeated, ``runs/r5_release.rst``. The
+recorded figures are in ``runs/signoff.csv``.
 
 Open items
 ----------
@@ -113,12 +114,10 @@ Each item is also in ``signoff/pending`` with its figure and cause.
   606 ps), which the ECO's slew test could not see; the rest are logic inputs at up to 407 ps.
 - Routing: four end-of-line spacing violations on M4 between two signal nets, left by the ECO
   route, which DRC reports as two M4.S.2 markers.
-- The Liberty views count the clock ports' driving cell into every clock arc (about 2.5 ps at
-  FF).
 - Size: 138,858 cells against the specification's estimate of about 50,000 placed instances.
 - The locked limits give no budget for the scan outputs in func mode and none for any port in
   shift mode. The sign-off configuration adds its own (doc/integration.rst, Port budgets).
 
 Commits on the main line after the release change the tree stage (late leaves, launch leaves and
-far registers, which met every clock-report figure at the tree stage in run C5) and the ECO's
-sizing of tied-off output drivers. Neither has been run through routing.
+far registers) and the ECO (tied-off output drivers, slow loads, SRAM hold margin). None of them has
+been detail-routed.

@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something is listed here, with a short record beside this table.
-``signoff.csv`` holds the figures of the last recorded sign-off run (the release run R5), as written by
+``signoff.csv`` holds the figures of the last recorded sign-off run (the release run R6), as written by
 ``signoff run --record``. Figures
 are at the SS corner (0.63 V, 100 C) with 5% OCV and the specification's uncertainty. Slack at
 placement uses ideal clocks and placement parasitics. Area is standard cells plus macros.
@@ -170,3 +170,13 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - 4 router violations left by the ECO route; 2 M4.S.2 markers; LVS passes
      - 20,431 + 13,951 (138,858 cells)
      - r5_release.rst
+   * - R6
+     - 49aef4d (release 1.0)
+     - release run from an empty build, restarted at the route after an out-of-memory kill: routed, ECO, filled, GDS, views; whole sign-off run (SIGNOFF OPEN)
+     - met at every corner (+3.4)
+     - 0
+     - -0.7 (FF, func and shift, one SRAM input)
+     - 0
+     - 4 router violations left by the ECO route; 2 M4.S.2 markers; LVS passes
+     - 20,431 + 13,951 (138,858 cells)
+     - r6_release.rst

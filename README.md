@@ -10,68 +10,67 @@ trigger block, and keeps the last 128 raw flits. Software reaches everything ove
 is built flat in ASAP7 with 18 SRAM macros, on-block divide-by-2 and divide-by-4 clocks, and a
 scan shift mode.
 
-![Routed layout of run R5](doc/images/routed.png)
+![Routed layout of run R6](doc/images/routed.png)
 
-Routed layout of run R5, the release run: the 18 SRAM macros (outlined), the M8 and M9 power
+Routed layout of the release run R6, drawn from R5's identical layout: the 18 SRAM macros (outlined), the M8 and M9 power
 straps (gold), and the M6 (cyan) and M7 (pink) signal routing over the dim M2 to M5 routing. The
 replay-log macros stand in the north and south rows, the map and record macros beside them at the
 east, and the lane front-ends along the west edge.
 
 ## Status
 
-Release 1.0 is the commit tagged v1.0 on the branch release/1.0, and the design is **not signed
-off**. Its flow is that of commit ce14d27 for every stage to the end of sign-off, and it writes the
-Liberty views without the clock ports' driving cell. The figures below are those of run R5, which
-made the layout of that flow (synthesis to detailed route at commit 7fbd536, whose stage inputs equal
-ce14d27's, the ECO and later stages at ce14d27), recorded in `runs/r5_release.rst`. The release run
-of this commit is one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout into an empty
-build folder; its record follows it in `runs/`. The release note (`doc/release_1.0.rst`) lists what
-is delivered.
+Release 1.0 is commit 49aef4d, tagged v1.0 on the branch release/1.0, and the design is **not
+signed off**. Its release run R6 is `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean
+checkout of that commit into an empty build folder, recorded in `runs/signoff.csv` and
+`runs/r6_release.rst`. The machine's out-of-memory killer stopped its detailed route once, and
+the same command at the same commit went on from that stage. The flow is that of commit ce14d27
+to the end of sign-off, so R6 repeated run R5 exactly (the same final DEF and netlist), and the
+Liberty views are written without the clock ports' driving cell. The release note
+(`doc/release_1.0.rst`) lists what is delivered.
 
-The sign-off verdict of R5 is SIGNOFF FAIL with 22 checks passed: bench, coverage, mutants, gate
-simulation, equivalence, structure, crossings, size, placement, macros, grid, power (147.0 mW),
-IR drop (2.63%), parasitics, corners, sdc, constrained, exceptions, clocks, goals and lock; LVS and
-the rtl check pass every item of their own. What fails is small: hold by 0.7 ps at FF on
-one SRAM data input, slew on 26 pins at SS (15 of them tied-off output drivers), two M4 spacing
-markers where the ECO route left four violations on two signal nets, and nothing else. R5 also
-failed two stale pending rows (R4's LVS short and rtl pairing), which this commit removes. The own
-clock report misses the clk_lane insertion
-ceiling (389.1 ps against 350), clk_lane skew (100.7 ps against 80) and the clk_log to clk_lane
-crossing (-88.0 to -36.2 ps against 80); all three come from four clk_lane leaves at the east edge
-that a slow-pin buffer in the west drives over a 124 um wire.
+The sign-off verdict of R6 is SIGNOFF OPEN with 24 checks passed: bench, coverage, mutants, gate
+simulation, equivalence, rtl, LVS, structure, crossings, size, placement, macros, grid, power
+(147.0 mW), IR drop (2.63%), parasitics, corners, sdc, constrained, exceptions, clocks, design and
+lock among them. Four checks are open, each item under a pending row of the release commit: hold
+by 0.7 ps at FF on one SRAM data input, slew on 26 pins at SS (15 of them tied-off output
+drivers), two M4 spacing markers, and the four router violations on two signal nets behind them.
+The own clock report misses the clk_lane insertion ceiling (389.1 ps against 350), clk_lane skew
+(100.7 ps against 80) and the clk_log to clk_lane crossing (-88.0 to -36.2 ps against 80); all
+three come from four clk_lane leaves at the east edge that a slow-pin buffer in the west drives
+over a 124 um wire. The crossing report fails on that crossing alone.
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | met at SS, TT and FF (R4: met) | R5, ce14d27 |
-| clk_flit 500 MHz, clk_log 250 MHz | met | R5, ce14d27 |
-| Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | met at every corner in both modes, phy_ctl and the func-mode scan outputs included | R5, ce14d27 |
-| Hold at SS and FF | -0.7 ps at FF on one replay-log SRAM data input (wd_in[114] of macro 5), in func and shift mode; met at SS (R4: -7.6 and -9.5 ps on six endpoints): open | R5, ce14d27 |
-| Skew 80 ps within each domain | 100.7 / 78.9 / 73.8 ps (clk_lane, clk_flit, clk_log) at SS, 84.8 / 70.1 / 56.7 at FF, the 16 phy_ctl registers reported apart: clk_lane open | R5, `make clock-report` |
-| Skew 80 ps between clk_lane and divided-clock sinks at crossings | lane to flit -3.6 to 73.1 ps, lane to log -48.1 to 64.4, flit to log -5.4 to 38.6, log to lane -88.0 to -36.2 at SS: log to lane open; every crossing meets setup and hold at SS and FF | R5, `make clock-report`, `make crossing-report` |
-| Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 389.1 / 413.5 / 403.7 ps at SS: clk_lane open (R4: 353.9 / 470.9 / 406.5) | R5, `make clock-report` |
-| Clock-pin slew (sign-off, 60 ps at TT) | met on every clock pin; port registers meet the arrival rule | R5, ce14d27 |
-| Slew 320 ps (Liberty and SDC) | 26 pins over at SS, 11 at TT and 10 at FF, worst 606 ps: 15 on the BUFx2 drivers of tied-off capture outputs, the rest logic inputs up to 407 ps; capacitance met: open (R4: 17 pins at SS) | R5, ce14d27 |
-| SLVT at most 25% of cells | 13.6% of 138,858 cells in the final layout | R5, `make cell-report` |
-| Outline 1.3:1, long side north-south, 54% starting utilization | frozen: die 215.14 x 278.64 um, core 210.82 x 274.32 um, 59.5% final utilization | P4, R5 |
-| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7; LVS passes (R4: one short); four router violations left by the ECO route on two signal nets, two M4 spacing markers in DRC: open | R5, ce14d27 |
-| Static IR drop at most 3% per rail | VDD 2.63% (18.4 mV), VSS 1.38% (9.7 mV), fed at 35 VDD and 36 VSS bump sites | R5, ce14d27 |
-| Latency at most 11 clk_flit cycles | 8.50 cycles | R5 bench, ce14d27 |
-| One flit per two clk_flit cycles at x8 | 2.00 cycles | R5 bench, ce14d27 |
-| Power (sustained x8 workload activity) | 147.0 mW at TT with the activity of the bench's sustained x8 workload (R4: 147.8 mW) | R5, ce14d27 |
-| About 50,000 placed instances | 138,858 cells in the final layout, without fill and taps; the size check passes. The plan's estimate was about 60,000; the 1,024-bit CRC tree, the deskew FIFOs at depth 4, the syndrome and correction stages, the inverters behind the scan flops' inverted outputs and about 6,900 hold buffers make up the difference (doc/plan.rst, Size) | R5, ce14d27 |
+| clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | met at SS, TT and FF (R4: met) | R6, 49aef4d |
+| clk_flit 500 MHz, clk_log 250 MHz | met | R6, 49aef4d |
+| Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | met at every corner in both modes, phy_ctl and the func-mode scan outputs included | R6, 49aef4d |
+| Hold at SS and FF | -0.7 ps at FF on one replay-log SRAM data input (wd_in[114] of macro 5), in func and shift mode; met at SS (R4: -7.6 and -9.5 ps on six endpoints): open | R6, 49aef4d |
+| Skew 80 ps within each domain | 100.7 / 78.9 / 73.8 ps (clk_lane, clk_flit, clk_log) at SS, 84.8 / 70.1 / 56.7 at FF, the 16 phy_ctl registers reported apart: clk_lane open | R6, `make clock-report` |
+| Skew 80 ps between clk_lane and divided-clock sinks at crossings | lane to flit -3.6 to 73.1 ps, lane to log -48.1 to 64.4, flit to log -5.4 to 38.6, log to lane -88.0 to -36.2 at SS: log to lane open; every crossing meets setup and hold at SS and FF | R6, `make clock-report`, `make crossing-report` |
+| Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 389.1 / 413.5 / 403.7 ps at SS: clk_lane open (R4: 353.9 / 470.9 / 406.5) | R6, `make clock-report` |
+| Clock-pin slew (sign-off, 60 ps at TT) | met on every clock pin; port registers meet the arrival rule | R6, 49aef4d |
+| Slew 320 ps (Liberty and SDC) | 26 pins over at SS, 11 at TT and 10 at FF, worst 606 ps: 15 on the BUFx2 drivers of tied-off capture outputs, the rest logic inputs up to 407 ps; capacitance met: open (R4: 17 pins at SS) | R6, 49aef4d |
+| SLVT at most 25% of cells | 13.6% of 138,858 cells in the final layout | R6, `make cell-report` |
+| Outline 1.3:1, long side north-south, 54% starting utilization | frozen: die 215.14 x 278.64 um, core 210.82 x 274.32 um, 59.5% final utilization | P4, R6 |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7; LVS passes (R4: one short); four router violations left by the ECO route on two signal nets, two M4 spacing markers in DRC: open | R6, 49aef4d |
+| Static IR drop at most 3% per rail | VDD 2.63% (18.4 mV), VSS 1.38% (9.7 mV), fed at 35 VDD and 36 VSS bump sites | R6, 49aef4d |
+| Latency at most 11 clk_flit cycles | 8.50 cycles | R6 bench, 49aef4d |
+| One flit per two clk_flit cycles at x8 | 2.00 cycles | R6 bench, 49aef4d |
+| Power (sustained x8 workload activity) | 147.0 mW at TT with the activity of the bench's sustained x8 workload (R4: 147.8 mW) | R6, 49aef4d |
+| About 50,000 placed instances | 138,858 cells in the final layout, without fill and taps; the size check passes. The plan's estimate was about 60,000; the 1,024-bit CRC tree, the deskew FIFOs at depth 4, the syndrome and correction stages, the inverters behind the scan flops' inverted outputs and about 6,900 hold buffers make up the difference (doc/plan.rst, Size) | R6, 49aef4d |
 
 Function: the twelve testbench runs pass on the RTL of the release commit, including the checks of
 the divided-clock waveforms (one clk_lane high phase, rises 2 and 4 clk_lane cycles apart, stop and
 restart across every reset, test_clk in shift mode). Line and branch coverage is above 90%, the
 mapper proof passes, the four-state reset check passes, and the benches catch the bars of the
-mutant draws (four survivors, listed by the sign-off run). Gate simulation of R5's final netlist
+mutant draws (four survivors, listed by the sign-off run). Gate simulation of R6's final netlist
 passes every run from every start, equivalence with the synthesized netlist passes, the rtl
 check pairs every register and macro input, and all 40 scan chains of the final netlist shift
 clean.
 
-![Clock trees of run R5](doc/images/clock_trees.png)
+![Clock trees of run R6](doc/images/clock_trees.png)
 
-Clock trees of run R5, each buffer joined to its loads: clk_lane (blue), clk_flit (green),
+Clock trees of run R6, drawn from R5's identical layout, each buffer joined to its loads: clk_lane (blue), clk_flit (green),
 clk_log (orange) and pclk (magenta). All three link clocks start at the clk_lane pin on the west
 edge (white), where the two clock gates sit beside the root mux, and reach their trees over
 repeated trunks. pclk enters at the south-west corner and runs to the APB logic at the east. The
@@ -97,8 +96,9 @@ R4). Run R5 is the first layout of that RTL, and its rtl check pairs every regis
 
 ### Open items
 
-The figures are those of run R5 at commit ce14d27. Fixes for the clock trees and the tied-off
-output drivers are on the main line after this release, and no layout has been built with them yet.
+The figures are those of the release run R6, which equal R5's. Fixes for the clock trees, the
+tied-off output drivers, the slow loads and the SRAM hold margin are on the main line after this
+release, and no layout has been routed with them yet.
 
 - Clock trees: four clk_lane leaves of the status registers at the east edge hang on a slow-pin
   buffer in the west (`clock_slew_net5580`, 124 um of wire to `clkbuf_leaf_298_clk_lane_root`,
@@ -178,9 +178,10 @@ run with the own checks beside it).
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `runs/` | Table of runs and their records |
 
-The figures above name their runs. R5's come from the release run at commit ce14d27: the whole
+The figures above name their runs. R6's come from the release run at commit 49aef4d: the whole
 sign-off run, with the own clock, crossing and cell reports, the scan shift simulation and the
 four-state reset check on its final layout, and the function figures (bench, coverage, mutants,
 gate simulation) of the same run. R4's figures, given for comparison, come from the flow of commit
-66df7c9. Commits on the main line after the release change the tree stage and the ECO's
-output-driver sizing for the next run; none of them has been run through routing.
+66df7c9. R5 (commits 7fbd536 and ce14d27) built the same layout as R6. Commits on the main line
+after the release change the tree stage and the ECO for the next run; none of them has been
+detail-routed.
