@@ -220,28 +220,48 @@ Clock trees
 
 1. It swaps the root mux to SLVT and every clock gate to ICGx4_ASAP7_75t_SL, and moves the root
    mux and the two gates beside the ``clk_lane`` pin.
-2. It takes the two divided-clock gates and the 28 macro clock pins off their nets and builds every
-   tree with TritonCTS (SLVT buffers from BUFx8 to BUFx24, sink clusters of 20 within 40 um, a
-   buffer at least every 60 um, no delay buffers for latency balancing).
-3. It puts the roots back at the pins, with a BUFx24 beside each, clocks the two gates from the
+2. It takes the two divided-clock gates and the 28 macro clock pins off their nets, and the
+   clk_lane registers that an empty band wider than 80 um cuts off from the rest (on run R5's
+   placement, the 66 lane and align status registers at the east edge, 101.5 um from the 6,707
+   others, which lie within 100 um of the west edge). It builds every tree with TritonCTS (SLVT
+   buffers from BUFx8 to BUFx24, sink clusters of 20 within 40 um, a buffer at least every
+   60 um, no delay buffers for latency balancing). TritonCTS roots a tree at the middle of its
+   sinks' bounding box, so with the status registers the clk_lane tree was rooted at the middle
+   of the die and its latest sinks were reached over about 260 um of tree wire for 90 um from
+   the pin (run B6).
+3. It removes each tree buffer that drives only another buffer within 10 um (the buffer that
+   TritonCTS puts ahead of the register tree of clk_flit and of clk_log, two BUFx24 in series).
+4. It puts the roots back at the pins, with a BUFx24 beside each, clocks the two gates from the
    clk_lane trunk, and repeats each trunk with a BUFx24 every 60 um on the straight line to its
    tree. test_clk is repeated the same way to both root muxes.
-4. It hangs each macro on a leaf buffer of its own beside it, driven by the net that drives the
-   nearest register leaf, and each capture-port gate on the clk_flit net whose arrival brings its
-   sinks to the mean of the other clk_flit sinks.
-5. It delays the clk_lane tree by one BUFx4 at a time while the clk_flit capture leaves of the
-   lane to flit crossing arrive more than 50 ps after the clk_lane launch leaves.
-6. It hangs the 16 phy_ctl registers on a leaf of their own on the clk_lane trunk, at about
-   120 ps, for the west output budget below. The sign-off configuration lists them as registers
-   clocked apart for pin timing, and the clock report gives them apart from the clk_lane skew.
-7. It delays test_clk into the pclk mux with BUFx2 buffers until, in shift mode, the pclk
+5. It joins each register further than the cluster diameter from its leaf buffer to a nearer
+   leaf, hangs each macro on a leaf buffer of its own beside it, driven by the net that drives
+   the nearest register leaf, and each capture-port gate on the clk_flit net whose arrival brings
+   its sinks to the mean of the other clk_flit sinks.
+6. It delays the clk_lane tree by one BUFx4 at a time while the clk_flit capture leaves of the
+   lane to flit crossing arrive more than 50 ps after the clk_lane launch leaves, and the latest
+   clk_lane sink stays under 330 ps, which leaves 20 ps for what global routing adds.
+7. It hangs the 16 phy_ctl registers on a leaf of their own on the BUFx24-driven clk_lane net that
+   best reaches 100 ps near them (the trunk at the pin), for the west output budget below. The
+   sign-off configuration lists them as registers clocked apart for pin timing, and the clock
+   report gives them apart from the clk_lane skew.
+8. It delays test_clk into the pclk mux with BUFx2 buffers until, in shift mode, the pclk
    registers are clocked as late as the registers across their crossings with the link clocks
    (8 buffers, from 317 to 524 ps against 518 ps at SS on placement estimates in run R4). The pclk
    tree is short, so without them the pclk registers were clocked about 220 ps at FF before the
    clk_log registers that they write in shift mode, and every such path missed hold (run R3). In
    func mode test_clk is held low and the buffers are not in any clock path.
-8. It buffers every clock pin whose slew is over 50 ps at SS on placement estimates, and puts a
-   non-default rule with double spacing on M5 to M7 on every clock net.
+9. It mends every clock pin whose slew is over 50 ps at SS on placement estimates: the slow loads
+   of a tree buffer move to a copy of it at their centre, driven from the same net, so that they
+   stay at the same depth, and other slow loads share a buffer in series.
+10. It hangs the far clk_lane registers of step 2 on leaves of at most 20, under a branch buffer
+    that moves to the clk_lane net that brings their mean to the mean of the other clk_lane
+    sinks, with a repeater every 60 um.
+11. Without derates, it gives late leaves of each clock (latest sink within 20 ps of 350 or
+    420 ps) a branch buffer of their own, at most six leaves to one, moved to an earlier net, and
+    gives the divided-clock registers of crossings with clk_lane that lie near the edge of the
+    80 ps window, or outside it, a leaf aimed at its middle.
+12. It puts a non-default rule with double spacing on M5 to M7 on every clock net.
 
 The budget below is at SS without derate, from the kit's tables and the trial trees of run C4 on
 placement estimates. The trees are not balanced across clocks, so the divided sinks come later

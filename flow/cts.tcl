@@ -114,6 +114,51 @@ foreach inst [$block getInsts] {
 }
 puts "report: macro clock pins off the tree: [llength $macro_pins]"
 
+# Take the far clk_lane registers off the tree
+# The tree builder roots a tree at the middle of its sinks' bounding box. On run R5's placement
+# 6,709 clk_lane registers lie within 100 um of the west edge, beside the clk_lane pin, and 66
+# status registers at the east edge. With those the clk_lane tree was rooted at the middle of the
+# die, and on the global routes of run B6 its latest sinks were reached over about 260 um of tree
+# wire and 9 buffers for 90 um from the pin. A group of clk_lane registers cut off from the rest
+# along x or y by an empty band wider than twice the cluster diameter, and holding under 5% of
+# them, is built without, and hung on a branch of its own after the tree is built.
+set lane_regs {}
+foreach iterm [[root_net u_lane_mux.u_and_or] getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$iterm getIoType] eq "INPUT" && [$master isSequential] && ![string match ICG* [$master getName]]} {
+    lappend lane_regs $iterm
+  }
+}
+set far_lane_regs {}
+foreach axis {0 1} {
+  set sorted [lsort -integer -index 1 [lmap iterm $lane_regs \
+    {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
+  set count [llength $sorted]
+  for {set i 1} {$i < $count} {incr i} {
+    set gap [expr {double([lindex $sorted $i 1] - [lindex $sorted [expr {$i - 1}] 1]) / $dbu}]
+    if {$gap <= 2 * $cts_cluster_diameter} {
+      continue
+    }
+    if {$i < 0.05 * $count} {
+      set cut [lrange $sorted 0 [expr {$i - 1}]]
+    } elseif {$count - $i < 0.05 * $count} {
+      set cut [lrange $sorted $i end]
+    } else {
+      continue
+    }
+    puts [format "report: %d clk_lane registers beyond a %.1f um gap along %s, of %d" [llength $cut] \
+      $gap [lindex {x y} $axis] $count]
+    foreach entry $cut {
+      lappend far_lane_regs [lindex $entry 0]
+    }
+  }
+  set lane_regs [lmap iterm $lane_regs {expr {$iterm in $far_lane_regs ? [continue] : $iterm}}]
+}
+foreach iterm $far_lane_regs {
+  $iterm disconnect
+}
+puts "report: far clk_lane registers off the tree: [llength $far_lane_regs]"
+
 # Build the trees
 # Sinks are clustered to leaves that meet the clock-pin slew target, and wires longer than the
 # buffer distance are repeated. The builder adds no delay buffers to balance the branches behind
@@ -127,6 +172,49 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -delay_buffer_derate 0 -apply_ndr none
+
+# Take out tree buffers that drive only a buffer beside them
+# A clock that drives registers and also gates or macros gets a buffer of its own ahead of its
+# register tree (clkbuf_regs_N), which drives only the root buffer of that tree, 1 to 3 um away.
+# On the global routes of run B6 that put two BUFx24 in series, about 27 ps at SS, ahead of every
+# clk_flit and clk_log register. A tree buffer whose one load is a buffer input within a quarter
+# of the cluster diameter is removed, and that load moves to its input net.
+set series {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set loads [lsearch -all -inline -exact [lmap iterm [$output getITerms] {$iterm getIoType}] INPUT]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set load $iterm
+    }
+  }
+  if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [[$load getInst] getLocation] load_x load_y
+  if {double(abs($x - $load_x) + abs($y - $load_y)) / $dbu <= $cts_cluster_diameter / 4.0} {
+    lappend series [list $inst $load]
+  }
+}
+foreach entry $series {
+  lassign $entry inst load
+  set input_net [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  puts "report: [$inst getName] removed, [[$load getInst] getName] moves to [$input_net getName]"
+  $load disconnect
+  [$inst findITerm A] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  $load connect $input_net
+}
+puts "report: [llength $series] tree buffers in series removed"
 
 # Put the clock cluster back at the pins
 # The tree builder moves each root towards the middle of its tree, so that the weak mux or gate
@@ -465,9 +553,9 @@ proc mean_arrival {pins} {
 }
 
 # Find the tree net that best reaches a time near a point
-# Every buffer output below the root is a candidate. A micron of distance counts as 0.3 ps,
-# which is about what the new wire costs.
-proc tree_net_near {root goal x y} {
+# Every output below the root of a buffer whose cell matches drivers is a candidate. A micron of
+# distance counts as 0.3 ps, which is about what the new wire costs from a strong driver.
+proc tree_net_near {root goal x y {drivers BUF*}} {
   set best ""
   set best_cost 0.0
   set frontier [list $root]
@@ -484,6 +572,9 @@ proc tree_net_near {root goal x y} {
           continue
         }
         lappend next $output
+        if {![string match $drivers [[$inst getMaster] getName]]} {
+          continue
+        }
         lassign [$inst getLocation] driver_x driver_y
         set distance [expr {abs(double($driver_x) / $::dbu - $x) + abs(double($driver_y) / $::dbu - $y)}]
         set arrival [get_property [get_pins "[$inst getName]/Y"] arrival_max_rise]
@@ -545,9 +636,9 @@ foreach gate $inner_gates {
   $clock_pin disconnect
   $clock_pin connect $net
   estimate_parasitics -placement
+  set now [mean_arrival [subtree_sinks [[$gate findITerm GCLK] getNet]]]
   puts [format "report: %s on %s (%.1f ps, %.1f um away): its sinks %.1f ps, now %.1f ps, other clk_flit sinks %.1f ps" \
-    [$gate getName] [$net getName] $arrival $distance $gated_mean \
-    [mean_arrival [subtree_sinks [[$gate findITerm GCLK] getNet]]] $ungated_mean]
+    [$gate getName] [$net getName] $arrival $distance $gated_mean $now $ungated_mean]
 }
 
 # Delay the clk_lane tree when the divided trees lag
@@ -555,14 +646,15 @@ foreach gate $inner_gates {
 # leaves can come later than the clk_lane leaves. Buffers go between the clk_lane root and its
 # tree until the capture leaves of the lane to flit crossing are at most the allowed lag after
 # the launch leaves. Each buffer also delays every clk_lane sink, so none is added that would
-# take the latest clk_lane sink past the specification's 350 ps insertion target.
+# take the latest clk_lane sink past the specification's 350 ps insertion target, less the 20 ps
+# by which the global routes of run B6 made the latest clk_lane sink later than this estimate.
 lassign [crossing_arrivals] launch capture latest count
 puts [format "report: lane to flit crossing, %d pairs: launch %.1f ps, capture %.1f ps, clk_lane latest %.1f ps" \
   $count $launch $capture $latest]
 set added 0
 # One BUFx4 here took about 22 ps in the trial trees of run C4.
 set step 22.0
-while {$capture - $launch > $crossing_lag_ps && $latest + $step <= 350.0 && $added < 8} {
+while {$capture - $launch > $crossing_lag_ps && $latest + $step <= 330.0 && $added < 8} {
   set previous $launch
   lassign [[$tree_root getInst] getLocation] x y
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [[$tree_root getNet] getName] \
@@ -579,8 +671,10 @@ puts [format "report: clk_lane delayed by %d buffers, latest clk_lane sink %.1f 
 # Clock the phy_ctl registers from an early clk_lane branch
 # Their outputs count from the clk_lane pin, so the registers are clocked apart from the rest
 # of clk_lane, at about phy_ctl_clock_ps, and the sign-off configuration lists them as clocked
-# apart for pin timing. They get a leaf buffer of their own on the clk_lane tree net that reaches
-# that time best, near the registers.
+# apart for pin timing. They get a leaf buffer of their own on the clk_lane net that reaches that
+# time best, near the registers, among the nets that a BUFx24 drives, the clk_lane trunk at the
+# pin included. The delay buffers between the trunk and the tree are BUFx4: in a trial of the
+# tree stage on run R5's placement, a leaf 55 um from one clocked the registers at 161.5 ps.
 set phy_ctl_ends [find_timing_paths -to [get_ports {phy_ctl_slip[*] phy_ctl_precode[*]}] \
   -group_path_count 16 -endpoint_path_count 1]
 set phy_ctl_pins [lmap path_end $phy_ctl_ends \
@@ -596,8 +690,8 @@ foreach name $phy_ctl_pins {
   set center_x [expr {$center_x + double($x) / $dbu / 16}]
   set center_y [expr {$center_y + double($y) / $dbu / 16}]
 }
-lassign [tree_net_near $lane_root [expr {$phy_ctl_clock_ps - $phy_ctl_leaf_ps}] $center_x $center_y] \
-  best best_arrival best_distance
+lassign [tree_net_near [root_net u_lane_mux.u_and_or] [expr {$phy_ctl_clock_ps - $phy_ctl_leaf_ps}] \
+  $center_x $center_y BUFx24*] best best_arrival best_distance
 set phy_ctl_iterms [lmap name $phy_ctl_pins {sta::sta_to_db_pin [get_pins $name]}]
 set leaf_buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_SL] phy_ctl_clock_buffer]
 $leaf_buffer setLocation [expr {round(($center_x + 1.0) * $dbu)}] [expr {round($center_y * $dbu)}]
@@ -681,9 +775,18 @@ puts [format "report: %d delay buffers on test_clk to the pclk mux: pclk registe
 
 # Buffer slow clock pins
 # Sign-off holds clock-pin slew to 60 ps at the typical corner. Pins over clock_slew_ps here at
-# SS are sinks far from their leaf and tree buffers at the end of a long branch. The slow
-# sinks of a net share a new buffer at their centre. Slow tree buffers share a strong one
-# halfway between their driver and their centre, which splits the long wire.
+# SS are sinks far from their leaf and tree buffers at the end of a long branch. The slow loads
+# of a tree buffer move to a copy of it at their centre, driven by the same net, so that they
+# stay at the same depth: a buffer in series with them adds a stage, and on the global routes
+# of run B6 the latest clk_lane sinks lay behind two such buffers. The copy is a BUFx24 for
+# slow buffer inputs and a BUFx12f for slow register pins (copies of a BUFx24 made as BUFx24
+# loaded their parents more, and took the clk_flit skew from 81.5 to 87.8 ps on the global routes
+# of a trial), and a tree buffer left without loads is removed. A copy lengthens the net that drives it: in a trial of the tree
+# stage on run R5's placement, copies up to 119 um from their parent's driver saw input slews up
+# to 188 ps at SS on the global routes, within the 320 ps limit, and every clock reached its
+# register pins sooner than with buffers in series or with copies only where they stayed near
+# the parent. Slow loads of any other driver share a buffer in series at their centre, or
+# halfway between the driver and their centre for slow buffer inputs.
 estimate_parasitics -placement
 set slow_pins [dict create]
 foreach net [sta::find_all_clk_nets] {
@@ -697,13 +800,12 @@ foreach net [sta::find_all_clk_nets] {
     }
   }
 }
+set copies 0
+set unloaded {}
 dict for {net_name iterms} $slow_pins {
   set net [$block findNet $net_name]
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      lassign [[$iterm getInst] getLocation] driver_x driver_y
-    }
-  }
+  set driver [net_driver $net]
+  lassign [$driver getLocation] driver_x driver_y
   set x 0.0
   set y 0.0
   foreach iterm $iterms {
@@ -711,17 +813,49 @@ dict for {net_name iterms} $slow_pins {
     set x [expr {$x + $pin_x / double($dbu) / [llength $iterms]}]
     set y [expr {$y + $pin_y / double($dbu) / [llength $iterms]}]
   }
-  set cell BUFx12f_ASAP7_75t_SL
-  if {[string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-    set cell BUFx24_ASAP7_75t_SL
-    set x [expr {($x + $driver_x / double($dbu)) / 2}]
-    set y [expr {($y + $driver_y / double($dbu)) / 2}]
+  set to_buffers [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]
+  set cell [expr {$to_buffers ? "BUFx24_ASAP7_75t_SL" : "BUFx12f_ASAP7_75t_SL"}]
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  if {[string match clkbuf_* [$driver getName]]} {
+    incr copies
+    set copy [odb::dbInst_create $block [$db findMaster $cell] clock_slew_copy$copies]
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block clock_slew_copy_net$copies]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    set kind "copy of [$driver getName]"
+    if {[llength [$net getITerms]] == 1} {
+      lappend unloaded $driver
+      set kind "in place of [$driver getName]"
+    }
+    estimate_parasitics -placement
+  } else {
+    if {$to_buffers} {
+      set x [expr {($x + $driver_x / double($dbu)) / 2}]
+      set y [expr {($y + $driver_y / double($dbu)) / 2}]
+    }
+    insert_buffer -buffer_cell $cell -net $net_name \
+      -load_pins [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
+      -location [list $x $y] -buffer_name clock_slew_buffer -net_name clock_slew_net
+    set kind "in series"
   }
-  insert_buffer -buffer_cell $cell -net $net_name \
-    -load_pins [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
-    -location [list $x $y] -buffer_name clock_slew_buffer -net_name clock_slew_net
+  puts [format "report: %s: %d of %d loads slow, %s %s at %.1f %.1f" $net_name [llength $iterms] $loads \
+    $cell $kind $x $y]
 }
-puts "report: [dict size $slow_pins] nets with slow clock pins buffered"
+foreach driver $unloaded {
+  set net [[$driver findITerm Y] getNet]
+  [$driver findITerm A] disconnect
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+}
+estimate_parasitics -placement
+puts "report: [dict size $slow_pins] nets with slow clock pins buffered, $copies by copies"
 
 # Find the tree net that best drives a new branch near a point
 # Every buffer output below the root that drives no register is a candidate, except the net
@@ -868,6 +1002,65 @@ proc latest_arrival {pins} {
 # measures without derates. The constraints are read again afterwards.
 unset_timing_derate
 
+# Hang the far clk_lane registers on a branch of their own
+# They are split along their longer side into leaves of at most cts_cluster_size, each with a
+# BUFx24 at its centre, and the leaves share a branch buffer at their centre, which moves to the
+# clk_lane tree net that brings their mean to the mean of the other clk_lane sinks.
+if {[llength $far_lane_regs]} {
+  estimate_parasitics -placement
+  set lane_target [mean_arrival [clock_sinks clk_lane]]
+  set xs [lmap iterm $far_lane_regs {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $far_lane_regs {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $far_lane_regs \
+    {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
+  set leaf_count [expr {([llength $sorted] + $cts_cluster_size - 1) / $cts_cluster_size}]
+  set per_leaf [expr {([llength $sorted] + $leaf_count - 1) / $leaf_count}]
+  set far_branch [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] far_lane_branch]
+  set far_branch_net [odb::dbNet_create $block far_lane_branch_net]
+  $far_branch_net setSigType CLOCK
+  [$far_branch findITerm Y] connect $far_branch_net
+  [$far_branch findITerm A] connect $lane_root
+  set branch_x 0.0
+  set branch_y 0.0
+  set far_leaves {}
+  for {set leaf 0} {$leaf < $leaf_count} {incr leaf} {
+    set members [lmap entry [lrange $sorted [expr {$leaf * $per_leaf}] [expr {($leaf + 1) * $per_leaf - 1}]] \
+      {lindex $entry 0}]
+    set x 0.0
+    set y 0.0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      set x [expr {$x + double($pin_x) / [llength $members]}]
+      set y [expr {$y + double($pin_y) / [llength $members]}]
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] far_lane_leaf$leaf]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block far_lane_leaf_net$leaf]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $far_branch_net
+    foreach iterm $members {
+      $iterm connect $net
+    }
+    lappend far_leaves $buffer
+    set branch_x [expr {$branch_x + $x / $leaf_count}]
+    set branch_y [expr {$branch_y + $y / $leaf_count}]
+  }
+  $far_branch setLocation [expr {round($branch_x)}] [expr {round($branch_y)}]
+  $far_branch setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set far_pins [lmap iterm $far_lane_regs {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  set leaf_stage [expr {[mean_arrival $far_pins] - [get_property [get_pins far_lane_leaf0/A] arrival_max_rise]}]
+  # A BUFx24 that drives a few leaf buffers nearby takes about 25 ps.
+  puts [format "report: far clk_lane registers on %d leaves, leaf stage %.1f ps, clk_lane mean %.1f ps" \
+    $leaf_count $leaf_stage $lane_target]
+  hang_branch $far_branch $lane_root [expr {$lane_target - $leaf_stage - 25.0}] $far_pins $lane_target \
+    far_lane_branch
+}
+
 # Pull in the late leaves
 # Leaves at the far end of a long branch come late, and the slow-pin buffers above add a stage
 # to some of them (the lane and align status registers at the east edge reached 354.7 ps, over
@@ -877,6 +1070,9 @@ unset_timing_derate
 # single late leaf moves by itself. The margin leaves room for routing, which made every
 # clock's sinks 14 to 18 ps later at global route than this estimate in run B6.
 set late_margin 20.0
+# A branch buffer takes at most late_group_size leaves: in a trial of the tree stage, 34 late
+# leaves on one BUFx24 came at 382.9 ps (run B6), and 30 at 411.1 ps.
+set late_group_size 6
 set branches 0
 foreach {clock root ceiling} [list clk_lane $lane_root 350.0 clk_flit [root_net u_flit_gate.u_icg] 420.0 \
     clk_log [root_net u_log_gate.u_icg] 420.0] {
@@ -890,11 +1086,16 @@ foreach {clock root ceiling} [list clk_lane $lane_root 350.0 clk_flit [root_net 
   }
   while {[llength $late_leaves]} {
     lassign [[net_driver [lindex $late_leaves 0]] getLocation] first_x first_y
-    set group {}
-    set rest {}
+    set near {}
     foreach leaf $late_leaves {
       lassign [[net_driver $leaf] getLocation] x y
-      if {abs($x - $first_x) + abs($y - $first_y) <= 2 * $cts_cluster_diameter * $dbu} {
+      lappend near [list $leaf [expr {abs($x - $first_x) + abs($y - $first_y)}]]
+    }
+    set group {}
+    set rest {}
+    foreach entry [lsort -integer -index 1 $near] {
+      lassign $entry leaf distance
+      if {$distance <= 2 * $cts_cluster_diameter * $dbu && [llength $group] < $late_group_size} {
         lappend group $leaf
       } else {
         lappend rest $leaf
