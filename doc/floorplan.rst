@@ -296,10 +296,15 @@ than the clk_lane sinks by the gate, the longer trunk and the larger tree.
      - 420
 
 Skew within each domain is the spread of the last row (56, 74 and 75 ps against 80). The budget does
-not close once the trees are routed: on the global routes of run B6 every clock's sinks came 14 to
-32 ps later than on placement estimates, and the latest clk_lane sinks, on ordinary leaves, reached
-353.9 ps. The clk_lane tree needs about 20 ps less from its trunk or its levels. The phy_ctl
-registers sit at 125 ps. At the crossing registers the clk_flit capture leaves arrive 25 to 48 ps
+not close as built in run B6: on its global routes every clock's sinks came 14 to 32 ps later than
+on placement estimates, and the latest clk_lane sinks reached 353.9 ps, through a tree rooted at
+the middle of the die. With the clk_lane tree rooted beside its pin (steps 2 and 3) and the
+slow-pin fixes at the same depth (step 9), run B7 read on the global routes of R5's placement
+341.4 ps on clk_lane, 398.4 and 392.9 ps on clk_flit and clk_log, skews of 64.3, 71.6 and
+62.3 ps, and every crossing within 72.5 ps. In that tree three BUFx4 delay clk_lane by about
+66 ps on placement estimates, to bring its launch leaves within 50 ps of the clk_flit capture
+leaves, and its sinks spread from 277 to 341 ps. The phy_ctl registers sit at 85 ps there (125 ps in
+B6). At the crossing registers the clk_flit capture leaves arrive 25 to 48 ps
 after the clk_lane launch leaves and the clk_log leaves -16 to 52 ps after them, against 80. At FF
 these figures shrink by about a third, so the lane to flit crossing needs hold cells for 16 to
 37 ps of skew, 10 ps of uncertainty and the capture flop's hold time, less its launch clock to

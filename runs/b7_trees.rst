@@ -95,16 +95,61 @@ g. c, with each copy of a BUFx24 made as a BUFx24 (c made a BUFx12f wherever the
 Global-route stage on c
 -----------------------
 
-RESULT_GR
+c's database after the tree stage's own repairs went through the four sessions of the
+global-route stage with 4 threads, and the own reports measured the stage's output on a fresh
+global route of it, as in B6. Global routing left no overflow. Setup was met after the session at
+SS, where B6's second tree had stopped at -6.2 ps on ``phy_ctl_precode[5]``::
+
+  worst slack max -333.2
+  report: setup repair at SS added 1387 cells
+  report: clk_lane setup 1.3 ps at g_lane[5].u_lane_frontend.slip$_SDFF_PP0_/D
+  report: clk_flit setup 221.5 ps at cap_drop[31]$_SDFFE_PP0P_/D
+  report: clk_log setup 221.6 ps at acknowledge_read_data[15]$_DFFE_PP_/D
+  report: 17 slew, 0 capacitance and 0 fanout violations at SS
+  report: func hold repair at FF added 7257 cells
+  report: func clk_flit hold -2.7 ps at FF
+  report: shift hold repair at SS added 2 cells
+  report: shift hold repair at FF added 167 cells
+
+Func-mode hold at FF started at -146.6 ps (B6: -59.2), from the phy_ctl registers, now clocked at
+85 ps, into clk_lane registers at about 320 ps, and took 7,257 cells (B6: 7,513); -2.7 ps was left
+on clk_flit. Both own reports pass on the stage's output, the first tree of any run to do so::
+
+  clock_report: func SS clk_flit insertion max 398.4 mean 347.0 min 326.9 ps, 11409 sinks
+  clock_report: func SS clk_lane insertion max 341.4 mean 320.2 min 277.2 ps, 6757 sinks
+  clock_report: func SS clk_log insertion max 392.9 mean 355.0 min 330.6 ps, 2592 sinks
+  clock_report: func SS phy_ctl registers clocked apart for pin timing: 16 at 85.3 to 85.6 ps
+  clock_report: func SS clk_flit skew 71.6 ps
+  clock_report: func SS clk_lane skew 64.3 ps
+  clock_report: func SS clk_log skew 62.3 ps
+  clock_report: func SS clk_lane -> clk_flit skew 2.2 to 70.7 ps, 1030 register pairs
+  clock_report: func SS clk_lane -> clk_log skew 9.2 to 67.6 ps, 99 register pairs
+  clock_report: func SS clk_log -> clk_lane skew -55.1 to 9.1 ps, 616 register pairs
+  clock_report: func SS clock pins 23591 worst slew 153.7 ps at clock_slew_copy14/A, limit none
+  clock_report: PASS, 5 reports
+  crossing_report: FF clk_lane -> clk_flit: 1030 endpoints, setup 521.6 ps, hold 5.6 ps, skew 2.1 to 70.8 ps
+  crossing_report: FF clk_lane -> clk_log: 99 endpoints, setup 477.0 ps, hold 1.9 ps, skew 16.3 to 72.5 ps
+  crossing_report: SS clk_log -> clk_lane: 616 endpoints, setup 114.6 ps, hold 103.1 ps, skew -57.8 to 9.6 ps
+  crossing_report: PASS, 2 reports
+
+The clk_flit skew is 71.6 ps here against 81.5 ps on the tree stage's database before its
+repairs, and the slowest copy input 153.7 against 187.8 ps; the cause of that difference was not
+traced. The stage's runs here were not made by ``make`` and used 4 threads: the next ``make`` at
+8 threads runs the tree and global-route stages again, and whether the committed script repeats
+c exactly is not yet seen.
 
 Open
 ----
 
-- clk_flit skew, 81.5 ps on c's global routes against 80: the capture-port gates hang where their
-  sinks come about 30 ps after the other clk_flit sinks on placement estimates, and their trees'
-  copies stand 59 to 80 um from their roots. Aiming the gates again moved them onto the root net
-  of the clk_flit register tree and made every clk_flit sink later (f).
-- A copy's input can be slow (187.8 ps at SS on c's global routes), inside the 320 ps limit.
+- The capture-port gates hang where their sinks come about 30 ps after the other clk_flit sinks
+  on placement estimates, and their trees' copies stand 59 to 80 um from their roots: clk_flit
+  skew was 81.5 ps on the tree stage's database, 71.6 after the global-route stage. Aiming the
+  gates again moved them onto the root net of the clk_flit register tree and made every clk_flit
+  sink later (f).
+- A copy's input can be slow (153.7 ps at SS on the global-route stage's output), inside the
+  320 ps limit.
+- Func-mode hold at FF: -2.7 ps left on clk_flit at global route, for the routed ECO.
+- No tree of B7 has been detail-routed.
 
 Figures
 -------
@@ -120,39 +165,46 @@ SS, without derates, in ps, on the global routes of each tree.
      - c
      - f
      - g
+     - c after the global-route stage
    * - clk_lane insertion
      - 350
      - 353.9
      - 340.7
      - 371.6
      - 340.2
+     - 341.4
    * - clk_flit / clk_log insertion
      - 420
      - 414.7 / 417.3
      - 408.5 / 392.9
      - 428.7 / 402.8
      - 414.5 / 398.0
+     - 398.4 / 392.9
    * - Skew clk_lane / clk_flit / clk_log
      - 80
      - 57.4 / 75.5 / 69.6
      - 63.6 / 81.5 / 63.1
      - 75.9 / 83.6 / 73.2
      - 63.2 / 87.8 / 68.5
+     - 64.3 / 71.6 / 62.3
    * - clk_lane to clk_flit / clk_log
      - 80
      - 2.4 to 71.3 / 40.0 to 61.3
      - 3.3 to 69.0 / 9.3 to 61.0
      - 31.0 to 85.1 / 1.5 to 65.1
      - 3.6 to 70.5 / 9.3 to 61.0
+     - 2.2 to 70.7 / 9.2 to 67.6
    * - clk_log to clk_lane
      - -80
      - -58.3 to -15.3
      - -55.4 to 9.9
      - -81.9 to 3.5
      - -60.7 to 9.8
+     - -55.1 to 9.1
    * - phy_ctl registers
      - 320 at the pin
      - 125
      - 85.5
      - 85.5
      - 85.5
+     - 85.6
