@@ -190,3 +190,23 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - 4 router violations left by the ECO route; 2 M4.S.2 markers; LVS passes
      - 20,431 + 13,951 (138,858 cells)
      - r6_release.rst
+   * - R7
+     - 6754a18 (stages to global route from B6's build folder)
+     - B6's second tree routed, ECO, filled, GDS, views; whole sign-off run (SIGNOFF FAIL: 25 passed; slack failed on two stale pending rows; routing, drc, electrical open)
+     - met at every corner (+6.1)
+     - 0
+     - met at SS and FF in both modes (+0.97 at FF)
+     - 0
+     - 5 router violations left by the ECO route; 2 M4.S.2 markers; LVS passes
+     - 20,514 + 13,951 (140,012 cells)
+     - r7_b6_route.rst
+   * - B7
+     - 85abbec (trials a to g on their way to it)
+     - clock trees on R5's placement, seven trials, the committed one through the global-route stage
+     - +1.3 (clk_lane, global route)
+     - not read
+     - -2.7 (FF, func, global route)
+     - 0
+     - not run
+     - not measured
+     - b7_trees.rst

@@ -19,26 +19,20 @@ east, and the lane front-ends along the west edge.
 
 ## Status
 
-Release 1.0 is commit 49aef4d, tagged v1.0 on the branch release/1.0, and the design is **not
-signed off**. This branch holds the release and the work after it, which is described under
-After the release; every figure of this section is of the release. Its release run R6 is `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean
+The design is **not signed off**. Release 1.0 is commit 49aef4d, tagged v1.0 on the branch
+release/1.0; its release run R6 (`make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean
 checkout of that commit into an empty build folder, recorded in `runs/signoff.csv` and
-`runs/r6_release.rst`. The machine's out-of-memory killer stopped its detailed route once, and
-the same command at the same commit went on from that stage. The flow is that of commit ce14d27
-to the end of sign-off, so R6 repeated run R5 exactly (the same final DEF and netlist), and the
-Liberty views are written without the clock ports' driving cell. The release note
-(`doc/release_1.0.rst`) lists what is delivered.
+`runs/r6_release.rst`) gave SIGNOFF OPEN with 24 checks passed, and the release note
+(`doc/release_1.0.rst`) lists what is delivered. The release's figures are in the table below,
+each naming its run.
 
-The sign-off verdict of R6 is SIGNOFF OPEN with 24 checks passed: bench, coverage, mutants, gate
-simulation, equivalence, rtl, LVS, structure, crossings, size, placement, macros, grid, power
-(147.0 mW), IR drop (2.63%), parasitics, corners, sdc, constrained, exceptions, clocks, design and
-lock among them. Four checks are open, each item under a pending row of the release commit: hold
-by 0.7 ps at FF on one SRAM data input, slew on 26 pins at SS (15 of them tied-off output
-drivers), two M4 spacing markers, and the four router violations on two signal nets behind them.
-The own clock report misses the clk_lane insertion ceiling (389.1 ps against 350), clk_lane skew
-(100.7 ps against 80) and the clk_log to clk_lane crossing (-88.0 to -36.2 ps against 80); all
-three come from four clk_lane leaves at the east edge that a slow-pin buffer in the west drives
-over a 124 um wire. The crossing report fails on that crossing alone.
+This branch holds the release and the work after it. Its latest routed layout is run R7
+(`runs/r7_b6_route.rst`): `make signoff THREADS=8` at commit 6754a18, in a build folder that kept
+synthesis to global route from an earlier trial (run B6), so not a run from an empty folder. R7
+closed the own clock and crossing reports and hold at sign-off, and is open on
+routing and DRC (five router violations and two M4 spacing markers between two signal nets) and on slew (two pins at 320.1 and 322.0 ps at SS); its verdict was SIGNOFF FAIL with 25 checks passed, because its commit still carried two hold rows that R7 no longer needed. Since R7 the tree stage roots the clk_lane tree beside its pin (run B7,
+`runs/b7_trees.rst`), which has been judged on global routes but not yet detail-routed; the
+next layout of this branch is built with it. Section After the release gives both runs.
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
@@ -131,27 +125,32 @@ After the release), and no layout has been routed with them yet.
 
 ### After the release
 
-Commits on this branch after the release change the tree stage and the ECO for the next run. None
-of them has been detail-routed yet.
+Run R7 (`runs/r7_b6_route.rst`, commit 6754a18) routed the tree stage of run B6 on R5's placement
+with the ECO that finds tied-off output drivers, buffers loads made slow by routing detours and
+repairs SRAM inputs with 10 ps more hold margin. Its figures on its final layout:
 
-- Tree stage (run B6, on R5's placement): far registers join a nearer leaf, late leaves of every
-  clock within 20 ps of their ceiling (350 ps for clk_lane, 420 ps for the divided clocks) move to
-  a branch of their own, and the divided-clock registers of every crossing with clk_lane, launch
-  or capture, get a leaf inside their window. On global routes of the tree (SS, no derates) the
-  crossing report passes and every clock-report figure is met except the clk_lane insertion,
-  353.9 ps against 350: clk_flit 414.7 ps and clk_log 417.3 ps, skews 57.4 / 75.5 / 69.6 ps,
-  lane to log 40.0 to 61.3 ps, log to lane -58.3 to -15.3 ps. The tree stage's estimate is 21 ps
-  early at the clk_lane mean and 31 ps at its latest sink, and a tree read on a scaled estimate
-  put 34 leaves over the margin at once (`runs/b6_trees.rst`). The clk_lane tree needs about
-  20 ps less insertion from its structure.
-- ECO: the drivers of tied-off outputs are found in the database and sized up; loads that a routing
-  detour makes slower than 320 ps get a buffer halfway to their driver (R5's 11 logic-input slew
-  pins, on three nets routed 209 to 211 um over a 67 to 123 um pin spread); hold repair sees 10 ps
-  more margin at the SRAM clock pins (R5's -0.7 ps came from a buffer net that the repair had
-  estimated at 7.31 fF and that routed at 4.94 fF).
-- The ECO's later sessions read the earlier session's extraction, in which a net that the earlier
-  session unwired has no wire capacitance (found by reading `_021885_` in R5's shift session at
-  FF). That is safe for hold and optimistic for setup and slew, and it is not fixed yet.
+- Own checks: the clock report passes (SS: clk_lane 347.7 ps, clk_flit 411.8 ps, clk_log
+  412.6 ps; skews 55.9 / 75.0 / 77.4 ps; lane to flit 4.6 to 73.1 ps, lane to log 39.0 to 54.0,
+  log to lane -65.4 to -17.4), the crossing report passes, the cell report passes (13.5% SLVT of
+  140,012 cells), all 40 scan chains shift clean, and the four-state reset check passes.
+- Sign-off: SIGNOFF FAIL with 25 checks passed. Setup is met at every corner (+6.1 ps at SS) and hold in both modes (+0.97 ps at FF), so R6's SRAM hold miss is closed. The slack check failed only on the two pending rows for hold that the commit still carried; they are removed.
+- Open: five router violations and two M4.S.2 markers at 164.7, 179.9 um, end-of-line spacing on M4 between `_064904_` and `_070007_`, which the ECO route held from its 7th pass to its 30th; slew at `_180482_/B` (322.0 ps) and `_180677_/B` (320.1 ps) at SS, not traced. Power 147.2 mW at TT and IR drop 2.63% are as in R6.
+
+Run B7 (`runs/b7_trees.rst`) then changed the tree stage: TritonCTS roots a tree at the middle of
+its sinks' bounding box, and 66 status registers at the east edge put the clk_lane root at the
+middle of the die, although the other 6,707 clk_lane registers lie within 100 um of the west
+edge. The stage now builds clk_lane without them and hangs them on a branch of their own, removes
+the buffer that TritonCTS puts in series ahead of the divided clocks' register trees, moves slow
+loads to a copy of their buffer instead of a buffer in series, and hangs the phy_ctl leaf on the
+trunk at the pin (85 ps). On the global-route stage's output of R5's placement it read clk_lane
+341.4 ps, clk_flit 398.4 ps and clk_log 392.9 ps, skews 64.3 / 71.6 / 62.3 ps and every crossing
+within 72.5 ps (both own reports pass), setup met at SS (+1.3 ps; B6 -6.2) and -2.7 ps of func
+hold left at FF for the ECO. That tree has not been detail-routed, and the commit's script has not
+yet been run by `make` (B7's trials ran it by hand with 4 threads).
+
+The ECO's later sessions read the earlier session's extraction, in which a net that the earlier
+session unwired has no wire capacitance (found by reading `_021885_` in R5's shift session at FF).
+That is safe for hold and optimistic for setup and slew, and it is not fixed yet.
 
 ## Building and testing
 
@@ -207,6 +206,6 @@ The figures above name their runs. R6's come from the release run at commit 49ae
 sign-off run, with the own clock, crossing and cell reports, the scan shift simulation and the
 four-state reset check on its final layout, and the function figures (bench, coverage, mutants,
 gate simulation) of the same run. R4's figures, given for comparison, come from the flow of commit
-66df7c9. R5 (commits 7fbd536 and ce14d27) built the same layout as R6. Commits on the main line
-after the release change the tree stage and the ECO for the next run; none of them has been
-detail-routed.
+66df7c9. R5 (commits 7fbd536 and ce14d27) built the same layout as R6. R7's figures, under After
+the release, come from commit 6754a18 on this branch; B7's come from global routes of the tree
+stage of commit 85abbec, which has not been detail-routed.
