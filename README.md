@@ -10,9 +10,9 @@ trigger block, and keeps the last 128 raw flits. Software reaches everything ove
 is built flat in ASAP7 with 18 SRAM macros, on-block divide-by-2 and divide-by-4 clocks, and a
 scan shift mode.
 
-![Routed layout of run R6](doc/images/routed.png)
+![Routed layout of run R7](doc/images/routed.png)
 
-Routed layout of the release run R6, drawn from R5's identical layout: the 18 SRAM macros (outlined), the M8 and M9 power
+Routed layout of run R7 (commit 6754a18, `make routed-picture`): the 18 SRAM macros (outlined), the M8 and M9 power
 straps (gold), and the M6 (cyan) and M7 (pink) signal routing over the dim M2 to M5 routing. The
 replay-log macros stand in the north and south rows, the map and record macros beside them at the
 east, and the lane front-ends along the west edge.
@@ -39,15 +39,15 @@ next layout of this branch is built with it. Section After the release gives bot
 | clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | met at SS, TT and FF (R4: met) | R6, 49aef4d |
 | clk_flit 500 MHz, clk_log 250 MHz | met | R6, 49aef4d |
 | Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | met at every corner in both modes, phy_ctl and the func-mode scan outputs included | R6, 49aef4d |
-| Hold at SS and FF | -0.7 ps at FF on one replay-log SRAM data input (wd_in[114] of macro 5), in func and shift mode; met at SS (R4: -7.6 and -9.5 ps on six endpoints): open | R6, 49aef4d |
-| Skew 80 ps within each domain | 100.7 / 78.9 / 73.8 ps (clk_lane, clk_flit, clk_log) at SS, 84.8 / 70.1 / 56.7 at FF, the 16 phy_ctl registers reported apart: clk_lane open | R6, `make clock-report` |
-| Skew 80 ps between clk_lane and divided-clock sinks at crossings | lane to flit -3.6 to 73.1 ps, lane to log -48.1 to 64.4, flit to log -5.4 to 38.6, log to lane -88.0 to -36.2 at SS: log to lane open; every crossing meets setup and hold at SS and FF | R6, `make clock-report`, `make crossing-report` |
-| Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 389.1 / 413.5 / 403.7 ps at SS: clk_lane open (R4: 353.9 / 470.9 / 406.5) | R6, `make clock-report` |
+| Hold at SS and FF | -0.7 ps at FF on one replay-log SRAM data input (wd_in[114] of macro 5), in func and shift mode; met at SS (R4: -7.6 and -9.5 ps on six endpoints): open in the release. R7 (6754a18): met, +0.97 ps at FF in both modes | R6, 49aef4d |
+| Skew 80 ps within each domain | 100.7 / 78.9 / 73.8 ps (clk_lane, clk_flit, clk_log) at SS, 84.8 / 70.1 / 56.7 at FF, the 16 phy_ctl registers reported apart: clk_lane open; R7 (6754a18): 55.9 / 75.0 / 77.4 ps at SS, met | R6, `make clock-report` |
+| Skew 80 ps between clk_lane and divided-clock sinks at crossings | lane to flit -3.6 to 73.1 ps, lane to log -48.1 to 64.4, flit to log -5.4 to 38.6, log to lane -88.0 to -36.2 at SS: log to lane open; every crossing meets setup and hold at SS and FF; R7 (6754a18): log to lane -65.4 to -17.4 ps, every crossing met | R6, `make clock-report`, `make crossing-report` |
+| Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 389.1 / 413.5 / 403.7 ps at SS: clk_lane open (R4: 353.9 / 470.9 / 406.5); R7 (6754a18): 347.7 / 411.8 / 412.6 ps, met | R6, `make clock-report` |
 | Clock-pin slew (sign-off, 60 ps at TT) | met on every clock pin; port registers meet the arrival rule | R6, 49aef4d |
-| Slew 320 ps (Liberty and SDC) | 26 pins over at SS, 11 at TT and 10 at FF, worst 606 ps: 15 on the BUFx2 drivers of tied-off capture outputs, the rest logic inputs up to 407 ps; capacitance met: open (R4: 17 pins at SS) | R6, 49aef4d |
+| Slew 320 ps (Liberty and SDC) | 26 pins over at SS, 11 at TT and 10 at FF, worst 606 ps: 15 on the BUFx2 drivers of tied-off capture outputs, the rest logic inputs up to 407 ps; capacitance met: open (R4: 17 pins at SS); R7 (6754a18): 2 pins at 320.1 and 322.0 ps at SS, open | R6, 49aef4d |
 | SLVT at most 25% of cells | 13.6% of 138,858 cells in the final layout | R6, `make cell-report` |
 | Outline 1.3:1, long side north-south, 54% starting utilization | frozen: die 215.14 x 278.64 um, core 210.82 x 274.32 um, 59.5% final utilization | P4, R6 |
-| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7; LVS passes (R4: one short); four router violations left by the ECO route on two signal nets, two M4 spacing markers in DRC: open | R6, 49aef4d |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7; LVS passes (R4: one short); four router violations left by the ECO route on two signal nets, two M4 spacing markers in DRC: open; R7 (6754a18): five router violations and two M4.S.2 markers between two signal nets, open | R6, 49aef4d |
 | Static IR drop at most 3% per rail | VDD 2.63% (18.4 mV), VSS 1.38% (9.7 mV), fed at 35 VDD and 36 VSS bump sites | R6, 49aef4d |
 | Latency at most 11 clk_flit cycles | 8.50 cycles | R6 bench, 49aef4d |
 | One flit per two clk_flit cycles at x8 | 2.00 cycles | R6 bench, 49aef4d |
@@ -63,9 +63,9 @@ passes every run from every start, equivalence with the synthesized netlist pass
 check pairs every register and macro input, and all 40 scan chains of the final netlist shift
 clean.
 
-![Clock trees of run R6](doc/images/clock_trees.png)
+![Clock trees of run R7](doc/images/clock_trees.png)
 
-Clock trees of run R6, drawn from R5's identical layout, each buffer joined to its loads: clk_lane (blue), clk_flit (green),
+Clock trees of run R7 (commit 6754a18, `make clock-picture`), each buffer joined to its loads: clk_lane (blue), clk_flit (green),
 clk_log (orange) and pclk (magenta). All three link clocks start at the clk_lane pin on the west
 edge (white), where the two clock gates sit beside the root mux, and reach their trees over
 repeated trunks. pclk enters at the south-west corner and runs to the APB logic at the east. The
