@@ -13,9 +13,14 @@ set snapshot [eco_snapshot $block]
 # Repair slew, capacitance and fanout on the routed loads
 # Lift the case analysis on scan_en, test_mode and the scan inputs, so that their nets and the
 # scan paths are repaired too. The repair skips a net held constant.
+# The repair aims 10% under the limits: in run R7 sign-off's extraction read 322.0 and 320.1 ps at
+# the far loads of two single-load nets that x1 cells drive over 101 and 69 um (_053244_ from
+# _180474_, _053443_ from _180676_), 318.6 and 314.3 ps at the drivers, and the ECO left both.
+# A trial of this session on R7's routed database buffered both nets, in 168 buffers on 150 nets
+# (22 nets without the margin), and took the wires off 1,097 nets (242 without).
 set scan_ports [get_ports {scan_en test_mode scan_in[*]}]
 unset_case_analysis $scan_ports
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 puts "report: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations left at SS"
 
 # Buffer the loads that are still slow
