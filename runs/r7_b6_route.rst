@@ -84,7 +84,11 @@ The slack check failed only on the two hold rows of the commit, which R7 no long
 +6.1 ps at SS and hold +0.97 ps at FF in func mode (+0.97 ps in shift mode at FF), so the SRAM
 hold margin of the ECO closed R6's -0.7 ps. The rows are removed, and the rows for slew, DRC
 and routing now describe R7. Slew fell from R6's 26 pins (worst 606 ps) to two pins at 322.0
-and 320.1 ps, not traced. The routing and DRC misses are again end-of-line spacing on M4
+and 320.1 ps: the far loads of ``_053244_`` and ``_053443_``, single-load nets that an OR3x1
+and a NAND2x1 drive over 101 and 69 um (318.6 and 314.3 ps at the drivers). The ECO's
+``repair_design`` now aims 10% under the limits; a trial of its slew and setup session on R7's
+routed database buffered both nets, with 168 buffers on 150 nets, and unwired 1,097 nets for its
+route (242 in R7). The routing and DRC misses are again end-of-line spacing on M4
 between two signal nets, which the ECO route held for 23 passes.
 
 .. list-table::

@@ -30,7 +30,7 @@ This branch holds the release and the work after it. Its latest routed layout is
 (`runs/r7_b6_route.rst`): `make signoff THREADS=8` at commit 6754a18, in a build folder that kept
 synthesis to global route from an earlier trial (run B6), so not a run from an empty folder. R7
 closed the own clock and crossing reports and hold at sign-off, and is open on
-routing and DRC (five router violations and two M4 spacing markers between two signal nets) and on slew (two pins at 320.1 and 322.0 ps at SS); its verdict was SIGNOFF FAIL with 25 checks passed, because its commit still carried two hold rows that R7 no longer needed. Since R7 the tree stage roots the clk_lane tree beside its pin (run B7,
+routing and DRC (five router violations and two M4 spacing markers between two signal nets) and on slew (two pins at 320.1 and 322.0 ps at SS, for which the ECO now keeps a margin); its verdict was SIGNOFF FAIL with 25 checks passed, because its commit still carried two hold rows that R7 no longer needed. Since R7 the tree stage roots the clk_lane tree beside its pin (run B7,
 `runs/b7_trees.rst`), which has been judged on global routes but not yet detail-routed; the
 next layout of this branch is built with it. Section After the release gives both runs.
 
@@ -134,7 +134,7 @@ repairs SRAM inputs with 10 ps more hold margin. Its figures on its final layout
   log to lane -65.4 to -17.4), the crossing report passes, the cell report passes (13.5% SLVT of
   140,012 cells), all 40 scan chains shift clean, and the four-state reset check passes.
 - Sign-off: SIGNOFF FAIL with 25 checks passed. Setup is met at every corner (+6.1 ps at SS) and hold in both modes (+0.97 ps at FF), so R6's SRAM hold miss is closed. The slack check failed only on the two pending rows for hold that the commit still carried; they are removed.
-- Open: five router violations and two M4.S.2 markers at 164.7, 179.9 um, end-of-line spacing on M4 between `_064904_` and `_070007_`, which the ECO route held from its 7th pass to its 30th; slew at `_180482_/B` (322.0 ps) and `_180677_/B` (320.1 ps) at SS, not traced. Power 147.2 mW at TT and IR drop 2.63% are as in R6.
+- Open: five router violations and two M4.S.2 markers at 164.7, 179.9 um, end-of-line spacing on M4 between `_064904_` and `_070007_`, which the ECO route held from its 7th pass to its 30th; slew at `_180482_/B` (322.0 ps) and `_180677_/B` (320.1 ps) at SS, the far loads of two single-load nets that x1 cells drive over 101 and 69 um; the ECO now repairs slew with a 10% margin, which buffered both in a trial of its session on R7's routed database (not routed). Power 147.2 mW at TT and IR drop 2.63% are as in R6.
 
 Run B7 (`runs/b7_trees.rst`) then changed the tree stage: TritonCTS roots a tree at the middle of
 its sinks' bounding box, and 66 status registers at the east edge put the clk_lane root at the
