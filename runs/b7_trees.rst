@@ -134,9 +134,13 @@ on clk_flit. Both own reports pass on the stage's output, the first tree of any 
 
 The clk_flit skew is 71.6 ps here against 81.5 ps on the tree stage's database before its
 repairs, and the slowest copy input 153.7 against 187.8 ps; the cause of that difference was not
-traced. The stage's runs here were not made by ``make`` and used 4 threads: the next ``make`` at
-8 threads runs the tree and global-route stages again, and whether the committed script repeats
-c exactly is not yet seen.
+traced. The trials here ran the script by hand with 4 threads. ``make global-route THREADS=8`` at
+commit 4872353 then ran the committed tree stage and the global-route stage on the same
+placement, and the tree stage repeated c: its report lines, the repairs' slack and the 10,334
+hold buffers of its FF session are those of c. Its global-route
+stage repeated c's too, line for line (setup repair 1,387 cells to +1.3 ps, func hold 7,257
+cells with -2.7 ps left, shift hold 2 and 167 cells). That build folder holds the stages to
+global route for the next detailed route.
 
 Open
 ----

@@ -145,8 +145,8 @@ loads to a copy of their buffer instead of a buffer in series, and hangs the phy
 trunk at the pin (85 ps). On the global-route stage's output of R5's placement it read clk_lane
 341.4 ps, clk_flit 398.4 ps and clk_log 392.9 ps, skews 64.3 / 71.6 / 62.3 ps and every crossing
 within 72.5 ps (both own reports pass), setup met at SS (+1.3 ps; B6 -6.2) and -2.7 ps of func
-hold left at FF for the ECO. That tree has not been detail-routed, and the commit's script has not
-yet been run by `make` (B7's trials ran it by hand with 4 threads).
+hold left at FF for the ECO. `make global-route THREADS=8` at commit 4872353 repeated those
+stages line for line. That tree has not been detail-routed.
 
 The ECO's later sessions read the earlier session's extraction, in which a net that the earlier
 session unwired has no wire capacitance (found by reading `_021885_` in R5's shift session at FF).
