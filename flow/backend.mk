@@ -40,7 +40,7 @@ route: global-route
 eco: route
 	@$(STAGE) eco --build $(BUILD) --settings $(SETTINGS) \
 	  --inputs $(BUILD)/route.odb flow/eco.tcl flow/eco_setup.tcl flow/eco_hold.tcl flow/eco_shift.tcl \
-	    flow/eco_route.tcl scripts/eco_route.sh flow/clock_sinks.tcl $(CORNER_SETUP) constraints/func.sdc \
+	    flow/eco_route.tcl flow/eco_route_repair.tcl scripts/eco_route.sh flow/clock_sinks.tcl $(CORNER_SETUP) constraints/func.sdc \
 	    constraints/func_scan.sdc constraints/shift.sdc \
 	  --outputs $(BUILD)/eco_setup.odb $(BUILD)/eco_hold.odb $(BUILD)/eco_shift_ss.odb \
 	    $(BUILD)/eco_shift.odb $(BUILD)/eco.odb \

@@ -48,14 +48,26 @@ if {[info exists ::env(ECO_BLOCKED_PINS)]} {
 # Take the guides off the nets that kept their wires
 # The detailed router routes every net that has guides, wires or not, and the guides of the
 # global route stay on every net. Only the nets whose wires the ECO removed keep them.
+# Every net's guides are written to eco_guides.txt first, from which flow/eco_route_repair.tcl
+# gives them back to the nets that it routes again.
 set total 0
 set unrouted 0
 set kept [dict create]
+set saved 0
+set guide_file [open $build/eco_guides.txt w]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   incr total
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    puts $guide_file [list [$net getName] [[$guide getLayer] getName] \
+      [expr {$via eq "NULL" ? "-" : [$via getName]}] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    incr saved
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     $net clearGuides
@@ -64,7 +76,8 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-puts "report: $unrouted of $total nets to route, [dict size $kept] keep their wires"
+close $guide_file
+puts "report: $unrouted of $total nets to route, [dict size $kept] keep their wires, $saved guides saved"
 
 # Route the changed nets
 # The passes stop at 30. In run R4 the router held 8 violations on one net from its 9th pass to

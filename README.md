@@ -172,7 +172,9 @@ The `global-route` stage repairs slew and setup at SS, buffers clock sinks that 
 global routes, and then repairs hold at FF in func mode and at SS and at FF in shift mode, each in
 a session of its own. The `eco` stage between `route` and `final` repairs what is left on the
 routed and extracted database in the same way, one corner a session, and routes only the nets
-that it changed. `make signoff` rebuilds everything to GDS and the hand-off views (GDS, LEF,
+that it changed; if that route leaves violations, one more session takes the wires off the nets
+that the router's report names, gives them back their global-route guides and routes them from
+the start, and its database is kept only if it has fewer violations. `make signoff` rebuilds everything to GDS and the hand-off views (GDS, LEF,
 Liberty at SS and FF, netlist, SPEF and the SDC of both modes in `build/fec_analyzer/views/`),
 then runs `signoff run` with the clock, crossing and cell reports and the scan shift simulation on
 the final netlist beside it, and last the four-state reset check. `make signoff
