@@ -210,3 +210,13 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - not run
      - not measured
      - b7_trees.rst
+   * - R8
+     - 018d1bd (stages to global route from B7's build folder)
+     - B7's tree routed; ECO with the 10% slew margin; its route left 9 violations and the repair session routed their four nets again (sign-off run not recorded at this commit)
+     - +8.9 (SS, ECO estimate after its setup session)
+     - not read
+     - +5.0 (FF, ECO estimate)
+     - 0
+     - 9 violations left by the ECO route before the repair session
+     - not measured
+     - r8_b7_route.rst
