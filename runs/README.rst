@@ -212,11 +212,11 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - b7_trees.rst
    * - R8
      - 018d1bd (stages to global route from B7's build folder)
-     - B7's tree routed; ECO with the 10% slew margin; its route left 9 violations and the repair session routed their four nets again (sign-off run not recorded at this commit)
-     - +8.9 (SS, ECO estimate after its setup session)
-     - not read
-     - +5.0 (FF, ECO estimate)
+     - B7's tree routed, ECO with the 10% slew margin and the violation repair, filled, GDS, views; whole sign-off run (SIGNOFF FAIL: 26 passed; routing and drc failed only on stale pending rows; electrical open); own clock report fails on clk_log skew 80.2 ps
+     - met at every corner (+8.8)
      - 0
-     - 9 violations left by the ECO route before the repair session
-     - not measured
+     - met at SS and FF in both modes (+1.96 at FF)
+     - 0
+     - 0 router violations (9 left by the ECO route, cleared by its repair session); 0 DRC markers; LVS passes
+     - 20,475 + 13,951 (139,198 cells)
      - r8_b7_route.rst

@@ -26,28 +26,31 @@ checkout of that commit into an empty build folder, recorded in `runs/signoff.cs
 (`doc/release_1.0.rst`) lists what is delivered. The release's figures are in the table below,
 each naming its run.
 
-This branch holds the release and the work after it. Its latest routed layout is run R7
-(`runs/r7_b6_route.rst`): `make signoff THREADS=8` at commit 6754a18, in a build folder that kept
-synthesis to global route from an earlier trial (run B6), so not a run from an empty folder. R7
-closed the own clock and crossing reports and hold at sign-off, and is open on
-routing and DRC (five router violations and two M4 spacing markers between two signal nets) and on slew (two pins at 320.1 and 322.0 ps at SS, for which the ECO now keeps a margin); its verdict was SIGNOFF FAIL with 25 checks passed, because its commit still carried two hold rows that R7 no longer needed. Since R7 the tree stage roots the clk_lane tree beside its pin (run B7,
-`runs/b7_trees.rst`), which has been judged on global routes but not yet detail-routed; the
-next layout of this branch is built with it. Section After the release gives both runs.
+This branch holds the release and the work after it. Its latest routed layout is run R8
+(`runs/r8_b7_route.rst`): `make route THREADS=8` and `make signoff THREADS=8` at commit 018d1bd,
+in a build folder that kept synthesis to global route from run B7, so not a run from an empty
+folder. R8 routes clean (no router violation, no DRC marker), meets setup and hold at every
+corner in both modes, and passes the crossing, cell, scan and reset checks. It is open on slew
+(four pins of one net, worst 330.7 ps at SS) and on the own clock report, where the clk_log skew
+at SS is 80.2 ps against 80. Its verdict was SIGNOFF FAIL with 26 checks passed, the routing and
+drc checks failing only because the commit still carried their pending rows, which are removed
+since; no run has yet read the commit that removes them. Section After the release gives R7, B7
+and R8.
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
 | clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | met at SS, TT and FF (R4: met) | R6, 49aef4d |
 | clk_flit 500 MHz, clk_log 250 MHz | met | R6, 49aef4d |
 | Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | met at every corner in both modes, phy_ctl and the func-mode scan outputs included | R6, 49aef4d |
-| Hold at SS and FF | -0.7 ps at FF on one replay-log SRAM data input (wd_in[114] of macro 5), in func and shift mode; met at SS (R4: -7.6 and -9.5 ps on six endpoints): open in the release. R7 (6754a18): met, +0.97 ps at FF in both modes | R6, 49aef4d |
-| Skew 80 ps within each domain | 100.7 / 78.9 / 73.8 ps (clk_lane, clk_flit, clk_log) at SS, 84.8 / 70.1 / 56.7 at FF, the 16 phy_ctl registers reported apart: clk_lane open; R7 (6754a18): 55.9 / 75.0 / 77.4 ps at SS, met | R6, `make clock-report` |
-| Skew 80 ps between clk_lane and divided-clock sinks at crossings | lane to flit -3.6 to 73.1 ps, lane to log -48.1 to 64.4, flit to log -5.4 to 38.6, log to lane -88.0 to -36.2 at SS: log to lane open; every crossing meets setup and hold at SS and FF; R7 (6754a18): log to lane -65.4 to -17.4 ps, every crossing met | R6, `make clock-report`, `make crossing-report` |
-| Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 389.1 / 413.5 / 403.7 ps at SS: clk_lane open (R4: 353.9 / 470.9 / 406.5); R7 (6754a18): 347.7 / 411.8 / 412.6 ps, met | R6, `make clock-report` |
+| Hold at SS and FF | -0.7 ps at FF on one replay-log SRAM data input (wd_in[114] of macro 5), in func and shift mode; met at SS (R4: -7.6 and -9.5 ps on six endpoints): open in the release. R7 (6754a18): met, +0.97 ps at FF in both modes; R8 (018d1bd): met, +1.96 ps at FF in both modes | R6, 49aef4d |
+| Skew 80 ps within each domain | 100.7 / 78.9 / 73.8 ps (clk_lane, clk_flit, clk_log) at SS, 84.8 / 70.1 / 56.7 at FF, the 16 phy_ctl registers reported apart: clk_lane open; R7 (6754a18): 55.9 / 75.0 / 77.4 ps at SS, met; R8 (018d1bd): 61.5 / 74.6 / 80.2 ps at SS, clk_log open by 0.2 ps | R6, `make clock-report` |
+| Skew 80 ps between clk_lane and divided-clock sinks at crossings | lane to flit -3.6 to 73.1 ps, lane to log -48.1 to 64.4, flit to log -5.4 to 38.6, log to lane -88.0 to -36.2 at SS: log to lane open; every crossing meets setup and hold at SS and FF; R7 (6754a18): log to lane -65.4 to -17.4 ps, every crossing met; R8 (018d1bd): every crossing within -68.3 to 75.0 ps and met | R6, `make clock-report`, `make crossing-report` |
+| Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 389.1 / 413.5 / 403.7 ps at SS: clk_lane open (R4: 353.9 / 470.9 / 406.5); R7 (6754a18): 347.7 / 411.8 / 412.6 ps, met; R8 (018d1bd): 328.5 / 391.4 / 387.8 ps, met | R6, `make clock-report` |
 | Clock-pin slew (sign-off, 60 ps at TT) | met on every clock pin; port registers meet the arrival rule | R6, 49aef4d |
-| Slew 320 ps (Liberty and SDC) | 26 pins over at SS, 11 at TT and 10 at FF, worst 606 ps: 15 on the BUFx2 drivers of tied-off capture outputs, the rest logic inputs up to 407 ps; capacitance met: open (R4: 17 pins at SS); R7 (6754a18): 2 pins at 320.1 and 322.0 ps at SS, open | R6, 49aef4d |
+| Slew 320 ps (Liberty and SDC) | 26 pins over at SS, 11 at TT and 10 at FF, worst 606 ps: 15 on the BUFx2 drivers of tied-off capture outputs, the rest logic inputs up to 407 ps; capacitance met: open (R4: 17 pins at SS); R7 (6754a18): 2 pins at 320.1 and 322.0 ps at SS, open; R8 (018d1bd): 4 pins of one net, worst 330.7 ps at SS, open | R6, 49aef4d |
 | SLVT at most 25% of cells | 13.6% of 138,858 cells in the final layout | R6, `make cell-report` |
 | Outline 1.3:1, long side north-south, 54% starting utilization | frozen: die 215.14 x 278.64 um, core 210.82 x 274.32 um, 59.5% final utilization | P4, R6 |
-| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7; LVS passes (R4: one short); four router violations left by the ECO route on two signal nets, two M4 spacing markers in DRC: open; R7 (6754a18): five router violations and two M4.S.2 markers between two signal nets, open | R6, 49aef4d |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7; LVS passes (R4: one short); four router violations left by the ECO route on two signal nets, two M4 spacing markers in DRC: open; R7 (6754a18): five router violations and two M4.S.2 markers between two signal nets, open; R8 (018d1bd): no router violation and no DRC marker, met | R6, 49aef4d |
 | Static IR drop at most 3% per rail | VDD 2.63% (18.4 mV), VSS 1.38% (9.7 mV), fed at 35 VDD and 36 VSS bump sites | R6, 49aef4d |
 | Latency at most 11 clk_flit cycles | 8.50 cycles | R6 bench, 49aef4d |
 | One flit per two clk_flit cycles at x8 | 2.00 cycles | R6 bench, 49aef4d |
@@ -146,7 +149,27 @@ trunk at the pin (85 ps). On the global-route stage's output of R5's placement i
 341.4 ps, clk_flit 398.4 ps and clk_log 392.9 ps, skews 64.3 / 71.6 / 62.3 ps and every crossing
 within 72.5 ps (both own reports pass), setup met at SS (+1.3 ps; B6 -6.2) and -2.7 ps of func
 hold left at FF for the ECO. `make global-route THREADS=8` at commit 4872353 repeated those
-stages line for line. That tree has not been detail-routed.
+stages line for line; run R8 then routed that tree.
+
+Run R8 (`runs/r8_b7_route.rst`, commit 018d1bd) routed B7's tree with the ECO's 10% slew margin
+and a new step: when the ECO route leaves violations, one more session routes the nets that the
+router's report names from their global-route guides. Its figures on its final layout:
+
+- Routing and DRC: the ECO route left 9 violations (end-of-line spacing on M3 and M4 between two
+  pairs of signal nets); the repair session routed those four nets again and left none, and the
+  sign-off command finds no router violation and no DRC marker. LVS passes.
+- Sign-off: SIGNOFF FAIL with 26 checks passed: routing and drc failed only on their pending rows
+  (removed since); setup +8.8 ps at SS, hold +1.96 ps at FF in both modes; power 147.05 mW at
+  TT, IR drop 2.64%; 139,198 cells, 20,475 um2 of cells.
+- Own checks: the clock report fails on the clk_log skew, 80.2 ps at SS (73.6 at FF, 75.5 at TT);
+  its other figures are within their limits (SS: clk_lane 328.5 ps, clk_flit 391.4 ps, clk_log
+  387.8 ps; skews 61.5 / 74.6 ps; every crossing within -68.3 to 75.0 ps). The crossing report,
+  the cell report (13.6% SLVT), the scan shift (40 chains) and the reset check pass.
+- Open: slew at SS on four loads of `_062920_` (330.7, 328.0, 325.7, 325.7 ps), a BUFx3 driving
+  ten XOR, XNOR and inverter inputs 34 to 49 um away, which the ECO's slew repair left for a
+  cause not traced yet; the clk_log skew above.
+- The ECO stage took 234 minutes: its route stopped twice on DRT-1231 at the start of its third
+  pass, about 40 minutes in each time, before its third attempt routed.
 
 The ECO's later sessions read the earlier session's extraction, in which a net that the earlier
 session unwired has no wire capacitance (found by reading `_021885_` in R5's shift session at FF).
@@ -210,4 +233,4 @@ four-state reset check on its final layout, and the function figures (bench, cov
 gate simulation) of the same run. R4's figures, given for comparison, come from the flow of commit
 66df7c9. R5 (commits 7fbd536 and ce14d27) built the same layout as R6. R7's figures, under After
 the release, come from commit 6754a18 on this branch; B7's come from global routes of the tree
-stage of commit 85abbec, which has not been detail-routed.
+stage of commit 85abbec; R8's come from commit 018d1bd, whose layout carries B7's tree.
