@@ -86,8 +86,12 @@ router's check and the DRC deck find no violation, for the first time since the 
 two rows are removed after this run. Setup and hold pass at every corner in both modes. The four
 slew pins (330.7, 328.0, 325.7 and 325.7 ps at SS, each at most 310.2 ps at TT) are loads of one
 net, ``_062920_``, on which a BUFx3 drives ten XOR, XNOR and inverter inputs 34 to 49 um away
-(read from ``final.odb``); why the ECO's slew repair, which aims 10% under the limit, left it is
-not traced yet.
+(read from ``final.odb``). Read in each of the ECO's databases, the net has the same driver and
+the same ten loads throughout; it has its wires in ``route.odb``, loses them in the setup session
+(``eco_setup.odb``: the session touched it, after its slew repair had run) and keeps none through
+the hold and shift sessions until the ECO route gives it new ones. No session after the slew
+repair therefore saw its wire, which is the weakness listed under the ECO below; which change of
+the setup session touched it, and how long its old and new routes are, was not read.
 
 The own checks beside it::
 

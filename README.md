@@ -167,8 +167,8 @@ router's report names from their global-route guides. Its figures on its final l
   387.8 ps; skews 61.5 / 74.6 ps; every crossing within -68.3 to 75.0 ps). The crossing report,
   the cell report (13.6% SLVT), the scan shift (40 chains) and the reset check pass.
 - Open: slew at SS on four loads of `_062920_` (330.7, 328.0, 325.7, 325.7 ps), a BUFx3 driving
-  ten XOR, XNOR and inverter inputs 34 to 49 um away, which the ECO's slew repair left for a
-  cause not traced yet; the clk_log skew above.
+  ten XOR, XNOR and inverter inputs 34 to 49 um away, which the ECO's setup session unwired after
+  its slew repair had run, so that no later session saw its wire until the ECO route rerouted it; the clk_log skew above.
 - The ECO stage took 234 minutes: its route stopped twice on DRT-1231 at the start of its third
   pass, about 40 minutes in each time, before its third attempt routed.
 
