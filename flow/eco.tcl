@@ -292,6 +292,92 @@ proc eco_segment_hits {grid bucket start end} {
   return 0
 }
 
+# Delay the divided-clock sinks that routing left early
+# The tree stage aims each crossing register of a divided clock at the middle of its window on
+# placement estimates (flow/cts.tcl), and the own clock report holds each domain's sinks, clock
+# pins of registers and macros, within the window of each other at SS without derates. In run R8
+# routing made the latest clk_log sinks (two register-bank leaves) 387.8 ps and left the relock
+# register of lane 0, alone on its crossing leaf, at 307.6 ps, 8 ps before the next clk_log sink:
+# a clk_log skew of 80.2 ps. Here, on the routed extraction, a register of one of the clocks that
+# is earlier than margin inside the window below its domain's latest sink gets a buffer beside it,
+# for the registers of one net together, until none is early or three rounds are done. Such a
+# register only comes later, so a crossing that it launches or captures is judged by the setup
+# and hold repairs after it. The derates are lifted while the arrivals are read and then set
+# again by the derate commands of the constraint file: reading the whole file again would choose
+# the port budgets' reference pins anew on the extracted wires (at_mean_arrival), which moved the
+# scan outputs' budget by 5.8 ps in a trial on run R8's routed database.
+proc eco_delay_early_sinks {block clocks window margin sdc} {
+  unset_timing_derate
+  set dbu [$block getDbUnitsPerMicron]
+  set macro_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {clk wclk rclk} && [$iterm getNet] ne "NULL"} {
+          lappend macro_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+  }
+  foreach clock $clocks {
+    for {set round 1} {$round <= 3} {incr round} {
+      set registers {}
+      set latest -1e30
+      foreach pin [concat [get_pins -of_objects [all_registers] -filter "is_register_clock == 1"]           $macro_pins] {
+        set pin_clocks [get_property $pin clocks]
+        if {[llength $pin_clocks] != 1 || [get_name [lindex $pin_clocks 0]] ne $clock ||             [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+          continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        set latest [expr {max($latest, $arrival)}]
+        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+          lappend registers [list $pin $arrival]
+        }
+      }
+      set floor [expr {$latest - $window + $margin}]
+      set early [dict create]
+      foreach entry $registers {
+        lassign $entry pin arrival
+        if {$arrival < $floor} {
+          dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+      }
+      puts [format "report: %s round %d latest sink %.1f ps, %d registers before %.1f ps" \
+        $clock $round $latest [llength [concat {*}[dict values $early]]] $floor]
+      if {![dict size $early]} {
+        break
+      }
+      dict for {net pins} $early {
+        set x 0.0
+        set y 0.0
+        foreach pin $pins {
+          set box [[sta::sta_to_db_pin $pin] getBBox]
+          set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
+          set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
+        }
+        set before [lmap pin $pins {format %.1f [get_property $pin arrival_max_rise]}]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets $net] -load_pins $pins \
+          -location [list $x $y] -buffer_name early_sink_buffer -net_name early_sink_net
+        puts "report: early sink buffer on $net for [lmap pin $pins {get_full_name $pin}],\
+          [join $before /] ps now [join [lmap pin $pins {format %.1f [get_property $pin arrival_max_rise]}] /] ps"
+      }
+    }
+  }
+  set file [open $sdc]
+  set derates 0
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(set_timing_derate |set typical_only )} $line]} {
+      uplevel #0 $line
+      incr derates
+    }
+  }
+  close $file
+  if {!$derates} {
+    error "$sdc sets no derates"
+  }
+  puts "report: $derates derate commands of $sdc set again"
+}
+
 # Report the worst slack of each clock
 # The hold sessions report hold alone, because their phy_ctl guard makes setup meaningless there.
 proc eco_report {label checks} {

@@ -10,6 +10,11 @@ eco_open $build/route.odb {constraints/func.sdc constraints/func_scan.sdc}
 set block [ord::get_db_block]
 set snapshot [eco_snapshot $block]
 
+# Delay the divided-clock registers that routing left early
+# The window is the own clock report's skew limit; the margin of 5 ps leaves the clk_flit sinks,
+# which spread over 74.6 ps in run R8, alone.
+eco_delay_early_sinks $block {clk_flit clk_log} 80.0 5.0 constraints/func.sdc
+
 # Repair slew, capacitance and fanout on the routed loads
 # Lift the case analysis on scan_en, test_mode and the scan inputs, so that their nets and the
 # scan paths are repaired too. The repair skips a net held constant.
@@ -28,11 +33,14 @@ puts "report: [sta::max_slew_violation_count] slew and [sta::max_capacitance_vio
 # tree of the placement. In run R5 that tree showed 65 ps at the far loads of net19467, whose
 # routed wire (211 um over a 67 um spread, with 186 vias) gave them 412 ps at SS, so no buffer
 # went in and ten such loads failed sign-off. A buffer halfway between the driver and the slow
-# loads takes them over.
+# loads takes them over. Loads are buffered from 288 ps, the repair's 10% margin under the limit:
+# in run R8 the far loads of _062920_ read 315.9 to 320.7 ps here, under the limit that this step
+# then used once the repair had sped up the driver's input, and 325.7 to 330.7 ps at sign-off on
+# the wire that the ECO route gave the net after the setup session had taken its wire off.
 set slow_loads [dict create]
 foreach pin [get_pins -hierarchical * -filter "direction == input"] {
   set slew [get_property $pin slew_max]
-  if {$slew ne "" && $slew > 320.0} {
+  if {$slew ne "" && $slew > 288.0} {
     dict lappend slow_loads [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
