@@ -220,3 +220,13 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - 0 router violations (9 left by the ECO route, cleared by its repair session); 0 DRC markers; LVS passes
      - 20,475 + 13,951 (139,198 cells)
      - r8_b7_route.rst
+   * - R9
+     - b47803d (stages to detailed route from R8's build folder; a fresh clone built byte-identical databases to global route)
+     - R8's routed database through the ECO with the early-sink step and the slow-load margin, filled, GDS, views; whole sign-off run (SIGNOFF OPEN: 28 passed, no check failed; electrical open: slew on 4 far loads of one net that the ECO made, worst 346.3 ps); every own check passes (clk_log skew 71.7 ps)
+     - met at every corner (+8.8)
+     - 0
+     - met at SS and FF in both modes (+2.0 at FF)
+     - 0
+     - 0 router violations (13 left by the ECO route, cleared by its repair session); 0 DRC markers; LVS passes
+     - not read (139,209 cells)
+     - r9_eco_leaf_slew.rst

@@ -26,31 +26,32 @@ checkout of that commit into an empty build folder, recorded in `runs/signoff.cs
 (`doc/release_1.0.rst`) lists what is delivered. The release's figures are in the table below,
 each naming its run.
 
-This branch holds the release and the work after it. Its latest routed layout is run R8
-(`runs/r8_b7_route.rst`): `make route THREADS=8` and `make signoff THREADS=8` at commit 018d1bd,
-in a build folder that kept synthesis to global route from run B7, so not a run from an empty
-folder. R8 routes clean (no router violation, no DRC marker), meets setup and hold at every
-corner in both modes, and passes the crossing, cell, scan and reset checks. It is open on slew
-(four pins of one net, worst 330.7 ps at SS) and on the own clock report, where the clk_log skew
-at SS is 80.2 ps against 80. Its verdict was SIGNOFF FAIL with 26 checks passed, the routing and
-drc checks failing only because the commit still carried their pending rows, which are removed
-since; no run has yet read the commit that removes them. Section After the release gives R7, B7
-and R8.
+This branch holds the release and the work after it. Its latest routed layout is run R9
+(`runs/r9_eco_leaf_slew.rst`): `make signoff THREADS=8` at commit b47803d, in a build folder
+that kept synthesis to detailed route from runs B7 and R8, so not a run from an empty folder (a
+fresh clone of that commit built byte-identical databases from synthesis to global route; the
+detailed route was not repeated). R9 routes clean (no router violation, no DRC marker, LVS
+passes), meets setup and hold at every corner in both modes, and passes every own check: the
+clock report (clk_log skew 71.7 ps at SS, R8's 80.2 closed), the crossing, cell, scan and reset
+checks. It is open on slew only: four far loads of one net that the ECO's own slew repair made on
+the routed database read up to 346.3 ps against 320 at every corner. Its verdict was SIGNOFF OPEN with 28 checks passed, open on
+electrical only, under its pending row; no check failed.
+Section After the release gives R7, B7, R8 and R9.
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
 | clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | met at SS, TT and FF (R4: met) | R6, 49aef4d |
 | clk_flit 500 MHz, clk_log 250 MHz | met | R6, 49aef4d |
 | Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | met at every corner in both modes, phy_ctl and the func-mode scan outputs included | R6, 49aef4d |
-| Hold at SS and FF | -0.7 ps at FF on one replay-log SRAM data input (wd_in[114] of macro 5), in func and shift mode; met at SS (R4: -7.6 and -9.5 ps on six endpoints): open in the release. R7 (6754a18): met, +0.97 ps at FF in both modes; R8 (018d1bd): met, +1.96 ps at FF in both modes | R6, 49aef4d |
-| Skew 80 ps within each domain | 100.7 / 78.9 / 73.8 ps (clk_lane, clk_flit, clk_log) at SS, 84.8 / 70.1 / 56.7 at FF, the 16 phy_ctl registers reported apart: clk_lane open; R7 (6754a18): 55.9 / 75.0 / 77.4 ps at SS, met; R8 (018d1bd): 61.5 / 74.6 / 80.2 ps at SS, clk_log open by 0.2 ps | R6, `make clock-report` |
-| Skew 80 ps between clk_lane and divided-clock sinks at crossings | lane to flit -3.6 to 73.1 ps, lane to log -48.1 to 64.4, flit to log -5.4 to 38.6, log to lane -88.0 to -36.2 at SS: log to lane open; every crossing meets setup and hold at SS and FF; R7 (6754a18): log to lane -65.4 to -17.4 ps, every crossing met; R8 (018d1bd): every crossing within -68.3 to 75.0 ps and met | R6, `make clock-report`, `make crossing-report` |
-| Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 389.1 / 413.5 / 403.7 ps at SS: clk_lane open (R4: 353.9 / 470.9 / 406.5); R7 (6754a18): 347.7 / 411.8 / 412.6 ps, met; R8 (018d1bd): 328.5 / 391.4 / 387.8 ps, met | R6, `make clock-report` |
+| Hold at SS and FF | -0.7 ps at FF on one replay-log SRAM data input (wd_in[114] of macro 5), in func and shift mode; met at SS (R4: -7.6 and -9.5 ps on six endpoints): open in the release. R7 (6754a18): met, +0.97 ps at FF in both modes; R8 (018d1bd): met, +1.96 ps at FF in both modes; R9 (b47803d): met, +2.0 ps at FF in both modes | R6, 49aef4d |
+| Skew 80 ps within each domain | 100.7 / 78.9 / 73.8 ps (clk_lane, clk_flit, clk_log) at SS, 84.8 / 70.1 / 56.7 at FF, the 16 phy_ctl registers reported apart: clk_lane open; R7 (6754a18): 55.9 / 75.0 / 77.4 ps at SS, met; R8 (018d1bd): 61.5 / 74.6 / 80.2 ps at SS, clk_log open by 0.2 ps; R9 (b47803d): 61.5 / 75.0 / 71.7 ps at SS, met | R6, `make clock-report` |
+| Skew 80 ps between clk_lane and divided-clock sinks at crossings | lane to flit -3.6 to 73.1 ps, lane to log -48.1 to 64.4, flit to log -5.4 to 38.6, log to lane -88.0 to -36.2 at SS: log to lane open; every crossing meets setup and hold at SS and FF; R7 (6754a18): log to lane -65.4 to -17.4 ps, every crossing met; R8 (018d1bd): every crossing within -68.3 to 75.0 ps and met; R9 (b47803d): within -67.9 to 74.9 ps and met | R6, `make clock-report`, `make crossing-report` |
+| Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 389.1 / 413.5 / 403.7 ps at SS: clk_lane open (R4: 353.9 / 470.9 / 406.5); R7 (6754a18): 347.7 / 411.8 / 412.6 ps, met; R8 (018d1bd): 328.5 / 391.4 / 387.8 ps, met; R9 (b47803d): 328.4 / 391.5 / 387.2 ps, met | R6, `make clock-report` |
 | Clock-pin slew (sign-off, 60 ps at TT) | met on every clock pin; port registers meet the arrival rule | R6, 49aef4d |
-| Slew 320 ps (Liberty and SDC) | 26 pins over at SS, 11 at TT and 10 at FF, worst 606 ps: 15 on the BUFx2 drivers of tied-off capture outputs, the rest logic inputs up to 407 ps; capacitance met: open (R4: 17 pins at SS); R7 (6754a18): 2 pins at 320.1 and 322.0 ps at SS, open; R8 (018d1bd): 4 pins of one net, worst 330.7 ps at SS, open | R6, 49aef4d |
+| Slew 320 ps (Liberty and SDC) | 26 pins over at SS, 11 at TT and 10 at FF, worst 606 ps: 15 on the BUFx2 drivers of tied-off capture outputs, the rest logic inputs up to 407 ps; capacitance met: open (R4: 17 pins at SS); R7 (6754a18): 2 pins at 320.1 and 322.0 ps at SS, open; R8 (018d1bd): 4 pins of one net, worst 330.7 ps at SS, open; R9 (b47803d): R8's net closed, 4 pins of another net, made by the ECO, worst 346.3 ps at SS and over 320 at TT and FF too, open | R6, 49aef4d |
 | SLVT at most 25% of cells | 13.6% of 138,858 cells in the final layout | R6, `make cell-report` |
 | Outline 1.3:1, long side north-south, 54% starting utilization | frozen: die 215.14 x 278.64 um, core 210.82 x 274.32 um, 59.5% final utilization | P4, R6 |
-| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7; LVS passes (R4: one short); four router violations left by the ECO route on two signal nets, two M4 spacing markers in DRC: open; R7 (6754a18): five router violations and two M4.S.2 markers between two signal nets, open; R8 (018d1bd): no router violation and no DRC marker, met | R6, 49aef4d |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7; LVS passes (R4: one short); four router violations left by the ECO route on two signal nets, two M4 spacing markers in DRC: open; R7 (6754a18): five router violations and two M4.S.2 markers between two signal nets, open; R8 (018d1bd): no router violation and no DRC marker, met; R9 (b47803d): the same, met | R6, 49aef4d |
 | Static IR drop at most 3% per rail | VDD 2.63% (18.4 mV), VSS 1.38% (9.7 mV), fed at 35 VDD and 36 VSS bump sites | R6, 49aef4d |
 | Latency at most 11 clk_flit cycles | 8.50 cycles | R6 bench, 49aef4d |
 | One flit per two clk_flit cycles at x8 | 2.00 cycles | R6 bench, 49aef4d |
@@ -172,9 +173,35 @@ router's report names from their global-route guides. Its figures on its final l
 - The ECO stage took 234 minutes: its route stopped twice on DRT-1231 at the start of its third
   pass, about 40 minutes in each time, before its third attempt routed.
 
+Run R9 (`runs/r9_eco_leaf_slew.rst`, commit b47803d) took R8's routed database through the ECO
+again with two changes of its setup session: on the routed extraction, a divided-clock register
+more than 75 ps before its domain's latest sink gets a buffer beside it (one did: the relock
+register of lane 0, 307.4 to 322.7 ps), and loads that are still slow after the slew repair are
+buffered from 288 ps, the repair's margin, instead of 320 ps (15 nets, R8's `_062920_` among
+them). Its figures on its final layout:
+
+- Own checks: all pass. Clock report at SS: clk_lane 328.4 ps, clk_flit 391.5 ps, clk_log
+  387.2 ps; skews 61.5 / 75.0 / 71.7 ps (clk_log 65.5 at FF); every crossing within -67.9 to
+  74.9 ps. Crossing report, cell report (13.6% SLVT of 139,209 cells), scan shift (40 chains) and
+  reset check pass.
+- Sign-off: SIGNOFF OPEN with 28 checks passed, open only on electrical (slew), under its
+  pending row. Setup +8.8 ps at SS, hold +2.0 ps at FF in both modes; no router
+  violation (the ECO route left 13, its repair session none), no DRC marker, LVS passes; IR drop
+  2.64%.
+- Open: slew on four far loads of `net26703` (346.3, 345.8, 334.9 and 329.4 ps at SS; 340.6 at
+  TT, 341.7 at FF), a BUFx16f that the ECO's `repair_design` put in on the routed database,
+  driving XOR and XNOR inputs up to 50 um east over a resistive routed wire (43.6 fF). The session
+  judged the new net by its placement estimate, and nothing reads slew after the ECO route; a
+  check there, with a repair and a second small route, is not built.
+- The ECO stage took 221 minutes: its route stopped twice on DRT-1231 at the start of its third
+  pass, on the same three pins as in R8, and its repair session took 31 minutes.
+
 The ECO's later sessions read the earlier session's extraction, in which a net that the earlier
-session unwired has no wire capacitance (found by reading `_021885_` in R5's shift session at FF).
-That is safe for hold and optimistic for setup and slew, and it is not fixed yet.
+session unwired has no wire capacitance (found by reading `_021885_` in R5's shift session at FF,
+and `_062920_` on R8's database after the setup session: 0 fF). That is safe for hold and
+optimistic for setup and slew, and it is not fixed. Estimating those nets one by one after the
+extraction is read was tried on R8's database: it gave `_062920_` 18.5 fF and 107.5 ps at its far
+load against 30.6 fF and 330.7 ps routed, so it would not have found that net either.
 
 ## Building and testing
 
@@ -195,8 +222,10 @@ and `views`; each reruns only when the content of its inputs changes, into `buil
 The `global-route` stage repairs slew and setup at SS, buffers clock sinks that are slow on the
 global routes, and then repairs hold at FF in func mode and at SS and at FF in shift mode, each in
 a session of its own. The `eco` stage between `route` and `final` repairs what is left on the
-routed and extracted database in the same way, one corner a session, and routes only the nets
-that it changed; if that route leaves violations, one more session takes the wires off the nets
+routed and extracted database in the same way, one corner a session (its setup session first
+puts a buffer beside any clk_flit or clk_log register that routing left more than 75 ps before
+its domain's latest sink, and buffers loads still over 288 ps after its slew repair), and routes
+only the nets that it changed; if that route leaves violations, one more session takes the wires off the nets
 that the router's report names, gives them back their global-route guides and routes them from
 the start, and its database is kept only if it has fewer violations. `make signoff` rebuilds everything to GDS and the hand-off views (GDS, LEF,
 Liberty at SS and FF, netlist, SPEF and the SDC of both modes in `build/fec_analyzer/views/`),
@@ -234,4 +263,5 @@ four-state reset check on its final layout, and the function figures (bench, cov
 gate simulation) of the same run. R4's figures, given for comparison, come from the flow of commit
 66df7c9. R5 (commits 7fbd536 and ce14d27) built the same layout as R6. R7's figures, under After
 the release, come from commit 6754a18 on this branch; B7's come from global routes of the tree
-stage of commit 85abbec; R8's come from commit 018d1bd, whose layout carries B7's tree.
+stage of commit 85abbec; R8's come from commit 018d1bd, whose layout carries B7's tree; R9's come from commit b47803d,
+which took R8's routed database through its ECO.
