@@ -128,8 +128,10 @@ No check fails: electrical is open under the commit's slew row, whose text still
 and is rewritten for R9's after this run. It is the first run since the release in which every
 other check passes and no pending row is stale. R8's slew net is closed: the margin step buffered the four far loads of ``_062920_``, and none of
 its loads is over the limit. Four other pins are over at every corner, the far loads of
-``net26703``: a BUFx16f (``wire26704``, at 146, 130 um) that the setup session's
-``repair_design`` put in on the routed database drives six XOR and XNOR inputs, four of them
+``net26703``: a BUFx16f (``wire26704``, at 146, 130 um) that the setup session put in on the
+routed database (the net is missing from the extraction of ``route.odb`` and named in that of
+``eco_setup.odb``, and ``wire`` is the name that ``repair_design`` gives the buffers it puts on
+long wires) drives six XOR and XNOR inputs, four of them
 38 to 50 um east at 183 to 196 um (read from ``final.odb`` with the SS extraction of the views:
 driver 29.4 ps, near loads 40.5 and 42.0 ps, far loads 329.4 to 346.3 ps, 43.6 fF of wire). The
 net is new, so the setup session judged it by its placement estimate, and the later sessions
