@@ -10,9 +10,9 @@ trigger block, and keeps the last 128 raw flits. Software reaches everything ove
 is built flat in ASAP7 with 18 SRAM macros, on-block divide-by-2 and divide-by-4 clocks, and a
 scan shift mode.
 
-![Routed layout of run R8](doc/images/routed.png)
+![Routed layout of run R9](doc/images/routed.png)
 
-Routed layout of run R8 (commit 018d1bd, `make routed-picture`): the 18 SRAM macros (outlined), the M8 and M9 power
+Routed layout of run R9 (commit b47803d, `make routed-picture`): the 18 SRAM macros (outlined), the M8 and M9 power
 straps (gold), and the M6 (cyan) and M7 (pink) signal routing over the dim M2 to M5 routing. The
 replay-log macros stand in the north and south rows, the map and record macros beside them at the
 east, and the lane front-ends along the west edge.
@@ -67,9 +67,9 @@ passes every run from every start, equivalence with the synthesized netlist pass
 check pairs every register and macro input, and all 40 scan chains of the final netlist shift
 clean.
 
-![Clock trees of run R8](doc/images/clock_trees.png)
+![Clock trees of run R9](doc/images/clock_trees.png)
 
-Clock trees of run R8 (commit 018d1bd, `make clock-picture`), each buffer joined to its loads: clk_lane (blue), clk_flit (green),
+Clock trees of run R9 (commit b47803d, `make clock-picture`), each buffer joined to its loads: clk_lane (blue), clk_flit (green),
 clk_log (orange) and pclk (magenta). All three link clocks start at the clk_lane pin on the west
 edge (white), where the two clock gates sit beside the root mux, and reach their trees over
 repeated trunks. pclk enters at the south-west corner and runs to the APB logic at the east. The
