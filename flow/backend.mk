@@ -4,7 +4,7 @@
 CORNER_SETUP := flow/corners.tcl flow/settings.tcl flow/checks.tcl
 GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: global-route eco gds views clock-report crossing-report cell-report scan-sim-final routed-picture
+.PHONY: global-route eco eco-slew gds views clock-report crossing-report cell-report scan-sim-final routed-picture
 
 cts: stitch
 	@$(STAGE) cts --build $(BUILD) --settings $(SETTINGS) \
@@ -43,16 +43,27 @@ eco: route
 	    flow/eco_route.tcl flow/eco_route_repair.tcl scripts/eco_route.sh flow/clock_sinks.tcl $(CORNER_SETUP) constraints/func.sdc \
 	    constraints/func_scan.sdc constraints/shift.sdc \
 	  --outputs $(BUILD)/eco_setup.odb $(BUILD)/eco_hold.odb $(BUILD)/eco_shift_ss.odb \
-	    $(BUILD)/eco_shift.odb $(BUILD)/eco.odb \
+	    $(BUILD)/eco_shift.odb $(BUILD)/eco.odb $(BUILD)/eco_guides.txt \
 	  -- "CORNERS=SS openroad -exit -no_init flow/eco_setup.tcl && \
 	    CORNERS=FF openroad -exit -no_init flow/eco_hold.tcl && \
 	    CORNERS=SS openroad -exit -no_init flow/eco_shift.tcl && \
 	    CORNERS=FF openroad -exit -no_init flow/eco_shift.tcl && \
 	    scripts/eco_route.sh"
 
-final: eco
+# Buffer the loads that the routed ECO left slow, and route their nets
+# The ECO's new nets are judged by placement estimates until they are routed; this stage reads
+# their extracted wires. It routes with the ECO's route scripts, in a build folder of its own.
+eco-slew: eco
+	@$(STAGE) eco-slew --build $(BUILD) --settings $(SETTINGS) \
+	  --inputs $(BUILD)/eco.odb $(BUILD)/eco_guides.txt flow/eco_slew.tcl flow/slow_loads.tcl flow/eco.tcl \
+	    flow/eco_route.tcl flow/eco_route_repair.tcl scripts/eco_route.sh scripts/eco_slew.sh \
+	    $(CORNER_SETUP) constraints/func.sdc constraints/func_scan.sdc \
+	  --outputs $(BUILD)/eco_slew.odb \
+	  -- "scripts/eco_slew.sh"
+
+final: eco-slew
 	@$(STAGE) final --build $(BUILD) --settings $(SETTINGS) \
-	  --inputs $(BUILD)/eco.odb flow/final.tcl $(CORNER_SETUP) \
+	  --inputs $(BUILD)/eco_slew.odb flow/final.tcl $(CORNER_SETUP) \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v \
 	  -- "openroad -exit -no_init flow/final.tcl"
 
