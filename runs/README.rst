@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something is listed here, with a short record beside this table.
-``signoff.csv`` holds the figures of the last recorded sign-off run (the release run R6), as written by
+``signoff.csv`` holds the figures of the last recorded sign-off run (run R10, commit c399d3e), as written by
 ``signoff run --record``. Figures
 are at the SS corner (0.63 V, 100 C) with 5% OCV and the specification's uncertainty. Slack at
 placement uses ideal clocks and placement parasitics. Area is standard cells plus macros.
@@ -230,3 +230,13 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - 0 router violations (13 left by the ECO route, cleared by its repair session); 0 DRC markers; LVS passes
      - not read (139,209 cells)
      - r9_eco_leaf_slew.rst
+   * - R10
+     - c399d3e (stages to the ECO from R9's build folder; the slew stage is commit 19db954)
+     - R9's ECO result through the new eco-slew stage (16 buffers on the loads over 288 ps read on the routed extraction, 137 nets routed, 3 violations cleared by the route's repair session), filled, GDS, views; whole sign-off run: SIGNOFF PASS, 28 passed, nothing pending; every own check passes
+     - met at every corner (+8.8)
+     - 0
+     - met at SS and FF in both modes (+2.0 at FF)
+     - 0
+     - 0 router violations; 0 DRC markers (deck on 124 of 616 windows); LVS passes
+     - 20,479 + 13,951 (139,225 cells)
+     - r10_eco_slew.rst

@@ -10,66 +10,75 @@ trigger block, and keeps the last 128 raw flits. Software reaches everything ove
 is built flat in ASAP7 with 18 SRAM macros, on-block divide-by-2 and divide-by-4 clocks, and a
 scan shift mode.
 
-![Routed layout of run R9](doc/images/routed.png)
+![Routed layout of run R10](doc/images/routed.png)
 
-Routed layout of run R9 (commit b47803d, `make routed-picture`): the 18 SRAM macros (outlined), the M8 and M9 power
+Routed layout of run R10 (commit c399d3e, `make routed-picture`): the 18 SRAM macros (outlined), the M8 and M9 power
 straps (gold), and the M6 (cyan) and M7 (pink) signal routing over the dim M2 to M5 routing. The
 replay-log macros stand in the north and south rows, the map and record macros beside them at the
 east, and the lane front-ends along the west edge.
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is commit 49aef4d, tagged v1.0 on the branch
-release/1.0; its release run R6 (`make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean
-checkout of that commit into an empty build folder, recorded in `runs/signoff.csv` and
-`runs/r6_release.rst`) gave SIGNOFF OPEN with 24 checks passed, and the release note
-(`doc/release_1.0.rst`) lists what is delivered. The release's figures are in the table below,
-each naming its run.
+Run R10 gives **SIGNOFF PASS**: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` at commit
+c399d3e passed all 28 checks of the sign-off command with nothing pending (`runs/signoff.csv`,
+`runs/r10_eco_slew.rst`), and every own check passed beside it: the clock, crossing and cell
+reports, the scan shift simulation of the final netlist and the four-state reset check. R10 ran in
+a build folder that kept synthesis to the ECO from runs B7, R8 and R9, whose inputs had not
+changed, so it is **not a run from an empty folder**. Two fresh clones (commits b47803d and
+9893a16) rebuilt databases byte for byte equal to the kept ones from synthesis to global route; the
+detailed route, the ECO and the slew stage have not been repeated from an empty folder, which
+takes about nine hours on 8 threads (see Building and testing).
 
-This branch holds the release and the work after it. Its latest routed layout is run R9
-(`runs/r9_eco_leaf_slew.rst`): `make signoff THREADS=8` at commit b47803d, in a build folder
-that kept synthesis to detailed route from runs B7 and R8, so not a run from an empty folder (a
-fresh clone of that commit built byte-identical databases from synthesis to global route; the
-detailed route was not repeated). R9 routes clean (no router violation, no DRC marker, LVS
-passes), meets setup and hold at every corner in both modes, and passes every own check: the
-clock report (clk_log skew 71.7 ps at SS, R8's 80.2 closed), the crossing, cell, scan and reset
-checks. It is open on slew only: four far loads of one net that the ECO's own slew repair made on
-the routed database read up to 346.3 ps against 320 at every corner. Its verdict was SIGNOFF OPEN with 28 checks passed, open on
-electrical only, under its pending row; no check failed.
-Section After the release gives R7, B7, R8 and R9.
+Release 1.0 is commit 49aef4d, tagged v1.0 on the branch release/1.0; its release run R6 (from a
+clean checkout into an empty build folder, `runs/r6_release.rst`) gave SIGNOFF OPEN with 24 checks
+passed, and the release note (`doc/release_1.0.rst`) lists what it delivered and what was open.
+This branch holds the release and the work after it; section After the release gives R7 to R10.
 
-| Target (specification) | Result | Run, commit |
+| Target (specification) | R10, commit c399d3e | Release run R6, commit 49aef4d |
 |---|---|---|
-| clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | met at SS, TT and FF (R4: met) | R6, 49aef4d |
-| clk_flit 500 MHz, clk_log 250 MHz | met | R6, 49aef4d |
-| Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | met at every corner in both modes, phy_ctl and the func-mode scan outputs included | R6, 49aef4d |
-| Hold at SS and FF | -0.7 ps at FF on one replay-log SRAM data input (wd_in[114] of macro 5), in func and shift mode; met at SS (R4: -7.6 and -9.5 ps on six endpoints): open in the release. R7 (6754a18): met, +0.97 ps at FF in both modes; R8 (018d1bd): met, +1.96 ps at FF in both modes; R9 (b47803d): met, +2.0 ps at FF in both modes | R6, 49aef4d |
-| Skew 80 ps within each domain | 100.7 / 78.9 / 73.8 ps (clk_lane, clk_flit, clk_log) at SS, 84.8 / 70.1 / 56.7 at FF, the 16 phy_ctl registers reported apart: clk_lane open; R7 (6754a18): 55.9 / 75.0 / 77.4 ps at SS, met; R8 (018d1bd): 61.5 / 74.6 / 80.2 ps at SS, clk_log open by 0.2 ps; R9 (b47803d): 61.5 / 75.0 / 71.7 ps at SS, met | R6, `make clock-report` |
-| Skew 80 ps between clk_lane and divided-clock sinks at crossings | lane to flit -3.6 to 73.1 ps, lane to log -48.1 to 64.4, flit to log -5.4 to 38.6, log to lane -88.0 to -36.2 at SS: log to lane open; every crossing meets setup and hold at SS and FF; R7 (6754a18): log to lane -65.4 to -17.4 ps, every crossing met; R8 (018d1bd): every crossing within -68.3 to 75.0 ps and met; R9 (b47803d): within -67.9 to 74.9 ps and met | R6, `make clock-report`, `make crossing-report` |
-| Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 389.1 / 413.5 / 403.7 ps at SS: clk_lane open (R4: 353.9 / 470.9 / 406.5); R7 (6754a18): 347.7 / 411.8 / 412.6 ps, met; R8 (018d1bd): 328.5 / 391.4 / 387.8 ps, met; R9 (b47803d): 328.4 / 391.5 / 387.2 ps, met | R6, `make clock-report` |
-| Clock-pin slew (sign-off, 60 ps at TT) | met on every clock pin; port registers meet the arrival rule | R6, 49aef4d |
-| Slew 320 ps (Liberty and SDC) | 26 pins over at SS, 11 at TT and 10 at FF, worst 606 ps: 15 on the BUFx2 drivers of tied-off capture outputs, the rest logic inputs up to 407 ps; capacitance met: open (R4: 17 pins at SS); R7 (6754a18): 2 pins at 320.1 and 322.0 ps at SS, open; R8 (018d1bd): 4 pins of one net, worst 330.7 ps at SS, open; R9 (b47803d): R8's net closed, 4 pins of another net, made by the ECO, worst 346.3 ps at SS and over 320 at TT and FF too, open | R6, 49aef4d |
-| SLVT at most 25% of cells | 13.6% of 138,858 cells in the final layout | R6, `make cell-report` |
-| Outline 1.3:1, long side north-south, 54% starting utilization | frozen: die 215.14 x 278.64 um, core 210.82 x 274.32 um, 59.5% final utilization | P4, R6 |
-| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7; LVS passes (R4: one short); four router violations left by the ECO route on two signal nets, two M4 spacing markers in DRC: open; R7 (6754a18): five router violations and two M4.S.2 markers between two signal nets, open; R8 (018d1bd): no router violation and no DRC marker, met; R9 (b47803d): the same, met | R6, 49aef4d |
-| Static IR drop at most 3% per rail | VDD 2.63% (18.4 mV), VSS 1.38% (9.7 mV), fed at 35 VDD and 36 VSS bump sites | R6, 49aef4d |
-| Latency at most 11 clk_flit cycles | 8.50 cycles | R6 bench, 49aef4d |
-| One flit per two clk_flit cycles at x8 | 2.00 cycles | R6 bench, 49aef4d |
-| Power (sustained x8 workload activity) | 147.0 mW at TT with the activity of the bench's sustained x8 workload (R4: 147.8 mW) | R6, 49aef4d |
-| About 50,000 placed instances | 138,858 cells in the final layout, without fill and taps; the size check passes. The plan's estimate was about 60,000; the 1,024-bit CRC tree, the deskew FIFOs at depth 4, the syndrome and correction stages, the inverters behind the scan flops' inverted outputs and about 6,900 hold buffers make up the difference (doc/plan.rst, Size) | R6, 49aef4d |
+| clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | met: +8.8 ps at SS (`u_lane_regather` FIFO head), +137.1 ps at TT, +175.5 ps at FF | met at SS, TT and FF |
+| clk_flit 500 MHz, clk_log 250 MHz | met | met |
+| Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | met at every corner in both modes; worst phy_ctl_precode[5] +13.7 ps at SS | met at every corner in both modes |
+| Hold at SS and FF | met in both modes: +2.0 ps at FF (replay-log macro 5 wd_in[124], behind the SRAM's 50 ps hold), +28.1 ps at SS | -0.7 ps at FF on one replay-log SRAM data input: open |
+| Skew 80 ps within each domain (own clock report) | 61.5 / 75.0 / 71.5 ps (clk_lane, clk_flit, clk_log) at SS; clk_log 65.3 at FF | 100.7 / 78.9 / 73.8 ps at SS: clk_lane open |
+| Skew 80 ps between clk_lane and divided-clock sinks at crossings | every crossing within -67.7 to 74.9 ps at SS, and each meets setup and hold at SS and FF | log to lane -88.0 to -36.2 ps: open |
+| Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 328.5 / 391.5 / 387.1 ps at SS | 389.1 / 413.5 / 403.7 ps: clk_lane open |
+| Clock-pin slew (sign-off, 60 ps at TT) | met: worst 41.4 ps at TT; port registers within the arrival rule (clk_lane 19.0 ps of 50) | met |
+| Slew 320 ps (Liberty and SDC) | met at SS, TT and FF in both modes: worst 305.1 ps at SS (`_120128_/A`); capacitance worst 19.3 of 23.0 fF | 26 pins over at SS, worst 606 ps: open |
+| SLVT at most 25% of cells | 13.6% of 139,225 cells | 13.6% of 138,858 cells |
+| Outline 1.3:1, long side north-south, 54% starting utilization | frozen: die 215.14 x 278.64 um, core 210.82 x 274.32 um; 59.5% final utilization | the same |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7 (1.389 m of wire); no router violation, no short, no open of 141,347 nets; no DRC marker (the deck ran on 124 of 616 windows); LVS passes | four router violations and two M4 markers: open |
+| Static IR drop at most 3% per rail | VDD 2.64% (18.5 mV), VSS 1.38% (9.7 mV), fed at 35 VDD and 36 VSS bump sites | VDD 2.63%, VSS 1.38% |
+| Latency at most 11 clk_flit cycles | 8.50 cycles | 8.50 cycles |
+| One flit per two clk_flit cycles at x8 | 2.00 cycles | 2.00 cycles |
+| Power (sustained x8 workload activity) | 147.0 mW at TT with the activity of the bench's sustained x8 workload | 147.0 mW |
+| About 50,000 placed instances | 139,225 cells in the final layout, without fill and taps; the size check passes (102,690 logic cells, buffers and ties aside, against 150,000). The plan's estimate was about 60,000; the 1,024-bit CRC tree, the deskew FIFOs at depth 4, the syndrome and correction stages, the inverters behind the scan flops' inverted outputs and the hold buffers make up the difference (doc/plan.rst, Size) | 138,858 cells |
 
-Function: the twelve testbench runs pass on the RTL of the release commit, including the checks of
-the divided-clock waveforms (one clk_lane high phase, rises 2 and 4 clk_lane cycles apart, stop and
+Open after R10, none of them a failing check:
+
+- No `make signoff` has run from an empty build folder since the release; R10's stages up to the
+  ECO come from earlier runs (see above).
+- The ECO's route stops twice on DRT-1231 at the start of its third pass, on the same three pins in
+  R8 and R9, and costs about an hour a run before its third attempt routes.
+- The ECO's later sessions read no wire on a net that an earlier session unwired (below, under
+  After the release); the slew stage reads every routed wire after the ECO, but setup and hold are
+  not repaired again there.
+- The sign-off command's DRC runs its deck on a sample of windows (124 of 616 in R10).
+
+Function, from R10's sign-off run: the twelve testbench runs pass, including the checks of the
+divided-clock waveforms (one clk_lane high phase, rises 2 and 4 clk_lane cycles apart, stop and
 restart across every reset, test_clk in shift mode). Line and branch coverage is above 90%, the
-mapper proof passes, the four-state reset check passes, and the benches catch the bars of the
-mutant draws (four survivors, listed by the sign-off run). Gate simulation of R6's final netlist
-passes every run from every start, equivalence with the synthesized netlist passes, the rtl
-check pairs every register and macro input, and all 40 scan chains of the final netlist shift
-clean.
+four-state reset check beside it passes, and the benches catch the bars of the mutant draws with
+four survivors, which the run lists and `runs/r10_eco_slew.rst` argues (not
+proves) to be out of a functional bench's reach. Gate simulation of the final netlist passes every
+run from every start, equivalence with the synthesized netlist passes in func mode, the rtl check
+pairs every register and macro input (161 of 66,223 compare points rest on 20,000 random cycles
+rather than a proof), and all 40 scan chains of the final netlist shift clean. The mapper proof
+passes in the test command.
 
-![Clock trees of run R9](doc/images/clock_trees.png)
+![Clock trees of run R10](doc/images/clock_trees.png)
 
-Clock trees of run R9 (commit b47803d, `make clock-picture`), each buffer joined to its loads: clk_lane (blue), clk_flit (green),
+Clock trees of run R10 (commit c399d3e, `make clock-picture`; the same picture as R9's, whose trees R10 kept), each buffer joined to its loads: clk_lane (blue), clk_flit (green),
 clk_log (orange) and pclk (magenta). All three link clocks start at the clk_lane pin on the west
 edge (white), where the two clock gates sit beside the root mux, and reach their trees over
 repeated trunks. pclk enters at the south-west corner and runs to the APB logic at the east. The
@@ -196,6 +205,27 @@ them). Its figures on its final layout:
 - The ECO stage took 221 minutes: its route stopped twice on DRT-1231 at the start of its third
   pass, on the same three pins as in R8, and its repair session took 31 minutes.
 
+Run R10 (`runs/r10_eco_slew.rst`, commits 19db954 and c399d3e) took R9's ECO result through a
+new stage, `eco-slew`, between the ECO and the final stage. It extracts the routed ECO, buffers
+every load over 288 ps at SS halfway between its driver and its slow loads, gives the nets that
+lose their wires their saved global-route guides back, and routes only those nets with the ECO's
+route scripts. On R9's `eco.odb` it found 37 loads on 16 nets over 288 ps (4 over 320, R9's
+`net26703`), put in 16 buffers and routed 137 nets; the route left three M5 end-of-line
+violations between two nets, which its repair session cleared. Its own extraction of the result
+read 8 loads over 288 ps and none over 320 (worst 305.1 ps, on a net whose route got longer when
+its one slow load was buffered). Its figures on its final layout:
+
+- Sign-off: SIGNOFF PASS with 28 checks passed and nothing pending. Setup +8.8 ps at SS, hold
+  +2.0 ps at FF in both modes; slew worst 305.1 ps at SS; no router violation, no DRC marker,
+  LVS passes; IR drop 2.64%.
+- Own checks: all pass. Clock report at SS: clk_lane 328.5 ps, clk_flit 391.5 ps, clk_log
+  387.1 ps; skews 61.5 / 75.0 / 71.5 ps; every crossing within -67.7 to 74.9 ps. Cell report
+  13.6% SLVT of 139,225 cells; scan shift (40 chains) and reset check pass.
+- The slew stage took 93 minutes, about 37 of them in its route and 35 in the repair session:
+  the router's first two passes cover the whole die whatever the number of nets.
+- Not run: the stages up to the ECO came from earlier runs' build folder, and the DRC deck ran on
+  124 of the die's 616 windows, as the sign-off command draws them.
+
 The ECO's later sessions read the earlier session's extraction, in which a net that the earlier
 session unwired has no wire capacitance (found by reading `_021885_` in R5's shift session at FF,
 and `_062920_` on R8's database after the setup session: 0 fF). That is safe for hold and
@@ -217,8 +247,8 @@ The test command, which CI runs, is:
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, synthesis to global placement
 with its own checks, the floorplan check, `signoff run --early` on the placed database, the
 four-state reset check and the mapper proof. The stages alone are `make synth`, `scan`,
-`floorplan`, `global-place`, `place`, `stitch`, `cts`, `global-route`, `route`, `final`, `gds`
-and `views`; each reruns only when the content of its inputs changes, into `build/fec_analyzer/`.
+`floorplan`, `global-place`, `place`, `stitch`, `cts`, `global-route`, `route`, `eco`,
+`eco-slew`, `final`, `gds` and `views`; each reruns only when the content of its inputs changes, into `build/fec_analyzer/`.
 The `global-route` stage repairs slew and setup at SS, buffers clock sinks that are slow on the
 global routes, and then repairs hold at FF in func mode and at SS and at FF in shift mode, each in
 a session of its own. The `eco` stage between `route` and `final` repairs what is left on the
@@ -227,14 +257,20 @@ puts a buffer beside any clk_flit or clk_log register that routing left more tha
 its domain's latest sink, and buffers loads still over 288 ps after its slew repair), and routes
 only the nets that it changed; if that route leaves violations, one more session takes the wires off the nets
 that the router's report names, gives them back their global-route guides and routes them from
-the start, and its database is kept only if it has fewer violations. `make signoff` rebuilds everything to GDS and the hand-off views (GDS, LEF,
+the start, and its database is kept only if it has fewer violations. The `eco-slew` stage then
+extracts the routed ECO, buffers the loads over 288 ps at SS, routes only their nets in the same
+way (in `build/fec_analyzer/eco_slew/`), and reports the loads still over 288 ps on the routed
+result. `make signoff` rebuilds everything to GDS and the hand-off views (GDS, LEF,
 Liberty at SS and FF, netlist, SPEF and the SDC of both modes in `build/fec_analyzer/views/`),
 then runs `signoff run` with the clock, crossing and cell reports and the scan shift simulation on
 the final netlist beside it, and last the four-state reset check. `make signoff
 SIGNOFF_FLAGS=--record` also records the run in `runs/signoff.csv`. From an empty build folder it
-takes about five hours on 8 threads (run R5: 154 minutes to the end of detailed routing, 77.5
-for the ECO with one retry of its route, 5 for the final stages and views, and 45 for the sign-off
-run with the own checks beside it).
+takes about nine hours on 8 threads, longer than one working session, so a rebuild may need to be
+resumed: each stage keeps its outputs and is skipped when its inputs are unchanged. The parts, from
+different runs: 54 minutes to the end of global routing (the fresh clone of commit b47803d), 105 for
+the detailed route (R8), 221 for the ECO, whose route stopped twice on a pin without access point
+(DRT-1231) before its third attempt (R9), 93 for the slew stage (R10), about 5 for the final
+stages and views, and 58 for the sign-off run with the own checks beside it (R10).
 
 ## Where things are
 
@@ -264,4 +300,5 @@ gate simulation) of the same run. R4's figures, given for comparison, come from 
 66df7c9. R5 (commits 7fbd536 and ce14d27) built the same layout as R6. R7's figures, under After
 the release, come from commit 6754a18 on this branch; B7's come from global routes of the tree
 stage of commit 85abbec; R8's come from commit 018d1bd, whose layout carries B7's tree; R9's come from commit b47803d,
-which took R8's routed database through its ECO.
+which took R8's routed database through its ECO; R10's come from commit c399d3e, which took R9's ECO result
+through the slew stage, and its sign-off run recorded them in `runs/signoff.csv`.
