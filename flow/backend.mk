@@ -4,7 +4,7 @@
 CORNER_SETUP := flow/corners.tcl flow/settings.tcl flow/checks.tcl
 GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: global-route eco eco-slew gds views clock-report crossing-report cell-report scan-sim-final routed-picture
+.PHONY: global-route eco-repair eco-route eco eco-slew gds views clock-report crossing-report cell-report scan-sim-final routed-picture
 
 cts: stitch
 	@$(STAGE) cts --build $(BUILD) --settings $(SETTINGS) \
@@ -35,25 +35,37 @@ route: global-route
 	  -- "openroad -exit -no_init flow/route.tcl"
 
 # Repair the last slew, setup and hold misses on the routed database
-# Each corner and mode is repaired in a session of its own on extracted parasitics, and the
-# detailed router then routes only the nets whose wires the repairs removed.
-eco: route
-	@$(STAGE) eco --build $(BUILD) --settings $(SETTINGS) \
+# Each corner and mode is repaired in a session of its own on extracted parasitics. The repairs
+# and the route that follows are stages of their own, so that a change to the route scripts, or a
+# rebuild that stops between them, restarts at the route.
+eco-repair: route
+	@$(STAGE) eco-repair --build $(BUILD) --settings $(SETTINGS) \
 	  --inputs $(BUILD)/route.odb flow/eco.tcl flow/eco_setup.tcl flow/eco_hold.tcl flow/eco_shift.tcl \
-	    flow/eco_route.tcl flow/eco_route_repair.tcl scripts/eco_route.sh flow/clock_sinks.tcl $(CORNER_SETUP) constraints/func.sdc \
-	    constraints/func_scan.sdc constraints/shift.sdc \
+	    flow/clock_sinks.tcl $(CORNER_SETUP) constraints/func.sdc constraints/func_scan.sdc \
+	    constraints/shift.sdc \
 	  --outputs $(BUILD)/eco_setup.odb $(BUILD)/eco_hold.odb $(BUILD)/eco_shift_ss.odb \
-	    $(BUILD)/eco_shift.odb $(BUILD)/eco.odb $(BUILD)/eco_guides.txt \
+	    $(BUILD)/eco_shift.odb \
 	  -- "CORNERS=SS openroad -exit -no_init flow/eco_setup.tcl && \
 	    CORNERS=FF openroad -exit -no_init flow/eco_hold.tcl && \
 	    CORNERS=SS openroad -exit -no_init flow/eco_shift.tcl && \
-	    CORNERS=FF openroad -exit -no_init flow/eco_shift.tcl && \
-	    scripts/eco_route.sh"
+	    CORNERS=FF openroad -exit -no_init flow/eco_shift.tcl"
+
+# Route the nets whose wires the repairs removed
+# The detailed router routes only those nets; scripts/eco_route.sh retries on blocked pins and
+# routes again the nets of any violations left.
+eco-route: eco-repair
+	@$(STAGE) eco-route --build $(BUILD) --settings $(SETTINGS) \
+	  --inputs $(BUILD)/eco_shift.odb flow/eco_route.tcl flow/eco_route_repair.tcl flow/eco.tcl \
+	    scripts/eco_route.sh $(CORNER_SETUP) \
+	  --outputs $(BUILD)/eco.odb $(BUILD)/eco_guides.txt \
+	  -- "scripts/eco_route.sh"
+
+eco: eco-route
 
 # Buffer the loads that the routed ECO left slow, and route their nets
 # The ECO's new nets are judged by placement estimates until they are routed; this stage reads
 # their extracted wires. It routes with the ECO's route scripts, in a build folder of its own.
-eco-slew: eco
+eco-slew: eco-route
 	@$(STAGE) eco-slew --build $(BUILD) --settings $(SETTINGS) \
 	  --inputs $(BUILD)/eco.odb $(BUILD)/eco_guides.txt flow/eco_slew.tcl flow/slow_loads.tcl flow/eco.tcl \
 	    flow/eco_route.tcl flow/eco_route_repair.tcl scripts/eco_route.sh scripts/eco_slew.sh \

@@ -247,11 +247,11 @@ The test command, which CI runs, is:
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, synthesis to global placement
 with its own checks, the floorplan check, `signoff run --early` on the placed database, the
 four-state reset check and the mapper proof. The stages alone are `make synth`, `scan`,
-`floorplan`, `global-place`, `place`, `stitch`, `cts`, `global-route`, `route`, `eco`,
-`eco-slew`, `final`, `gds` and `views`; each reruns only when the content of its inputs changes, into `build/fec_analyzer/`.
+`floorplan`, `global-place`, `place`, `stitch`, `cts`, `global-route`, `route`, `eco-repair`,
+`eco-route` (`make eco` runs both), `eco-slew`, `final`, `gds` and `views`; each reruns only when the content of its inputs changes, into `build/fec_analyzer/`.
 The `global-route` stage repairs slew and setup at SS, buffers clock sinks that are slow on the
 global routes, and then repairs hold at FF in func mode and at SS and at FF in shift mode, each in
-a session of its own. The `eco` stage between `route` and `final` repairs what is left on the
+a session of its own. The ECO between `route` and `final` (`eco-repair`, then `eco-route`) repairs what is left on the
 routed and extracted database in the same way, one corner a session (its setup session first
 puts a buffer beside any clk_flit or clk_log register that routing left more than 75 ps before
 its domain's latest sink, and buffers loads still over 288 ps after its slew repair), and routes
