@@ -23,7 +23,7 @@ The stage
 ---------
 
 ``eco-slew`` (``flow/eco_slew.tcl``, ``flow/slow_loads.tcl``, ``scripts/eco_slew.sh``) runs
-between ``eco`` and ``final``:
+between the ECO and ``final``:
 
 - It extracts ``eco.odb`` as the ECO sessions extract their databases, with the scan nets timed,
   and lists the input pins over 288 ps at SS (the repair's 10% margin under 320 ps).
@@ -39,14 +39,13 @@ between ``eco`` and ``final``:
   session extracts the result and lists what is still over 288 ps.
 
 OpenROAD's extraction of R9's ``eco.odb`` read the same slews at ``net26703``'s far loads as the
-sign-off command (346.3, 345.8, 334.9 and 329.4 ps), so the stage reads the wires that sign-off
-reads.
+sign-off command (346.3, 345.8, 334.9 and 329.4 ps), and R10's worst load after the stage,
+``_120128_/A``, read 305.1 ps in both.
 
 Two attempts before the recorded one
 ------------------------------------
 
-- The first version gave the saved guides back only to the nets that the legalization unwired.
-  Its route showed ``32 of 141347 nets to route``: the incremental global router had given
+- The first version gave no guides back. Its route showed ``32 of 141347 nets to route``: the incremental global router had given
   guides only to the 32 nets whose pins changed, and the 105 nets unwired because they cross a
   new cell had none, so they would have stayed open. That run was stopped before its route
   finished.
