@@ -10,6 +10,15 @@ sign-off run on the same final layout, at 19db954 with R9's slew row still pendi
 before it finished so that the row could be taken out before it stood over nothing that fails; the
 recorded run is the second.
 
+Beside it, a fresh clone built into an empty folder with ``make route THREADS=8`` (synthesis to
+global route at commit 9893a16; the detailed route, 127 minutes beside the sign-off run, at
+19db954, whose route inputs are the same) wrote databases and netlists byte for byte equal
+(SHA-256) to the kept ones at every stage: ``synth.v``, ``scan.odb``, ``place.odb``,
+``stitched.odb``, ``stitched.v``, ``clock_tree.odb``, ``repair_slow.odb``, ``cts.odb``, the four
+global-route databases and ``route.odb``. Its route passes counted the same violations as R8's
+(57,874, 14,551, 12,433, ... 1, 0). The ECO, the slew stage and sign-off were not run from that
+folder in this record.
+
 The cause in R9
 ---------------
 
