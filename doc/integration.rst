@@ -9,9 +9,11 @@ link direction. The die is 215.14 x 278.64 um, and the block brings its own cloc
 grid, bump sites and scan chains. The ports and registers are specified in the interface
 specification (fec_analyzer interface), and the structure behind them in the plan.
 
-The block is not signed off. The README and the release note list the open items. Figures below
-that were measured on a layout name their run. Run R6, the release run of 1.0, was built from
-commit 49aef4d, and its layout is byte for byte that of run R5 (commit ce14d27).
+Run R10 (commit c399d3e) is the first layout that the sign-off command passes (SIGNOFF PASS,
+nothing pending); it was built in a folder that kept the stages up to the ECO from earlier runs,
+not from an empty folder, and the README says what that leaves open. Release 1.0 (run R6, commit
+49aef4d, whose layout is byte for byte that of run R5, commit ce14d27) was not signed off; its
+release note lists what was open. Figures below that were measured on a layout name their run.
 
 Hand-off
 --------
@@ -434,7 +436,7 @@ which come in VDD and VSS pairs every 20 um. It is fed only at bump sites, which
    * - Site
      - 1.6 x 8 um on an M9 strap
    * - Sites
-     - 35 VDD and 36 VSS (run R5)
+     - 35 VDD and 36 VSS (runs R5 and R10)
    * - Placement
      - on every second M9 strap of their own rail, counted from the west edge, 40 um apart along
        the strap
@@ -443,14 +445,14 @@ which come in VDD and VSS pairs every 20 um. It is fed only at bump sites, which
    * - Static IR drop share
      - at most 3% per rail, from the bump sites to the cells
    * - Last measured
-     - VDD 2.63% (18.4 mV), VSS 1.38% (9.7 mV), on run R5
+     - VDD 2.64% (18.5 mV), VSS 1.38% (9.7 mV), on run R10 (R5: 2.63% and 1.38%)
 
 The drop is measured with the macro powers of the specification: 4 mW per fakeram_256x128, 1.5 mW
 per fakeregfile_128x64 and 0.8 mW per fakeregfile_64x64. The macro share of it is an estimate.
 The drops of the levels add, so the chip's bumps and grid up to the sites must fit in what your
 budget leaves after the block's 3%.
 
-Signals use M1 to M7 (M2 to M7 in run R5), and M8 and M9 carry the block's power. No layer is
+Signals use M1 to M7 (M2 to M7 in runs R5 and R10), and M8 and M9 carry the block's power. No layer is
 left free for chip signals above the block, and the LEF obstructs all of them.
 
 The block's power at the activity of the testbench's sustained x8 workload is given in the
