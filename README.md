@@ -106,11 +106,12 @@ The error mapper holds one operation register per stage instead of a copy for ea
 synthesis had merged into one and the rtl check could not always pair (from that check on R3 and
 R4). Run R5 is the first layout of that RTL, and its rtl check pairs every register.
 
-### Open items
+### Open items of the release
 
-The figures are those of the release run R6, which equal R5's. Fixes for the clock trees, the
-tied-off output drivers, the slow loads and the SRAM hold margin came after the release (see
-After the release), and no layout has been routed with them yet.
+These were open in release 1.0; the figures are those of the release run R6, which equal R5's.
+Fixes for the clock trees, the tied-off output drivers, the slow loads and the SRAM hold margin
+came after the release, and runs R7 to R10 routed them (see After the release); R10 closes every
+item below that the sign-off command or the own checks judge.
 
 - Clock trees: four clk_lane leaves of the status registers at the east edge hang on a slow-pin
   buffer in the west (`clock_slew_net5580`, 124 um of wire to `clkbuf_leaf_298_clk_lane_root`,
