@@ -16,8 +16,11 @@ global route at commit 9893a16; the detailed route, 127 minutes beside the sign-
 (SHA-256) to the kept ones at every stage: ``synth.v``, ``scan.odb``, ``place.odb``,
 ``stitched.odb``, ``stitched.v``, ``clock_tree.odb``, ``repair_slow.odb``, ``cts.odb``, the four
 global-route databases and ``route.odb``. Its route passes counted the same violations as R8's
-(57,874, 14,551, 12,433, ... 1, 0). The ECO, the slew stage and sign-off were not run from that
-folder in this record.
+(57,874, 14,551, 12,433, ... 1, 0). ``make signoff THREADS=8`` then ran the ECO's repair stage
+there (``eco-repair``, 19 minutes), whose four databases (``eco_setup.odb``, ``eco_hold.odb``,
+``eco_shift_ss.odb``, ``eco_shift.odb``) are byte for byte R9's; it was stopped in the ECO's
+route, which takes about 200 minutes. The ECO route, the slew stage and sign-off were not run
+from that folder in this record.
 
 The cause in R9
 ---------------

@@ -27,8 +27,9 @@ a build folder that kept synthesis to the ECO from runs B7, R8 and R9, whose inp
 changed, so it is **not a run from an empty folder**. A fresh clone built into an empty folder
 (synthesis to global route at commit 9893a16, the detailed route at 19db954, whose route inputs
 are the same) wrote databases and netlists byte for byte equal (SHA-256) to the kept ones at every
-stage from synthesis through the detailed route (`route.odb`), as a clone of b47803d had to global
-route. The ECO, the slew stage and the sign-off run have not been repeated from an empty folder;
+stage from synthesis through the detailed route (`route.odb`) and the ECO's four repair sessions
+(`eco_shift.odb`), as a clone of b47803d had to global route. The ECO's route, the slew stage and
+the sign-off run have not been repeated from an empty folder;
 the whole rebuild takes about nine hours on 8 threads (see Building and testing).
 
 Release 1.0 is commit 49aef4d, tagged v1.0 on the branch release/1.0; its release run R6 (from a
@@ -59,8 +60,8 @@ This branch holds the release and the work after it; section After the release g
 Open after R10, none of them a failing check:
 
 - No `make signoff` has run to its end from an empty build folder since the release; R10's
-  stages up to the ECO come from earlier runs, of which synthesis through the detailed route have
-  been rebuilt byte for byte from an empty folder (see above).
+  stages up to the ECO come from earlier runs, of which synthesis through the ECO's repair
+  sessions have been rebuilt byte for byte from an empty folder (see above).
 - The ECO's route stops twice on DRT-1231 at the start of its third pass, on the same three pins in
   R8 and R9, and costs about an hour a run before its third attempt routes.
 - The ECO's later sessions read no wire on a net that an earlier session unwired (below, under
