@@ -82,6 +82,7 @@ ci:
 
 formal:
 	bash formal/run.sh
+	bash formal/mutants.sh
 
 # Draw the README's picture from the placed database
 placed-picture: place

@@ -638,7 +638,11 @@ PSLVERR. An unmapped address ends with PSLVERR. A write to a read-only register 
      - the addressed word of the replay log; PSLVERR unless the log is frozen
 
 Counters are 32 bits and wrap. IRQ_STATUS bits are set by the event in the clk_log domain and stay
-set until written with 1; an event in the cycle of that write keeps its bit set. A map access
+set until written with 1; an event in the cycle of that write keeps its bit set. The irq output
+passes through a two-stage pclk synchronizer and a pclk register, so it shows the result of a write
+to IRQ_STATUS or IRQ_ENABLE from the pclk edge that raises PREADY for that write or from the next
+edge, which completes the transfer. It therefore never changes before PREADY rises, and it has
+changed by the end of the transfer (when no event sets an enabled bit meanwhile). A map access
 (MAP_DATA_LO) while a clear runs ends with PSLVERR. CTRL.MAP_CLEAR written while a clear runs is
 ignored. A write to LOG_DATA is ignored like any write to a read-only register.
 

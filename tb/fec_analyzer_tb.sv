@@ -918,6 +918,11 @@ module fec_analyzer_tb;
   bit reply_error;
   bit reply_aborted;
 
+  // start of the transfer on the bus, for the irq timing check
+  realtime transfer_start = 0;
+  logic transfer_start_irq;
+  realtime irq_first_change = -1.0;
+
   initial forever begin
     int waits;
     @(apb_start);
@@ -928,6 +933,9 @@ module fec_analyzer_tb;
       #0.5;
     end
     psel = 1;
+    transfer_start = $realtime;
+    transfer_start_irq = irq;
+    irq_first_change = -1.0;
     penable = 0;
     pwrite = request_write;
     paddr = request_address;
@@ -1036,6 +1044,232 @@ module fec_analyzer_tb;
     else if (map_served && mapper_idle && cycles > MAP_ACCESS_MAX_CYCLES)
       fail($sformatf("%s took %0d pclk cycles, expected at most %0d", name, cycles, MAP_ACCESS_MAX_CYCLES));
   endfunction
+
+  // irq against writes to IRQ_STATUS and IRQ_ENABLE
+  // A status event reaches irq through a clk_log register, two pclk synchronizer stages and the
+  // output register, so an event window that closes this long before a write still counts.
+  localparam realtime IRQ_DELAY_NS = 50.0;
+  localparam realtime FLIT_EVENT_NS = 300.0;
+  localparam realtime CAPTURE_EVENT_NS = 200.0;
+  localparam realtime LINK_SETTLE_NS = 500.0;
+  localparam int LINK_SETTLE_OS = 4;
+
+  realtime pready_rise = 0;
+  realtime irq_event_until [8] = '{default: -1.0e9};
+  realtime link_change_time = -1.0e9;
+  int link_change_os = -1000;
+  logic [351:0] link_settings_before = '0;
+  bit [7:0] lanes_off_boundary;
+  int irq_flits_scanned = 0;
+  realtime reset_seen = 0;
+
+  // bench copies of IRQ_ENABLE and IRQ_STATUS, the latter as bits known set and bits maybe set
+  logic [7:0] enable_model = '0;
+  bit enable_known = 1;
+  logic [7:0] status_set = '0;
+  logic [7:0] status_maybe = '0;
+
+  int irq_checked = 0;
+  int irq_changed = 0;
+  int irq_changed_at_ready = 0;
+  int irq_unknown = 0;
+  int irq_skipped_event = 0;
+  int irq_skipped_reset = 0;
+  bit [7:0] irq_phases = '0;
+
+  function automatic void mark_event(logic [7:0] bits, realtime length);
+    for (int b = 0; b < 8; b++)
+      if (bits[b] && irq_event_until[b] < $realtime + length)
+        irq_event_until[b] = $realtime + length;
+  endfunction
+
+  function automatic logic [7:0] events_since(realtime from);
+    logic [7:0] bits;
+    for (int b = 0; b < 8; b++)
+      bits[b] = irq_event_until[b] >= from;
+    return bits;
+  endfunction
+
+  function automatic logic [351:0] link_settings();
+    logic [351:0] value;
+    value = '0;
+    value[0] = tx.running;
+    value[8:1] = tx.lane_on;
+    value[16:9] = 8'(tx.width);
+    value[24:17] = 8'(tx.narrow_request);
+    value[32:25] = 8'(tx.widen_request);
+    value[40:33] = tx.midflit_request;
+    value[48:41] = tx.illegal_request;
+    value[56:49] = tx.broken_os;
+    value[57] = tx.lag_request;
+    value[65:58] = 8'(tx.after_os_width);
+    value[73:66] = phy_ctl_precode;
+    for (int n = 0; n < 8; n++)
+      value[96 + 32 * n +: 32] = 32'(tx.lag[n]);
+    return value;
+  endfunction
+
+  always @(irq)
+    if (irq_first_change < 0)
+      irq_first_change = $realtime;
+
+  always @(posedge pready)
+    pready_rise = $realtime;
+
+  // Open a window on each status bit that an event could set, from what the bench sends.
+  // Starting an idle link is left out, because nothing is counted before the link aligns. A
+  // datapath reset of a running link counts as a change, because its lanes can lock at different
+  // ordered sets and give a width error. So does a lane still off its word boundary.
+  always @(posedge clk_lane) begin
+    logic [351:0] settings;
+    verdict_t verdict;
+    logic [7:0] bits;
+
+    // resets, until the internal reset and the presetn synchronizer have let go
+    if (!rst_n || lane_cycle < rst_rise_cycle + 40 || lane_cycle < rst_fall_cycle + 80 || !presetn
+        || presetn_high_cycles < 6 || test_mode)
+      reset_seen = $realtime;
+    if (!rst_n) begin
+      enable_model = '0;
+      enable_known = 1;
+      status_set = '0;
+      status_maybe = '0;
+      for (int b = 0; b < 8; b++)
+        irq_event_until[b] = -1.0e9;
+    end
+
+    // errored flits
+    while (irq_flits_scanned < tx.sent_count) begin
+      verdict = tx.sent_verdict[irq_flits_scanned];
+      if (verdict[6:0] != 7'h01) begin
+        bits = 8'h10;
+        bits[0] = verdict.uncorrectable != 0;
+        bits[1] = !verdict.crc_ok;
+        bits[3] = verdict.corrected != 0;
+        bits[7] = bits[0] || bits[1];
+        mark_event(bits, FLIT_EVENT_NS);
+      end
+      irq_flits_scanned++;
+    end
+
+    // capture stalls
+    if (cap_tready !== 1'b1)
+      mark_event(8'h04, CAPTURE_EVENT_NS);
+
+    // changes to a running link
+    settings = link_settings();
+    for (int n = 0; n < 8; n++)
+      lanes_off_boundary[n] = tx.lane_on[n] && tx.lag[n] % 32 != 0;
+    if ((settings != link_settings_before && link_settings_before[0] && link_settings_before[8:1] != 0)
+        || (tx.running && (!rst_n || lanes_off_boundary != 0)) || garbage_allowed || tx.drop_os_left > 0
+        || tx.garbage_os_left > 0) begin
+      link_change_time = $realtime;
+      link_change_os = tx.os_count;
+    end
+    link_settings_before = settings;
+    if ($realtime < link_change_time + LINK_SETTLE_NS || (tx.running && tx.os_count < link_change_os + LINK_SETTLE_OS))
+      mark_event(8'hFF, 0.0);
+
+    // A write cut by presetn may or may not take effect
+    if (!presetn && psel && pwrite && paddr[11:2] == IRQ_ENABLE[11:2])
+      enable_known = 0;
+    if (!presetn && psel && pwrite && paddr[11:2] == IRQ_STATUS[11:2])
+      status_set &= ~pwdata[7:0];
+
+    status_maybe |= events_since($realtime);
+  end
+
+  // Follow every completed transfer, and judge writes to IRQ_STATUS and IRQ_ENABLE just after the
+  // edge that completes them.
+  initial forever begin
+    realtime start;
+    realtime ready_time;
+    realtime first_change;
+    real phase;
+    logic start_irq;
+    logic [9:0] word;
+    logic [7:0] value;
+    logic [7:0] enable_before;
+    logic [7:0] enabled;
+    bit known_before;
+    bit near_reset;
+    bit expected;
+    string name;
+
+    @(negedge pclk);
+    if (!(psel && penable && pready === 1'b1 && apb_ready))
+      continue;
+    if (pslverr) begin
+      irq_skipped_reset += pwrite && (paddr[11:2] == IRQ_STATUS[11:2] || paddr[11:2] == IRQ_ENABLE[11:2]);
+      continue;
+    end
+    start = transfer_start;
+    start_irq = transfer_start_irq;
+    ready_time = pready_rise;
+    phase = start - divided_rise_time[1];
+    phase -= 4.0 * period * $floor(phase / (4.0 * period));
+    word = paddr[11:2];
+    value = pwrite ? pwdata[7:0] : prdata[7:0];
+    near_reset = reset_seen >= start - IRQ_DELAY_NS;
+    enable_before = enable_model;
+    known_before = enable_known;
+
+    // update the copies
+    if (word == CTRL[11:2] && pwrite && pwdata[0]) begin
+      link_change_time = $realtime;
+      link_change_os = tx.os_count;
+    end
+    if (word == IRQ_ENABLE[11:2] && pwrite) begin
+      enable_model = value;
+      enable_known = !near_reset;
+    end
+    if (word == IRQ_ENABLE[11:2] && !pwrite && !near_reset) begin
+      enable_model = value;
+      enable_known = 1;
+    end
+    if (word == IRQ_STATUS[11:2] && pwrite) begin
+      status_set &= ~value;
+      if (!near_reset)
+        status_maybe = (status_maybe & ~value) | events_since(start);
+    end
+    if (word == IRQ_STATUS[11:2] && !pwrite && !near_reset) begin
+      status_set = value;
+      status_maybe = value | events_since(start);
+    end
+    if (!pwrite || (word != IRQ_STATUS[11:2] && word != IRQ_ENABLE[11:2]))
+      continue;
+
+    @(posedge pclk);
+    #0.1;
+    first_change = irq_first_change;
+    name = $sformatf("write of %02h to %s started at %0.1f ns, %.2f ns after a trg_clk rise (pready rose at %0.1f ns)",
+                     value, word == IRQ_STATUS[11:2] ? "IRQ_STATUS" : "IRQ_ENABLE", start, phase, ready_time);
+    enabled = 8'hFF;
+    if (known_before && enable_known)
+      enabled = enable_before | enable_model;
+    if (reset_seen >= start - IRQ_DELAY_NS) begin
+      irq_skipped_reset++;
+    end else if ((events_since(start - IRQ_DELAY_NS) & enabled) != 0) begin
+      irq_skipped_event++;
+    end else begin
+      if (first_change >= 0 && first_change < ready_time)
+        fail($sformatf("irq changed at %0.1f ns, before pready rose, in the %s", first_change, name));
+      expected = (status_set & enable_model) != 0;
+      if (!enable_known || (!expected && (status_maybe & enable_model) != 0)) begin
+        irq_unknown++;
+      end else begin
+        irq_checked++;
+        if (irq !== expected)
+          fail($sformatf("irq is %b at the end of the %s, expected %b with IRQ_STATUS %02h and IRQ_ENABLE %02h",
+                         irq, name, expected, status_set, enable_model));
+        else if (expected != start_irq) begin
+          irq_changed++;
+          irq_changed_at_ready += first_change == ready_time;
+          irq_phases[int'($floor(phase * 2.0 / period)) % 8] = 1;
+        end
+      end
+    end
+  end
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               input bit immediate, output logic [31:0] rdata, output bit error,
@@ -1519,6 +1753,9 @@ module fec_analyzer_tb;
   task automatic finish_run();
     if (slip_total != 0 && test_name != "lock")
       fail($sformatf("%0d unexpected slip requests", slip_total));
+    note($sformatf("irq timing: %0d writes to IRQ_STATUS or IRQ_ENABLE checked, %0d of them changing irq (%0d at the pready edge, %0d one edge later, started at %0d of 8 trg_clk phases); %0d skipped for events, %0d for resets, %0d with no expected value",
+                   irq_checked, irq_changed, irq_changed_at_ready, irq_changed - irq_changed_at_ready,
+                   $countones(irq_phases), irq_skipped_event, irq_skipped_reset, irq_unknown));
     note($sformatf("%0d flits sent, %0d captured, %0d garbled", tx.sent_count, captured_total, garbage_total));
     if (errors == 0)
       $display("BENCH PASS");
@@ -2065,9 +2302,40 @@ module fec_analyzer_tb;
     read_expect(IRQ_STATUS, 32'h0, 32'h80, "IRQ_STATUS.7 after clearing");
     write_ok(IRQ_STATUS, 32'hFF);
     read_expect(IRQ_STATUS, 32'h0, 32'hE3, "IRQ_STATUS after clearing");
+    irq_write_timing();
 
     expect_irq = 0;
     expect_record_drops = 1;
+  endtask
+
+  // Vary the gap before each write, so that the pclk edges meet trg_clk at every phase
+  task automatic irq_write_timing();
+    logic [31:0] data;
+    logic [7:0] clear [] = '{8'h01, 8'hFF, 8'h03, 8'h81};
+    note("apb: irq against IRQ_ENABLE writes");
+    plan_errors('{ERR_UNCORR_EQUAL}, 1, 0);
+    wait_plan_done();
+    wait_flits(120);
+    read_ok(IRQ_STATUS, data);
+    if (!data[0])
+      fail($sformatf("IRQ_STATUS reads %h after an uncorrectable flit", data));
+    for (int k = 0; k < 64; k++) begin
+      wait_lane((k * 17) % 43);
+      if (k % 2 == 0)
+        write_ok(IRQ_ENABLE, 32'(8'h01 | 8'(k * 37)));
+      else
+        write_ok(IRQ_ENABLE, 32'(8'(k * 37) & ~data[7:0]));
+    end
+
+    note("apb: irq against IRQ_STATUS writes");
+    write_ok(IRQ_ENABLE, 32'h01);
+    for (int k = 0; k < 16; k++) begin
+      plan_errors('{ERR_UNCORR_EQUAL}, 1, 0);
+      wait_plan_done();
+      wait_flits(120);
+      wait_lane((k * 29) % 41);
+      write_ok(IRQ_STATUS, 32'(clear[k % clear.size()]));
+    end
   endtask
 
   task automatic run_overflow();

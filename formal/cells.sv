@@ -1,0 +1,58 @@
+// Kit cell models for the proofs
+
+module DFFHQNx1_ASAP7_75t_R (
+  output logic QN,
+  input  logic CLK,
+  input  logic D
+);
+
+  logic state;
+
+  always_ff @(posedge CLK) begin
+    state <= D;
+  end
+
+  assign QN = ~state;
+
+endmodule
+
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE
+);
+
+  logic enable_latch;
+
+  // Open the latch while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA || SE;
+    end
+  end
+
+  assign GCLK = CLK && enable_latch;
+
+endmodule
+
+module AO22x2_ASAP7_75t_R (
+  output logic Y,
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2
+);
+
+  assign Y = (A1 && A2) || (B1 && B2);
+
+endmodule
+
+module INVx1_ASAP7_75t_R (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = ~A;
+
+endmodule

@@ -292,7 +292,7 @@ stages and views, and 58 for the sign-off run with the own checks beside it (R10
 | `tb/` | Top-level testbench and the four-state reset bench |
 | `model/` | Python reference model and the vector generator |
 | `tests/` | Model tests and the vectors in `tests/cases/` |
-| `formal/` | Mapper read-modify-write proof |
+| `formal/` | Mapper read-modify-write proof; proofs for the mutant survivors |
 | `constraints/` | SDC for func and shift mode, pin order |
 | `flow/`, `scripts/`, `Makefile` | The flow and the project's own checks |
 | `signoff/` | Sign-off configuration, locked limits and open items |
