@@ -79,7 +79,7 @@
       "+test=overflow",
       "+test=reset_datapath",
       "+test=reset_apb",
-      "+test=reset_both +seed=7",
+      "+test=reset_both +seed=8",
       "+test=lock",
       "+test=vectors"
     ]

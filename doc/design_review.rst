@@ -7,7 +7,9 @@ was built from added rows 18 to 26. Rows 27 and 28 were found later, by the test
 simulation from random start states. Rows 29 to 40 come from a review of the change to the clock
 generation, in which the divided clocks are made by clock gates on clk_lane instead of divider
 flops and muxes, and from the trial trees of that change (run C4). Row 41 was found by the
-testbench's clock checks for that change. Each row gives the failing case, its severity, the fix, and
+testbench's clock checks for that change. Rows 42 to 44 were found after run R10: row 42 by the
+mutants that the benches left alive, row 43 by sweeping the seeds of the reset runs, and row 44
+by forcing their lane lags. Each row gives the failing case, its severity, the fix, and
 the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
@@ -304,3 +306,27 @@ the testbench run (``+test=NAME``) or flow run that covers it.
      - minor
      - The interface specification now gives the plan's order.
      - ``reset_datapath``, ``reset_both``
+   * - 42
+     - The interface gave no timing for irq, so the bench could not tell a first synchronizer stage
+       on the falling pclk edge (half the resolution time) from the design. The mutant survived.
+     - minor
+     - The interface gives irq's timing against a write to IRQ_STATUS or IRQ_ENABLE: from the
+       edge that raises PREADY or the next one, which completes the transfer.
+     - ``apb`` (86 writes checked over all trg_clk phases); sign-off ``mutants``
+   * - 43
+     - A reset of a running link with skewed lanes can end while an ordered set passes through the
+       lanes. The early lanes then lock an ordered set later, the release leaves them out, and
+       WIDTH_ERR counts twice (seeds 8, 26 and 35 of ``reset_both``). The bench expected no count.
+     - minor
+     - The interface says that the release read is a flit boundary and gives this case. The bench
+       accepts 0 or 2 after such a reset, and ``reset_both`` runs at seed 8.
+     - ``reset_both``, ``reset_datapath``
+   * - 44
+     - In the same case, if the lanes released without the early ones are lanes 0 to 3 or 0 and 1,
+       the release is legal at x4 or x2. The block then decodes x8 data as narrower flits and
+       sends them to the capture port until the early lanes join two ordered sets later (60 and 30
+       garbled flits in ``reset_subset``).
+     - serious
+     - Open. One candidate fix holds the release after a reset while a lane with ``phy_rx_valid`` high
+       is still unlocked. It changes the interface and the RTL and needs a new layout.
+     - ``reset_subset``, which fails and is listed as a known miss (``make known-misses``)

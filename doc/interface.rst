@@ -275,7 +275,12 @@ marked waits. The waiting lanes are released together, become the admitted lanes
 aligned, when every lane waits, or when a waiting lane has waited ``DESKEW_DEPTH`` cycles (its FIFO
 is full) and no lane presents a valid unmarked word. A full waiting lane that is still blocked
 drops its marked word and waits for the next ordered set. Nothing is counted while the link is
-unaligned, so skew above ``DESKEW_DEPTH`` at lock leaves the link unaligned.
+unaligned, so skew above ``DESKEW_DEPTH`` at lock leaves the link unaligned. The read that
+releases the waiting lanes is a flit boundary (below), and a lane that is still unlocked is not
+among them. A reset that ends while an ordered set passes through skewed lanes can therefore leave
+the early lanes to lock at the next ordered set. If the lanes released without them form no width,
+WIDTH_ERR counts once at the release and once at the next ordered set, and the early lanes join at
+the one after.
 
 While the link is aligned:
 

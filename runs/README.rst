@@ -240,3 +240,13 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - 0 router violations; 0 DRC markers (deck on 124 of 616 windows); LVS passes
      - 20,479 + 13,951 (139,225 cells)
      - r10_eco_slew.rst
+   * - M1
+     - the commit that brings its record (RTL and layout of R10)
+     - function only: lock, design, bench, coverage and mutants of the sign-off command with the irq timing check and the reset width fix (28 of 30 and 19 of 20 mutants caught; survivors 11, 26 and 95); the new run reset_subset fails and is listed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - m1_mutant_survivors.rst

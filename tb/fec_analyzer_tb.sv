@@ -514,6 +514,11 @@ module fec_analyzer_tb;
   logic [7:0] watch_magnitude = 0;
   int watch_count = 0;
 
+  // garbled flits after a reset that lets a subset of the lanes lock first
+  bit subset_watch = 0;
+  int subset_garbled = 0;
+  int subset_garbled_total = 0;
+
   function automatic bit ready_value();
     ready_count++;
     case (ready_mode)
@@ -613,6 +618,31 @@ module fec_analyzer_tb;
       end
   endfunction
 
+  function automatic int code_lanes(logic [1:0] code);
+    return (code == 3) ? 8 : (code == 2) ? 4 : (code == 1) ? 2 : 0;
+  endfunction
+
+  // Name the first garbled flit of the run on a line of its own, and count the fault as one error.
+  // The flits that the narrow decode swallowed may then be missing until the lanes rejoin.
+  function automatic void subset_garble(flit_t data, int seq, logic [63:0] user);
+    int expected;
+    int captured;
+    expected = (cap_next_id < tx.sent_count) ? code_lanes(tx.sent_width[cap_next_id]) : tx.width;
+    captured = code_lanes(user[8:7]);
+    subset_garbled++;
+    subset_garbled_total++;
+    if (subset_garbled_total == 1) begin
+      fail($sformatf("captured flit (sequence %0d) matches no sent flit", seq));
+      if (cap_next_id < tx.sent_count)
+        show_difference(data, cap_next_id);
+      $display("reset_subset: garbled flit at %0.1f ns (sequence %0d), expected width x%0d, captured at x%0d, released lanes %02h",
+               $realtime, seq, expected, captured, 8'((1 << captured) - 1));
+    end
+    garbage_allowed = 1;
+    tx.mark_recent(tx.sent_count - cap_next_id, tx.MAY_DROP);
+    tx.drop_os_left = 3;
+  endfunction
+
   function automatic void check_flit(flit_t data, logic [63:0] user, realtime launch);
     int found;
     int first;
@@ -643,6 +673,10 @@ module fec_analyzer_tb;
       for (int id = first; id < tx.sent_count && id < first + 8; id++)
         if (tx.sent_flags[id] & tx.GARBAGE)
           garbage_ok = 1;
+      if (subset_watch) begin
+        subset_garble(data, seq, user);
+        garbage_ok = 1;
+      end
       if (!garbage_ok) begin
         fail($sformatf("captured flit (sequence %0d) matches no sent flit", seq));
         if (first < tx.sent_count)
@@ -1671,6 +1705,22 @@ module fec_analyzer_tb;
   int final_bundle_drops = 0;
   int final_record_drops = 0;
 
+  // note a datapath reset of a running link with unequal lane lags
+  bit split_lock_possible = 0;
+
+  always @(posedge rst_n) begin
+    int low;
+    int high;
+    low = 1 << 30;
+    high = -1;
+    for (int n = 0; n < 8; n++)
+      if (tx.lane_on[n]) begin
+        low = (tx.lag[n] < low) ? tx.lag[n] : low;
+        high = (tx.lag[n] > high) ? tx.lag[n] : high;
+      end
+    split_lock_possible = tx.running && high > low;
+  end
+
   // compare every counter with the scoreboard
   task automatic check_counters();
     int flits;
@@ -1680,6 +1730,7 @@ module fec_analyzer_tb;
     int crc_fail;
     int missing;
     bit [7:0] irq_bits;
+    int width_extra;
     logic [31:0] data;
     logic [31:0] enable;
     predict_counters(flits, clean, corrected, uncorrectable, crc_fail, irq_bits);
@@ -1709,8 +1760,13 @@ module fec_analyzer_tb;
       fail($sformatf("ALIGN_ERR reads %0d, expected %0d to %0d", data, expect_align_min, expect_align_max));
     irq_bits[5] = data != 0;
     read_ok(WIDTH_ERR, data);
-    if (int'(data) < expect_width_min || int'(data) > expect_width_max)
-      fail($sformatf("WIDTH_ERR reads %0d, expected %0d to %0d", data, expect_width_min, expect_width_max));
+    // The lanes can lock at different ordered sets after a reset of a running link, adding two errors
+    width_extra = (split_lock_possible && int'(data) >= expect_width_min + 2) ? 2 : 0;
+    if (int'(data) - width_extra < expect_width_min || int'(data) - width_extra > expect_width_max)
+      fail($sformatf("WIDTH_ERR reads %0d, expected %0d to %0d%s", data, expect_width_min, expect_width_max,
+                     split_lock_possible ? ", or 2 more after the reset of a running link" : ""));
+    else if (width_extra != 0)
+      note($sformatf("WIDTH_ERR reads %0d, with 2 from lanes that locked at different ordered sets", data));
     irq_bits[6] = data != 0;
     irq_bits[3] = final_bundle_drops != 0;
     irq_bits[4] = final_record_drops != 0;
@@ -2756,6 +2812,87 @@ module fec_analyzer_tb;
     map_reads = 16;
   endtask
 
+  // Drop rst_n so that the internal reset ends 3 cycles after the ordered set of the lanes with no
+  // lag reaches the ports, and 1 cycle before that of the lanes 4 words late. The lanes in
+  // first_lanes get that lag while rst_n is low, so they lock an ordered set ahead of the others.
+  task automatic reset_before_late_os(bit [7:0] first_lanes, int reset_cycles);
+    int os_before;
+    realtime os_end;
+    realtime fall;
+    os_before = tx.os_count;
+    do begin
+      @(negedge clk_lane);
+      #(period / 4.0);
+    end while (tx.os_count == os_before);
+    os_end = $realtime - period / 4.0;
+    fall = os_end + (real'(32 / tx.width * tx.os_interval) + 0.5 + 3.0 - real'(reset_cycles) + 0.3) * period;
+    #(fall - $realtime);
+    rst_n = 0;
+    for (int n = 0; n < 8; n++)
+      tx.lag[n] = first_lanes[n] ? 32 * DEPTH : 0;
+    #(4 * period);
+    rst_n = 1;
+  endtask
+
+  task automatic run_reset_subset();
+    int lags [] = '{32 * DEPTH, 32 * DEPTH, 32 * DEPTH, 32 * DEPTH, 0, 0, 0, 0};
+    bit [7:0] subsets [] = '{8'h0F, 8'h03};
+    error_kind_t kinds [] = '{ERR_BIT, ERR_OTHER, ERR_CLASS3};
+    int reset_cycles;
+    logic [31:0] data;
+    note("reset_subset: rst_n ends between the ordered sets of early and late lanes");
+    reset_all();
+    wait_pstatus_clear();
+
+    // Time the internal reset on an idle link, from the cap_clk restart 16 cycles before its end
+    pulse_rst_n(0, 4);
+    while (lane_cycle < rst_fall_cycle + STOP_AFTER_MAX + 4)
+      @(posedge clk_lane);
+    @(posedge cap_clk);
+    reset_cycles = int'(($realtime - rst_fall_time) / period + 0.3) + 16;
+    note($sformatf("internal reset ends %0d clk_lane cycles after the edge before the rst_n fall", reset_cycles));
+    wait_pstatus_clear();
+
+    start_link(60, lags);
+    wait_first_flit();
+    tx.random_kinds = kinds;
+    tx.random_error_percent = 10;
+    wait_flits(40);
+    check_link(8'hFF, 3);
+
+    foreach (subsets[k]) begin
+      note($sformatf("lanes %02h lock an ordered set ahead of the others", subsets[k]));
+      subset_watch = 1;
+      subset_garbled = 0;
+      reset_before_late_os(subsets[k], reset_cycles);
+      while (lane_cycle < rst_fall_cycle + 40)
+        @(posedge clk_lane);
+      wait_pstatus_clear();
+      read_ok(STATUS, data);
+      note($sformatf("STATUS after the reset: locked %02h, admitted %02h, width code %0d",
+                     data[7:0], data[15:8], data[18:17]));
+      if (data[7:0] != subsets[k])
+        fail($sformatf("lanes %02h locked first after the reset, expected %02h", data[7:0], subsets[k]));
+      wait_os(3);
+      wait_flits(40);
+      check_link(8'hFF, 3);
+      note($sformatf("%0d garbled flits after the reset", subset_garbled));
+      subset_watch = 0;
+      garbage_allowed = 0;
+    end
+
+    // Corrections in garbled flits reach the mapper during its sweep after the reset, where they
+    // can overflow the burst queue.
+    if (subset_garbled_total > 0)
+      expect_bundle_max = 1000;
+
+    note("traffic after the resets");
+    write_ok(IRQ_ENABLE, 32'hFF);
+    map_clear();
+    wait_flits(60);
+    map_reads = 16;
+  endtask
+
   task automatic pulse_presetn(int cycles);
     @(posedge pclk);
     #(2.3);
@@ -3073,6 +3210,7 @@ module fec_analyzer_tb;
       "reset_datapath": run_reset_datapath();
       "reset_apb": run_reset_apb();
       "reset_both": run_reset_both();
+      "reset_subset": run_reset_subset();
       "lock": run_lock();
       "vectors": run_vectors();
       default: fail($sformatf("unknown run %s", test_name));

@@ -57,7 +57,7 @@ This branch holds the release and the work after it; section After the release g
 | Power (sustained x8 workload activity) | 147.0 mW at TT with the activity of the bench's sustained x8 workload | 147.0 mW |
 | About 50,000 placed instances | 139,225 cells in the final layout, without fill and taps; the size check passes (102,690 logic cells, buffers and ties aside, against 150,000). The plan's estimate was about 60,000; the 1,024-bit CRC tree, the deskew FIFOs at depth 4, the syndrome and correction stages, the inverters behind the scan flops' inverted outputs and the hold buffers make up the difference (doc/plan.rst, Size) | 138,858 cells |
 
-Open after R10, none of them a failing check:
+Open after R10, none of them failing a check of the sign-off command:
 
 - No `make signoff` has run to its end from an empty build folder since the release; R10's
   stages up to the ECO come from earlier runs, of which synthesis through the ECO's repair
@@ -68,13 +68,24 @@ Open after R10, none of them a failing check:
   After the release); the slew stage reads every routed wire after the ECO, but setup and hold are
   not repaired again there.
 - The sign-off command's DRC runs its deck on a sample of windows (124 of 616 in R10).
+- A function miss, found after R10 and not judged by any sign-off check: a reset of a running link
+  that ends while an ordered set passes through skewed lanes can release lanes 0 to 3 (or 0 and 1)
+  alone, and the block then decodes x8 data at x4 (or x2) and sends garbled flits to the capture
+  port until the other lanes join two ordered sets later (design review row 44). The bench run
+  `reset_subset` shows it and fails; it is not among the sign-off command's bench runs, and
+  `make known-misses` holds it to its listed failure. The fix changes the interface and the RTL
+  and needs a new layout.
 
 Function, from R10's sign-off run: the twelve testbench runs pass, including the checks of the
 divided-clock waveforms (one clk_lane high phase, rises 2 and 4 clk_lane cycles apart, stop and
 restart across every reset, test_clk in shift mode). Line and branch coverage is above 90%, the
-four-state reset check beside it passes, and the benches catch the bars of the mutant draws with
-four survivors, which the run lists and `runs/r10_eco_slew.rst` argues (not
-proves) to be out of a functional bench's reach. Gate simulation of the final netlist passes every
+four-state reset check beside it passes, and the benches catch the bars of the mutant draws. The
+bench has changed since R10 (run M1, `runs/m1_mutant_survivors.rst`): it now checks irq's timing
+against APB writes, which catches one of R10's four survivors, and accepts the two width errors of
+a reset that splits the lanes' lock (design review rows 42 and 43). Of the three survivors left,
+two change no output, which `make formal` proves and the sign-off command's own proof step leaves
+undecided, and the third (bit 28 of MAP_DATA_HI) needs a map counter at 2^60; its proof checks the
+MAP_DATA_HI read for any counter value. Gate simulation of the final netlist passes every
 run from every start, equivalence with the synthesized netlist passes in func mode, the rtl check
 pairs every register and macro input (161 of 66,223 compare points rest on 20,000 random cycles
 rather than a proof), and all 40 scan chains of the final netlist shift clean. The mapper proof
@@ -251,7 +262,9 @@ The test command, which CI runs, is:
 
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, synthesis to global placement
 with its own checks, the floorplan check, `signoff run --early` on the placed database, the
-four-state reset check and the mapper proof. The stages alone are `make synth`, `scan`,
+four-state reset check, the mapper proof and the survivor proofs (`make formal`), and the listed
+testbench misses (`make known-misses`, which passes only while each miss fails exactly as listed).
+The stages alone are `make synth`, `scan`,
 `floorplan`, `global-place`, `place`, `stitch`, `cts`, `global-route`, `route`, `eco-repair`,
 `eco-route` (`make eco` runs both), `eco-slew`, `final`, `gds` and `views`; each reruns only when the content of its inputs changes, into `build/fec_analyzer/`.
 The `global-route` stage repairs slew and setup at SS, buffers clock sinks that are slow on the
