@@ -63,7 +63,12 @@ Open after R10, none of them failing a check of the sign-off command:
   stages up to the ECO come from earlier runs, of which synthesis through the ECO's repair
   sessions have been rebuilt byte for byte from an empty folder (see above).
 - The ECO's route stops twice on DRT-1231 at the start of its third pass, on the same three pins in
-  R8 and R9, and costs about an hour a run before its third attempt routes.
+  R8, R9 and the rebuild from an empty folder, and costs about an hour a run before its third
+  attempt routes. The pins do have access points: the router's own pin access on the ECO's
+  database (`pin_access`, run as a probe outside the flow) gives a preferred access point to every
+  one of its 447,729 signal pins, these three included. Giving the kept nets of the touched cells
+  their guides back, or taking the wires off every net of those cells, did not stop it either
+  (probes on R9's database).
 - The ECO's later sessions read no wire on a net that an earlier session unwired (below, under
   After the release); the slew stage reads every routed wire after the ECO, but setup and hold are
   not repaired again there.
