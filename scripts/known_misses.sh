@@ -15,6 +15,7 @@ mkdir -p "$work"
 # fails this script, so that a fix or a new fault is seen.
 misses=(
   "reset_subset|+test=reset_subset +seed=1|^reset_subset: garbled flit"
+  "lock_subset|+test=lock_subset +seed=1|^lock_subset: garbled flit"
 )
 if [ -n "${KNOWN_MISSES:-}" ]; then
   IFS=';' read -r -a misses <<< "$KNOWN_MISSES"

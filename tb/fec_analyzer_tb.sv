@@ -516,6 +516,9 @@ module fec_analyzer_tb;
 
   // garbled flits after a reset that lets a subset of the lanes lock first
   bit subset_watch = 0;
+  // A relock that follows a lane move also garbles flits at the sent width. Those are left to
+  // garbage_allowed, and only a narrower capture counts as the fault.
+  bit subset_narrow_only = 0;
   int subset_garbled = 0;
   int subset_garbled_total = 0;
 
@@ -622,12 +625,16 @@ module fec_analyzer_tb;
     return (code == 3) ? 8 : (code == 2) ? 4 : (code == 1) ? 2 : 0;
   endfunction
 
+  function automatic int expected_lanes();
+    return (cap_next_id < tx.sent_count) ? code_lanes(tx.sent_width[cap_next_id]) : tx.width;
+  endfunction
+
   // Name the first garbled flit of the run on a line of its own, and count the fault as one error.
   // The flits that the narrow decode swallowed may then be missing until the lanes rejoin.
   function automatic void subset_garble(flit_t data, int seq, logic [63:0] user);
     int expected;
     int captured;
-    expected = (cap_next_id < tx.sent_count) ? code_lanes(tx.sent_width[cap_next_id]) : tx.width;
+    expected = expected_lanes();
     captured = code_lanes(user[8:7]);
     subset_garbled++;
     subset_garbled_total++;
@@ -635,8 +642,8 @@ module fec_analyzer_tb;
       fail($sformatf("captured flit (sequence %0d) matches no sent flit", seq));
       if (cap_next_id < tx.sent_count)
         show_difference(data, cap_next_id);
-      $display("reset_subset: garbled flit at %0.1f ns (sequence %0d), expected width x%0d, captured at x%0d, released lanes %02h",
-               $realtime, seq, expected, captured, 8'((1 << captured) - 1));
+      $display("%s: garbled flit at %0.1f ns (sequence %0d), expected width x%0d, captured at x%0d, released lanes %02h",
+               test_name, $realtime, seq, expected, captured, 8'((1 << captured) - 1));
     end
     garbage_allowed = 1;
     tx.mark_recent(tx.sent_count - cap_next_id, tx.MAY_DROP);
@@ -673,7 +680,7 @@ module fec_analyzer_tb;
       for (int id = first; id < tx.sent_count && id < first + 8; id++)
         if (tx.sent_flags[id] & tx.GARBAGE)
           garbage_ok = 1;
-      if (subset_watch) begin
+      if (subset_watch && (!subset_narrow_only || code_lanes(user[8:7]) != expected_lanes())) begin
         subset_garble(data, seq, user);
         garbage_ok = 1;
       end
@@ -1807,7 +1814,7 @@ module fec_analyzer_tb;
   endtask
 
   task automatic finish_run();
-    if (slip_total != 0 && test_name != "lock")
+    if (slip_total != 0 && test_name != "lock" && test_name != "lock_subset")
       fail($sformatf("%0d unexpected slip requests", slip_total));
     note($sformatf("irq timing: %0d writes to IRQ_STATUS or IRQ_ENABLE checked, %0d of them changing irq (%0d at the pready edge, %0d one edge later, started at %0d of 8 trg_clk phases); %0d skipped for events, %0d for resets, %0d with no expected value",
                    irq_checked, irq_changed, irq_changed_at_ready, irq_changed - irq_changed_at_ready,
@@ -3137,6 +3144,103 @@ module fec_analyzer_tb;
     expect_irq = 0;
   endtask
 
+  // Poll STATUS until every lane is locked. Once a narrow release has garbled a flit, the lanes
+  // that slip join at different ordered sets and form no width, so any flit until the last one
+  // locks may be garbled or dropped.
+  task automatic wait_subset_locked(int cycles);
+    longint limit;
+    logic [31:0] data;
+    limit = lane_cycle + cycles;
+    do begin
+      read_ok(STATUS, data);
+      if (subset_garbled > 0) begin
+        garbage_allowed = 1;
+        tx.drop_os_left = 1000;
+      end
+    end while (data[7:0] != 8'hFF && lane_cycle < limit);
+    if (data[7:0] != 8'hFF)
+      fail($sformatf("lanes %02h locked after %0d cycles, expected FF", data[7:0], cycles));
+  endtask
+
+  task automatic check_slips(int expected []);
+    for (int n = 0; n < 8; n++)
+      if (slip_count[n] != expected[n])
+        fail($sformatf("lane %0d slipped %0d times in all, expected %0d", n, slip_count[n], expected[n]));
+  endtask
+
+  // Lanes 4 to 7 reach lock through slips, 2,048 valid cycles each, while lanes 0 to 3 lock at the
+  // first ordered set. Their words look like those of idle lanes until then.
+  task automatic run_lock_subset();
+    int offsets [] = '{0, 0, 0, 0, 2, 3, 1, 2};
+    int lags [] = '{0, 32, 0, 64, 32, 0, 32, 64};
+    int expected [] = new[8];
+    error_kind_t kinds [] = '{ERR_BIT, ERR_OTHER, ERR_CLASS3};
+    note("lock_subset: lanes 0 to 3 lock ordered sets ahead of the lanes that slip");
+    reset_all();
+    wait_pstatus_clear();
+
+    // Start the link from reset
+    for (int n = 0; n < 8; n++) begin
+      lags[n] += offsets[n];
+      expected[n] = offsets[n];
+    end
+    subset_watch = 1;
+    subset_garbled = 0;
+    start_link(16, lags);
+    wait_subset_locked(4 * 2048 + 2000);
+    wait_os(3);
+    if (subset_garbled > 0)
+      tx.drop_os_left = 2;
+    garbage_allowed = 0;
+    wait_os(2);
+    wait_flits(40);
+    check_link(8'hFF, 3);
+    check_slips(expected);
+    note($sformatf("%0d garbled flits after the link start", subset_garbled));
+    tx.random_kinds = kinds;
+    tx.random_error_percent = 10;
+    wait_flits(40);
+
+    // Move lanes 4 to 7 and relock
+    note("CTRL.RELOCK with lanes 4 to 7 moved by 2, 3, 1 and 2 symbols");
+    open_drop_window();
+    for (int n = 0; n < 8; n++) begin
+      tx.lag[n] += offsets[n];
+      expected[n] += offsets[n];
+    end
+    subset_narrow_only = 1;
+    subset_garbled = 0;
+    // Allow one alignment error, because an ordered set can pass the moved lanes before the
+    // relock takes effect.
+    expect_align_max = 1;
+    write_ok(CTRL, 32'h1);
+    wait_subset_locked(4 * 2048 + 2000);
+    wait_os(3);
+    tx.drop_os_left = 2;
+    garbage_allowed = 0;
+    wait_os(2);
+    wait_flits(40);
+    check_link(8'hFF, 3);
+    check_slips(expected);
+    note($sformatf("%0d garbled flits at a narrower width after the relock", subset_garbled));
+    subset_watch = 0;
+    subset_narrow_only = 0;
+    garbage_allowed = 0;
+
+    // After a narrow release the joined lanes form no width until the last one locks, which counts
+    // WIDTH_ERR at each ordered set, and the garbled flits can overflow the burst queue.
+    if (subset_garbled_total > 0) begin
+      expect_width_max = 1000;
+      expect_bundle_max = 1000;
+    end
+
+    note("traffic after the relock");
+    write_ok(IRQ_ENABLE, 32'hFF);
+    map_clear();
+    wait_flits(60);
+    map_reads = 16;
+  endtask
+
   task automatic run_vectors();
     localparam int MAX_VECTORS = 1024;
     flit_t memory [0:3*MAX_VECTORS];
@@ -3212,6 +3316,7 @@ module fec_analyzer_tb;
       "reset_both": run_reset_both();
       "reset_subset": run_reset_subset();
       "lock": run_lock();
+      "lock_subset": run_lock_subset();
       "vectors": run_vectors();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
