@@ -325,8 +325,14 @@ the testbench run (``+test=NAME``) or flow run that covers it.
      - In the same case, if the lanes released without the early ones are lanes 0 to 3 or 0 and 1,
        the release is legal at x4 or x2. The block then decodes x8 data as narrower flits and
        sends them to the capture port until the early lanes join two ordered sets later (60 and 30
-       garbled flits in ``reset_subset``).
+       garbled flits in ``reset_subset``). The same happens at link start and after CTRL.RELOCK
+       when lanes 4 to 7 need more slips than lanes 0 to 3, because a lane that is still slipping
+       presents words with their valid bit low, like an idle lane.
      - serious
-     - Open. One candidate fix holds the release after a reset while a lane with ``phy_rx_valid`` high
-       is still unlocked. It changes the interface and the RTL and needs a new layout.
-     - ``reset_subset``, which fails and is listed as a known miss (``make known-misses``)
+     - Open. The candidate fix holds the release while a lane with ``phy_rx_valid`` high is
+       unlocked (no flops, a few gates), and the interface then asks the PHY to hold
+       ``phy_rx_valid`` low on lanes outside the link. A prototype passed the twelve bench runs,
+       ``reset_subset`` and 30 seeds of the reset, lock, width and skew runs. It changes the
+       interface and the RTL and needs a new layout.
+     - ``reset_subset`` and ``lock_subset``, which fail and are listed as known misses
+       (``make known-misses``)

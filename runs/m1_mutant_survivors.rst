@@ -73,8 +73,16 @@ ordered sets so that this happens on every seed, and fails::
   reset_subset: garbled flit at 1079.5 ns (sequence 0), expected width x8, captured at x4, released lanes 0f
   BENCH FAIL: 1 errors
 
-It is a listed miss, not a sign-off bench run. ``make known-misses`` builds the bench and passes
-only while the run fails exactly so. It was seen to fail on a run that passes (``width``: "now
+The same fault comes without a reset when lanes 4 to 7 need more slips than lanes 0 to 3, because
+a lane that is still slipping presents words with their valid bit low, like an idle lane. The run
+``lock_subset`` starts such a link from reset and again by CTRL.RELOCK (264 and 256 garbled
+flits), and fails::
+
+  lock_subset: garbled flit at 238.5 ns (sequence 0), expected width x8, captured at x4, released lanes 0f
+  BENCH FAIL: 1 errors
+
+Both are listed misses, not sign-off bench runs. ``make known-misses`` builds the bench and passes
+only while each run fails exactly so. It was seen to fail on a run that passes (``width``: "now
 passes; take it off the list of misses") and on a failure pattern that does not match.
 
 Figures
@@ -100,10 +108,14 @@ Figures
      - 98.05%, 97.85%
    * - Bench runs
      - 12 pass
-     - 12 pass (``reset_both`` at seed 8); ``reset_subset`` fails, listed
+     - 12 pass (``reset_both`` at seed 8); ``reset_subset`` and ``lock_subset`` fail, listed
 
-The sign-off command's gate simulation with this bench on R10's synthesized and final netlists
+The same command run again after ``lock_subset`` was added to the bench (and the lock check
+against the locked limits) gave the same figures. The sign-off command's gate simulation with the
+bench before that addition on R10's synthesized and final netlists
 (``--only gatesim``, R10's build folder) passed 24 of 24 items in 410 s, so the new checks hold on
 the layout too. Not run for M1: the layout checks and the rest of the sign-off command, which M1
-does not touch (the RTL and the layout are R10's). Seeds beyond 60 of the reset runs and beyond 20
-of ``reset_subset`` were not run.
+does not touch (the RTL and the layout are R10's). Seeds beyond 60 of the reset runs, beyond 20
+of ``reset_subset`` and beyond 12 of ``lock_subset`` were not run. A prototype of the candidate fix
+of design review row 44 (not laid out, and not in the RTL here) passes both listed runs and the
+twelve bench runs.

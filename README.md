@@ -73,12 +73,14 @@ Open after R10, none of them failing a check of the sign-off command:
   After the release); the slew stage reads every routed wire after the ECO, but setup and hold are
   not repaired again there.
 - The sign-off command's DRC runs its deck on a sample of windows (124 of 616 in R10).
-- A function miss, found after R10 and not judged by any sign-off check: a reset of a running link
-  that ends while an ordered set passes through skewed lanes can release lanes 0 to 3 (or 0 and 1)
-  alone, and the block then decodes x8 data at x4 (or x2) and sends garbled flits to the capture
-  port until the other lanes join two ordered sets later (design review row 44). The bench run
-  `reset_subset` shows it and fails; it is not among the sign-off command's bench runs, and
-  `make known-misses` holds it to its listed failure. The fix changes the interface and the RTL
+- A function fault, found after R10 and not judged by any sign-off check: the link can be aligned
+  with lanes 0 to 3 (or 0 and 1) alone while the other lanes still carry x8 traffic but are not
+  yet locked, and the block then decodes x8 data at x4 (or x2) and sends garbled flits to the
+  capture port until the other lanes join. It happens after a reset of a running link that ends
+  while an ordered set passes through skewed lanes, and at link start or relock when lanes 4 to 7
+  need more slips than lanes 0 to 3 (design review row 44). The bench runs `reset_subset` and
+  `lock_subset` show it and fail; they are not among the sign-off command's bench runs, and
+  `make known-misses` holds each to its listed failure. The fix changes the interface and the RTL
   and needs a new layout.
 
 Function, from R10's sign-off run: the twelve testbench runs pass, including the checks of the
