@@ -240,6 +240,16 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - 0 router violations; 0 DRC markers (deck on 124 of 616 windows); LVS passes
      - 20,479 + 13,951 (139,225 cells)
      - r10_eco_slew.rst
+   * - R11
+     - c399d3e's layout inputs, in a fresh clone (moved from 9893a16 to 1f7d2ab on the way)
+     - rebuild from an empty folder, in parts: synthesis through the ECO's route, every database byte for byte equal to R10's; the slew stage, final stages and sign-off run not finished
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 router violations after the ECO's repair session (as R9)
+     - not read
+     - r11_clean_rebuild.rst
    * - M1
      - the commit that brings its record (RTL and layout of R10)
      - function only: lock, design, bench, coverage and mutants of the sign-off command with the irq timing check and the reset width fix (28 of 30 and 19 of 20 mutants caught; survivors 11, 26 and 95); the new run reset_subset fails and is listed

@@ -24,13 +24,12 @@ c399d3e passed all 28 checks of the sign-off command with nothing pending (`runs
 `runs/r10_eco_slew.rst`), and every own check passed beside it: the clock, crossing and cell
 reports, the scan shift simulation of the final netlist and the four-state reset check. R10 ran in
 a build folder that kept synthesis to the ECO from runs B7, R8 and R9, whose inputs had not
-changed, so it is **not a run from an empty folder**. A fresh clone built into an empty folder
-(synthesis to global route at commit 9893a16, the detailed route at 19db954, whose route inputs
-are the same) wrote databases and netlists byte for byte equal (SHA-256) to the kept ones at every
-stage from synthesis through the detailed route (`route.odb`) and the ECO's four repair sessions
-(`eco_shift.odb`), as a clone of b47803d had to global route. The ECO's route, the slew stage and
-the sign-off run have not been repeated from an empty folder;
-the whole rebuild takes about nine hours on 8 threads (see Building and testing).
+changed, so it is **not a run from an empty folder**. The rebuild from an empty folder, run R11
+(`runs/r11_clean_rebuild.rst`), has so far written databases and netlists byte for byte equal
+(SHA-256) to R10's at every stage from synthesis through the ECO's route (`eco.odb`), as a clone
+of b47803d had to global route. Its slew stage, final stages and sign-off run have not finished,
+so no `make signoff` from an empty folder has yet given SIGNOFF PASS; the whole rebuild takes
+about nine to ten hours on 8 threads (see Building and testing).
 
 Release 1.0 is commit 49aef4d, tagged v1.0 on the branch release/1.0; its release run R6 (from a
 clean checkout into an empty build folder, `runs/r6_release.rst`) gave SIGNOFF OPEN with 24 checks
@@ -60,8 +59,8 @@ This branch holds the release and the work after it; section After the release g
 Open after R10, none of them failing a check of the sign-off command:
 
 - No `make signoff` has run to its end from an empty build folder since the release; R10's
-  stages up to the ECO come from earlier runs, of which synthesis through the ECO's repair
-  sessions have been rebuilt byte for byte from an empty folder (see above).
+  stages up to the ECO come from earlier runs, of which synthesis through the ECO's route have
+  been rebuilt byte for byte from an empty folder (R11, above).
 - The ECO's route stops twice on DRT-1231 at the start of its third pass, on the same three pins in
   R8, R9 and the rebuild from an empty folder, and costs about an hour a run before its third
   attempt routes. The pins do have access points: the router's own pin access on the ECO's
@@ -290,12 +289,13 @@ Liberty at SS and FF, netlist, SPEF and the SDC of both modes in `build/fec_anal
 then runs `signoff run` with the clock, crossing and cell reports and the scan shift simulation on
 the final netlist beside it, and last the four-state reset check. `make signoff
 SIGNOFF_FLAGS=--record` also records the run in `runs/signoff.csv`. From an empty build folder it
-takes about nine hours on 8 threads, longer than one working session, so a rebuild may need to be
-resumed: each stage keeps its outputs and is skipped when its inputs are unchanged. The parts, from
-different runs: 54 minutes to the end of global routing (the fresh clone of commit b47803d), 105 for
-the detailed route (R8), 221 for the ECO, whose route stopped twice on a pin without access point
-(DRT-1231) before its third attempt (R9), 93 for the slew stage (R10), about 5 for the final
-stages and views, and 58 for the sign-off run with the own checks beside it (R10).
+takes about nine to ten hours on 8 threads, longer than one working session, so a rebuild may need
+to be resumed: each stage keeps its outputs and is skipped when its inputs are unchanged. The
+parts, from different runs: 54 minutes to the end of global routing (the fresh clone of commit
+b47803d), 105 to 127 for the detailed route (R8, R11), 221 for the ECO, whose route stopped twice
+on a pin without access point (DRT-1231) before its third attempt (R9; 300 in R11, which shared
+the machine), 93 for the slew stage (R10), about 5 for the final stages and views, and 58 for the
+sign-off run with the own checks beside it (R10).
 
 ## Where things are
 
