@@ -31,6 +31,10 @@ of b47803d had to global route. Its slew stage, final stages and sign-off run ha
 so no `make signoff` from an empty folder has yet given SIGNOFF PASS; the whole rebuild takes
 about nine to ten hours on 8 threads (see Building and testing).
 
+R10's RTL has one serious function fault, found after R10 by the testbench and judged by no check
+of the sign-off command: the subset release in the last of the open items after R10 (below). A
+layout with its fix has not been built.
+
 Release 1.0 is commit 49aef4d, tagged v1.0 on the branch release/1.0; its release run R6 (from a
 clean checkout into an empty build folder, `runs/r6_release.rst`) gave SIGNOFF OPEN with 24 checks
 passed, and the release note (`doc/release_1.0.rst`) lists what it delivered and what was open.
