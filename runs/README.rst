@@ -241,14 +241,14 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - 20,479 + 13,951 (139,225 cells)
      - r10_eco_slew.rst
    * - R11
-     - c399d3e's layout inputs, in a fresh clone (moved from 9893a16 to 1f7d2ab on the way)
-     - rebuild from an empty folder, in parts: synthesis through the ECO's route, every database byte for byte equal to R10's; the slew stage, final stages and sign-off run not finished
-     - not read
-     - not read
-     - not read
-     - not read
-     - 0 router violations after the ECO's repair session (as R9)
-     - not read
+     - c399d3e's layout inputs, in a fresh clone (moved from 9893a16 to ec62d1f on the way)
+     - ``make signoff`` from an empty folder, in four parts that each resumed the last: every database, netlist and view byte for byte equal to R10's (GDS and SPEF but for their header dates); whole sign-off run: SIGNOFF PASS, 28 passed (lock not applicable in the clone); every own check passes
+     - met at every corner (+8.8)
+     - 0
+     - met at SS and FF in both modes (+2.0 at FF)
+     - 0
+     - 0 router violations; 0 DRC markers (deck on 124 of 616 windows); LVS passes
+     - 20,479 + 13,951 (139,225 cells)
      - r11_clean_rebuild.rst
    * - M1
      - the commit that brings its record (RTL and layout of R10)

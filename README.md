@@ -19,28 +19,26 @@ east, and the lane front-ends along the west edge.
 
 ## Status
 
-Run R10 gives **SIGNOFF PASS**: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` at commit
-c399d3e passed all 28 checks of the sign-off command with nothing pending (`runs/signoff.csv`,
-`runs/r10_eco_slew.rst`), and every own check passed beside it: the clock, crossing and cell
-reports, the scan shift simulation of the final netlist and the four-state reset check. R10 ran in
-a build folder that kept synthesis to the ECO from runs B7, R8 and R9, whose inputs had not
-changed, so it is **not a run from an empty folder**. The rebuild from an empty folder, run R11
-(`runs/r11_clean_rebuild.rst`), has so far written databases and netlists byte for byte equal
-(SHA-256) to R10's at every stage from synthesis through the ECO's route (`eco.odb`), as a clone
-of b47803d had to global route. Its slew stage, final stages and sign-off run have not finished,
-so no `make signoff` from an empty folder has yet given SIGNOFF PASS; the whole rebuild takes
-about nine to ten hours on 8 threads (see Building and testing).
+Run R11 gives **SIGNOFF PASS from an empty build folder**: `make signoff THREADS=8` on a fresh
+clone (`runs/r11_clean_rebuild.rst`), run in four parts that each resumed the last, passed all 28
+checks of the sign-off command that apply there (the lock comparison does not apply outside the
+working copy, and passes in it), and every own check passed beside it: the clock, crossing and cell
+reports, the scan shift simulation of the final netlist and the four-state reset check. Its
+databases, netlists and views are byte for byte equal to those of run R10 (commit c399d3e,
+`runs/r10_eco_slew.rst`), whose figures `runs/signoff.csv` holds and the table below gives; R10
+itself reused earlier runs' stages. The RTL and layout inputs of both are those of commit c399d3e.
 
-R10's RTL has one serious function fault, found after R10 by the testbench and judged by no check
-of the sign-off command: the subset release in the last of the open items after R10 (below). A
-layout with its fix has not been built.
+The RTL laid out in R10 and R11 has one serious function fault, found after R10 by the testbench
+and by a review of its fix, and judged by no check of the sign-off command: the subset release in
+the last of the open items below. Its fix is on the branch `fix-subset-release`, where the layout
+of the fixed RTL (run R12) has reached the detailed route; it is not signed off.
 
 Release 1.0 is commit 49aef4d, tagged v1.0 on the branch release/1.0; its release run R6 (from a
 clean checkout into an empty build folder, `runs/r6_release.rst`) gave SIGNOFF OPEN with 24 checks
 passed, and the release note (`doc/release_1.0.rst`) lists what it delivered and what was open.
-This branch holds the release and the work after it; section After the release gives R7 to R10.
+This branch holds the release and the work after it; section After the release gives R7 to R11.
 
-| Target (specification) | R10, commit c399d3e | Release run R6, commit 49aef4d |
+| Target (specification) | R10 and R11, commit c399d3e | Release run R6, commit 49aef4d |
 |---|---|---|
 | clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | met: +8.8 ps at SS (`u_lane_regather` FIFO head), +137.1 ps at TT, +175.5 ps at FF | met at SS, TT and FF |
 | clk_flit 500 MHz, clk_log 250 MHz | met | met |
@@ -60,11 +58,8 @@ This branch holds the release and the work after it; section After the release g
 | Power (sustained x8 workload activity) | 147.0 mW at TT with the activity of the bench's sustained x8 workload | 147.0 mW |
 | About 50,000 placed instances | 139,225 cells in the final layout, without fill and taps; the size check passes (102,690 logic cells, buffers and ties aside, against 150,000). The plan's estimate was about 60,000; the 1,024-bit CRC tree, the deskew FIFOs at depth 4, the syndrome and correction stages, the inverters behind the scan flops' inverted outputs and the hold buffers make up the difference (doc/plan.rst, Size) | 138,858 cells |
 
-Open after R10, none of them failing a check of the sign-off command:
+Open after R10 and R11, none of them failing a check of the sign-off command:
 
-- No `make signoff` has run to its end from an empty build folder since the release; R10's
-  stages up to the ECO come from earlier runs, of which synthesis through the ECO's route have
-  been rebuilt byte for byte from an empty folder (R11, above).
 - The ECO's route stops twice on DRT-1231 at the start of its third pass, on the same three pins in
   R8, R9 and the rebuild from an empty folder, and costs about an hour a run before its third
   attempt routes. The pins do have access points: the router's own pin access on the ECO's
@@ -76,15 +71,22 @@ Open after R10, none of them failing a check of the sign-off command:
   After the release); the slew stage reads every routed wire after the ECO, but setup and hold are
   not repaired again there.
 - The sign-off command's DRC runs its deck on a sample of windows (124 of 616 in R10).
-- A function fault, found after R10 and not judged by any sign-off check: the link can be aligned
-  with lanes 0 to 3 (or 0 and 1) alone while the other lanes still carry x8 traffic but are not
-  yet locked, and the block then decodes x8 data at x4 (or x2) and sends garbled flits to the
-  capture port until the other lanes join. It happens after a reset of a running link that ends
-  while an ordered set passes through skewed lanes, and at link start or relock when lanes 4 to 7
-  need more slips than lanes 0 to 3 (design review row 44). The bench runs `reset_subset` and
-  `lock_subset` show it and fail; they are not among the sign-off command's bench runs, and
-  `make known-misses` holds each to its listed failure. The fix changes the interface and the RTL
-  and needs a new layout.
+- A function fault, found after R10 and not judged by any sign-off check: the first alignment can
+  release lanes 0 to 3 (or 0 and 1) alone while the other lanes carry x8 traffic, and the block
+  then decodes x8 data at x4 (or x2) and sends garbled flits to the capture port until the other
+  lanes join (design review row 44). It happens after a reset of a running link that ends while
+  an ordered set passes through skewed lanes, and at link start or relock when lanes 4 to 7 need
+  more slips than lanes 0 to 3. The bench runs `reset_subset` and `lock_subset` show these two and
+  fail; they are not among the sign-off command's bench runs, and `make known-misses` holds each
+  to its listed failure. A review of the fix found two more ways in that this RTL has as well,
+  which no bench run on this branch shows: lanes 4 to 7 lagging lanes 0 to 3 by DESKEW_DEPTH + 1
+  or + 2 words at link start (released as x4 instead of staying unaligned), and CTRL.RELOCK
+  between lanes 4 to 7 turning on for an L0p widening and their sync ordered set (released as x8
+  one ordered set early). It also found that the interface did not require `phy_rx_valid` high on
+  every lane of the link before the first lock. The fix (a lock confirmed by a second ordered set,
+  one flop a lane, and no release while a valid lane is unconfirmed or a lane is passing an
+  ordered set), the interface text, design review rows 45 to 47 and a bench whose sign-off runs
+  catch every case are on the branch `fix-subset-release`; its layout, R12, is in progress.
 
 Function, from R10's sign-off run: the twelve testbench runs pass, including the checks of the
 divided-clock waveforms (one clk_lane high phase, rises 2 and 4 clk_lane cycles apart, stop and
@@ -252,6 +254,13 @@ its one slow load was buffered). Its figures on its final layout:
 - Not run: the stages up to the ECO came from earlier runs' build folder, and the DRC deck ran on
   124 of the die's 616 windows, as the sign-off command draws them.
 
+Run R11 (`runs/r11_clean_rebuild.rst`, commits 9893a16 to ec62d1f, with c399d3e's layout inputs)
+ran `make signoff` on a fresh clone into an empty build folder, in four parts because it takes
+longer than one working session. Every database, netlist and hand-off view is byte for byte equal
+to R10's (the GDS and SPEF but for their header dates), and so are the clock and crossing
+summaries and the sign-off figures. Sign-off: SIGNOFF PASS with 28 checks passed (the lock
+comparison does not apply in the clone's folder); every own check passes.
+
 The ECO's later sessions read the earlier session's extraction, in which a net that the earlier
 session unwired has no wire capacitance (found by reading `_021885_` in R5's shift session at FF,
 and `_062920_` on R8's database after the setup session: 0 fF). That is safe for hold and
@@ -298,8 +307,9 @@ to be resumed: each stage keeps its outputs and is skipped when its inputs are u
 parts, from different runs: 54 minutes to the end of global routing (the fresh clone of commit
 b47803d), 105 to 127 for the detailed route (R8, R11), 221 for the ECO, whose route stopped twice
 on a pin without access point (DRT-1231) before its third attempt (R9; 300 in R11, which shared
-the machine), 93 for the slew stage (R10), about 5 for the final stages and views, and 58 for the
-sign-off run with the own checks beside it (R10).
+the machine), 93 for the slew stage (R10; 133 in R11, which shared the machine), about 8 for the
+final stages and views (R11), and 58 to 60 for the sign-off run with the own checks beside it
+(R10, R11).
 
 ## Where things are
 
