@@ -31,7 +31,9 @@ itself reused earlier runs' stages. The RTL and layout inputs of both are those 
 The RTL laid out in R10 and R11 has one serious function fault, found after R10 by the testbench
 and by a review of its fix, and judged by no check of the sign-off command: the subset release in
 the last of the open items below. Its fix is on the branch `fix-subset-release`, where the layout
-of the fixed RTL (run R12) has reached the detailed route; it is not signed off.
+of the fixed RTL (run R12) is routed with no router violation, but its capture-port clock branch
+came about 24 ps later than in R11 and is to be fixed in the tree stage first; it is not signed
+off.
 
 Release 1.0 is commit 49aef4d, tagged v1.0 on the branch release/1.0; its release run R6 (from a
 clean checkout into an empty build folder, `runs/r6_release.rst`) gave SIGNOFF OPEN with 24 checks
