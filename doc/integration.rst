@@ -303,19 +303,20 @@ During a datapath reset the ports behave as follows.
      - running for 16 clk_lane cycles, then low until 16 clk_lane cycles before the internal reset
        ends
    * - ``phy_ctl_slip``, ``phy_ctl_precode``
-     - 0
+     - 0 from 5 clk_lane cycles after ``rst_n`` falls
    * - ``phy_rx_data``, ``phy_rx_valid``
      - ignored
    * - APB
      - ID and PSTATUS answer, and every other access ends with PSLVERR
 
 A datapath reset can cut a flit or a record pair at the ports, so the capture and trigger blocks
-must be reset from the same ``rst_n``. After ``rst_n`` rises, poll PSTATUS until DP_RESET reads 0
-before you access any other register. The maps are then cleared in 128 clk_log cycles (STATUS bit
+must be reset from the same ``rst_n``. From 3 pclk cycles after ``rst_n`` falls, poll PSTATUS until
+DP_RESET reads 0 before you access any other register. The maps are then cleared in 128 clk_log cycles (STATUS bit
 20), and a map access during the clear ends with PSLVERR.
 
-During ``presetn``, ``pready`` is low and an access waits until the reset ends. ``irq`` is 0 from 2
-pclk cycles after ``presetn`` falls, and the datapath keeps running. The interface specification
+During ``presetn``, ``pready`` is low and an access waits until the reset ends. ``irq`` is 0 from 4
+pclk cycles after ``presetn`` falls until 4 pclk cycles after it rises, and the datapath keeps
+running. The interface specification
 (Resets) gives the outcome of accesses that meet either reset.
 
 Scan

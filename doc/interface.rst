@@ -248,8 +248,14 @@ SOS1 in consecutive words. Once it finds them it is locked, and the word after t
 mark of a new flit. If it finds no SOS0 in 2,048 consecutive valid cycles, it pulses its
 ``phy_ctl_slip`` bit for one cycle and starts counting again; the PHY then moves its word boundary
 one symbol (2 bits) later. The window is longer than the ordered-set spacing at x2 (1,026 cycles),
-so a lane with the right boundary never slips away from it. A locked lane that sees SOS0 not
-followed by SOS1 becomes unlocked. The lane's lock bit is in STATUS.
+so a lane with the right boundary never slips away from it. CTRL.RELOCK does not restart the slip
+count of a lane that is already searching. A locked lane that sees SOS0 not followed by SOS1
+becomes unlocked, and the SOS0 that unlocks it also starts its search, so a locked lane that sees
+SOS0, SOS0, SOS1 locks at once. The lane's lock bit is in STATUS.
+
+The PHY must drop ``phy_rx_valid`` for a cycle when it moves a word boundary other than for a slip
+request. A boundary moved otherwise is not detected: the lane stays locked and the link unaligned
+until CTRL.RELOCK.
 
 Striping
 ~~~~~~~~
@@ -501,11 +507,14 @@ Registers
 
 Registers are 32 bits at word addresses (``paddr[1:0]`` is ignored). ID and PSTATUS are on pclk and
 always answer. The rest belong to the datapath and are reached through a handshake into the clk_log
-domain, so an access takes 6 to 8 pclk cycles. A map access also passes the mapper's issue, read
+domain, so an access takes 6 to 8 pclk cycles, counted from the setup cycle to the cycle in
+which PREADY is high, both included, and up to 9 when it follows another datapath access without
+an idle cycle. A map access also passes the mapper's issue, read
 and modify stages, three clk_log cycles, so it takes 6 to 10 pclk cycles with the mapper idle, and
 more while a bundle is being applied. While the datapath is in reset (PSTATUS.DP_RESET),
 an access to them ends at once with PSLVERR, and one that is waiting when the reset comes ends with
-PSLVERR. An unmapped address ends with PSLVERR. A write to a read-only register is ignored.
+PSLVERR. An unmapped address ends with PSLVERR. A write to a read-only register is ignored. Bits outside
+the fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -698,6 +707,8 @@ Where requests meet
      - Ignored.
    * - IRQ_STATUS write of 1 in the cycle of a new event on that bit
      - The bit stays set.
+   * - RELEASE against an automatic freeze being taken
+     - The order is free. A freeze taken after the RELEASE stays.
    * - LOG_DATA read against RELEASE or FREEZE = 0
      - Both are APB accesses, so they never overlap: the read is served first or ends with PSLVERR.
 
@@ -721,6 +732,10 @@ clk_flit and clk_log logic is reset on running clocks first, so ``cap_tvalid`` a
 The internal reset lasts at least 64 clk_lane cycles, and at least until about 20 clk_lane cycles
 after ``rst_n`` rises. The divided clocks restart 16 clk_lane cycles before it ends, so that the
 flit and log domains leave reset on running clocks when it ends. The minimum length of ``rst_n`` low is 4 clk_lane cycles (4 ns).
+A fall of ``rst_n`` during the internal reset extends it to about 20 clk_lane cycles after the last
+rise. From power-up the divided clocks may not stop in the first reset, and its internal reset may
+be shorter than 64 cycles; a ``rst_n`` pulse of the minimum length still resets the block.
+PSTATUS.DP_RESET is set within 3 pclk cycles after ``rst_n`` falls.
 After the reset the maps are cleared by a sweep of 128 clk_log cycles.
 
 ``presetn`` resets the pclk domain alone (the APB interface and the irq output register). Both of
@@ -734,7 +749,7 @@ cycles (30 ns).
      - During rst_n and the internal reset
      - During presetn
    * - ``phy_ctl_slip``, ``phy_ctl_precode``
-     - 0
+     - 0 from 5 clk_lane cycles after ``rst_n`` falls
      - unaffected
    * - ``phy_rx_*``
      - ignored
@@ -752,7 +767,7 @@ cycles (30 ns).
      - ``pready`` low; an access waits until the reset ends and is then served
    * - ``irq``
      - 0 once the pclk domain sees the cleared status
-     - 0, from 2 pclk cycles after ``presetn`` falls
+     - 0, from 4 pclk cycles after ``presetn`` falls until 4 pclk cycles after it rises
 
 A datapath reset can cut a flit or a record pair at the ports: a flit whose first beat was taken
 may lose its last beat, and a summary record its position record. The capture and trigger blocks
@@ -762,8 +777,10 @@ An access that starts in the first pclk cycle after ``rst_n`` rises ends with PS
 PSTATUS.DP_RESET clears only two pclk cycles after the internal reset ends. The first access after
 DP_RESET has cleared is served normally. An access that is waiting when ``rst_n`` falls ends with
 PSLVERR, or with its correct answer when that answer was already on its way; a write in flight may
-or may not take effect. An access in the first pclk cycle after ``presetn`` rises waits 2 or 3
-cycles and is then served. ``presetn`` alone leaves the datapath running; an access in flight when
+or may not take effect. An access to ID or PSTATUS in the first pclk cycle after ``presetn`` rises waits 2 or 3
+cycles and is then served. A datapath access that starts within the first 5 pclk cycles after the
+rise ends about 12 pclk cycles after it, because the request must first have been low for 4 pclk
+cycles after the APB reset ends. ``presetn`` alone leaves the datapath running; an access in flight when
 it falls may or may not take effect, and its answer is lost. ``rst_n`` alone leaves PRECODE and
 every other datapath register at its reset value and the pclk registers as they were.
 
@@ -794,4 +811,7 @@ At x8 the block accepts one flit every 4 clk_lane cycles, so the capture port ca
 every 2 clk_flit cycles, apart from the 2-word gaps of ordered sets. The latency from the clk_lane
 edge at which the PHY presents the last lane word of a flit to the clk_flit edge at which the last
 beat is valid at the capture port is at most 11 clk_flit cycles, at minimum deskew fill and with
-``cap_tready`` high. The testbench reports it as a real number: the time in ns divided by 2.
+``cap_tready`` high. The latency is counted from the edge that launches the last lane word to the
+edge that launches the last beat. It is 8.5 or 9.0 clk_flit cycles, by the phase of clk_flit against
+the flit (9.0 to 9.5 counted between sampling edges). The testbench reports it as a real number: the
+time in ns divided by 2.

@@ -55,7 +55,7 @@ This branch holds the release and the work after it; section After the release g
 | Outline 1.3:1, long side north-south, 54% starting utilization | frozen: die 215.14 x 278.64 um, core 210.82 x 274.32 um; 59.5% final utilization | the same |
 | Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7 (1.389 m of wire); no router violation, no short, no open of 141,347 nets; no DRC marker (the deck ran on 124 of 616 windows); LVS passes | four router violations and two M4 markers: open |
 | Static IR drop at most 3% per rail | VDD 2.64% (18.5 mV), VSS 1.38% (9.7 mV), fed at 35 VDD and 36 VSS bump sites | VDD 2.63%, VSS 1.38% |
-| Latency at most 11 clk_flit cycles | 8.50 cycles | 8.50 cycles |
+| Latency at most 11 clk_flit cycles | 8.5 or 9.0 cycles launch to launch, by the phase of clk_flit against the flit (9.0 to 9.5 between sampling edges); the bench's figure is 8.50 | 8.50 cycles (bench) |
 | One flit per two clk_flit cycles at x8 | 2.00 cycles | 2.00 cycles |
 | Power (sustained x8 workload activity) | 147.0 mW at TT with the activity of the bench's sustained x8 workload | 147.0 mW |
 | About 50,000 placed instances | 139,225 cells in the final layout, without fill and taps; the size check passes (102,690 logic cells, buffers and ties aside, against 150,000). The plan's estimate was about 60,000; the 1,024-bit CRC tree, the deskew FIFOs at depth 4, the syndrome and correction stages, the inverters behind the scan flops' inverted outputs and the hold buffers make up the difference (doc/plan.rst, Size) | 138,858 cells |
