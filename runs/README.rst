@@ -250,6 +250,16 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - 0 router violations; 0 DRC markers (deck on 124 of 616 windows); LVS passes
      - 20,479 + 13,951 (139,225 cells)
      - r11_clean_rebuild.rst
+   * - R12
+     - not in this history (a branch with the first subset-release fix, later replaced)
+     - ECO's first session (eco-repair); stopped, because the capture port's gated clk_flit leaves came about 24 ps later after routing than the tree stage's estimate
+     - +0.1 (clk_lane, phy_ctl_precode[2]) at global route
+     - 0
+     - +8.8 at FF (func, global route)
+     - 0
+     - 0 router violations after 9 passes
+     - not recorded
+     - r12_subset_release.rst
    * - M1
      - the commit that brings its record (RTL and layout of R10)
      - function only: lock, design, bench, coverage and mutants of the sign-off command with the irq timing check and the reset width fix (28 of 30 and 19 of 20 mutants caught; survivors 11, 26 and 95); the new run reset_subset fails and is listed
