@@ -119,9 +119,11 @@ puts "report: macro clock pins off the tree: [llength $macro_pins]"
 # 6,709 clk_lane registers lie within 100 um of the west edge, beside the clk_lane pin, and 66
 # status registers at the east edge. With those the clk_lane tree was rooted at the middle of the
 # die, and on the global routes of run B6 its latest sinks were reached over about 260 um of tree
-# wire and 9 buffers for 90 um from the pin. A group of clk_lane registers cut off from the rest
-# along x or y by an empty band wider than twice the cluster diameter, and holding under 5% of
-# them, is built without, and hung on a branch of its own after the tree is built.
+# wire and 9 buffers for 90 um from the pin. Within the outermost 5% of the registers along x or y,
+# the first empty band wider than the cluster diameter, searched from the inside out, cuts off a
+# group that is built without the rest and hung on a branch of its own after the tree is built.
+# The search goes from the inside out because a few registers placed inside the band split it into
+# narrower bands, as two precode registers did on one placement (45 and 59 um).
 set lane_regs {}
 foreach iterm [[root_net u_lane_mux.u_and_or] getITerms] {
   set master [[$iterm getInst] getMaster]
@@ -134,22 +136,39 @@ foreach axis {0 1} {
   set sorted [lsort -integer -index 1 [lmap iterm $lane_regs \
     {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
   set count [llength $sorted]
-  for {set i 1} {$i < $count} {incr i} {
-    set gap [expr {double([lindex $sorted $i 1] - [lindex $sorted [expr {$i - 1}] 1]) / $dbu}]
-    if {$gap <= 2 * $cts_cluster_diameter} {
-      continue
-    }
+
+  # List the gaps of the outer 5% from the inside out, at the low end and at the high end
+  set indices {}
+  for {set i $count} {$i >= 1} {incr i -1} {
     if {$i < 0.05 * $count} {
-      set cut [lrange $sorted 0 [expr {$i - 1}]]
-    } elseif {$count - $i < 0.05 * $count} {
-      set cut [lrange $sorted $i end]
-    } else {
-      continue
+      lappend indices [list low $i]
     }
-    puts [format "report: %d clk_lane registers beyond a %.1f um gap along %s, of %d" [llength $cut] \
-      $gap [lindex {x y} $axis] $count]
-    foreach entry $cut {
-      lappend far_lane_regs [lindex $entry 0]
+  }
+  for {set i 1} {$i < $count} {incr i} {
+    if {$count - $i < 0.05 * $count} {
+      lappend indices [list high $i]
+    }
+  }
+
+  # Cut at the first band on each side
+  foreach side {low high} {
+    foreach entry [lsearch -all -inline -index 0 $indices $side] {
+      set i [lindex $entry 1]
+      set gap [expr {double([lindex $sorted $i 1] - [lindex $sorted [expr {$i - 1}] 1]) / $dbu}]
+      if {$gap <= $cts_cluster_diameter} {
+        continue
+      }
+      if {$side eq "low"} {
+        set cut [lrange $sorted 0 [expr {$i - 1}]]
+      } else {
+        set cut [lrange $sorted $i end]
+      }
+      puts [format "report: %d clk_lane registers beyond a %.1f um gap along %s, of %d" [llength $cut] \
+        $gap [lindex {x y} $axis] $count]
+      foreach entry $cut {
+        lappend far_lane_regs [lindex $entry 0]
+      }
+      break
     }
   }
   set lane_regs [lmap iterm $lane_regs {expr {$iterm in $far_lane_regs ? [continue] : $iterm}}]
