@@ -35,9 +35,11 @@ module replay_log
   logic              freeze_request;
   logic              frozen;
   logic              frozen_next;
+  logic              accept_first;
   logic              write_first;
-  logic              write_last;
+  logic              write_second;
   logic              write_any;
+  logic [1023:0]     held_half;
   logic [6:0]        write_index;
   logic [7:0]        held;
   logic              auto_hold;
@@ -71,17 +73,28 @@ module replay_log
   end
 
   // Write both halves of a flit or neither
-  assign write_first = first_arrives && !frozen_next;
-  assign write_last = last_arrives && pending && !pending_expired;
-  assign write_any = write_first || write_last;
+  // A first half waits in the hold register and goes to the macros only when its second half
+  // arrives, so a first half that is given up or replaced writes nothing. The second half follows
+  // in the next cycle, in which the next flit's first half can already arrive at x8.
+  assign accept_first = first_arrives && !frozen_next;
+  assign write_first = last_arrives && pending && !pending_expired;
+  assign write_any = write_first || write_second;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= 1'b0;
     end else if (first_arrives) begin
-      pending <= write_first;
+      pending <= accept_first;
     end else if (last_arrives || pending_expired) begin
       pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_second <= 1'b0;
+    end else begin
+      write_second <= write_first;
     end
   end
 
@@ -93,18 +106,23 @@ module replay_log
     end
   end
 
+  // Hold the latest half
+  always_ff @(posedge clk) begin
+    if (capture_valid) begin
+      held_half <= capture_half.data;
+    end
+  end
+
   // Advance the index on each complete flit
-  // A first half written over the oldest flit of a full log leaves 127 whole flits until its
-  // second half is written.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_index <= 7'd0;
       held <= 8'd0;
-    end else if (write_last) begin
+    end else if (write_first) begin
       write_index <= write_index + 7'd1;
-      held <= held + 8'd1;
-    end else if (write_first && held[7]) begin
-      held <= 8'd127;
+      if (!held[7]) begin
+        held <= held + 8'd1;
+      end
     end
   end
 
@@ -113,7 +131,7 @@ module replay_log
     if (rst) begin
       log_tag <= 8'd0;
     end else if (first_arrives) begin
-      log_tag <= write_first ? {1'b1, write_index} : 8'd0;
+      log_tag <= accept_first ? {1'b1, write_index} : 8'd0;
     end else if (pending_expired) begin
       log_tag <= 8'd0;
     end
@@ -154,16 +172,20 @@ module replay_log
     end
   end
 
+  // The second half takes the odd address beside its first half, because write_index has
+  // already moved on when it is written.
   always_ff @(posedge clk) begin
-    if (write_any) begin
-      ram_address <= {write_index, capture_half.half};
+    if (write_first) begin
+      ram_address <= {write_index, 1'b0};
+    end else if (write_second) begin
+      ram_address <= {ram_address[7:1], 1'b1};
     end else begin
       ram_address <= {read_index, read_half};
     end
   end
 
   always_ff @(posedge clk) begin
-    ram_write_data <= capture_half.data;
+    ram_write_data <= held_half;
   end
 
   // Place one 128-bit slice of the half in each macro
