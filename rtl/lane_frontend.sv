@@ -20,14 +20,16 @@ module lane_frontend
   localparam int SEARCH_LIMIT = 2048;
 
   // Keystream of the first data word after an ordered set
+  // The scrambler is a Galois register D0 to D22 loaded with seed bit j in Dj. Each step gives D22
+  // as the key bit, feeds it into D0 and XORs it into the inputs of D2, D5, D8, D16 and D21.
   function automatic logic [63:0] seed_keystream(input logic [22:0] seed);
+    localparam logic [22:0] FEEDBACK = 23'h210124;
+    logic [22:0] state;
     logic [63:0] keystream;
-    for (int i = 0; i < 23; i++) begin
-      keystream[i] = seed[22 - i];
-    end
-    for (int i = 23; i < 64; i++) begin
-      keystream[i] = keystream[i - 23] ^ keystream[i - 21] ^ keystream[i - 16] ^ keystream[i - 8]
-                   ^ keystream[i - 5] ^ keystream[i - 2];
+    state = seed;
+    for (int i = 0; i < 64; i++) begin
+      keystream[i] = state[22];
+      state = {state[21:0], state[22]} ^ (state[22] ? FEEDBACK : 23'd0);
     end
     return keystream;
   endfunction
@@ -39,8 +41,8 @@ module lane_frontend
       taps[i] = 64'd1 << i;
     end
     for (int i = 64; i < 128; i++) begin
-      taps[i] = taps[i - 23] ^ taps[i - 21] ^ taps[i - 16] ^ taps[i - 8]
-              ^ taps[i - 5] ^ taps[i - 2];
+      taps[i] = taps[i - 2] ^ taps[i - 7] ^ taps[i - 15] ^ taps[i - 18]
+              ^ taps[i - 21] ^ taps[i - 23];
     end
     return taps[64 + bit_index];
   endfunction
