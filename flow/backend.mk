@@ -94,18 +94,23 @@ gds: final
 	    -rd out_file=$(BUILD)/final.gds -r $(FLOW_HOME)/util/def2stream.py"
 
 # Write the hand-off views
-# Each Liberty corner is written in a session of its own.
+# Each Liberty corner is written in a session of its own. scripts/liberty_arcs.py then fails the
+# stage if a port that the func constraints time has no arc in either Liberty view.
 views: final
 	@mkdir -p $(BUILD)/views
 	@$(STAGE) views --build $(BUILD) --settings $(SETTINGS) \
 	  --inputs $(BUILD)/final.odb flow/views.tcl flow/timing_model.tcl $(CORNER_SETUP) \
 	    constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc \
+	    scripts/liberty_arcs.py scripts/liberty_arcs.tcl \
 	  --outputs $(BUILD)/views/$(DESIGN)_SS.spef $(BUILD)/views/$(DESIGN)_FF.spef \
 	    $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_SS.lib $(BUILD)/views/$(DESIGN)_FF.lib \
 	    $(BUILD)/views/$(DESIGN).v $(BUILD)/views/$(DESIGN)_func.sdc $(BUILD)/views/$(DESIGN)_shift.sdc \
+	    $(BUILD)/reports/liberty_arcs/liberty_arcs.txt \
 	  -- "openroad -exit -no_init flow/views.tcl && \
 	    CORNERS=SS openroad -exit -no_init flow/timing_model.tcl && \
 	    CORNERS=FF openroad -exit -no_init flow/timing_model.tcl && \
+	    python3 scripts/liberty_arcs.py --db $(BUILD)/final.odb --cell $(DESIGN) \
+	      --out $(BUILD)/reports/liberty_arcs $(BUILD)/views/$(DESIGN)_SS.lib $(BUILD)/views/$(DESIGN)_FF.lib && \
 	    cp $(BUILD)/final.v $(BUILD)/views/$(DESIGN).v && \
 	    cat constraints/func.sdc constraints/func_scan.sdc > $(BUILD)/views/$(DESIGN)_func.sdc && \
 	    cp constraints/shift.sdc $(BUILD)/views/$(DESIGN)_shift.sdc"
