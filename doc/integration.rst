@@ -42,8 +42,8 @@ checks.
        layer that the block uses (M1 to M9) over the whole outline
    * - Liberty
      - ``views/fec_analyzer_SS.lib``, ``views/fec_analyzer_FF.lib``
-     - Timing model of functional mode from ``func.sdc`` and the corner's SPEF, with the clock trees
-       propagated
+     - Timing model of functional mode from ``func.sdc``, ``func_scan.sdc`` and the corner's SPEF,
+       with the clock trees propagated and every arc related to ``clk_lane`` or ``pclk``
    * - Netlist
      - ``views/fec_analyzer.v``
      - Verilog of the final layout without fillers and tap cells
@@ -59,17 +59,110 @@ The three SRAM macros (fakeram_256x128, fakeregfile_128x64 and fakeregfile_64x64
 typical timing model. The flow reads the same model at SS and FF, and the SDC derates it by 10%
 each way. Liberty arcs and timing figures that pass through a macro are therefore estimates.
 
-Each Liberty corner is written in an OpenROAD session of its own, because a model written with
-both corners loaded takes the slow clock-to-output at the fast corner too. The model is written
-from a copy of ``func.sdc`` that puts the BUFx2 driving cell on the data inputs only, since
-``write_timing_model`` would otherwise count it into every clock arc (about 2.5 ps on every clock
-arc at FF, as a probe on run R4's views showed). The views of run R5 carried it, and those of the
-release run R6 do not. The model covers functional mode only.
-In the SS view of run R5 it has arcs on the PHY ports, the APB ports (10 of the 12 paddr and
-13 of the 32 pwdata bits), clk_lane, pclk, cap_clk and
-trg_clk, and on 14 of the 40 scan outputs, but the capture and trigger data ports, their valid,
-last and ready signals and the other scan outputs carry no arcs. You time those interfaces with
-the port budgets below, which sign-off checks at the pins, or with the netlist and SPEF.
+Liberty views
+~~~~~~~~~~~~~
+
+The Liberty views model functional mode. Each corner is written by ``write_timing_model`` in
+an OpenROAD session of its own, because a model written with both corners loaded takes the slow
+clock-to-output at the fast corner too. The session reads ``func.sdc`` and ``func_scan.sdc`` with
+two changes:
+
+* The BUFx2 driving cell is set on the data inputs only. ``write_timing_model`` would otherwise
+  count it into every clock arc (about 2.5 ps on every clock arc at FF on run R4's views).
+* clk_flit, clk_log, cap_clk and trg_clk are deleted, and the ports timed against them are timed
+  against clk_lane with the same figures. ``write_timing_model`` writes arcs only against clocks
+  defined on input ports, so these ports would otherwise get no arc, and cap_clk and trg_clk
+  would get arcs on themselves.
+
+Without the divided clocks, clk_lane reaches the clk_flit and clk_log registers through the two
+clock gates. Every arc is therefore related to ``clk_lane`` or ``pclk``, and an arc of a
+divided-clock port counts from the clk_lane edge with which its divided clock rises. The min and
+max clock tree arcs of ``clk_lane`` cover the registers of all three domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arcs
+     - Counted from
+   * - ``phy_rx_data``, ``phy_rx_valid``, ``rst_n``
+     - setup and hold (setup only for ``rst_n``) to ``clk_lane``
+     - every rising clk_lane edge
+   * - ``phy_ctl_slip``, ``phy_ctl_precode``, ``scan_out[0:12]``
+     - clock to output from ``clk_lane``
+     - every rising clk_lane edge
+   * - ``cap_tdata``, ``cap_tuser``, ``cap_tvalid``, ``cap_tlast``, ``scan_out[13:33]``
+     - clock to output from ``clk_lane``
+     - every second rising clk_lane edge, with which cap_clk rises
+   * - ``cap_tready``
+     - setup and hold to ``clk_lane``
+     - every second rising clk_lane edge, with which cap_clk rises
+   * - ``trg_rec_valid``, ``trg_rec_data``, ``scan_out[34:38]``
+     - clock to output from ``clk_lane``
+     - every fourth rising clk_lane edge, with which trg_clk rises
+   * - ``cap_clk``, ``trg_clk``
+     - rising-edge and falling-edge arcs from ``clk_lane``
+     - the rising clk_lane edges that the gate passes (rise), and the falling edges after them
+       (fall)
+   * - APB inputs, ``presetn``
+     - setup and hold (setup only for ``presetn``) to ``pclk``
+     - every rising pclk edge
+   * - ``prdata``, ``pready``, ``pslverr``, ``irq``, ``scan_out[39]``
+     - clock to output from ``pclk``
+     - every rising pclk edge
+
+Ports on no timed path have no arcs: ``paddr[1:0]`` and ``pwdata[31:13]``, which the registers
+ignore, ``cap_tuser[31:17]``, which is always zero, and the mode and scan inputs, which func mode
+holds. The views stage fails when any other port has no arc in either view. Its check lists the
+ports that ``func.sdc`` and ``func_scan.sdc`` time on the final database, reads every pin's timing
+groups in both views, and writes what it found to ``build/fec_analyzer/reports/liberty_arcs/``.
+
+A Liberty arc carries no period, so the views cannot say that a capture output changes only on
+the clk_lane edges with which cap_clk rises. Without more constraints your STA launches it one
+clk_lane period before the cap_clk edge that captures it. Define the forwarded clocks on the
+instance from its clk_lane pin, and give the capture and trigger ports multicycle paths of two
+and four clk_lane periods with the hold check at the launch edge, for example with the instance
+``u_fec``::
+
+   create_generated_clock -name cap_clk -source [get_pins u_fec/clk_lane] -edges {1 2 5} \
+     [get_pins u_fec/cap_clk]
+   create_generated_clock -name trg_clk -source [get_pins u_fec/clk_lane] -edges {1 2 9} \
+     [get_pins u_fec/trg_clk]
+   set capture [get_pins {u_fec/cap_tdata[*] u_fec/cap_tuser[*] u_fec/cap_tvalid u_fec/cap_tlast}]
+   set_multicycle_path -setup -start 2 -through $capture -to [get_clocks cap_clk]
+   set_multicycle_path -hold -start 1 -through $capture -to [get_clocks cap_clk]
+   set ready [get_pins u_fec/cap_tready]
+   set_multicycle_path -setup -end 2 -from [get_clocks cap_clk] -through $ready
+   set_multicycle_path -hold -end 1 -from [get_clocks cap_clk] -through $ready
+   set trigger [get_pins {u_fec/trg_rec_valid u_fec/trg_rec_data[*]}]
+   set_multicycle_path -setup -start 4 -through $trigger -to [get_clocks trg_clk]
+   set_multicycle_path -hold -start 3 -through $trigger -to [get_clocks trg_clk]
+
+The rise of the ``cap_clk`` arc is then the forwarded clock's latency at its pin, and an arc of a
+capture output less that latency is the delay from the cap_clk edge that the port budgets below
+count from. The trigger ports are read against ``trg_clk`` in the same way.
+
+The arcs carry no derate. They are the corner's delays without the 5% OCV derate of the SDC, and
+you apply your own derates to the instance.
+
+The views leave out the following:
+
+* The periods of clk_flit and clk_log, because a Liberty arc has no period. You give them as the
+  generated clocks and multicycle paths above.
+* A combinational clock arc from ``clk_lane`` to ``cap_clk`` and ``trg_clk``, because
+  ``write_timing_model`` writes an output's arcs from a clock as edge arcs. Each of the two is
+  written as a rising-edge and a falling-edge arc, and each arc has a table for either output
+  edge. Only the rise of the rising-edge arc and the fall of the falling-edge arc are delays of the
+  block. The other two tables belong to no path, and a generated clock defined with ``-edges`` as
+  above does not use them.
+* Shift mode, because the model is written from the func constraints. You time scan shift with
+  ``fec_analyzer_shift.sdc`` on the netlist and SPEF.
+
+The views of runs R5 to R11 were written from ``func.sdc`` alone. They have no arcs on the capture
+and trigger ports or on the scan outputs of the clk_flit and clk_log chains, and their
+``cap_clk`` and ``trg_clk`` arcs are related to the pin itself. If you use those views, you time
+these ports with the port budgets below, which sign-off checks at the pins, or with the netlist
+and SPEF.
 
 Constraints
 -----------
@@ -89,7 +182,8 @@ written above it.
    * - Sign-off (``signoff/fec_analyzer.toml``)
      - ``func.sdc`` and ``func_scan.sdc`` in func mode, ``shift.sdc`` in shift mode
    * - Liberty views
-     - ``func.sdc``
+     - ``func.sdc`` and ``func_scan.sdc``, with the divided and forwarded clocks replaced by
+       clk_lane (Liberty views)
    * - Chip-level timing
      - The copies in ``build/fec_analyzer/views/``
 
