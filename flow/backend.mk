@@ -110,7 +110,8 @@ views: final
 	    CORNERS=SS openroad -exit -no_init flow/timing_model.tcl && \
 	    CORNERS=FF openroad -exit -no_init flow/timing_model.tcl && \
 	    python3 scripts/liberty_arcs.py --db $(BUILD)/final.odb --cell $(DESIGN) \
-	      --out $(BUILD)/reports/liberty_arcs $(BUILD)/views/$(DESIGN)_SS.lib $(BUILD)/views/$(DESIGN)_FF.lib && \
+	      --out $(BUILD)/reports/liberty_arcs \
+	      $(BUILD)/views/$(DESIGN)_SS.lib $(BUILD)/views/$(DESIGN)_FF.lib && \
 	    cp $(BUILD)/final.v $(BUILD)/views/$(DESIGN).v && \
 	    cat constraints/func.sdc constraints/func_scan.sdc > $(BUILD)/views/$(DESIGN)_func.sdc && \
 	    cp constraints/shift.sdc $(BUILD)/views/$(DESIGN)_shift.sdc"

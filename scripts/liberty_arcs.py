@@ -85,7 +85,8 @@ def parse(path):
         else:
             stack[-1].attributes.setdefault(name, arguments)
     if len(stack) != 1:
-        raise LibertyError(f"{path}: ends inside group {stack[-1].kind}({' '.join(stack[-1].arguments)})")
+        group = stack[-1]
+        raise LibertyError(f"{path}: ends inside group {group.kind}({' '.join(group.arguments)})")
     return root
 
 
@@ -145,7 +146,8 @@ def timed_ports(database, out):
     kinds = {}
     for kind, _ in ports:
         kinds[kind] = kinds.get(kind, 0) + 1
-    say(f"{len(ports)} timed ports: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
+    counts = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+    say(f"{len(ports)} timed ports: {counts}")
     return ports
 
 
@@ -156,7 +158,7 @@ def judge(ports, by_pin, related):
             missing.append(f"{name} (no pin)")
             continue
 
-        # A clock input counts when an arc refers to it; an arc of a pin on itself counts for nothing
+        # Count a clock input that an arc refers to, and no arc of a pin on itself
         own = [text for text in by_pin[name] if text != name]
         if kind == "clock_input" and name in related:
             continue
@@ -197,13 +199,16 @@ def main():
         groups = sum(len(names) for names in by_pin.values())
         missing = judge(ports, by_pin, related)
         covered = len(ports) - len(missing)
-        say(f"{os.path.basename(path)}: {groups} timing groups, {covered} of {len(ports)} timed ports with arcs")
+        name = os.path.basename(path)
+        say(f"{name}: {groups} timing groups, {covered} of {len(ports)} timed ports with arcs")
         summary.append(f"{path} groups {groups} covered {covered} of {len(ports)}")
-        for name in missing:
-            summary.append(f"FAIL {path} no arc {name}")
+        for port in missing:
+            summary.append(f"FAIL {path} no arc {port}")
         if missing:
-            shown = ", ".join(missing[:8]) + (f" and {len(missing) - 8} more" if len(missing) > 8 else "")
-            say(f"FAIL {os.path.basename(path)}: no arc on {shown}")
+            shown = ", ".join(missing[:8])
+            if len(missing) > 8:
+                shown += f" and {len(missing) - 8} more"
+            say(f"FAIL {name}: no arc on {shown}")
             failed = True
 
     summary_path = os.path.join(args.out, "liberty_arcs.txt")
