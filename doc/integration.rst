@@ -111,8 +111,8 @@ max clock tree arcs of ``clk_lane`` cover the registers of all three domains.
      - clock to output from ``pclk``
      - every rising pclk edge
 
-Ports on no timed path have no arcs: ``paddr[1:0]`` and ``pwdata[31:13]``, which the registers
-ignore, ``cap_tuser[31:17]``, which is always zero, and the mode and scan inputs, which func mode
+Ports on no timed path have no arcs: ``paddr[1:0]`` and ``pwdata[31:13]``, which no register
+takes, ``cap_tuser[31:17]``, which is always zero, and the mode and scan inputs, which func mode
 holds. The views stage fails when any other port has no arc in either view. Its check lists the
 ports that ``func.sdc`` and ``func_scan.sdc`` time on the final database, reads every pin's timing
 groups in both views, and writes what it found to ``build/fec_analyzer/reports/liberty_arcs/``.
