@@ -116,8 +116,8 @@ module deskew_control
   assign set_read = aligned && group_marked && group_at_set && pending_ready;
 
   // Pop or drain the FIFOs
-  // A drained FIFO drops its stored words and shows the incoming word, so a lane whose words are
-  // discarded keeps no fill from an earlier alignment.
+  // A drained FIFO drops its stored words up to a stored marked word, so a lane whose words are
+  // discarded keeps no fill from an earlier alignment and still reaches its next ordered set.
   // An admitted lane that shows a low valid bit has stopped and writes a word in every cycle,
   // also where the running lanes skip an ordered set. Such a lane is popped in every cycle, so it
   // cannot overflow while the running lanes wait at that ordered set.

@@ -27,12 +27,41 @@ module deskew_fifo
   logic bypass;
   logic push;
   logic pull;
+  logic mark_stored;
+  logic [POINTER_BITS-1:0] mark_pointer;
+  logic [POINTER_BITS:0] mark_rank;
+  logic jump;
 
   assign full = count == (POINTER_BITS + 1)'(DEPTH);
   assign take = pop || !present;
   assign bypass = take && count == 0;
   assign pull = take && count != 0;
-  assign push = write && !bypass && (!full || take);
+  assign push = write && !bypass && (!full || take || jump);
+
+  // Find the oldest stored marked word
+  // Only the flops of the FIFO feed this search, so it stays off the read decision.
+  always_comb begin
+    int entry;
+    mark_stored = 1'b0;
+    mark_pointer = '0;
+    mark_rank = '0;
+    for (int k = DEPTH - 1; k >= 0; k--) begin
+      entry = int'(read_pointer) + k;
+      if (entry >= DEPTH) begin
+        entry = entry - DEPTH;
+      end
+      if (k < int'(count) && storage[entry].valid && storage[entry].mark) begin
+        mark_stored = 1'b1;
+        mark_pointer = POINTER_BITS'(entry);
+        mark_rank = (POINTER_BITS + 1)'(k);
+      end
+    end
+  end
+
+  // Drain up to a stored marked word
+  // A drain drops the stored words, but a valid marked word among them becomes the head and the
+  // words behind it stay, so a lane never loses the ordered set that it waits at.
+  assign jump = drain && mark_stored;
 
   // Store every incoming word at the write pointer
   // A bypassed word lands in a free entry and is not counted. On an overflow the oldest entry is
@@ -46,13 +75,17 @@ module deskew_fifo
 
   // Output register with bypass
   always_ff @(posedge clk) begin
-    if (drain) begin
+    if (jump) begin
+      head <= storage[mark_pointer];
+    end else if (drain) begin
       head <= word_in;
     end else if (take) begin
       head <= bypass ? word_in : storage[read_pointer];
     end
     if (rst) begin
       present <= 1'b0;
+    end else if (jump) begin
+      present <= 1'b1;
     end else if (drain) begin
       present <= write;
     end else begin
@@ -62,7 +95,7 @@ module deskew_fifo
 
   // Pointers and fill
   always_ff @(posedge clk) begin
-    if (rst || drain) begin
+    if (rst || (drain && !jump)) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
@@ -71,11 +104,16 @@ module deskew_fifo
       if (push) begin
         write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
       end
-      if (pull) begin
-        read_pointer <= read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
+      if (jump) begin
+        read_pointer <= mark_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : mark_pointer + 1'b1;
+        count <= count - mark_rank - 1'b1 + (POINTER_BITS + 1)'(push);
+      end else begin
+        if (pull) begin
+          read_pointer <= read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
+        end
+        count <= count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pull);
       end
-      count <= count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pull);
-      overflow <= write && full && !take;
+      overflow <= write && full && !take && !jump;
     end
   end
 
