@@ -13,6 +13,7 @@ module deskew_control
   input  logic [LANES-1:0]      valid,
   input  logic [LANES-1:0][3:0] index,
   input  logic [LANES-1:0]      full,
+  input  logic [LANES-1:0]      hunting,
   input  logic [LANES-1:0]      overflow,
   output logic [LANES-1:0]      pop,
   output logic [LANES-1:0]      drain,
@@ -37,6 +38,7 @@ module deskew_control
   logic [LANES-1:0][3:0] pending_age;
 
   logic [LANES-1:0] waiting;
+  logic [LANES-1:0] idle;
   logic [LANES-1:0] fresh;
   logic [LANES-1:0] joining;
   logic [LANES-1:0] group;
@@ -47,7 +49,6 @@ module deskew_control
   logic [LANES-1:0] joined;
   logic [LANES-1:0] wait_exceeded;
   logic [3:0] steps_per_half;
-  logic blocked;
   logic release_lanes;
   logic group_marked;
   logic group_ready;
@@ -85,12 +86,12 @@ module deskew_control
 
   // Lanes holding a marked word
   assign waiting = present & mark & valid;
+  assign idle = present & ~valid;
 
   // Release the first alignment
-  // The waiting lanes go together once every lane with a valid word is marked, or once a waiting
-  // lane has filled its FIFO. A late lane inside the skew range has shown its mark by then.
-  assign blocked = |(present & valid & ~mark);
-  assign release_lanes = !aligned && |waiting && !blocked && (&waiting || |(waiting & full));
+  // The waiting lanes go together as soon as every other lane is idle and no lane is hunting. A
+  // lane passing its ordered set has no word to show, so it holds the release as well.
+  assign release_lanes = !aligned && !(|hunting) && |waiting && &(waiting | idle);
 
   // Hold back newly pending lanes
   // A lane that has just become pending has passed the mark of the ordered set that the group
@@ -118,6 +119,7 @@ module deskew_control
   // Pop or drain the FIFOs
   // A drained FIFO drops its stored words up to a stored marked word, so a lane whose words are
   // discarded keeps no fill from an earlier alignment and still reaches its next ordered set.
+  // A waiting lane whose FIFO fills while the release is held gives up its marked word.
   // An admitted lane that shows a low valid bit has stopped and writes a word in every cycle,
   // also where the running lanes skip an ordered set. Such a lane is popped in every cycle, so it
   // cannot overflow while the running lanes wait at that ordered set.

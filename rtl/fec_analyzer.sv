@@ -88,8 +88,11 @@ module fec_analyzer
 
   // lane front-ends
   logic [LANES-1:0] locked;
+  logic [LANES-1:0] hunting;
   lane_word_t [LANES-1:0] lane_word;
   logic [LANES-1:0] lane_word_write;
+  logic [LANES-1:0] admitted;
+  logic aligned;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     lane_frontend #(
@@ -101,8 +104,11 @@ module fec_analyzer
       .rx_valid       (phy_rx_valid[lane]),
       .precode_enable (phy_ctl_precode[lane]),
       .relock         (relock),
+      .link_aligned   (aligned),
+      .lane_admitted  (admitted[lane]),
       .slip           (phy_ctl_slip[lane]),
       .locked         (locked[lane]),
+      .hunting        (hunting[lane]),
       .word           (lane_word[lane]),
       .word_write     (lane_word_write[lane])
     );
@@ -136,8 +142,6 @@ module fec_analyzer
   // deskew and regather
   half_flit_t launch_half;
   logic launch_toggle;
-  logic [LANES-1:0] admitted;
-  logic aligned;
   logic [1:0] width;
   logic [31:0] align_err;
   logic [31:0] width_err;
@@ -148,6 +152,7 @@ module fec_analyzer
     .relock        (relock),
     .word          (lane_word),
     .word_write    (lane_word_write),
+    .hunting       (hunting),
     .launch_half   (launch_half),
     .launch_toggle (launch_toggle),
     .admitted      (admitted),

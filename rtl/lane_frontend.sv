@@ -11,8 +11,11 @@ module lane_frontend
   input  logic       rx_valid,
   input  logic       precode_enable,
   input  logic       relock,
+  input  logic       link_aligned,
+  input  logic       lane_admitted,
   output logic       slip,
   output logic       locked,
+  output logic       hunting,
   output lane_word_t word,
   output logic       word_write
 );
@@ -62,6 +65,7 @@ module lane_frontend
   logic        lock_found;
   logic        ordered_set;
   logic        locked_data;
+  logic        confirmed;
   logic        mark_next;
   logic [3:0]  index_next;
   logic [10:0] search_count;
@@ -121,6 +125,23 @@ module lane_frontend
       end
     end
   end
+
+  // Confirm the lock at the next ordered set
+  // A stop of phy_rx_valid keeps the confirmation, so that lanes that come back after every lane
+  // stopped are released at the ordered set they return with. A lane left out of an aligned link
+  // loses it instead, because it can return as one of the lanes of a widening.
+  always_ff @(posedge clk) begin
+    if (rst || relock || (link_aligned && !lane_admitted)) begin
+      confirmed <= 1'b0;
+    end else if (lock_found) begin
+      confirmed <= confirmed || locked;
+    end else if (input_valid && sos0_seen) begin
+      confirmed <= 1'b0;
+    end
+  end
+
+  // Hold the first alignment while the lane has no confirmed lock
+  assign hunting = input_valid && !(locked && confirmed);
 
   // Request a slip after a long search
   always_ff @(posedge clk) begin
