@@ -80,8 +80,11 @@ module deskew_control
     endcase
   end
 
-  assign step = 3'(position & (steps_per_half - 4'd1));
-  assign half = (position & steps_per_half) != 4'd0;
+  // Read an ordered set as step 0 of a first half
+  // The step-0 slots load only at step 0, so the marked words must find them there whatever
+  // the position of a partial flit was.
+  assign step = group_marked ? 3'd0 : 3'(position & (steps_per_half - 4'd1));
+  assign half = !group_marked && (position & steps_per_half) != 4'd0;
   assign last_step = 4'(step) == steps_per_half - 4'd1;
 
   // Lanes holding a marked word
