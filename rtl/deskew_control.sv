@@ -29,7 +29,6 @@ module deskew_control
 );
 
   localparam int WAIT_LIMIT = DEPTH + 2;
-  localparam int FRESH_LIMIT = DEPTH + 2;
 
   logic [LANES-1:0] pending;
   logic [3:0] position;
@@ -101,7 +100,7 @@ module deskew_control
   // is reaching now. It joins at the next one.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      fresh[l] = pending_age[l] <= 4'(FRESH_LIMIT);
+      fresh[l] = pending_age[l] < 4'(DEPTH);
     end
   end
 
