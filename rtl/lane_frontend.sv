@@ -129,13 +129,14 @@ module lane_frontend
   // Confirm the lock at the next ordered set
   // A stop of phy_rx_valid keeps the confirmation, so that lanes that come back after every lane
   // stopped are released at the ordered set they return with. A lane left out of an aligned link
-  // loses it instead, because it can return as one of the lanes of a widening.
+  // loses it instead, because it can return as one of the lanes of a widening. An admitted lane
+  // has passed an ordered set before it joined, so it counts as confirmed.
   always_ff @(posedge clk) begin
     if (rst || relock || (link_aligned && !lane_admitted)) begin
       confirmed <= 1'b0;
-    end else if (lock_found) begin
-      confirmed <= confirmed || locked;
-    end else if (input_valid && sos0_seen) begin
+    end else if (lane_admitted || (lock_found && locked)) begin
+      confirmed <= 1'b1;
+    end else if (input_valid && sos0_seen && !lock_found) begin
       confirmed <= 1'b0;
     end
   end
