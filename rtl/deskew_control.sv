@@ -22,6 +22,7 @@ module deskew_control
   output logic                  last_step,
   output logic                  launch,
   output logic [LANES-1:0]      admitted,
+  output logic [LANES-1:0]      excluded,
   output logic                  aligned,
   output logic [1:0]            width,
   output logic [31:0]           align_err,
@@ -198,6 +199,9 @@ module deskew_control
   assign width_error = !align_error && ((boundary && !legal) || valid_break);
 
   assign stopped = present & ~valid;
+
+  // Lanes that the aligned link leaves out
+  assign excluded = aligned ? ~admitted : '0;
   assign joined = set_read ? joining : '0;
 
   // Launch on the last step of a half

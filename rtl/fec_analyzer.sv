@@ -91,7 +91,7 @@ module fec_analyzer
   logic [LANES-1:0] hunting;
   lane_word_t [LANES-1:0] lane_word;
   logic [LANES-1:0] lane_word_write;
-  logic [LANES-1:0] admitted;
+  logic [LANES-1:0] excluded;
   logic aligned;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -105,7 +105,7 @@ module fec_analyzer
       .precode_enable (phy_ctl_precode[lane]),
       .relock         (relock),
       .link_aligned   (aligned),
-      .lane_admitted  (admitted[lane]),
+      .lane_excluded  (excluded[lane]),
       .slip           (phy_ctl_slip[lane]),
       .locked         (locked[lane]),
       .hunting        (hunting[lane]),
@@ -142,6 +142,7 @@ module fec_analyzer
   // deskew and regather
   half_flit_t launch_half;
   logic launch_toggle;
+  logic [LANES-1:0] admitted;
   logic [1:0] width;
   logic [31:0] align_err;
   logic [31:0] width_err;
@@ -156,6 +157,7 @@ module fec_analyzer
     .launch_half   (launch_half),
     .launch_toggle (launch_toggle),
     .admitted      (admitted),
+    .excluded      (excluded),
     .aligned       (aligned),
     .width         (width),
     .align_err     (align_err),

@@ -12,7 +12,7 @@ module lane_frontend
   input  logic       precode_enable,
   input  logic       relock,
   input  logic       link_aligned,
-  input  logic       lane_admitted,
+  input  logic       lane_excluded,
   output logic       slip,
   output logic       locked,
   output logic       hunting,
@@ -132,9 +132,9 @@ module lane_frontend
   // loses it instead, because it can return as one of the lanes of a widening. An admitted lane
   // has passed an ordered set before it joined, so it counts as confirmed.
   always_ff @(posedge clk) begin
-    if (rst || relock || (link_aligned && !lane_admitted)) begin
+    if (rst || relock || lane_excluded) begin
       confirmed <= 1'b0;
-    end else if (lane_admitted || (lock_found && locked)) begin
+    end else if (link_aligned || (lock_found && locked)) begin
       confirmed <= 1'b1;
     end else if (input_valid && sos0_seen && !lock_found) begin
       confirmed <= 1'b0;
