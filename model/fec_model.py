@@ -388,24 +388,30 @@ def destripe(lanes, width):
 # Scrambler
 
 class Scrambler:
-    """Lane scrambler, run as the bit sequence that its LFSR emits at s[22]."""
+    """Lane scrambler: a Galois register D0 to D22 whose key bit is D22."""
 
-    TAPS = (0, 2, 7, 15, 18, 21)
+    FEEDBACK = (2, 5, 8, 16, 21)
+    MASK = (1 << 23) - 1
 
     def __init__(self, lane):
         self.seed = SCRAMBLER_SEEDS[lane]
         self.reseed()
 
     def reseed(self):
-        self.window = [(self.seed >> (22 - k)) & 1 for k in range(23)]
+        self.state = self.seed
+
+    def step(self):
+        key = self.state >> 22 & 1
+        self.state = (self.state << 1 | key) & self.MASK
+        if key:
+            for position in self.FEEDBACK:
+                self.state ^= 1 << position
+        return key
 
     def next_word(self):
         key = 0
         for bit in range(64):
-            window = self.window
-            key |= window[0] << bit
-            window.append(window[0] ^ window[2] ^ window[7] ^ window[15] ^ window[18] ^ window[21])
-            del window[0]
+            key |= self.step() << bit
         return key
 
 

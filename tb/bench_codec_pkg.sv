@@ -214,12 +214,19 @@ package bench_codec_pkg;
     return 2'd2;
   endfunction
 
+  // one step of the lane scrambler, a Galois register for x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1
+  localparam logic [22:0] SCRAMBLE_TAPS = 23'h210124;
+
+  function automatic logic [22:0] scramble_step(logic [22:0] state);
+    return {state[21:0], state[22]} ^ (state[22] ? SCRAMBLE_TAPS : 23'd0);
+  endfunction
+
   // scrambler key bits for one data word
   function automatic logic [63:0] scramble_key(logic [22:0] state);
     logic [63:0] key;
     for (int k = 0; k < 64; k++) begin
       key[k] = state[22];
-      state = {state[21:0], state[22] ^ state[20] ^ state[15] ^ state[7] ^ state[4] ^ state[1]};
+      state = scramble_step(state);
     end
     return key;
   endfunction
@@ -227,7 +234,7 @@ package bench_codec_pkg;
   // scrambler state after one data word
   function automatic logic [22:0] scramble_next(logic [22:0] state);
     for (int k = 0; k < 64; k++)
-      state = {state[21:0], state[22] ^ state[20] ^ state[15] ^ state[7] ^ state[4] ^ state[1]};
+      state = scramble_step(state);
     return state;
   endfunction
 

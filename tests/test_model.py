@@ -140,27 +140,40 @@ def test_analyzer_counts_and_records(rng):
 
 # Lane coding
 
-def test_scrambler_against_bit_loop():
-    seeds = (0x1DBFBC, 0x0607BB, 0x1EC760, 0x18C0DB, 0x010F12, 0x19CFC9, 0x0277CE, 0x1BB807)
-    for lane, seed in enumerate(seeds):
-        state = seed
-        expected = []
-        for _ in range(4):
-            word = 0
-            for bit in range(64):
-                word |= ((state >> 22) & 1) << bit
-                feedback = (state >> 22) ^ (state >> 20) ^ (state >> 15) ^ (state >> 7) ^ (state >> 4) ^ (state >> 1)
-                state = ((state << 1) | (feedback & 1)) & 0x7FFFFF
-            expected.append(word)
-        scrambler = model.Scrambler(lane)
-        assert [scrambler.next_word() for _ in range(4)] == expected, f"lane {lane}"
+def key_bits(scrambler, words):
+    bits = []
+    for _ in range(words):
+        word = scrambler.next_word()
+        bits += [(word >> bit) & 1 for bit in range(64)]
+    return bits
+
+
+def test_scrambler_key_recurrence():
+    # The key stream of x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1 obeys
+    # k[i] = k[i-2] ^ k[i-7] ^ k[i-15] ^ k[i-18] ^ k[i-21] ^ k[i-23]
+    for lane in range(8):
+        key = key_bits(model.Scrambler(lane), 16)
+        for i in range(23, len(key)):
+            expected = key[i - 2] ^ key[i - 7] ^ key[i - 15] ^ key[i - 18] ^ key[i - 21] ^ key[i - 23]
+            assert key[i] == expected, f"lane {lane} key bit {i}"
 
 
 def test_scrambler_lane0_first_bits():
-    # Seed 1DBFBC read from s[22] down gives the first 23 key bits
-    key = model.Scrambler(0).next_word()
-    first_bits = [(key >> bit) & 1 for bit in range(23)]
-    assert first_bits == [int(digit) for digit in format(0x1DBFBC, "023b")]
+    # Stepped by hand from seed 1DBFBC: D22, D21, D20^D22, D19^D21, D18^D20^D22, D17^k3,
+    # D16^k4, D15^k0^k5, D14^k1^k6, D13^k2^k7
+    key = key_bits(model.Scrambler(0), 1)
+    assert key[:10] == [0, 0, 1, 1, 0, 1, 1, 0, 1, 0]
+
+
+def test_scrambler_seeds_and_reload():
+    for lane in range(8):
+        scrambler = model.Scrambler(lane)
+        first = key_bits(scrambler, 3)
+        assert first[:2] == [scrambler.seed >> 22 & 1, scrambler.seed >> 21 & 1], f"lane {lane}"
+        scrambler.reseed()
+        assert key_bits(scrambler, 3) == first, f"lane {lane}"
+    words = {model.Scrambler(lane).next_word() for lane in range(8)}
+    assert len(words) == 8
 
 
 @pytest.mark.parametrize("width", model.WIDTHS)
