@@ -13,6 +13,7 @@ module deskew_control
   input  logic [LANES-1:0]      valid,
   input  logic [LANES-1:0][3:0] index,
   input  logic [LANES-1:0]      full,
+  input  logic [LANES-1:0]      hunting,
   input  logic [LANES-1:0]      overflow,
   output logic [LANES-1:0]      pop,
   output logic [LANES-1:0]      drain,
@@ -21,6 +22,7 @@ module deskew_control
   output logic                  last_step,
   output logic                  launch,
   output logic [LANES-1:0]      admitted,
+  output logic [LANES-1:0]      excluded,
   output logic                  aligned,
   output logic [1:0]            width,
   output logic [31:0]           align_err,
@@ -28,7 +30,6 @@ module deskew_control
 );
 
   localparam int WAIT_LIMIT = DEPTH + 2;
-  localparam int FRESH_LIMIT = DEPTH + 2;
 
   logic [LANES-1:0] pending;
   logic [3:0] position;
@@ -37,6 +38,7 @@ module deskew_control
   logic [LANES-1:0][3:0] pending_age;
 
   logic [LANES-1:0] waiting;
+  logic [LANES-1:0] idle;
   logic [LANES-1:0] fresh;
   logic [LANES-1:0] joining;
   logic [LANES-1:0] group;
@@ -47,7 +49,6 @@ module deskew_control
   logic [LANES-1:0] joined;
   logic [LANES-1:0] wait_exceeded;
   logic [3:0] steps_per_half;
-  logic blocked;
   logic release_lanes;
   logic group_marked;
   logic group_ready;
@@ -79,25 +80,28 @@ module deskew_control
     endcase
   end
 
-  assign step = 3'(position & (steps_per_half - 4'd1));
-  assign half = (position & steps_per_half) != 4'd0;
+  // Read an ordered set as step 0 of a first half
+  // The step-0 slots load only at step 0, so the marked words must find them there whatever
+  // the position of a partial flit was.
+  assign step = group_marked ? 3'd0 : 3'(position & (steps_per_half - 4'd1));
+  assign half = !group_marked && (position & steps_per_half) != 4'd0;
   assign last_step = 4'(step) == steps_per_half - 4'd1;
 
   // Lanes holding a marked word
   assign waiting = present & mark & valid;
+  assign idle = present & ~valid;
 
   // Release the first alignment
-  // The waiting lanes go together once every lane with a valid word is marked, or once a waiting
-  // lane has filled its FIFO. A late lane inside the skew range has shown its mark by then.
-  assign blocked = |(present & valid & ~mark);
-  assign release_lanes = !aligned && |waiting && !blocked && (&waiting || |(waiting & full));
+  // The waiting lanes go together as soon as every other lane is idle and no lane is hunting. A
+  // lane passing its ordered set has no word to show, so it holds the release as well.
+  assign release_lanes = !aligned && !(|hunting) && |waiting && &(waiting | idle);
 
   // Hold back newly pending lanes
   // A lane that has just become pending has passed the mark of the ordered set that the group
   // is reaching now. It joins at the next one.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      fresh[l] = pending_age[l] <= 4'(FRESH_LIMIT);
+      fresh[l] = pending_age[l] < 4'(DEPTH);
     end
   end
 
@@ -116,8 +120,9 @@ module deskew_control
   assign set_read = aligned && group_marked && group_at_set && pending_ready;
 
   // Pop or drain the FIFOs
-  // A drained FIFO drops its stored words and shows the incoming word, so a lane whose words are
-  // discarded keeps no fill from an earlier alignment.
+  // A drained FIFO drops its stored words up to a stored marked word, so a lane whose words are
+  // discarded keeps no fill from an earlier alignment and still reaches its next ordered set.
+  // A waiting lane whose FIFO fills while the release is held gives up its marked word.
   // An admitted lane that shows a low valid bit has stopped and writes a word in every cycle,
   // also where the running lanes skip an ordered set. Such a lane is popped in every cycle, so it
   // cannot overflow while the running lanes wait at that ordered set.
@@ -194,6 +199,9 @@ module deskew_control
   assign width_error = !align_error && ((boundary && !legal) || valid_break);
 
   assign stopped = present & ~valid;
+
+  // Lanes that the aligned link leaves out
+  assign excluded = aligned ? ~admitted : '0;
   assign joined = set_read ? joining : '0;
 
   // Launch on the last step of a half
