@@ -42,6 +42,7 @@ module deskew_fifo
   // Only the flops of the FIFO feed this search, so it stays off the read decision.
   always_comb begin
     int entry;
+    lane_word_t stored;
     mark_stored = 1'b0;
     mark_pointer = '0;
     mark_rank = '0;
@@ -50,7 +51,8 @@ module deskew_fifo
       if (entry >= DEPTH) begin
         entry = entry - DEPTH;
       end
-      if (k < int'(count) && storage[entry].valid && storage[entry].mark) begin
+      stored = storage[entry];
+      if (k < int'(count) && stored.valid && stored.mark) begin
         mark_stored = 1'b1;
         mark_pointer = POINTER_BITS'(entry);
         mark_rank = (POINTER_BITS + 1)'(k);
