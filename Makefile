@@ -17,7 +17,7 @@ export BUILD_DIR := $(BUILD)
 export FLOW_DIR := flow
 
 .PHONY: synth scan floorplan global-place place stitch scan-sim cts route final signoff \
-  check-floorplan early ci formal known-misses placed-picture clean
+  check-floorplan early ci formal placed-picture clean
 
 synth:
 	@$(STAGE) synth --build $(BUILD) --settings "MACROS=$(MACROS)" \
@@ -83,9 +83,6 @@ ci:
 formal:
 	bash formal/run.sh
 	bash formal/mutants.sh
-
-known-misses:
-	JOBS=$(THREADS) bash scripts/known_misses.sh
 
 # Draw the README's picture from the placed database
 placed-picture: place

@@ -31,7 +31,6 @@ step check-floorplan make --no-print-directory check-floorplan THREADS="$threads
 step early signoff run signoff/fec_analyzer.toml --early $build/global_place.odb -j "$threads" --out build/signoff/ci-early
 step reset-xcheck scripts/reset_xcheck.sh
 step formal make --no-print-directory formal
-step known-misses make --no-print-directory known-misses THREADS="$threads"
 
 echo "ci: $passed passed, ${#failed[@]} failed"
 if [ ${#failed[@]} -ne 0 ]; then

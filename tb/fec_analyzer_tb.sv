@@ -516,6 +516,7 @@ module fec_analyzer_tb;
 
   // garbled flits after a reset that lets a subset of the lanes lock first
   bit subset_watch = 0;
+  string subset_name = "";
   // A relock that follows a lane move also garbles flits at the sent width. Those are left to
   // garbage_allowed, and only a narrower capture counts as the fault.
   bit subset_narrow_only = 0;
@@ -571,7 +572,7 @@ module fec_analyzer_tb;
   endfunction
 
   function automatic bit droppable(int id);
-    return (tx.sent_flags[id] & (tx.MAY_DROP | tx.MUST_DROP)) != 0;
+    return (tx.sent_flags[id] & (tx.MAY_DROP | tx.MUST_DROP)) != 0 && (tx.sent_flags[id] & tx.MUST_CAPTURE) == 0;
   endfunction
 
   // add one processed flit to the epoch
@@ -638,12 +639,12 @@ module fec_analyzer_tb;
     captured = code_lanes(user[8:7]);
     subset_garbled++;
     subset_garbled_total++;
-    if (subset_garbled_total == 1) begin
+    if (subset_garbled == 1) begin
       fail($sformatf("captured flit (sequence %0d) matches no sent flit", seq));
       if (cap_next_id < tx.sent_count)
         show_difference(data, cap_next_id);
       $display("%s: garbled flit at %0.1f ns (sequence %0d), expected width x%0d, captured at x%0d, released lanes %02h",
-               test_name, $realtime, seq, expected, captured, 8'((1 << captured) - 1));
+               subset_name, $realtime, seq, expected, captured, 8'((1 << captured) - 1));
     end
     garbage_allowed = 1;
     tx.mark_recent(tx.sent_count - cap_next_id, tx.MAY_DROP);
@@ -692,8 +693,10 @@ module fec_analyzer_tb;
         fail($sformatf("garbled flit (sequence %0d) passed with its CRC matching", seq));
       end
       garbage_total++;
-      if (user[16])
+      if (user[16]) begin
         log_next = (int'(user[15:9]) + 1) % 128;
+        log_id[user[15:9]] = -1;
+      end
       if (!epoch_fresh && seq != last_seq + 1 && !drops_possible)
         fail($sformatf("sequence number %0d after %0d", seq, last_seq));
       expected = '0;
@@ -704,6 +707,11 @@ module fec_analyzer_tb;
       epoch_fresh = 0;
       return;
     end
+
+    // flits that had to come out before this one, within the epoch
+    for (int id = first; id < found && !epoch_fresh; id++)
+      if (tx.sent_flags[id] & tx.MUST_CAPTURE)
+        fail($sformatf("flit %0d, one of %s, did not come out (flit %0d came next)", id, tx.sent_note[id], found));
 
     // dropped and skipped flits
     missing = found - first;
@@ -735,7 +743,7 @@ module fec_analyzer_tb;
           log_next = -1;
       end else begin
         for (int id = first; id < found; id++)
-          if (!droppable(id) && gap == 0)
+          if (!droppable(id) && gap == 0 && (tx.sent_flags[id] & tx.MUST_CAPTURE) == 0)
             fail($sformatf("flit %0d was dropped (flit %0d captured next, sequence %0d)", id, found, seq));
         if (gap > 0) begin
           counts_inexact = 1;
@@ -1712,22 +1720,6 @@ module fec_analyzer_tb;
   int final_bundle_drops = 0;
   int final_record_drops = 0;
 
-  // note a datapath reset of a running link with unequal lane lags
-  bit split_lock_possible = 0;
-
-  always @(posedge rst_n) begin
-    int low;
-    int high;
-    low = 1 << 30;
-    high = -1;
-    for (int n = 0; n < 8; n++)
-      if (tx.lane_on[n]) begin
-        low = (tx.lag[n] < low) ? tx.lag[n] : low;
-        high = (tx.lag[n] > high) ? tx.lag[n] : high;
-      end
-    split_lock_possible = tx.running && high > low;
-  end
-
   // compare every counter with the scoreboard
   task automatic check_counters();
     int flits;
@@ -1737,7 +1729,6 @@ module fec_analyzer_tb;
     int crc_fail;
     int missing;
     bit [7:0] irq_bits;
-    int width_extra;
     logic [31:0] data;
     logic [31:0] enable;
     predict_counters(flits, clean, corrected, uncorrectable, crc_fail, irq_bits);
@@ -1767,13 +1758,8 @@ module fec_analyzer_tb;
       fail($sformatf("ALIGN_ERR reads %0d, expected %0d to %0d", data, expect_align_min, expect_align_max));
     irq_bits[5] = data != 0;
     read_ok(WIDTH_ERR, data);
-    // The lanes can lock at different ordered sets after a reset of a running link, adding two errors
-    width_extra = (split_lock_possible && int'(data) >= expect_width_min + 2) ? 2 : 0;
-    if (int'(data) - width_extra < expect_width_min || int'(data) - width_extra > expect_width_max)
-      fail($sformatf("WIDTH_ERR reads %0d, expected %0d to %0d%s", data, expect_width_min, expect_width_max,
-                     split_lock_possible ? ", or 2 more after the reset of a running link" : ""));
-    else if (width_extra != 0)
-      note($sformatf("WIDTH_ERR reads %0d, with 2 from lanes that locked at different ordered sets", data));
+    if (int'(data) < expect_width_min || int'(data) > expect_width_max)
+      fail($sformatf("WIDTH_ERR reads %0d, expected %0d to %0d", data, expect_width_min, expect_width_max));
     irq_bits[6] = data != 0;
     irq_bits[3] = final_bundle_drops != 0;
     irq_bits[4] = final_record_drops != 0;
@@ -1792,6 +1778,64 @@ module fec_analyzer_tb;
   task automatic check_link(bit [7:0] lanes, int width_code);
     read_expect(STATUS, {13'd0, 2'(width_code), 1'b1, lanes, lanes}, 32'h0007_FFFF, "STATUS");
   endtask
+
+  // ALIGN_ERR and WIDTH_ERR at the start of a section of a run
+  logic [31:0] section_align = 0;
+  logic [31:0] section_width = 0;
+
+  task automatic section_start();
+    read_ok(ALIGN_ERR, section_align);
+    read_ok(WIDTH_ERR, section_width);
+  endtask
+
+  task automatic section_check(string what, int align_count, int width_count);
+    logic [31:0] align_now;
+    logic [31:0] width_now;
+    read_ok(ALIGN_ERR, align_now);
+    read_ok(WIDTH_ERR, width_now);
+    if (int'(align_now - section_align) != align_count)
+      fail($sformatf("%s: ALIGN_ERR counted %0d, expected %0d", what, align_now - section_align, align_count));
+    if (int'(width_now - section_width) != width_count)
+      fail($sformatf("%s: WIDTH_ERR counted %0d, expected %0d", what, width_now - section_width, width_count));
+    section_align = align_now;
+    section_width = width_now;
+  endtask
+
+  // Stop every lane at a flit boundary for the given cycles. The lanes of the width return with
+  // an ordered set, and the flits from it on must come out.
+  task automatic pause_link(int cycles, int width, string what, int capture);
+    while (!tx.sending_flit() || tx.flits_since_os < 2)
+      @(posedge clk_lane);
+    tx.pause_width = width;
+    tx.must_capture_note = $sformatf("the first flits after %s", what);
+    tx.must_capture_after_os = capture;
+    tx.pause_request = cycles;
+    while (!tx.pausing())
+      @(posedge clk_lane);
+  endtask
+
+  // Give the lanes new delays at the end of a pause that outlasts every delay
+  task automatic pause_with_lags(int width, int lag_words [], string what, int capture);
+    for (int n = 0; n < 8; n++)
+      tx.pause_lags[n] = 32 * lag_words[n];
+    tx.pause_set_lags = 1;
+    pause_link(12, width, what, capture);
+  endtask
+
+  // Restart the link at a width and new delays through a pause. Lanes that were out of the link
+  // lock at the ordered set after the pause and confirm their lock at the next one, so the flits
+  // between the two may be lost.
+  task automatic restart_link(int width, int lag_words [], int os_interval);
+    tx.os_interval = os_interval;
+    pause_with_lags(width, lag_words, "", 0);
+    tx.drop_os_left = 2;
+    wait_os(2);
+  endtask
+
+  function automatic string lag_text(int lag_words []);
+    return $sformatf("%0d %0d %0d %0d %0d %0d %0d %0d", lag_words[0], lag_words[1], lag_words[2], lag_words[3],
+                     lag_words[4], lag_words[5], lag_words[6], lag_words[7]);
+  endfunction
 
   // error kinds with a single correction
   task automatic plan_errors(error_kind_t kinds [], int each, int spacing);
@@ -1814,7 +1858,7 @@ module fec_analyzer_tb;
   endtask
 
   task automatic finish_run();
-    if (slip_total != 0 && test_name != "lock" && test_name != "lock_subset")
+    if (slip_total != 0 && test_name != "lock")
       fail($sformatf("%0d unexpected slip requests", slip_total));
     note($sformatf("irq timing: %0d writes to IRQ_STATUS or IRQ_ENABLE checked, %0d of them changing irq (%0d at the pready edge, %0d one edge later, started at %0d of 8 trg_clk phases); %0d skipped for events, %0d for resets, %0d with no expected value",
                    irq_checked, irq_changed, irq_changed_at_ready, irq_changed - irq_changed_at_ready,
@@ -2000,11 +2044,200 @@ module fec_analyzer_tb;
     wait_os(2);
     wait_flits(40);
     check_link(8'hFF, 3);
+
+    section_start();
+    boundary_stops(4, '{0, 0, 1, DEPTH, 0, 0, 0, 0}, "with lane 2 one word and lane 3 four words late");
+    boundary_stops(8, '{0, 1, 0, 0, 0, 0, DEPTH, 0}, "with lane 6 four words late");
+    boundary_stops(2, '{0, DEPTH, 0, 0, 0, 0, 0, 0}, "with lane 1 four words late");
+    boundary_stops(4, zero_lags, "without skew");
+    boundary_stops(2, zero_lags, "without skew");
+
+    widen_after_start(4, '{3, 3, 3, DEPTH, 1, 0, 0, 1});
+    widen_after_start(4, '{DEPTH, DEPTH, 2, 3, 0, 0, 1, 0});
+    widen_after_start(2, '{3, DEPTH, 1, 0, 0, 2, 1, 0});
+
+    note("widenings at the least ordered-set spacing");
+    restart_link(8, '{DEPTH, DEPTH, DEPTH, DEPTH, DEPTH, DEPTH, DEPTH, DEPTH}, 16);
+    section_check("x8 restart with every lane four words late", 0, 1);
+    for (int skew = -DEPTH; skew <= DEPTH; skew++) begin
+      widen_at_spacing(4, skew, 0);
+      widen_at_spacing(4, skew, DEPTH + 6);
+      widen_at_spacing(4, skew, DEPTH + 7);
+      widen_at_spacing(4, skew, DEPTH + 8);
+      widen_at_spacing(4, skew, DEPTH + 9 + rng_below(20));
+    end
+    for (int skew = -DEPTH; skew <= DEPTH; skew += DEPTH) begin
+      widen_at_spacing(2, skew, 0);
+      widen_at_spacing(2, skew, DEPTH + 6);
+      widen_at_spacing(2, skew, DEPTH + 7);
+    end
+
+    relock_while_widening(4, 8);
+    relock_while_widening(2, 8);
+    relock_while_widening(2, 4);
+    tx.widen_request = 8;
+    while (tx.width != 8)
+      @(posedge clk_lane);
+    wait_flits(8);
+    check_link(8'hFF, 3);
+    section_check("x4 to x8", 0, 0);
+
     expect_align_min = int'(align_after - align_before);
     expect_align_max = int'(align_after - align_before);
-    expect_width_min = 2 + int'(width_after - width_before);
-    expect_width_max = 2 + int'(width_after - width_before);
+    expect_width_min = 2 + int'(width_after - width_before) + 5 * 7 + 3 + 1;
+    expect_width_max = expect_width_min;
     expect_irq = 0;
+  endtask
+
+  function automatic bit [7:0] width_lanes(int width);
+    return 8'((1 << width) - 1);
+  endfunction
+
+  function automatic int width_code_of(int width);
+    return (width == 8) ? 3 : (width == 4) ? 2 : 1;
+  endfunction
+
+  // Every lane stops at a flit boundary for 1 to 5 cycles and the lanes return with an ordered
+  // set. Each stop counts one width error, and the flits from the returning ordered set must come
+  // out, whatever fill the FIFOs held.
+  task automatic boundary_stops(int width, int lag_words [], string what);
+    int cycles;
+    string stop;
+    note($sformatf("every lane of an x%0d link stops at flit boundaries, %s (delays %s)", width, what,
+                   lag_text(lag_words)));
+    restart_link(width, lag_words, 8 + rng_below(20));
+    wait_flits(8);
+    section_check($sformatf("an x%0d start with delays %s", width, lag_text(lag_words)), 0, 1);
+    for (int k = 0; k < 6; k++) begin
+      cycles = (k < 5) ? k + 1 : 2 + rng_below(2);
+      tx.os_interval = 8 + rng_below(20);
+      wait_flits(1 + rng_below(6));
+      stop = $sformatf("a %0d-cycle stop of every lane at x%0d %s", cycles, width, what);
+      pause_link(cycles, width, stop, 2);
+      wait_os(1);
+      wait_flits(4);
+      section_check(stop, 0, 1);
+    end
+    wait_flits(4);
+    check_link(width_lanes(width), width_code_of(width));
+  endtask
+
+  // Start at x4 or x2 with the upper lanes idle, run 6 to 25 flits with no ordered set after the
+  // start, then widen to x8 with the returning lanes up to four words early. The narrow flits
+  // before the widening may be lost, because the lanes lock only at the ordered set of the start,
+  // but every x8 flit from the widening ordered set must come out.
+  task automatic widen_after_start(int width, int lag_words []);
+    int flits;
+    int spacing;
+    string what;
+    tx.os_interval = 64;
+    pause_with_lags(width, lag_words, "", 0);
+    tx.drop_os_left = 2;
+    wait_os(1);
+    tx.must_capture_note = $sformatf("the x8 flits from the widening ordered set soon after an x%0d start", width);
+    tx.must_capture_after_os = 12;
+    flits = 4 + rng_below(12);
+    while (tx.flits_since_os < flits)
+      @(posedge clk_lane);
+    spacing = 12 + rng_below(49);
+    what = $sformatf("x%0d start with delays %s, widening to x8 after %0d flits with the returning lanes' ordered set %0d cycles ahead",
+                     width, lag_text(lag_words), tx.flits_since_os, spacing);
+    note(what);
+    tx.rejoin_width = 8;
+    tx.rejoin_spacing = spacing;
+    tx.rejoin_lanes = ~width_lanes(width);
+    while (tx.width != 8)
+      @(posedge clk_lane);
+    wait_flits(16);
+    check_link(8'hFF, 3);
+    section_check(what, 0, 1);
+  endtask
+
+  // Narrow to the width, give the stopped lanes the admitted lanes' delay plus the skew, and widen
+  // to x8 with the returning lanes' one ordered set the spacing ahead of the widening one, or, at
+  // spacing 0, on the same flit boundary as the admitted lanes' ordered set before it.
+  task automatic widen_at_spacing(int width, int skew, int spacing);
+    string what;
+    int os_before;
+    tx.os_interval = 4;
+    tx.narrow_request = width;
+    while (tx.width != width)
+      @(posedge clk_lane);
+    wait_lane(16);
+    for (int n = width; n < 8; n++)
+      tx.lag[n] = 32 * (DEPTH + skew);
+
+    // Let two ordered sets drain the fill that the wider link left
+    wait_os(2);
+    tx.os_interval = 16;
+    what = $sformatf("x%0d to x8 with the returning lanes %0d words %s and their ordered set ", width,
+                     skew < 0 ? -skew : skew, skew < 0 ? "early" : "late");
+    if (spacing == 0)
+      what = {what, "on the admitted lanes' one"};
+    else
+      what = {what, $sformatf("%0d cycles ahead", spacing)};
+    note(what);
+    tx.must_capture_note = $sformatf("the x8 flits from the widening ordered set, %s", what);
+    if (spacing == 0) begin
+      tx.os_interval = 1;
+      tx.widen_request = 8;
+      while (!tx.widen_started)
+        @(posedge clk_lane);
+      os_before = tx.os_count;
+      while (tx.os_count == os_before)
+        @(posedge clk_lane);
+      tx.must_capture_after_os = 4;
+    end else begin
+      while (!tx.sending_flit() || tx.flits_since_os < 2)
+        @(posedge clk_lane);
+      tx.must_capture_after_os = 4;
+      tx.rejoin_width = 8;
+      tx.rejoin_spacing = spacing;
+      tx.rejoin_lanes = ~width_lanes(width);
+    end
+    while (tx.width != 8)
+      @(posedge clk_lane);
+
+    // Wait for a later ordered set, so that every flit of the case has come out or been missed
+    tx.os_interval = 4;
+    wait_os(1);
+    wait_flits(4);
+    section_check(what, 0, 0);
+  endtask
+
+  // The upper lanes turn on for a widening and CTRL.RELOCK is written before their ordered set,
+  // which lies on the link's next flit boundary with narrow flits after it. The link must not
+  // align before the ordered set that starts the wider flits.
+  task automatic relock_while_widening(int width, int to_width);
+    note($sformatf("lanes turn on for a widening from x%0d to x%0d, and CTRL.RELOCK", width, to_width));
+    if (tx.width != width) begin
+      tx.narrow_request = width;
+      while (tx.width != width)
+        @(posedge clk_lane);
+    end
+    tx.os_interval = 30;
+    wait_os(1);
+    tx.widen_request = to_width;
+    while (!tx.widen_started)
+      @(posedge clk_lane);
+    tx.mark_recent(8, tx.MAY_DROP);
+    tx.drop_os_left = 2;
+    subset_name = $sformatf("width, CTRL.RELOCK during a widening from x%0d to x%0d", width, to_width);
+    subset_watch = 1;
+    subset_garbled = 0;
+    write_ok(CTRL, 32'h1);
+    if (tx.widen_os != 0)
+      fail("CTRL.RELOCK written after the returning lanes' ordered set, so the case was not run");
+    wait_os(1);
+    tx.must_capture_note = $sformatf("the x%0d flits after CTRL.RELOCK during a widening from x%0d", to_width, width);
+    tx.must_capture_after_os = 3;
+    while (tx.width != to_width)
+      @(posedge clk_lane);
+    wait_flits(12);
+    subset_watch = 0;
+    garbage_allowed = 0;
+    check_link(width_lanes(to_width), width_code_of(to_width));
+    section_check(subset_name, 0, 0);
   endtask
 
   // per-lane delays with one lane early at zero and one at the full depth
@@ -2036,7 +2269,19 @@ module fec_analyzer_tb;
     note($sformatf("skew: %0d clk_lane cycles with each lane early in turn", DEPTH));
     reset_all();
     skew_config(0);
-    start_link(12, skew_lags);
+    start_over_skewed();
+
+    // Restart from a datapath reset at a legal skew
+    @(posedge trg_clk);
+    #(0.3 * period);
+    rst_n = 0;
+    for (int n = 0; n < 8; n++)
+      tx.lag[n] = skew_lags[n];
+    #(4 * period);
+    rst_n = 1;
+    garbage_allowed = 0;
+    while (lane_cycle < rst_fall_cycle + 40)
+      @(posedge clk_lane);
     wait_first_flit();
     wait_pstatus_clear();
     tx.random_kinds = kinds;
@@ -2096,10 +2341,84 @@ module fec_analyzer_tb;
     if (align_after != align_before)
       fail($sformatf("ALIGN_ERR moved from %0d to %0d with a legal skew", align_before, align_after));
     check_link(8'hFF, 3);
+
+    section_start();
+    word_gains(8, '{3, 6, 1, 7});
+    tx.narrow_request = 4;
+    wait_flits(6);
+    section_check("x8 to x4", 0, 0);
+    word_gains(4, '{5, 15, 1, 11});
+    tx.narrow_request = 2;
+    wait_flits(6);
+    section_check("x4 to x2", 0, 0);
+    word_gains(2, '{15, 7, 1, 9});
+    tx.widen_request = 8;
+    while (tx.width != 8)
+      @(posedge clk_lane);
+    wait_flits(10);
+    check_link(8'hFF, 3);
+    section_check("x2 to x8", 0, 0);
+
     expect_align_min = int'(align_after);
     expect_align_max = int'(align_after);
     expect_width_max = 1000;
     expect_irq = 0;
+  endtask
+
+  // Start the link with more skew than the FIFOs absorb. The link must stay unaligned, with no
+  // flit out and nothing counted. Flits that come out all the same are counted here alone.
+  task automatic start_over_skewed();
+    int lags [4][8] = '{
+      '{0, 0, 0, 0, DEPTH + 1, DEPTH + 1, DEPTH + 1, DEPTH + 1},
+      '{0, 0, 0, 0, DEPTH + 2, DEPTH + 2, DEPTH + 2, DEPTH + 2},
+      '{0, 0, DEPTH + 1, DEPTH + 1, DEPTH + 1, DEPTH + 1, DEPTH + 1, DEPTH + 1},
+      '{DEPTH + 2, DEPTH + 2, DEPTH + 2, DEPTH + 2, 0, 0, 0, 0}
+    };
+    logic [31:0] data;
+    garbage_allowed = 1;
+    start_link(12, zero_lags);
+    for (int k = 0; k < 4; k++) begin
+      for (int n = 0; n < 8; n++)
+        tx.lag[n] = 32 * lags[k][n];
+      note($sformatf("link start with delays %s", lag_text(lags[k])));
+      wait_os(6);
+      if (captured_total != 0)
+        fail($sformatf("%0d flits captured with delays %s, more skew than the FIFOs absorb", captured_total,
+                       lag_text(lags[k])));
+      read_ok(STATUS, data);
+      if (data[16])
+        fail($sformatf("STATUS %h shows the link aligned with delays %s", data, lag_text(lags[k])));
+      read_expect(FLIT_COUNT, 32'd0, '1, $sformatf("FLIT_COUNT with delays %s", lag_text(lags[k])));
+      read_expect(ALIGN_ERR, 32'd0, '1, $sformatf("ALIGN_ERR with delays %s", lag_text(lags[k])));
+      read_expect(WIDTH_ERR, 32'd0, '1, $sformatf("WIDTH_ERR with delays %s", lag_text(lags[k])));
+    end
+  endtask
+
+  // Every lane of the link gains some words between two ordered sets and loses them again between
+  // the next two, so that each time the next ordered set is read inside a flit. The flits from that
+  // ordered set on must come out as sent. The change comes three flits after an ordered set, so
+  // that no lane repeats or skips an ordered-set word.
+  task automatic word_gains(int width, int gains []);
+    string what;
+    int change;
+    tx.lag_flit = 3;
+    foreach (gains[k])
+      for (int sign = 1; sign >= -1; sign -= 2) begin
+        change = sign * gains[k];
+        tx.os_interval = 5 + rng_below(4);
+        what = $sformatf("%s of %0d words on every lane at x%0d", sign > 0 ? "a gain" : "a loss", gains[k], width);
+        note($sformatf("every lane %s %0d words at x%0d", sign > 0 ? "gains" : "loses", gains[k], width));
+        for (int n = 0; n < 8; n++)
+          skew_lags[n] = tx.lag[n] + (n < width ? 32 * change : 0);
+        change_skew();
+        tx.drop_os_left = 1;
+        tx.must_capture_note = $sformatf("the flits from the ordered set after %s", what);
+        tx.must_capture_after_os = 3;
+        wait_os(2);
+        wait_flits(6);
+        section_check(what, 0, 0);
+      end
+    tx.lag_flit = 2;
   endtask
 
   task automatic run_backpressure();
@@ -2367,8 +2686,116 @@ module fec_analyzer_tb;
     read_expect(IRQ_STATUS, 32'h0, 32'hE3, "IRQ_STATUS after clearing");
     irq_write_timing();
 
+    note("apb: flits cut in their second half on a full replay log");
+    read_expect(LOG_STATUS, 32'h0080_0000, 32'h00FF_0000, "LOG_STATUS flits held before the cuts");
+    log_cut(8, 8'h20, 0);
+    log_cut(8, 8'hFF, 0);
+    log_cut(8, 8'h40, 1);
+    tx.narrow_request = 4;
+    wait_flits(8);
+    log_cut(4, 8'h04, 0);
+    log_cut(4, 8'h0F, 0);
+    log_cut(4, 8'h08, 1);
+    tx.narrow_request = 2;
+    wait_flits(8);
+    log_cut(2, 8'h02, 0);
+    log_cut(2, 8'h03, 0);
+    log_cut(2, 8'h01, 1);
+    tx.widen_request = 8;
+    while (tx.width != 8)
+      @(posedge clk_lane);
+    wait_flits(10);
+    check_link(8'hFF, 3);
+
+    expect_align_min = 3;
+    expect_align_max = 3;
+    expect_width_min = 6;
+    expect_width_max = 6;
     expect_irq = 0;
     expect_record_drops = 1;
+  endtask
+
+  // Cut a flit in its second half on a full replay log: stop lanes and hold the link down, or put
+  // an ordered set on one lane for an alignment error. Then freeze the log and read back the entry
+  // at the index that the cut flit would have taken, which must still hold the flit written there
+  // last.
+  task automatic log_cut(int width, bit [7:0] lanes, bit align_error);
+    int words;
+    int cut_word;
+    int index;
+    int id;
+    int polls;
+    int word_index;
+    string what;
+    logic [31:0] data;
+    logic [31:0] expected_word;
+    words = 32 / width;
+    cut_word = words / 2 + rng_below(words / 2);
+    if (align_error)
+      what = $sformatf("an alignment error at lane word %0d of %0d at x%0d (an ordered set on lane %0d)", cut_word,
+                       words, width, $clog2(lanes));
+    else
+      what = $sformatf("lanes %02h stopping at lane word %0d of %0d at x%0d", lanes, cut_word, words, width);
+    note($sformatf("apb: %s", what));
+    section_start();
+    log_mode = LOG_WRITTEN;
+    if (align_error) begin
+      tx.os_interval = 64;
+      wait_os(1);
+      tx.inject_word = cut_word;
+      tx.inject_request = lanes;
+      while (tx.inject_request != 0)
+        @(posedge clk_lane);
+    end else begin
+      tx.midflit_word = cut_word;
+      tx.midflit_pause = 600;
+      tx.midflit_request = lanes;
+      while (tx.midflit_request != 0)
+        @(posedge clk_lane);
+      tx.midflit_word = 1;
+      tx.drop_os_left = 2;
+    end
+
+    // Let every whole flit before the cut reach the capture port
+    wait_lane(60);
+    index = log_next;
+    id = (index >= 0) ? log_id[index] : -1;
+    log_mode = LOG_EITHER;
+    write_ok(LOG_CTRL, 32'h1);
+    polls = 0;
+    do begin
+      read_ok(STATUS, data);
+      polls++;
+    end while (!data[19] && polls < 20);
+    log_mode = LOG_HELD;
+    read_ok(LOG_STATUS, data);
+    if (index < 0 || id < 0) begin
+      fail($sformatf("replay log index of the flit after %s not known, so the log was not compared", what));
+    end else if (int'(data[6:0]) != index) begin
+      fail($sformatf("LOG_STATUS next index %0d after %s, expected %0d with no flit written since", data[6:0],
+                     what, index));
+    end else begin
+      if (data[23:16] != 8'd128)
+        fail($sformatf("LOG_STATUS flits held %0d after %s, expected 128", data[23:16], what));
+
+      // Compare the first and last words of each half and one between
+      for (int k = 0; k < 6; k++) begin
+        word_index = 32 * (k / 3) + ((k % 3 == 0) ? 0 : (k % 3 == 1) ? 31 : 1 + rng_below(30));
+        write_ok(LOG_ADDR, {19'd0, 7'(index), 6'(word_index)});
+        read_ok(LOG_DATA, data);
+        expected_word = tx.sent_raw[id][32*word_index +: 32];
+        if (data != expected_word)
+          fail($sformatf("replay log index %0d half %0d word %0d reads %h after %s, expected %h from flit %0d",
+                         index, word_index / 32, word_index % 32, data, what, expected_word, id));
+      end
+    end
+    log_mode = LOG_EITHER;
+    write_ok(LOG_CTRL, 32'h0);
+    tx.os_interval = 16;
+    wait_os(2);
+    wait_flits(6);
+    log_mode = LOG_WRITTEN;
+    section_check(what, align_error ? 1 : 0, align_error ? 0 : 1);
   endtask
 
   // Vary the gap before each write, so that the pclk edges meet trg_clk at every phase
@@ -2583,6 +3010,9 @@ module fec_analyzer_tb;
     read_expect(IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE after rst_n");
     wait_first_flit();
     read_expect(ID, ID_VALUE, '1, "ID after rst_n");
+    wait_flits(8);
+    read_expect(ALIGN_ERR, 32'd0, '1, "ALIGN_ERR after rst_n in mid-traffic");
+    read_expect(WIDTH_ERR, 32'd0, '1, "WIDTH_ERR after rst_n in mid-traffic");
   endtask
 
   // shift mode, with the forwarded clocks taken from test_clk
@@ -2811,6 +3241,8 @@ module fec_analyzer_tb;
       reset_during_map_read(step);
     note($sformatf("%0d of 50 waiting map reads ended with PSLVERR", map_refused));
 
+    reset_subsets();
+
     note("traffic after the resets");
     write_ok(IRQ_ENABLE, 32'hFF);
     map_clear();
@@ -2819,10 +3251,10 @@ module fec_analyzer_tb;
     map_reads = 16;
   endtask
 
-  // Drop rst_n so that the internal reset ends 3 cycles after the ordered set of the lanes with no
-  // lag reaches the ports, and 1 cycle before that of the lanes 4 words late. The lanes in
-  // first_lanes get that lag while rst_n is low, so they lock an ordered set ahead of the others.
-  task automatic reset_before_late_os(bit [7:0] first_lanes, int reset_cycles);
+  // Drop rst_n so that the internal reset ends just after an ordered set has passed the lanes with
+  // no lag and before it reaches the lanes in first_lanes, which get a lag of late words while
+  // rst_n is low. Those lanes lock an ordered set ahead of the others.
+  task automatic reset_before_late_os(bit [7:0] first_lanes, int late, int reset_cycles);
     int os_before;
     realtime os_end;
     realtime fall;
@@ -2832,26 +3264,24 @@ module fec_analyzer_tb;
       #(period / 4.0);
     end while (tx.os_count == os_before);
     os_end = $realtime - period / 4.0;
-    fall = os_end + (real'(32 / tx.width * tx.os_interval) + 0.5 + 3.0 - real'(reset_cycles) + 0.3) * period;
+    fall = os_end + (real'(32 / tx.width * tx.os_interval) + 0.5 + real'(late + 1) - real'(reset_cycles) + 0.3) * period;
     #(fall - $realtime);
     rst_n = 0;
     for (int n = 0; n < 8; n++)
-      tx.lag[n] = first_lanes[n] ? 32 * DEPTH : 0;
+      tx.lag[n] = first_lanes[n] ? 32 * late : 0;
     #(4 * period);
     rst_n = 1;
   endtask
 
-  task automatic run_reset_subset();
-    int lags [] = '{32 * DEPTH, 32 * DEPTH, 32 * DEPTH, 32 * DEPTH, 0, 0, 0, 0};
-    bit [7:0] subsets [] = '{8'h0F, 8'h03};
-    error_kind_t kinds [] = '{ERR_BIT, ERR_OTHER, ERR_CLASS3};
+  task automatic reset_subsets();
+    bit [7:0] subsets [] = '{8'h0F, 8'h03, 8'hF0, 8'h0F, 8'h3F};
+    int lates [] = '{DEPTH, 2, 3, 1, DEPTH};
     int reset_cycles;
     logic [31:0] data;
-    note("reset_subset: rst_n ends between the ordered sets of early and late lanes");
-    reset_all();
-    wait_pstatus_clear();
+    note("reset_datapath: rst_n ends between the ordered sets of early and late lanes");
 
-    // Time the internal reset on an idle link, from the cap_clk restart 16 cycles before its end
+    // Time the internal reset from the cap_clk restart 16 cycles before its end
+    wait_flits(10);
     pulse_rst_n(0, 4);
     while (lane_cycle < rst_fall_cycle + STOP_AFTER_MAX + 4)
       @(posedge clk_lane);
@@ -2859,19 +3289,16 @@ module fec_analyzer_tb;
     reset_cycles = int'(($realtime - rst_fall_time) / period + 0.3) + 16;
     note($sformatf("internal reset ends %0d clk_lane cycles after the edge before the rst_n fall", reset_cycles));
     wait_pstatus_clear();
-
-    start_link(60, lags);
     wait_first_flit();
-    tx.random_kinds = kinds;
-    tx.random_error_percent = 10;
-    wait_flits(40);
-    check_link(8'hFF, 3);
+    tx.os_interval = 60;
+    wait_flits(20);
 
     foreach (subsets[k]) begin
-      note($sformatf("lanes %02h lock an ordered set ahead of the others", subsets[k]));
+      note($sformatf("lanes %02h %0d words late lock an ordered set ahead of the others", subsets[k], lates[k]));
+      subset_name = $sformatf("reset_datapath, lanes %02h %0d words late", subsets[k], lates[k]);
       subset_watch = 1;
       subset_garbled = 0;
-      reset_before_late_os(subsets[k], reset_cycles);
+      reset_before_late_os(subsets[k], lates[k], reset_cycles);
       while (lane_cycle < rst_fall_cycle + 40)
         @(posedge clk_lane);
       wait_pstatus_clear();
@@ -2883,6 +3310,8 @@ module fec_analyzer_tb;
       wait_os(3);
       wait_flits(40);
       check_link(8'hFF, 3);
+      read_expect(ALIGN_ERR, 32'd0, '1, $sformatf("ALIGN_ERR after lanes %02h locked first", subsets[k]));
+      read_expect(WIDTH_ERR, 32'd0, '1, $sformatf("WIDTH_ERR after lanes %02h locked first", subsets[k]));
       note($sformatf("%0d garbled flits after the reset", subset_garbled));
       subset_watch = 0;
       garbage_allowed = 0;
@@ -2892,12 +3321,7 @@ module fec_analyzer_tb;
     // can overflow the burst queue.
     if (subset_garbled_total > 0)
       expect_bundle_max = 1000;
-
-    note("traffic after the resets");
-    write_ok(IRQ_ENABLE, 32'hFF);
-    map_clear();
-    wait_flits(60);
-    map_reads = 16;
+    tx.os_interval = 16;
   endtask
 
   task automatic pulse_presetn(int cycles);
@@ -3059,10 +3483,12 @@ module fec_analyzer_tb;
     tx.mark_recent(4, tx.MAY_DROP | tx.GARBAGE);
   endtask
 
+  // slips that each lane must have asked for since the run began
+  int slips_expected [] = '{0, 0, 0, 0, 0, 0, 0, 0};
+
   task automatic run_lock();
     int offsets [] = '{3, 1, 0, 2, 5, 4, 1, 2};
     int lags [] = '{0, 32, 0, 64, 32, 0, 32, 64};
-    int expected [] = new[8];
     longint limit;
     logic [31:0] data;
     error_kind_t kinds [] = '{ERR_BIT, ERR_OTHER, ERR_CLASS3};
@@ -3075,15 +3501,17 @@ module fec_analyzer_tb;
       fail($sformatf("phy_ctl_precode is %h, expected 96", phy_ctl_precode));
     for (int n = 0; n < 8; n++) begin
       lags[n] += offsets[n];
-      expected[n] = offsets[n];
+      slips_expected[n] = offsets[n];
     end
     start_link(16, lags);
     wait_first_flit();
     read_ok(STATUS, data);
     for (int n = 0; n < 8; n++)
-      if (slip_count[n] != expected[n])
+      if (slip_count[n] != slips_expected[n])
         fail($sformatf("lane %0d slipped %0d times from a symbol offset of %0d", n, slip_count[n], offsets[n]));
     check_link(8'hFF, 3);
+    read_expect(ALIGN_ERR, 32'd0, '1, "ALIGN_ERR after a start with unequal slips");
+    read_expect(WIDTH_ERR, 32'd0, '1, "WIDTH_ERR after a start with unequal slips");
     tx.random_kinds = kinds;
     tx.random_error_percent = 10;
     wait_flits(60);
@@ -3091,7 +3519,7 @@ module fec_analyzer_tb;
     note("CTRL.RELOCK with lane 5 moved by 3 symbols");
     open_drop_window();
     tx.lag[5] += 3;
-    expected[5] += 3;
+    slips_expected[5] += 3;
     write_ok(CTRL, 32'h1);
     limit = lane_cycle + 6000;
     do
@@ -3104,8 +3532,8 @@ module fec_analyzer_tb;
     wait_flits(40);
     check_link(8'hFF, 3);
     for (int n = 0; n < 8; n++)
-      if (slip_count[n] != expected[n])
-        fail($sformatf("lane %0d slipped %0d times in all, expected %0d", n, slip_count[n], expected[n]));
+      if (slip_count[n] != slips_expected[n])
+        fail($sformatf("lane %0d slipped %0d times in all, expected %0d", n, slip_count[n], slips_expected[n]));
 
     note("lane 2 sees SOS0 without SOS1");
     wait_flits(20);
@@ -3139,9 +3567,139 @@ module fec_analyzer_tb;
     if (phy_ctl_precode !== 8'h69)
       fail($sformatf("phy_ctl_precode is %h, expected 69", phy_ctl_precode));
     check_link(8'hFF, 3);
-    expect_align_max = 1000;
-    expect_width_max = 1000;
+
+    lock_subset('{0, 0, 0, 0, 2, 3, 1, 2}, "lanes 4 to 7 off their word boundary at link start");
+    lock_subset('{0, 0, 1, 2, 1, 3, 2, 1}, "lanes 2 to 7 off their word boundary at link start");
+    lock_subset('{1, 3, 2, 1, 0, 0, 0, 0}, "lanes 0 to 3 off their word boundary at link start");
+    relock_moved_lanes();
+    relock_at_random('{2, 3, DEPTH, DEPTH, 0, 0, 0, 0});
+    relock_at_random('{DEPTH, DEPTH, DEPTH, DEPTH, 0, 0, 0, 0});
+
+    // Corrections in garbled flits reach the mapper during its sweep after a reset, where they can
+    // overflow the burst queue.
+    if (subset_garbled_total > 0)
+      expect_bundle_max = 1000;
+
+    note("traffic after the relocks");
+    tx.os_interval = 16;
+    write_ok(IRQ_ENABLE, 32'hFF);
+    map_clear();
+    wait_flits(60);
+    map_reads = 16;
     expect_irq = 0;
+  endtask
+
+  // Start the link from a datapath reset with some lanes off their word boundary, so that the
+  // others lock ordered sets ahead of the lanes that slip.
+  task automatic lock_subset(int offsets [], string what);
+    note($sformatf("lock: %s, offsets %s", what, lag_text(offsets)));
+    @(posedge trg_clk);
+    #(0.3 * period);
+    rst_n = 0;
+    for (int n = 0; n < 8; n++) begin
+      tx.lag[n] = 32 * (tx.lag[n] / 32) + offsets[n];
+      slips_expected[n] += offsets[n];
+    end
+    #(4 * period);
+    rst_n = 1;
+    while (lane_cycle < rst_fall_cycle + 40)
+      @(posedge clk_lane);
+    wait_pstatus_clear();
+    subset_name = $sformatf("lock, %s", what);
+    subset_watch = 1;
+    subset_garbled = 0;
+    wait_subset_locked(4 * 2048 + 2000);
+    wait_os(3);
+    if (subset_garbled > 0)
+      tx.drop_os_left = 2;
+    garbage_allowed = 0;
+    wait_os(2);
+    wait_flits(40);
+    check_link(8'hFF, 3);
+    check_slips(slips_expected);
+    read_expect(ALIGN_ERR, 32'd0, '1, $sformatf("ALIGN_ERR after %s", what));
+    read_expect(WIDTH_ERR, 32'd0, '1, $sformatf("WIDTH_ERR after %s", what));
+    note($sformatf("%0d garbled flits after the link start", subset_garbled));
+    subset_watch = 0;
+  endtask
+
+  // Move lanes 4 to 7 by a few symbols and relock, so that they lock after lanes 0 to 3
+  task automatic relock_moved_lanes();
+    int offsets [] = '{0, 0, 0, 0, 2, 3, 1, 2};
+    logic [31:0] align_before;
+    logic [31:0] align_after;
+    logic [31:0] width_before;
+    note("lock: CTRL.RELOCK with lanes 4 to 7 moved by 2, 3, 1 and 2 symbols");
+    read_ok(ALIGN_ERR, align_before);
+    read_ok(WIDTH_ERR, width_before);
+    open_drop_window();
+    for (int n = 0; n < 8; n++) begin
+      tx.lag[n] += offsets[n];
+      slips_expected[n] += offsets[n];
+    end
+    subset_name = "lock, CTRL.RELOCK with lanes 4 to 7 moved";
+    subset_watch = 1;
+    subset_narrow_only = 1;
+    subset_garbled = 0;
+    write_ok(CTRL, 32'h1);
+    wait_subset_locked(4 * 2048 + 2000);
+    wait_os(3);
+    tx.drop_os_left = 2;
+    garbage_allowed = 0;
+    wait_os(2);
+    wait_flits(40);
+    check_link(8'hFF, 3);
+    check_slips(slips_expected);
+    note($sformatf("%0d garbled flits at a narrower width after the relock", subset_garbled));
+    subset_watch = 0;
+    subset_narrow_only = 0;
+
+    // An ordered set can pass the moved lanes before the relock takes effect
+    read_ok(ALIGN_ERR, align_after);
+    if (align_after - align_before > 1)
+      fail($sformatf("%0d alignment errors counted for the relock with moved lanes, expected at most 1",
+                     align_after - align_before));
+    read_expect(WIDTH_ERR, width_before, '1, "WIDTH_ERR after the relock with moved lanes");
+  endtask
+
+  // With ordered sets every 2 flits and lanes 0 to 3 two to four words late, CTRL.RELOCK often
+  // lands between an ordered set's pass of lanes 4 to 7 and of lanes 0 to 3. The link must align
+  // at x8 all the same.
+  task automatic relock_at_random(int late []);
+    note($sformatf("lock: CTRL.RELOCK at random times with ordered sets every 2 flits, delays %s", lag_text(late)));
+    @(posedge trg_clk);
+    #(0.3 * period);
+    rst_n = 0;
+    for (int n = 0; n < 8; n++)
+      tx.lag[n] = 32 * late[n];
+    #(4 * period);
+    rst_n = 1;
+    while (lane_cycle < rst_fall_cycle + 40)
+      @(posedge clk_lane);
+    wait_pstatus_clear();
+    tx.os_interval = 2;
+    wait_first_flit();
+    wait_flits(10);
+    section_start();
+    subset_name = $sformatf("lock, CTRL.RELOCK at random times with delays %s", lag_text(late));
+    subset_watch = 1;
+    subset_garbled = 0;
+    for (int k = 0; k < 10; k++) begin
+      wait_lane(rng_below(60));
+      tx.mark_recent(8, tx.MAY_DROP);
+      tx.drop_os_left = 1000;
+      write_ok(CTRL, 32'h1);
+      tx.drop_os_left = 3;
+      wait_os(2);
+      tx.must_capture_note = $sformatf("the x8 flits after CTRL.RELOCK %0d", k + 1);
+      tx.must_capture_after_os = 2;
+      wait_os(1);
+      wait_flits(6);
+      garbage_allowed = 0;
+    end
+    subset_watch = 0;
+    check_link(8'hFF, 3);
+    section_check($sformatf("CTRL.RELOCK at random times with delays %s", lag_text(late)), 0, 0);
   endtask
 
   // Poll STATUS until every lane is locked. Once a narrow release has garbled a flit, the lanes
@@ -3166,79 +3724,6 @@ module fec_analyzer_tb;
     for (int n = 0; n < 8; n++)
       if (slip_count[n] != expected[n])
         fail($sformatf("lane %0d slipped %0d times in all, expected %0d", n, slip_count[n], expected[n]));
-  endtask
-
-  // Lanes 4 to 7 reach lock through slips, 2,048 valid cycles each, while lanes 0 to 3 lock at the
-  // first ordered set. Their words look like those of idle lanes until then.
-  task automatic run_lock_subset();
-    int offsets [] = '{0, 0, 0, 0, 2, 3, 1, 2};
-    int lags [] = '{0, 32, 0, 64, 32, 0, 32, 64};
-    int expected [] = new[8];
-    error_kind_t kinds [] = '{ERR_BIT, ERR_OTHER, ERR_CLASS3};
-    note("lock_subset: lanes 0 to 3 lock ordered sets ahead of the lanes that slip");
-    reset_all();
-    wait_pstatus_clear();
-
-    // Start the link from reset
-    for (int n = 0; n < 8; n++) begin
-      lags[n] += offsets[n];
-      expected[n] = offsets[n];
-    end
-    subset_watch = 1;
-    subset_garbled = 0;
-    start_link(16, lags);
-    wait_subset_locked(4 * 2048 + 2000);
-    wait_os(3);
-    if (subset_garbled > 0)
-      tx.drop_os_left = 2;
-    garbage_allowed = 0;
-    wait_os(2);
-    wait_flits(40);
-    check_link(8'hFF, 3);
-    check_slips(expected);
-    note($sformatf("%0d garbled flits after the link start", subset_garbled));
-    tx.random_kinds = kinds;
-    tx.random_error_percent = 10;
-    wait_flits(40);
-
-    // Move lanes 4 to 7 and relock
-    note("CTRL.RELOCK with lanes 4 to 7 moved by 2, 3, 1 and 2 symbols");
-    open_drop_window();
-    for (int n = 0; n < 8; n++) begin
-      tx.lag[n] += offsets[n];
-      expected[n] += offsets[n];
-    end
-    subset_narrow_only = 1;
-    subset_garbled = 0;
-    // Allow one alignment error, because an ordered set can pass the moved lanes before the
-    // relock takes effect.
-    expect_align_max = 1;
-    write_ok(CTRL, 32'h1);
-    wait_subset_locked(4 * 2048 + 2000);
-    wait_os(3);
-    tx.drop_os_left = 2;
-    garbage_allowed = 0;
-    wait_os(2);
-    wait_flits(40);
-    check_link(8'hFF, 3);
-    check_slips(expected);
-    note($sformatf("%0d garbled flits at a narrower width after the relock", subset_garbled));
-    subset_watch = 0;
-    subset_narrow_only = 0;
-    garbage_allowed = 0;
-
-    // After a narrow release the joined lanes form no width until the last one locks, which counts
-    // WIDTH_ERR at each ordered set, and the garbled flits can overflow the burst queue.
-    if (subset_garbled_total > 0) begin
-      expect_width_max = 1000;
-      expect_bundle_max = 1000;
-    end
-
-    note("traffic after the relock");
-    write_ok(IRQ_ENABLE, 32'hFF);
-    map_clear();
-    wait_flits(60);
-    map_reads = 16;
   endtask
 
   task automatic run_vectors();
@@ -3314,9 +3799,7 @@ module fec_analyzer_tb;
       "reset_datapath": run_reset_datapath();
       "reset_apb": run_reset_apb();
       "reset_both": run_reset_both();
-      "reset_subset": run_reset_subset();
       "lock": run_lock();
-      "lock_subset": run_lock_subset();
       "vectors": run_vectors();
       default: fail($sformatf("unknown run %s", test_name));
     endcase

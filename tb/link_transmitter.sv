@@ -16,11 +16,13 @@ module link_transmitter (
   localparam byte MAY_DROP = 8'h01;
   localparam byte MUST_DROP = 8'h02;
   localparam byte GARBAGE = 8'h04;
+  localparam byte MUST_CAPTURE = 8'h08;
 
   typedef enum int {
     UNIT_NONE,
     UNIT_OS,
-    UNIT_FLIT
+    UNIT_FLIT,
+    UNIT_PAUSE
   } unit_t;
 
   // sent flits and their prediction
@@ -30,6 +32,7 @@ module link_transmitter (
   logic [1:0] sent_width [MAX_FLITS];
   bit sent_after_os [MAX_FLITS];
   byte sent_flags [MAX_FLITS];
+  string sent_note [int];
   realtime sent_time [MAX_FLITS];
   int sent_count = 0;
 
@@ -62,6 +65,22 @@ module link_transmitter (
   int lag_changes = 0;
   int os_count = 0;
 
+  // stops, returns and cuts, written by the test
+  int midflit_word = 1;
+  int midflit_pause = 0;
+  int lag_flit = 2;
+  bit [7:0] inject_request = 0;
+  int inject_word = 0;
+  int pause_request = 0;
+  int pause_width = 8;
+  bit pause_set_lags = 0;
+  int pause_lags [8];
+  bit [7:0] rejoin_lanes = 0;
+  int rejoin_width = 8;
+  int rejoin_spacing = 0;
+  int must_capture_after_os = 0;
+  string must_capture_note = "";
+
   // state
   unit_t unit = UNIT_NONE;
   int unit_word = 0;
@@ -72,6 +91,12 @@ module link_transmitter (
   bit illegal_active = 0;
   bit widen_started = 0;
   int widen_os = 0;
+  bit rejoin_active = 0;
+  int rejoin_flits_left = 0;
+  longint rejoin_os_cycle = 0;
+  int solo_left [8];
+  int must_capture_left = 0;
+  string capture_note = "";
   logic [22:0] scrambler [8];
   logic [1:0] last_symbol [8];
   logic [63:0] history [8][HISTORY];
@@ -82,6 +107,8 @@ module link_transmitter (
     for (int n = 0; n < 8; n++) begin
       lag[n] = 0;
       lag_target[n] = 0;
+      pause_lags[n] = 0;
+      solo_left[n] = 0;
       scrambler[n] = LANE_SEED[n];
       last_symbol[n] = 2'd0;
       for (int k = 0; k < HISTORY; k++) begin
@@ -99,6 +126,15 @@ module link_transmitter (
 
   function automatic logic [1:0] width_code(int w);
     return (w == 8) ? 2'd3 : (w == 4) ? 2'd2 : 2'd1;
+  endfunction
+
+  // unit in progress, for the test
+  function automatic bit sending_flit();
+    return unit == UNIT_FLIT;
+  endfunction
+
+  function automatic bit pausing();
+    return unit == UNIT_PAUSE;
   endfunction
 
   // flag the newest flits
@@ -148,6 +184,11 @@ module link_transmitter (
       sent_flags[flit_id] |= GARBAGE | MAY_DROP;
     if (illegal_active)
       sent_flags[flit_id] |= MUST_DROP;
+    if (must_capture_left > 0) begin
+      sent_flags[flit_id] |= MUST_CAPTURE;
+      sent_note[flit_id] = capture_note;
+      must_capture_left--;
+    end
   endfunction
 
   // close the unit just sent
@@ -173,8 +214,25 @@ module link_transmitter (
         after_os_width = 0;
         illegal_active = 0;
       end
+      if (rejoin_active && rejoin_flits_left == 0) begin
+        width = rejoin_width;
+        rejoin_lanes = 0;
+        rejoin_active = 0;
+      end
+      if (must_capture_after_os > 0) begin
+        must_capture_left = must_capture_after_os;
+        capture_note = must_capture_note;
+        must_capture_after_os = 0;
+      end
     end else if (unit == UNIT_FLIT) begin
       flits_since_os++;
+    end else if (unit == UNIT_PAUSE) begin
+      lane_on = width_mask(width);
+      if (pause_set_lags) begin
+        for (int n = 0; n < 8; n++)
+          lag[n] = pause_lags[n];
+        pause_set_lags = 0;
+      end
     end
   endfunction
 
@@ -190,6 +248,26 @@ module link_transmitter (
       illegal_active = 1;
       illegal_request = 0;
     end
+
+    // Every lane stops for the given number of cycles and returns with an ordered set
+    unit_word = 0;
+    if (pause_request > 0) begin
+      unit = UNIT_PAUSE;
+      unit_words = pause_request;
+      pause_request = 0;
+      width = pause_width;
+      lane_on = 0;
+      force_os = 1;
+      return;
+    end
+
+    // Returning lanes carry one ordered set of their own, rejoin_spacing cycles before the
+    // ordered set that starts the wider flits, whatever the flit length.
+    if (rejoin_lanes != 0 && !rejoin_active && !force_os) begin
+      rejoin_flits_left = (rejoin_spacing + 32 / width - 1) / (32 / width);
+      rejoin_os_cycle = cycle + rejoin_flits_left * (32 / width) - rejoin_spacing;
+      rejoin_active = 1;
+    end
     // Returning lanes lock on the first ordered set after they turn on and are admitted at the
     // next one, so the wider flits must start after exactly that second ordered set.
     if (widen_request != 0 && !widen_started && !force_os && flits_since_os < os_interval) begin
@@ -197,8 +275,7 @@ module link_transmitter (
       widen_started = 1;
       widen_os = 0;
     end
-    unit_word = 0;
-    if (force_os || flits_since_os >= os_interval) begin
+    if (force_os || (rejoin_active && rejoin_flits_left == 0) || (!rejoin_active && flits_since_os >= os_interval)) begin
       unit = UNIT_OS;
       unit_words = 2;
       force_os = 0;
@@ -207,6 +284,8 @@ module link_transmitter (
     end else begin
       unit = UNIT_FLIT;
       unit_words = 32 / width;
+      if (rejoin_active)
+        rejoin_flits_left--;
       build_flit();
     end
   endfunction
@@ -234,6 +313,7 @@ module link_transmitter (
     int shift;
     int slot;
     int delay;
+    int reach;
 
     cycle++;
     slot = int'(cycle % HISTORY);
@@ -249,31 +329,70 @@ module link_transmitter (
         start_unit();
       end
 
-      // apply a skew change at the start of the third flit after an ordered set
-      if (lag_request && unit == UNIT_FLIT && unit_word == 0 && flits_since_os == 2) begin
-        for (int n = 0; n < 8; n++)
+      // apply a skew change at the start of a flit after an ordered set, the third by default
+      // Flag every flit that a lane can still be showing, back to the flit under the largest delay.
+      if (lag_request && unit == UNIT_FLIT && unit_word == 0 && flits_since_os == lag_flit) begin
+        reach = 0;
+        for (int n = 0; n < 8; n++) begin
+          reach = (lag[n] > reach) ? lag[n] : reach;
+          reach = (lag_target[n] > reach) ? lag_target[n] : reach;
           lag[n] = lag_target[n];
+        end
+        reach = (reach + 31) / 32;
+        reach = (reach + unit_words - 1) / unit_words + 1;
         lag_request = 0;
         lag_changes++;
-        mark_recent(3, GARBAGE | MAY_DROP);
+        mark_recent((reach > 3) ? reach : 3, GARBAGE | MAY_DROP);
         garbage_os_left = 1;
         drop_os_left = 2;
       end
 
+      // Put an ordered set on some lanes inside a flit. Their marked word meets unmarked words on
+      // the other lanes, an alignment error that drops the flit and those up to the next ordered set.
+      if (inject_request != 0 && unit == UNIT_FLIT && unit_word == inject_word) begin
+        for (int n = 0; n < 8; n++)
+          if (inject_request[n])
+            solo_left[n] = 2;
+        inject_request = 0;
+        sent_flags[flit_id] |= MUST_DROP;
+        drop_os_left = 1;
+      end
+
       // stop lanes inside a flit
-      if (midflit_request != 0 && unit == UNIT_FLIT && unit_word == 1) begin
+      if (midflit_request != 0 && unit == UNIT_FLIT && unit_word == midflit_word) begin
         lane_on &= ~midflit_request;
         midflit_request = 0;
         sent_flags[flit_id] |= MUST_DROP;
-        force_os = 1;
+        if (midflit_pause > 0) begin
+          pause_request = midflit_pause;
+          pause_width = width;
+          midflit_pause = 0;
+        end else begin
+          force_os = 1;
+        end
+      end
+
+      // start the returning lanes' own ordered set
+      if (rejoin_active && cycle == rejoin_os_cycle) begin
+        lane_on |= rejoin_lanes;
+        for (int n = 0; n < 8; n++)
+          if (rejoin_lanes[n])
+            solo_left[n] = 2;
       end
 
       for (int n = 0; n < 8; n++) begin
         if (lane_on[n]) begin
-          word = lane_word(n);
-          if (unit != UNIT_OS) begin
-            word = word ^ scramble_key(scrambler[n]);
-            scrambler[n] = scramble_next(scrambler[n]);
+          if (solo_left[n] > 0) begin
+            word = (solo_left[n] == 2) ? SOS0 : SOS1;
+            solo_left[n]--;
+            if (solo_left[n] == 0)
+              scrambler[n] = LANE_SEED[n];
+          end else begin
+            word = lane_word(n);
+            if (unit != UNIT_OS) begin
+              word = word ^ scramble_key(scrambler[n]);
+              scrambler[n] = scramble_next(scrambler[n]);
+            end
           end
           history[n][slot] = lane_symbols(word, precode[n], last_symbol[n]);
           history_valid[n][slot] = 1;
