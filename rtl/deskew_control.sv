@@ -20,6 +20,7 @@ module deskew_control
   output logic [2:0]            step,
   output logic                  half,
   output logic                  last_step,
+  output logic                  group_marked,
   output logic                  launch,
   output logic [LANES-1:0]      admitted,
   output logic [LANES-1:0]      excluded,
@@ -50,7 +51,6 @@ module deskew_control
   logic [LANES-1:0] wait_exceeded;
   logic [3:0] steps_per_half;
   logic release_lanes;
-  logic group_marked;
   logic group_ready;
   logic group_mixed;
   logic group_at_set;
@@ -80,11 +80,8 @@ module deskew_control
     endcase
   end
 
-  // Read an ordered set as step 0 of a first half
-  // The step-0 slots load only at step 0, so the marked words must find them there whatever
-  // the position of a partial flit was.
-  assign step = group_marked ? 3'd0 : 3'(position & (steps_per_half - 4'd1));
-  assign half = !group_marked && (position & steps_per_half) != 4'd0;
+  assign step = 3'(position & (steps_per_half - 4'd1));
+  assign half = (position & steps_per_half) != 4'd0;
   assign last_step = 4'(step) == steps_per_half - 4'd1;
 
   // Lanes holding a marked word

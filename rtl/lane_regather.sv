@@ -34,6 +34,8 @@ module lane_regather
   logic [2:0] step;
   logic half;
   logic last_step;
+  logic group_marked;
+  logic first_step;
   logic launch;
   logic [SLOTS-1:0][63:0] slot;
   logic [SLOTS-1:0][63:0] slot_next;
@@ -81,6 +83,7 @@ module lane_regather
     .step(step),
     .half(half),
     .last_step(last_step),
+    .group_marked(group_marked),
     .launch(launch),
     .admitted(admitted),
     .excluded(excluded),
@@ -90,6 +93,11 @@ module lane_regather
     .width_err(width_err)
   );
 
+  // Load the step-0 slots at an ordered set
+  // A marked read starts a flit whatever the position was. Only the step-0 slots take this
+  // decision from the FIFO heads, which keeps it off the later slots and the launch register.
+  assign first_step = step == 3'd0 || group_marked;
+
   // Assembly slots
   // Slot s holds the word of lane s mod W from step s div W. Each slot follows the FIFO heads for
   // as long as its step is current, so the value it keeps is the one present at the read that
@@ -97,13 +105,13 @@ module lane_regather
   // decoded at that read out of the select.
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     if (s < LANES) begin : g_first
-      assign slot_next[s] = step == 3'd0 ? head_data[s]
+      assign slot_next[s] = first_step ? head_data[s]
                           : width == WIDTH_X4 ? head_data[s % 4] : head_data[s % 2];
     end else begin : g_later
       assign slot_next[s] = width == WIDTH_X4 ? head_data[s % 4] : head_data[s % 2];
     end
 
-    assign slot_load[s] = (step == 3'd0 && s < LANES)
+    assign slot_load[s] = (first_step && s < LANES)
                         || (width == WIDTH_X4 && s < 12 && step == 3'(s / 4))
                         || (width == WIDTH_X2 && step == 3'(s / 2));
 
