@@ -196,10 +196,10 @@ module deskew_control
   assign width_error = !align_error && ((boundary && !legal) || valid_break);
 
   assign stopped = present & ~valid;
+  assign joined = set_read ? joining : '0;
 
   // Lanes that the aligned link leaves out
   assign excluded = aligned ? ~admitted : '0;
-  assign joined = set_read ? joining : '0;
 
   // Launch on the last step of a half
   assign launch = flit_read && last_step && !align_error && !valid_break;

@@ -127,10 +127,9 @@ module lane_frontend
   end
 
   // Confirm the lock at the next ordered set
-  // A stop of phy_rx_valid keeps the confirmation, so that lanes that come back after every lane
-  // stopped are released at the ordered set they return with. A lane left out of an aligned link
-  // loses it instead, because it can return as one of the lanes of a widening. An admitted lane
-  // has passed an ordered set before it joined, so it counts as confirmed.
+  // A stop of phy_rx_valid keeps the confirmation, so lanes that return after every lane stopped
+  // are released at once. A lane that the aligned link leaves out loses it, because it may come
+  // back in a widening.
   always_ff @(posedge clk) begin
     if (rst || relock || lane_excluded) begin
       confirmed <= 1'b0;
