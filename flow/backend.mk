@@ -16,7 +16,11 @@ cts: stitch
 
 # Route globally and repair on the global routes
 # Slew and setup are repaired at SS, then hold at FF in func mode and at SS and FF in shift mode,
-# each in a session of its own, and each repair routes only its changed nets again.
+# each in a session of its own, and each repair routes only its changed nets again. A hold session
+# whose incremental route stops writes its repair unrouted and ends with status 3, and a second
+# session then routes every net (flow/global_route_hold.tcl).
+hold_session = { MODE=$(1) CORNERS=$(2) openroad -exit -no_init flow/global_route_hold.tcl || \
+  { test \$$? -eq 3 && MODE=$(1) CORNERS=$(2) REROUTE=1 openroad -exit -no_init flow/global_route_hold.tcl; }; }
 global-route: cts
 	@$(STAGE) global-route --build $(BUILD) --settings $(SETTINGS) \
 	  --inputs $(BUILD)/cts.odb flow/global_route.tcl flow/global_route_hold.tcl flow/clock_sinks.tcl \
@@ -24,9 +28,7 @@ global-route: cts
 	  --outputs $(BUILD)/global_route_setup.odb $(BUILD)/global_route_hold.odb \
 	    $(BUILD)/global_route_shift_ss.odb $(BUILD)/global_route.odb \
 	  -- "CORNERS=SS openroad -exit -no_init flow/global_route.tcl && \
-	    MODE=func CORNERS=FF openroad -exit -no_init flow/global_route_hold.tcl && \
-	    MODE=shift CORNERS=SS openroad -exit -no_init flow/global_route_hold.tcl && \
-	    MODE=shift CORNERS=FF openroad -exit -no_init flow/global_route_hold.tcl"
+	    $(call hold_session,func,FF) && $(call hold_session,shift,SS) && $(call hold_session,shift,FF)"
 
 route: global-route
 	@$(STAGE) route --build $(BUILD) --settings $(SETTINGS) \

@@ -12,7 +12,23 @@ set corner [lindex $corners 0]
 set step "$mode $corner"
 set database [dict get {"func FF" global_route_setup "shift SS" global_route_hold \
   "shift FF" global_route_shift_ss} $step]
-read_db $build/$database.odb
+set output [dict get {"func FF" global_route_hold "shift SS" global_route_shift_ss \
+  "shift FF" global_route} $step]
+
+# Read the repaired database again when the incremental route stopped
+# The incremental router can stop on a heap underflow (GRT-0183), as it did after the func hold
+# repair of a trial of the repaired alignment RTL, and a second route in the same session then
+# fails on the router's broken state (GRT-0172). The session that stopped writes the repaired
+# database unrouted, and the Makefile runs this script again with REROUTE set, which routes every
+# net from the start. The new routes move hold by a few tens of ps (-26.5 ps at FF after 8,597 hold
+# cells in that trial), which the ECO on the routed database repairs.
+set reroute [expr {[info exists ::env(REROUTE)] && $::env(REROUTE)}]
+if {$reroute} {
+  read_db $build/${output}_unrouted.odb
+} else {
+  file delete -force $build/${output}_unrouted.odb $build/${output}_unrouted.txt
+  read_db $build/$database.odb
+}
 set block [ord::get_db_block]
 
 # Read the mode's constraints with the built trees
@@ -35,64 +51,90 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* SDFL*}
 
-# Load the stored routes at full capacity
-# The incremental router stopped on a heap underflow (GRT-0183) after the hold buffers went in
-# during run R3. With the layers at full capacity and the clock nets' non-default rule taken off
-# until the end, the same repair routed. The new nets may use the spare tracks, and the routes
-# from before keep their place.
-set_global_routing_layer_adjustment $signal_min_layer-$signal_max_layer 0
-set clock_rules {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    lappend clock_rules $net [$net getNonDefaultRule]
-    $net setNonDefaultRule NULL
+if {!$reroute} {
+  # Load the stored routes at full capacity
+  # The incremental router stopped on a heap underflow (GRT-0183) after the hold buffers went in
+  # during run R3. With the layers at full capacity and the clock nets' non-default rule taken off
+  # until the end, the same repair routed. The new nets may use the spare tracks, and the routes
+  # from before keep their place.
+  set_global_routing_layer_adjustment $signal_min_layer-$signal_max_layer 0
+  set clock_rules {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend clock_rules $net [$net getNonDefaultRule]
+      $net setNonDefaultRule NULL
+    }
   }
-}
-global_route -start_incremental
-estimate_parasitics -global_routing
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-set names_before [dict create]
-foreach inst [$block getInsts] {
-  dict set names_before [$inst getName] 1
-}
-
-# Leave the phy_ctl outputs no setup room at this corner
-# The west port leaves these paths about 320 ps at SS, which an FF session does not see. In run R3
-# hold buffers for a scan input that shares the first nets of such a path took
-# phy_ctl_precode[1] from -0.9 to -126.8 ps at SS. With an output delay that leaves no setup slack
-# here, the repair buffers only the other loads of a shared net; the SS session keeps the same
-# guard. Only the setup checks change, and the session reports hold alone.
-set phy_ctl [get_ports {phy_ctl_slip[*] phy_ctl_precode[*]}]
-set launch_clock [expr {$mode eq "func" ? "clk_lane" : "test_clk"}]
-set_output_delay -clock $launch_clock -max [get_property [get_clocks $launch_clock] period] $phy_ctl
-
-# Repair hold
-# In func mode scan_en is left free, so that the shift paths into SI get buffers too.
-if {$mode eq "func"} {
-  unset_case_analysis [get_ports scan_en]
-}
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-
-# Legalize the new cells
-# The cells that were placed before the repair are locked, so that only the new buffers move and
-# no net outside the repair, a clock net least of all, needs a new route.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $names_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  set names_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set names_before [$inst getName] 1
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
-# Route the changed nets
-global_route -end_incremental -allow_congestion
-foreach {net rule} $clock_rules {
-  $net setNonDefaultRule $rule
+  # Leave the phy_ctl outputs no setup room at this corner
+  # The west port leaves these paths about 320 ps at SS, which an FF session does not see. In run R3
+  # hold buffers for a scan input that shares the first nets of such a path took
+  # phy_ctl_precode[1] from -0.9 to -126.8 ps at SS. With an output delay that leaves no setup slack
+  # here, the repair buffers only the other loads of a shared net; the SS session keeps the same
+  # guard. Only the setup checks change, and the session reports hold alone.
+  set phy_ctl [get_ports {phy_ctl_slip[*] phy_ctl_precode[*]}]
+  set launch_clock [expr {$mode eq "func" ? "clk_lane" : "test_clk"}]
+  set_output_delay -clock $launch_clock -max [get_property [get_clocks $launch_clock] period] $phy_ctl
+
+  # Repair hold
+  # In func mode scan_en is left free, so that the shift paths into SI get buffers too.
+  if {$mode eq "func"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+
+  # Legalize the new cells
+  # The cells that were placed before the repair are locked, so that only the new buffers move and
+  # no net outside the repair, a clock net least of all, needs a new route.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $names_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Route the changed nets
+  if {[catch {global_route -end_incremental -allow_congestion} message]} {
+    if {![string match *GRT-0183* $message]} {
+      error $message
+    }
+    foreach {net rule} $clock_rules {
+      $net setNonDefaultRule $rule
+    }
+    set names [open $build/${output}_unrouted.txt w]
+    puts $names [dict keys $names_before]
+    close $names
+    write_db $build/${output}_unrouted.odb
+    puts "report: incremental global route stopped ($message), repaired database written unrouted"
+    exit 3
+  }
+  foreach {net rule} $clock_rules {
+    $net setNonDefaultRule $rule
+  }
+} else {
+  # Route every net from the start
+  set names [open $build/${output}_unrouted.txt]
+  set names_before [dict create]
+  foreach name [read $names] {
+    dict set names_before $name 1
+  }
+  close $names
+  set_global_routing_layer_adjustment $signal_min_layer-$signal_max_layer 0.25
+  global_route -congestion_iterations 50
+  puts "report: every net routed again after the incremental route stopped"
 }
 check_placement -verbose
 global_connect
@@ -151,5 +193,4 @@ puts "report: $mode hold cells by block: [join [lmap {name count} $blocks {list 
 report_checks -path_delay min -group_path_count 5 -format full \
   > $build/reports/global_route_${mode}_${corner}_hold.txt
 
-write_db $build/[dict get {"func FF" global_route_hold "shift SS" global_route_shift_ss \
-  "shift FF" global_route} $step].odb
+write_db $build/$output.odb
