@@ -9,7 +9,8 @@ generation, in which the divided clocks are made by clock gates on clk_lane inst
 flops and muxes, and from the trial trees of that change (run C4). Row 41 was found by the
 testbench's clock checks for that change. Rows 42 to 44 were found after run R10: row 42 by the
 mutants that the benches left alive, row 43 by sweeping the seeds of the reset runs, and row 44
-by forcing their lane lags. Each row gives the failing case, its severity, the fix, and
+by forcing their lane lags. Rows 45 to 52 come from driving the block at its ports against the
+interface specification after run R11, and row 53 from the repair of rows 44 to 50. Each row gives the failing case, its severity, the fix, and
 the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
@@ -324,15 +325,97 @@ the testbench run (``+test=NAME``) or flow run that covers it.
    * - 44
      - In the same case, if the lanes released without the early ones are lanes 0 to 3 or 0 and 1,
        the release is legal at x4 or x2. The block then decodes x8 data as narrower flits and
-       sends them to the capture port until the early lanes join two ordered sets later (60 and 30
-       garbled flits in ``reset_subset``). The same happens at link start and after CTRL.RELOCK
-       when lanes 4 to 7 need more slips than lanes 0 to 3, because a lane that is still slipping
-       presents words with their valid bit low, like an idle lane.
+       sends them to the capture port until the early lanes join two ordered sets later. The same
+       happens at link start and after CTRL.RELOCK when lanes 4 to 7 need more slips than lanes 0
+       to 3 or lag them by more than ``DESKEW_DEPTH``, and after CTRL.RELOCK while lanes 4 to 7
+       turn on for a widening, because a lane that is still slipping or not yet locked presents
+       words with their valid bit low, like an idle lane.
      - serious
-     - Open. The candidate fix holds the release while a lane with ``phy_rx_valid`` high is
-       unlocked (no flops, a few gates), and the interface then asks the PHY to hold
-       ``phy_rx_valid`` low on lanes outside the link. A prototype passed the twelve bench runs,
-       ``reset_subset`` and 30 seeds of the reset, lock, width and skew runs. It changes the
-       interface and the RTL and needs a new layout.
-     - ``reset_subset`` and ``lock_subset``, which fail and are listed as known misses
-       (``make known-misses``)
+     - A lane's lock is confirmed by the next ordered set that it sees while locked (one flop a
+       lane), and the first alignment waits while a lane with ``phy_rx_valid`` high is not locked
+       with a confirmed lock. The link therefore aligns at the second ordered set after reset or
+       CTRL.RELOCK. The interface asks for ``phy_rx_valid`` high on every lane of the link before
+       the first lock and low on the others.
+     - ``lock`` (unequal slips, lanes off their boundary, random CTRL.RELOCK with skew),
+       ``reset_datapath`` (resets between the ordered sets of early and late lanes), ``skew``
+       (lanes 5 and 6 words late stay unaligned), ``width`` (CTRL.RELOCK during a widening)
+   * - 45
+     - The descrambler ran the polynomial's register in Fibonacci form with the seed as the first
+       key bits. The Base Specification's lane scrambler is a Galois register that gives D22 as
+       the key bit, so 28 of lane 0's first 64 key bits differ and every flit of a standard link
+       is reported uncorrectable with a failed CRC.
+     - serious
+     - The RTL, the reference model, the testbench's transmitter and the interface use the Galois
+       register. The model tests hold the first key bits of lane 0, stepped from the seed.
+     - Every bench run (the transmitter steps the register bit by bit); model tests
+   * - 46
+     - An ordered set read inside a flit (after a lane gains or loses words) started the new flit
+       at the partial flit's step. The step-0 slots kept the partial flit's words, so the flit at
+       the ordered set came out with its first lane word on each lane wrong and was counted as
+       uncorrectable.
+     - serious
+     - The step-0 slots of the regather load at every read of marked words.
+     - ``skew`` (every lane gains and loses 1 to 15 words at x8, x4 and x2)
+   * - 47
+     - When every lane stopped for 2 or 3 cycles, the returning marked word was already stored
+       behind an invalid word, and the discard of the unaligned link dropped every stored word.
+       The flits up to the next ordered set were lost.
+     - serious
+     - A discard drops the stored words up to a stored valid marked word, which becomes the
+       lane's next word, and a low ``phy_rx_valid`` keeps the lock confirmation.
+     - ``width`` (stops of 1 to 5 cycles at x8, x4 and x2, with and without skew)
+   * - 48
+     - An x2 or x4 link was released only after its earliest lane had waited ``DESKEW_DEPTH``
+       cycles, because idle lanes never wait, so its lanes kept that fill. Returning lanes that
+       were early in a widening soon after then overflowed and the flits up to the next ordered
+       set were lost.
+     - serious
+     - The waiting lanes are released as soon as every other lane is idle, at every width, so
+       the earliest lane keeps only the skew.
+     - ``width`` (x4 and x2 starts widened to x8 soon after, returning lanes up to four words
+       early)
+   * - 49
+     - A widening whose returning lanes were ``DESKEW_DEPTH`` late failed at the least ordered-set
+       spacing: the join rule counted from the pending lane's own marked word, and freshness
+       lasted one cycle longer than its rule. At a spacing of 10 an x8 flit came out decoded at
+       x4, at 11 the x8 flits up to the next ordered set were lost.
+     - serious
+     - A pending lane is fresh for its first ``DESKEW_DEPTH`` cycles. The interface asks for
+       ordered sets at least ``DESKEW_DEPTH`` + 6 cycles apart, first word to first word; the
+       widening joins from a spacing of 2 x ``DESKEW_DEPTH`` + 1.
+     - ``width`` (spacings 10, 11, 12 and more, returning lanes 0 to 4 words late and early, and
+       on the admitted lanes' ordered set)
+   * - 50
+     - The replay log wrote each first half at once over the oldest flit. A first half that was
+       then given up left that index with half of two flits, and flits held read 127.
+     - minor
+     - A first half is written only when its second half has come (one 1,024-bit hold register);
+       flits held stays 128.
+     - ``apb`` (flits cut in their second half on a full log at x8, x4 and x2)
+   * - 51
+     - The Liberty views had no arc on the capture and trigger ports and on the 26 scan outputs of
+       the clk_flit and clk_log chains, because those are timed against clocks generated inside
+       the block.
+     - minor
+     - The model constraints time those ports against clk_lane, and the views stage fails when a
+       timed port has no arc. The integration notes say how to read these arcs.
+     - ``make views`` (its Liberty arc check)
+   * - 52
+     - The interface gave figures that the design does not meet (the first poll of DP_RESET, irq
+       during presetn, the first datapath access after presetn, back-to-back accesses, the phy_ctl
+       outputs during rst_n, the latency) and left several rules unstated.
+     - minor
+     - The interface and the integration notes give the figures that the design meets and the
+       missing rules.
+     - Document change only
+   * - 53
+     - After a narrowing the remaining lanes keep the fill that the stopped lanes' skew gave them
+       until ordered sets drain it. Lanes 0 to 3 at a delay of 4 and lanes 4 to 7 at 8 narrow to
+       x4, and lanes 4 to 7 return at a delay of 0 before any x4 ordered set: they overflow at the
+       widening, ALIGN_ERR counts and the flits up to the next ordered set are lost, although the
+       skew at the ports is ``DESKEW_DEPTH``.
+     - minor
+     - Not changed in the RTL, since the fill holds flit data. The interface asks that until an
+       ordered set has passed at the narrower width a returning lane does not lead the latest lane
+       that stopped by more than ``DESKEW_DEPTH`` + 2 cycles.
+     - No bench run; seen in a directed simulation outside the testbench

@@ -201,13 +201,14 @@ and precode with R(k) = (L(k) - R(k-1)) mod 4. The order and the sum are *to be 
 Scrambler
 ~~~~~~~~~
 
-Each lane has a 23-bit Fibonacci LFSR s[22:0] for the polynomial x^23 + x^21 + x^16 + x^8 + x^5 +
-x^2 + 1, with its taps in mirrored order as written below. For each data bit, in the order d(0) to d(63), the key bit is s[22], the data bit is XORed
-with it, and the register shifts: s becomes {s[21:0], s[22] ^ s[20] ^ s[15] ^ s[7] ^ s[4] ^ s[1]}.
-The register is loaded with the lane's seed (bit 22 of the seed is the first key bit) at the first
-data word after each sync ordered set and
-advances 64 steps for every data word. Ordered-set words neither use nor advance it. Seeds
-(*to be confirmed*):
+Each lane has the 23-bit scrambling LFSR of the Base Specification, D0 to D22, for the polynomial
+x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1, in its Galois form. At the first data word after each
+sync ordered set it is loaded with the lane's seed, seed bit j in Dj. For each data bit, in the
+order d(0) to d(63), the key bit is D22 and the data bit is XORed with it. The register then
+shifts: D0 takes D22, and Dj takes D(j-1), XORed with D22 for j = 2, 5, 8, 16 and 21. The key
+stream therefore starts D22, D21, D20 ^ D22, and obeys k(i) = k(i-2) ^ k(i-7) ^ k(i-15) ^ k(i-18)
+^ k(i-21) ^ k(i-23). The register advances 64 steps for every data word. Ordered-set words neither
+use nor advance it. Seeds (*to be confirmed*):
 
 .. list-table::
    :header-rows: 1
@@ -271,22 +272,30 @@ Each lane has a deskew FIFO of ``DESKEW_DEPTH`` words (4) and an output register
 straight to the output register when the FIFO is empty, and a word can be written into a full FIFO
 in a cycle in which one is read, so skew of up to ``DESKEW_DEPTH`` clk_lane cycles between the
 earliest and the latest active lane, measured at the ports, is absorbed. Ordered-set words are not
-stored. The word after an ordered set carries a mark, and each word carries its index since the
-last ordered set, modulo 16. An unlocked or idle lane writes a word with its valid bit low in every
-cycle.
+stored, also on an unlocked lane. In every other cycle a lane writes one word, and an unlocked or
+idle lane writes one with its valid bit low. The word after an ordered set carries a mark, and each
+word carries its index since the last ordered set, modulo 16.
+
+A lane's lock is confirmed by the next sync ordered set that it sees while locked, and a lane that
+the link has admitted counts as confirmed. Reset, CTRL.RELOCK, SOS0 not followed by SOS1 and an
+aligned link that leaves the lane out end the confirmation, and a low ``phy_rx_valid`` does not.
+``phy_rx_valid`` must be high on every lane of the link before the first lock, and low on every
+lane outside it, because a lane whose ``phy_rx_valid`` is high without a confirmed lock holds the
+first alignment.
 
 The link is unaligned after reset, after CTRL.RELOCK and after an alignment error. While it is
 unaligned, the words of every lane are discarded, except that a lane whose next word is valid and
-marked waits. The waiting lanes are released together, become the admitted lanes, and the link is
-aligned, when every lane waits, or when a waiting lane has waited ``DESKEW_DEPTH`` cycles (its FIFO
-is full) and no lane presents a valid unmarked word. A full waiting lane that is still blocked
-drops its marked word and waits for the next ordered set. Nothing is counted while the link is
-unaligned, so skew above ``DESKEW_DEPTH`` at lock leaves the link unaligned. The read that
-releases the waiting lanes is a flit boundary (below), and a lane that is still unlocked is not
-among them. A reset that ends while an ordered set passes through skewed lanes can therefore leave
-the early lanes to lock at the next ordered set. If the lanes released without them form no width,
-WIDTH_ERR counts once at the release and once at the next ordered set, and the early lanes join at
-the one after.
+marked waits. A discarded lane drops its stored words at once, but a stored word that is valid and
+marked becomes its next word, and the words behind it stay. The waiting lanes are released
+together, become the admitted lanes, and the link is aligned, as soon as no lane has
+``phy_rx_valid`` high without a confirmed lock and every other lane presents a word with its valid
+bit low. A lane between the two words of an ordered set presents no word and holds the release.
+After reset and after CTRL.RELOCK the link therefore aligns at the second ordered set, and after
+every lane has stopped at the ordered set with which the lanes return. A waiting lane whose FIFO
+fills (``DESKEW_DEPTH`` cycles) while the release is held drops its marked word and waits for the
+next ordered set, so skew above ``DESKEW_DEPTH`` at lock leaves the link unaligned. The read that
+releases the waiting lanes is a flit boundary (below). While the link is unaligned ALIGN_ERR does
+not count, and WIDTH_ERR counts only at a release whose lanes form no width.
 
 While the link is aligned:
 
@@ -296,13 +305,16 @@ While the link is aligned:
   lane presents a marked word or one with its valid bit low, and every joining lane (below)
   presents its marked word. They are then read together.
 - A lane that is neither admitted nor pending is read in every cycle and its words discarded.
-- A lane that is not admitted and presents a valid marked word becomes pending. It joins at the
-  next ordered set that the admitted lanes reach more than ``DESKEW_DEPTH`` + 2 cycles later, is
-  aligned with them there, and is admitted with them.
+- A lane that is not admitted and presents a valid marked word becomes pending. For its first
+  ``DESKEW_DEPTH`` cycles as a pending lane it drops its words and does not join at an ordered
+  set that the admitted lanes read then. After that it joins at the next ordered set of the
+  admitted lanes, is aligned with them there, and is admitted with them.
 - Admitted lanes that present marked and valid unmarked words in the same cycle, unequal indices
   among the valid words read together, a wait of more than ``DESKEW_DEPTH`` + 2 cycles, or a FIFO
   overflow of an admitted or pending lane is an alignment error. It counts once in ALIGN_ERR,
-  drops the flit in progress, and makes the link unaligned.
+  drops the flit in progress, and makes the link unaligned. Lanes whose marked words are at hand
+  are then released again at that ordered set; lanes that overflowed or waited too long give it
+  up, and the link aligns at the next one.
 
 Flit boundaries are the reads at an ordered set and the reads after each complete flit. At each
 boundary the admitted lanes become those whose words have their valid bit set. Lanes 0 to 7 give
@@ -311,14 +323,18 @@ inside a flit, is a width error: it counts once in WIDTH_ERR, the flit in progre
 words are discarded up to the next marked word, where flits start again. STATUS shows width code
 0 until then. When every lane stops at a flit boundary, the empty pattern counts once in WIDTH_ERR,
 no alignment error is counted, and the link is unaligned until the lanes return with an ordered
-set. A marked word read inside a
-flit starts a new flit, and the partial flit is dropped without a count.
+set. A marked word read inside a flit starts a new flit with that word as its first, and the
+partial flit is dropped without a count.
 
 An L0p change therefore looks like this at the ports. To narrow, the transmitter stops the upper
 lanes at a flit boundary. To widen, each returning lane carries exactly one sync ordered set on
 which the block locks it (the lane becomes pending there), and the next ordered set, which every
-lane of the new width carries, starts the wider flits. Ordered sets must be more than
-``DESKEW_DEPTH`` + 3 cycles apart. The widening rule is *to be confirmed* against the Base
+lane of the new width carries, starts the wider flits. Ordered sets must be at least
+``DESKEW_DEPTH`` + 6 cycles apart, counted from the first word of one to the first word of the
+next, on any lanes. After a narrowing the remaining lanes keep the fill that the stopped lanes'
+skew gave them until ordered sets drain it (two words each), so until an ordered set has passed at
+the narrower width a returning lane must not lead the latest lane that stopped by more than
+``DESKEW_DEPTH`` + 2 cycles. The widening rule is *to be confirmed* against the Base
 Specification's L0p sequence.
 
 Note that the word index is counted on each lane from its own ordered set. A word that the PHY
@@ -538,8 +554,9 @@ the fields read 0 and ignore writes.
      - CTRL
      - W
      - 0
-     - 0 RELOCK: unlock every lane and restart alignment; 1 MAP_CLEAR: clear every map counter
-       (128 clk_log cycles). Both read 0.
+     - 0 RELOCK: unlock every lane and restart alignment, within the clk_log cycle in which the
+       write takes effect and before PREADY rises, with no count; 1 MAP_CLEAR: clear every map
+       counter (128 clk_log cycles). Both read 0.
    * - 0x014
      - PRECODE
      - RW
@@ -651,6 +668,10 @@ the fields read 0 and ignore writes.
      - 0
      - the addressed word of the replay log; PSLVERR unless the log is frozen
 
+While the link is unaligned, the admitted lanes and the width code in STATUS read 0. While flits
+are discarded after a width error, the width code reads 0 and the admitted lanes show the last
+pattern.
+
 Counters are 32 bits and wrap. IRQ_STATUS bits are set by the event in the clk_log domain and stay
 set until written with 1; an event in the cycle of that write keeps its bit set. The irq output
 passes through a two-stage pclk synchronizer and a pclk register, so it shows the result of a write
@@ -667,9 +688,10 @@ Every flit that leaves the regather is written raw (as received, after descrambl
 correction) at the next index, both halves or neither, and the index wraps at 128, so the log holds
 the last 128 flits. A freeze, by FREEZE or automatically, takes effect at the next flit boundary, so
 the log never holds half of a flit. With no flit being written the freeze takes effect at once, so
-a freeze on an idle link is seen in STATUS within a few cycles. A first half whose second half has
-not come within 8 clk_flit cycles is given up, and a first half followed by another first half is
-written over at the same index. An automatic freeze comes from the verdict, which is a few flits
+a freeze on an idle link is seen in STATUS within a few cycles. A first half is written into the
+log only when its second half has come. A first half whose second half has not come within 8
+clk_flit cycles, or that is followed by another first half, is given up: nothing is written, and
+the flit held at that index stays whole. An automatic freeze comes from the verdict, which is a few flits
 behind the writes, so the flit that caused it and up to four later flits are in the log, and
 LOG_STATUS gives its index. It is taken only for a flit that was written, while AUTO_FREEZE is set
 and no automatic freeze is in force; LOG_STATUS bit 15 shows that one is in force, RELEASE ends it,

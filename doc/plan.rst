@@ -52,7 +52,8 @@ Units
      - AXI4-Stream output in two beats, verdict in TUSER, one-flit buffer and drop rule
    * - ``replay_log``
      - clk_flit
-     - Raw half-flits into the eight log macros; freeze at flit boundaries; reads while frozen
+     - Raw half-flits into the eight log macros, a first half held until its second half has
+       come; freeze at flit boundaries; reads while frozen
    * - ``event_builder``
      - clk_flit
      - Flit counters; event bundle of each errored flit with the lane, position and class of each
@@ -100,7 +101,11 @@ carries its index since the last ordered set (modulo 16), and the words read tog
 equal indices, so a lane that slips by any amount below 16 ns is caught at the next word. The
 alignment is renewed at every ordered set, which is where a running lane's delay can change.
 A lane that returns after an L0p narrowing is aligned on its own ordered set before it is admitted,
-which keeps the old delay of a relocked lane from mixing two flits.
+which keeps the old delay of a relocked lane from mixing two flits. The first alignment after reset
+or relock waits until every lane with a valid input has a lock confirmed by a second ordered set,
+because at the first one a lane that is turning on for a widening looks like a lane of the link,
+and a lane that is still slipping looks like an idle one. It then releases the waiting lanes as
+soon as every other lane is idle, so the earliest lane keeps only the skew as fill.
 
 Latency
 ~~~~~~~
