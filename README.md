@@ -28,12 +28,18 @@ databases, netlists and views are byte for byte equal to those of run R10 (commi
 `runs/r10_eco_slew.rst`), whose figures `runs/signoff.csv` holds and the table below gives; R10
 itself reused earlier runs' stages. The RTL and layout inputs of both are those of commit c399d3e.
 
-The RTL laid out in R10 and R11 has one serious function fault, found after R10 by the testbench
-and by a review of its fix, and judged by no check of the sign-off command: the subset release in
-the last of the open items below. Its fix is on the branch `fix-subset-release`, where the layout
-of the fixed RTL (run R12) is routed with no router violation, but its capture-port clock branch
-came about 24 ps later than in R11 and is to be fixed in the tree stage first; it is not signed
-off.
+**This commit's RTL is not signed off.** It is not the RTL of R10 and R11: it repairs seven
+function faults of that RTL, found after R11 by driving the block at its ports against the
+interface specification, and judged by no check of the sign-off command (design review rows 44 to
+50). The first alignment could release lanes 0 to 3 alone and decode x8 data as x4, the
+descrambler did not run the Base Specification's Galois register, an ordered set read inside a flit
+corrupted the flit that it started, a stop of 2 or 3 cycles on every lane lost the flits up to the
+next ordered set, x2 and x4 links kept a full FIFO of fill, widenings failed at the least
+ordered-set spacing, and a given-up first half overwrote the oldest flit of a full replay log. The
+Liberty views now carry arcs on the capture, trigger and divided-clock scan ports (row 51). The
+function part of the sign-off command passes on this RTL (run M2, below), and its layout, run R13,
+was started from synthesis; `runs/r13_repair.rst` says how far it got. Until a layout of this RTL
+signs off, the table's figures are those of R10, and they are not figures of this RTL.
 
 Release 1.0 is commit 49aef4d, tagged v1.0 on the branch release/1.0; its release run R6 (from a
 clean checkout into an empty build folder, `runs/r6_release.rst`) gave SIGNOFF OPEN with 24 checks
@@ -73,22 +79,18 @@ Open after R10 and R11, none of them failing a check of the sign-off command:
   After the release); the slew stage reads every routed wire after the ECO, but setup and hold are
   not repaired again there.
 - The sign-off command's DRC runs its deck on a sample of windows (124 of 616 in R10).
-- A function fault, found after R10 and not judged by any sign-off check: the first alignment can
-  release lanes 0 to 3 (or 0 and 1) alone while the other lanes carry x8 traffic, and the block
-  then decodes x8 data at x4 (or x2) and sends garbled flits to the capture port until the other
-  lanes join (design review row 44). It happens after a reset of a running link that ends while
-  an ordered set passes through skewed lanes, and at link start or relock when lanes 4 to 7 need
-  more slips than lanes 0 to 3. The bench runs `reset_subset` and `lock_subset` show these two and
-  fail; they are not among the sign-off command's bench runs, and `make known-misses` holds each
-  to its listed failure. A review of the fix found two more ways in that this RTL has as well,
-  which no bench run on this branch shows: lanes 4 to 7 lagging lanes 0 to 3 by DESKEW_DEPTH + 1
-  or + 2 words at link start (released as x4 instead of staying unaligned), and CTRL.RELOCK
-  between lanes 4 to 7 turning on for an L0p widening and their sync ordered set (released as x8
-  one ordered set early). It also found that the interface did not require `phy_rx_valid` high on
-  every lane of the link before the first lock. The fix (a lock confirmed by a second ordered set,
-  one flop a lane, and no release while a valid lane is unconfirmed or a lane is passing an
-  ordered set), the interface text, design review rows 45 to 47 and a bench whose sign-off runs
-  catch every case are on the branch `fix-subset-release`; its layout, R12, is in progress.
+- The layout of this commit's RTL (run R13) is not finished, so nothing in the table is a figure
+  of this RTL. The tree stage of a trial of the repaired RTL again put the capture port's gated
+  clk_flit sinks later than the rest of clk_flit on the global routes (the last-half registers
+  18 ps after the other sinks' mean, against 10 ps on the placement estimate); on R12's routed
+  extraction they were 73 ps after it, and the ECO's early-sink step would have delayed 7,874
+  registers to meet them.
+- After a narrowing the remaining lanes keep the fill that the stopped lanes' skew gave them until
+  ordered sets drain it. The interface therefore limits how far a returning lane may lead the
+  latest lane that stopped before an ordered set has passed at the narrower width (design review
+  row 53); no bench run covers that limit.
+- The first alignment after reset or CTRL.RELOCK is at the second ordered set, so the flits between
+  the first two ordered sets of a link are not delivered (design review row 44).
 
 Function, from R10's sign-off run: the twelve testbench runs pass, including the checks of the
 divided-clock waveforms (one clk_lane high phase, rises 2 and 4 clk_lane cycles apart, stop and
@@ -283,8 +285,7 @@ The test command, which CI runs, is:
 
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, synthesis to global placement
 with its own checks, the floorplan check, `signoff run --early` on the placed database, the
-four-state reset check, the mapper proof and the survivor proofs (`make formal`), and the listed
-testbench misses (`make known-misses`, which passes only while each miss fails exactly as listed).
+four-state reset check, and the mapper proof and the survivor proofs (`make formal`).
 The stages alone are `make synth`, `scan`,
 `floorplan`, `global-place`, `place`, `stitch`, `cts`, `global-route`, `route`, `eco-repair`,
 `eco-route` (`make eco` runs both), `eco-slew`, `final`, `gds` and `views`; each reruns only when the content of its inputs changes, into `build/fec_analyzer/`.
@@ -300,8 +301,9 @@ the start, and its database is kept only if it has fewer violations. The `eco-sl
 extracts the routed ECO, buffers the loads over 288 ps at SS, routes only their nets in the same
 way (in `build/fec_analyzer/eco_slew/`), and reports the loads still over 288 ps on the routed
 result. `make signoff` rebuilds everything to GDS and the hand-off views (GDS, LEF,
-Liberty at SS and FF, netlist, SPEF and the SDC of both modes in `build/fec_analyzer/views/`),
-then runs `signoff run` with the clock, crossing and cell reports and the scan shift simulation on
+Liberty at SS and FF, netlist, SPEF and the SDC of both modes in `build/fec_analyzer/views/`; the
+views stage fails when a port that the func constraints time has no Liberty arc), then runs
+`signoff run` with the clock, crossing and cell reports and the scan shift simulation on
 the final netlist beside it, and last the four-state reset check. `make signoff
 SIGNOFF_FLAGS=--record` also records the run in `runs/signoff.csv`. From an empty build folder it
 takes about nine to ten hours on 8 threads, longer than one working session, so a rebuild may need
@@ -321,7 +323,7 @@ final stages and views (R11), and 58 to 60 for the sign-off run with the own che
 | `doc/interface.rst` | Ports, lane coding, flit coding, capture stream, records, maps, registers, resets |
 | `doc/floorplan.rst` | Outline, macros, channels, pins, power grid, placement |
 | `doc/design_review.rst` | Review findings, fixes and the tests that cover them |
-| `doc/integration.rst` | The hand-off: views, constraints, clocks, resets, scan, pins and power |
+| `doc/integration.rst` | The hand-off: views, constraints, clocks, resets, scan, pins and power; how to read the Liberty views' clk_lane arcs |
 | `doc/release_1.0.rst` | Release note of 1.0: what is delivered, how to rebuild it, its figures and open items |
 | `rtl/` | SystemVerilog, one module per file; `fec_analyzer.sv` is the top |
 | `sim/` | Behavioural models of the three SRAM macros with their LEF pins |
