@@ -270,3 +270,13 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - not run
      - not run
      - m1_mutant_survivors.rst
+   * - M2
+     - 12e351d
+     - function only: design, bench, coverage and mutants of the sign-off command on the repaired RTL (28 of 30 and 19 of 20 mutants caught; survivors 11, 25 and 95, as M1's)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - m2_repair_function.rst

@@ -92,6 +92,11 @@ Open after R10 and R11, none of them failing a check of the sign-off command:
 - The first alignment after reset or CTRL.RELOCK is at the second ordered set, so the flits between
   the first two ordered sets of a link are not delivered (design review row 44).
 
+Function of this commit's RTL (run M2, `runs/m2_repair_function.rst`): the twelve testbench runs
+pass with the checks of every repaired fault, line and branch coverage is 98.1% and 98.0%, and the
+benches catch 28 of 30 and 19 of 20 mutants; the three survivors are M1's, which `make formal`
+covers. Gate simulation, equivalence and the rtl check wait for the layout.
+
 Function, from R10's sign-off run: the twelve testbench runs pass, including the checks of the
 divided-clock waveforms (one clk_lane high phase, rises 2 and 4 clk_lane cycles apart, stop and
 restart across every reset, test_clk in shift mode). Line and branch coverage is above 90%, the
