@@ -66,7 +66,7 @@ This branch holds the release and the work after it; section After the release g
 | Power (sustained x8 workload activity) | 147.0 mW at TT with the activity of the bench's sustained x8 workload | 147.0 mW |
 | About 50,000 placed instances | 139,225 cells in the final layout, without fill and taps; the size check passes (102,690 logic cells, buffers and ties aside, against 150,000). The plan's estimate was about 60,000; the 1,024-bit CRC tree, the deskew FIFOs at depth 4, the syndrome and correction stages, the inverters behind the scan flops' inverted outputs and the hold buffers make up the difference (doc/plan.rst, Size) | 138,858 cells |
 
-Open after R10 and R11, none of them failing a check of the sign-off command:
+Open:
 
 - The ECO's route stops twice on DRT-1231 at the start of its third pass, on the same three pins in
   R8, R9 and the rebuild from an empty folder, and costs about an hour a run before its third
@@ -80,7 +80,8 @@ Open after R10 and R11, none of them failing a check of the sign-off command:
   not repaired again there.
 - The sign-off command's DRC runs its deck on a sample of windows (124 of 616 in R10).
 - The layout of this commit's RTL (run R13) is not finished, so nothing in the table is a figure
-  of this RTL. The tree stage of a trial of the repaired RTL again put the capture port's gated
+  of this RTL. The tree stage of a trial layout with the scrambler and replay-log repairs alone
+again put the capture port's gated
   clk_flit sinks later than the rest of clk_flit on the global routes (the last-half registers
   18 ps after the other sinks' mean, against 10 ps on the placement estimate); on R12's routed
   extraction they were 73 ps after it, and the ECO's early-sink step would have delayed 7,874
