@@ -252,7 +252,7 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - r11_clean_rebuild.rst
    * - R12
      - not in this history (a branch with the first subset-release fix, later replaced)
-     - ECO's first session (eco-repair); stopped, because the capture port's gated clk_flit leaves came about 24 ps later after routing than the tree stage's estimate
+     - ECO's first session (eco-repair); stopped, because the capture port's gated clk_flit leaves came about 50 ps later after routing than the tree stage's estimate (412 to 414 ps against a clk_flit mean of 339.6 ps)
      - +0.1 (clk_lane, phy_ctl_precode[2]) at global route
      - 0
      - +8.8 at FF (func, global route)

@@ -50,9 +50,9 @@ ECO, first session
 
 On the routed extraction the capture port's gated clk_flit sinks (the ``u_capture_port.last_clk``
 leaves, which clock the last_data registers) arrived at 412 to 414 ps, against a clk_flit mean of
-339.6 ps; R11's latest clk_flit sink was at 390.8 ps. The tree stage had aimed both capture gates
-at about 363 ps, as in R11 (362.5 ps), so routing made that branch about 24 ps later than its
-estimate. The tree stage's slow-pin lines showed more slow loads on those gated leaves than in R11
+339.6 ps; R11's latest clk_flit sink was at 390.8 ps. The tree stage had put both capture
+branches at about 363 ps, as in R11 (362.5 ps), so routing made them about 50 ps later than that
+estimate, and about 22 ps later than R11's latest sink. The tree stage's slow-pin lines showed more slow loads on those gated leaves than in R11
 (14 of 16, 12 of 13 and 13 of 16 against 6 of 13 and 9 of 14). The ECO's early-sink step then
 buffered 413 leaves (7,874 registers), which would have moved every lane-to-flit crossing by about
 40 ps of its 80 ps limit, so the result was not taken further and the cause was not found before
