@@ -12,7 +12,7 @@ set corner [lindex $corners 0]
 set step "$mode $corner"
 set database [dict get {"func FF" global_route_setup "shift SS" global_route_hold \
   "shift FF" global_route_shift_ss} $step]
-set output [dict get {"func FF" global_route_hold "shift SS" global_route_shift_ss \
+set result [dict get {"func FF" global_route_hold "shift SS" global_route_shift_ss \
   "shift FF" global_route} $step]
 
 # Read the repaired database again when the incremental route stopped
@@ -24,9 +24,9 @@ set output [dict get {"func FF" global_route_hold "shift SS" global_route_shift_
 # cells in that trial), which the ECO on the routed database repairs.
 set reroute [expr {[info exists ::env(REROUTE)] && $::env(REROUTE)}]
 if {$reroute} {
-  read_db $build/${output}_unrouted.odb
+  read_db $build/${result}_unrouted.odb
 } else {
-  file delete -force $build/${output}_unrouted.odb $build/${output}_unrouted.txt
+  file delete -force $build/${result}_unrouted.odb $build/${result}_unrouted.txt
   read_db $build/$database.odb
 }
 set block [ord::get_db_block]
@@ -114,10 +114,10 @@ if {!$reroute} {
     foreach {net rule} $clock_rules {
       $net setNonDefaultRule $rule
     }
-    set names [open $build/${output}_unrouted.txt w]
+    set names [open $build/${result}_unrouted.txt w]
     puts $names [dict keys $names_before]
     close $names
-    write_db $build/${output}_unrouted.odb
+    write_db $build/${result}_unrouted.odb
     puts "report: incremental global route stopped ($message), repaired database written unrouted"
     exit 3
   }
@@ -126,7 +126,7 @@ if {!$reroute} {
   }
 } else {
   # Route every net from the start
-  set names [open $build/${output}_unrouted.txt]
+  set names [open $build/${result}_unrouted.txt]
   set names_before [dict create]
   foreach name [read $names] {
     dict set names_before $name 1
@@ -193,4 +193,4 @@ puts "report: $mode hold cells by block: [join [lmap {name count} $blocks {list 
 report_checks -path_delay min -group_path_count 5 -format full \
   > $build/reports/global_route_${mode}_${corner}_hold.txt
 
-write_db $build/$output.odb
+write_db $build/$result.odb
