@@ -32,3 +32,41 @@ The capture port's gated clk_flit branches cannot reach the other clk_flit sinks
 stage: the earliest clk_flit net near the gates is a trunk repeater at 213.6 ps, and the gate and
 its subtree of 1,024 registers add about 155 ps. In R12 the tree stage put the same branches at
 about 363 ps, and the routed extraction at 412 to 414 ps against a clk_flit mean of 339.6 ps.
+
+Global route
+------------
+
+The first attempt at the global-route stage stopped after its func hold session: the session
+repaired func hold at FF to +9.3 ps (clk_flit) with 9,128 cells, but wrote its database under the
+name of a pin, because the cell count reused the variable that named the output, and the shift
+session found no database. The script was fixed and the stage run again. Its setup session gave:
+
+.. code-block:: text
+
+  report: setup repair at SS added 916 cells
+  report: clk_lane setup 0.2 ps at phy_ctl_precode[7]
+  report: clk_flit setup 318.2 ps at cap_drop[28]$_SDFFE_PP0P_/D
+  report: 6 slew, 0 capacitance and 0 fanout violations at SS
+
+A probe of the clk_flit clock pins on the setup session's database (outside the flow, at SS)
+gives the capture port's gated sinks against the rest of clk_flit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Placement estimate, mean (min to max)
+     - Global routes, mean (min to max)
+   * - ``u_capture_port.first_data`` (1,024)
+     - 366.5 ps (343.1 to 383.3)
+     - 419.7 ps (386.2 to 440.8)
+   * - ``u_capture_port.last_data`` (1,024)
+     - 365.9 ps (345.6 to 381.1)
+     - 420.9 ps (387.7 to 444.5)
+   * - other clk_flit sinks (8,330)
+     - 343.0 ps (315.7 to 378.5)
+     - 363.5 ps (333.8 to 441.9)
+
+The gated sinks are 23 ps after the others' mean on the placement estimate and 57 ps after it on
+the global routes, and the spread of clk_flit on the global routes is 111 ps against the
+specification's 80. The tree stage must bring these branches earlier before this layout can close.
