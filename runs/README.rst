@@ -260,6 +260,16 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - 0 router violations after 9 passes
      - not recorded
      - r12_subset_release.rst
+   * - R13
+     - 12e351d (RTL), c8aa1d4 (flow)
+     - global route done, detailed route running at the end of the session; the capture port's gated clk_flit sinks 57 ps after the other sinks' mean on the global routes
+     - +0.2 (clk_lane, phy_ctl_precode[7]) at global route
+     - 0
+     - +9.3 at FF (func, global route)
+     - 0
+     - not run
+     - 29,061 (synthesis)
+     - r13_repair.rst
    * - M1
      - the commit that brings its record (RTL and layout of R10)
      - function only: lock, design, bench, coverage and mutants of the sign-off command with the irq timing check and the reset width fix (28 of 30 and 19 of 20 mutants caught; survivors 11, 26 and 95); the new run reset_subset fails and is listed

@@ -39,7 +39,8 @@ Global route
 The first attempt at the global-route stage stopped after its func hold session: the session
 repaired func hold at FF to +9.3 ps (clk_flit) with 9,128 cells, but wrote its database under the
 name of a pin, because the cell count reused the variable that named the output, and the shift
-session found no database. The script was fixed and the stage run again. Its setup session gave:
+session found no database. The script was fixed and the stage run again (26.3 min), with no
+overflow and no stop of the incremental router. Its sessions gave:
 
 .. code-block:: text
 
@@ -47,6 +48,9 @@ session found no database. The script was fixed and the stage run again. Its set
   report: clk_lane setup 0.2 ps at phy_ctl_precode[7]
   report: clk_flit setup 318.2 ps at cap_drop[28]$_SDFFE_PP0P_/D
   report: 6 slew, 0 capacitance and 0 fanout violations at SS
+  report: func clk_flit hold 9.3 ps at FF
+  report: func hold repair at FF added 9128 cells
+  report: shift test_clk hold 10.0 ps at FF
 
 A probe of the clk_flit clock pins on the setup session's database (outside the flow, at SS)
 gives the capture port's gated sinks against the rest of clk_flit:
@@ -70,3 +74,15 @@ gives the capture port's gated sinks against the rest of clk_flit:
 The gated sinks are 23 ps after the others' mean on the placement estimate and 57 ps after it on
 the global routes, and the spread of clk_flit on the global routes is 111 ps against the
 specification's 80. The tree stage must bring these branches earlier before this layout can close.
+
+A trial of the tree stage on R13's placement, not kept, gave each capture gate a BUFx24 beside it
+and moved that buffer to a branch of its own from the clk_flit tree, with delay buffers up to the
+other sinks' mean. The branch search took the tree's first net (177.1 and 178.5 ps, 54 and 53 um
+away) and left the gated registers at 354.4 and 356.9 ps against 325.5 and 329.2 ps for the other
+clk_flit sinks, without derates: still 29 ps late. The gate and its subtree take about 30 ps more
+than the rest of clk_flit below the tree's first net, and every earlier net is on the trunk, which
+runs from the west pin, so a source early enough lies too far from the gates. The gated subtrees
+themselves have to become faster, or the rest of clk_flit slower within its insertion limit, and
+both move the lane to flit crossing.
+
+The detailed route of the second attempt's global routes started at the end of this session.
