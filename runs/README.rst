@@ -268,7 +268,7 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - +9.3 at FF (func, global route)
      - 0
      - not run
-     - 29,061 (synthesis)
+     - 29,061 with the macros, at synthesis
      - r13_repair.rst
    * - M1
      - the commit that brings its record (RTL and layout of R10)

@@ -15,7 +15,7 @@ finished: the figures below are those of the stages that had run when this recor
      - Result
    * - synth
      - 4.5
-     - 29,061 um2 of cells (R10's synthesis: 29,325 um2); the replay log's new hold register is
+     - 29,061 um2 with the macros (R10's RTL: 29,325 um2); the replay log's new hold register is
        merged by synthesis with the syndrome stage's equal half-flit register
    * - place
      - about 11
