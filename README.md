@@ -80,12 +80,13 @@ Open:
   not repaired again there.
 - The sign-off command's DRC runs its deck on a sample of windows (124 of 616 in R10).
 - The layout of this commit's RTL (run R13) is not finished, so nothing in the table is a figure
-  of this RTL. The tree stage of a trial layout with the scrambler and replay-log repairs alone
-again put the capture port's gated
-  clk_flit sinks later than the rest of clk_flit on the global routes (the last-half registers
-  18 ps after the other sinks' mean, against 10 ps on the placement estimate); on R12's routed
-  extraction they were 73 ps after it, and the ECO's early-sink step would have delayed 7,874
-  registers to meet them.
+  of this RTL. Its global routes have no overflow, clk_lane setup +0.2 ps at SS and func hold
+  +9.3 ps at FF, but the capture port's gated clk_flit sinks come 57 ps after the other clk_flit
+  sinks' mean (23 ps on the tree stage's placement estimate), and the spread of clk_flit is 111 ps
+  against the specification's 80. The gate and its subtree take about 30 ps more than the rest of
+  clk_flit below the tree's first net, and a trial branch of their own from that tree did not
+  help (`runs/r13_repair.rst`). On R12's routed extraction the same sinks were 73 ps after the
+  mean, and the ECO's early-sink step would have delayed 7,874 registers to meet them.
 - After a narrowing the remaining lanes keep the fill that the stopped lanes' skew gave them until
   ordered sets drain it. The interface therefore limits how far a returning lane may lead the
   latest lane that stopped before an ordered set has passed at the narrower width (design review
