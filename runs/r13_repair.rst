@@ -85,4 +85,23 @@ runs from the west pin, so a source early enough lies too far from the gates. Th
 themselves have to become faster, or the rest of clk_flit slower within its insertion limit, and
 both move the lane to flit crossing.
 
+On R13's tree-stage database (placement estimate, SS, no derates), one path down each tree:
+
+.. code-block:: text
+
+  u_capture_port.u_last_gate.u_icg      ICGx4   in 210.1 ps  slew 45.2
+  clkbuf_0_u_capture_port.last_clk      BUFx24  in 233.2 ps  slew 14.3  fanout 6
+  clock_slew_copy22                     BUFx24  in 271.8 ps  slew 52.1  fanout 12
+  clkbuf_leaf_0_u_capture_port.last_clk BUFx24  in 319.0 ps  slew 52.2  fanout 20
+  u_capture_port.last_data[1008]/CLK            351.1 ps
+
+  flit_root_driver7231                  BUFx24  in  75.7 ps  slew 12.8
+  clkbuf_0_net1266_regs                 BUFx24  in 147.1 ps  slew 35.4  fanout 5
+  clkbuf_4_10_0_net1266_regs            BUFx24  in 220.6 ps  slew 16.5  fanout 3
+  clkbuf_leaf_88_net1266_regs           BUFx24  in 306.3 ps  slew 88.3  fanout 20
+  pair_data[622]/CLK                            345.7 ps
+
+The gate's clock pin sees a 45 ps slew from its unbuffered connection to the trunk, and each
+stage of the gated subtree costs about 40 ps at input slews near 52 ps.
+
 The detailed route of the second attempt's global routes started at the end of this session.
