@@ -103,5 +103,8 @@ On R13's tree-stage database (placement estimate, SS, no derates), one path down
 
 The gate's clock pin sees a 45 ps slew from its unbuffered connection to the trunk, and each
 stage of the gated subtree costs about 40 ps at input slews near 52 ps.
+A second trial, also not kept, made both capture gates ICGx8DC instead of ICGx4: the gated
+registers came at 364.2 and 371.8 ps against 367.4 and 371.0 ps with ICGx4 (other sinks 335.7 ps),
+so the gate's own drive is not what makes these branches late; their subtree stages are.
 
 The detailed route of the second attempt's global routes started at the end of this session.
