@@ -262,7 +262,7 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - r12_subset_release.rst
    * - R13
      - 12e351d (RTL), c8aa1d4 (flow)
-     - global route done, detailed route running at the end of the session; the capture port's gated clk_flit sinks 57 ps after the other sinks' mean on the global routes
+     - global route; the detailed route was stopped unfinished with the session; the capture port's gated clk_flit sinks 57 ps after the other sinks' mean on the global routes
      - +0.2 (clk_lane, phy_ctl_precode[7]) at global route
      - 0
      - +9.3 at FF (func, global route)

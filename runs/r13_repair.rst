@@ -107,4 +107,5 @@ A second trial, also not kept, made both capture gates ICGx8DC instead of ICGx4:
 registers came at 364.2 and 371.8 ps against 367.4 and 371.0 ps with ICGx4 (other sinks 335.7 ps),
 so the gate's own drive is not what makes these branches late; their subtree stages are.
 
-The detailed route of the second attempt's global routes started at the end of this session.
+The detailed route of the second attempt's global routes was started and then stopped unfinished
+with the session; the next layout of this RTL needs a new tree stage first.
