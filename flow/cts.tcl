@@ -612,7 +612,10 @@ proc tree_net_near {root goal x y {drivers BUF*}} {
 # Balance the branches behind the capture-port gates
 # Each gate hangs on a leaf of the clk_flit tree, so its sinks come a gate and a subtree later
 # than the other clk_flit sinks. Each gate moves to the clk_flit net whose arrival takes its
-# sinks' mean to the mean of the other clk_flit sinks.
+# sinks' mean to the mean of the other clk_flit sinks. One move was not enough in run R13: the
+# new net's wire and slew at the gate's clock pin left the gated sinks 32 ps late, on a clk_flit
+# trunk net, while a tree net one stage earlier lay as near. So the error is measured after each
+# move and the gate moves again by it.
 proc subtree_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -645,19 +648,34 @@ foreach pin [clock_sinks clk_flit] {
   }
 }
 set ungated_mean [mean_arrival $ungated]
+set gated_goal $ungated_mean
 foreach gate $inner_gates {
-  set gated_mean [mean_arrival [subtree_sinks [[$gate findITerm GCLK] getNet]]]
-  set gate_clock [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]
-  lassign [$gate getLocation] x y
-  lassign [tree_net_near [root_net u_flit_gate.u_icg] [expr {$gate_clock - ($gated_mean - $ungated_mean)}] \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] net arrival distance
   set clock_pin [$gate findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect $net
-  estimate_parasitics -placement
-  set now [mean_arrival [subtree_sinks [[$gate findITerm GCLK] getNet]]]
-  puts [format "report: %s on %s (%.1f ps, %.1f um away): its sinks %.1f ps, now %.1f ps, other clk_flit sinks %.1f ps" \
-    [$gate getName] [$net getName] $arrival $distance $gated_mean $now $ungated_mean]
+  set first [mean_arrival [subtree_sinks [[$gate findITerm GCLK] getNet]]]
+  # The new clock net changes the gate's input wire and slew, so the move is measured and made
+  # again from the error, up to three times.
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set gated_mean [mean_arrival [subtree_sinks [[$gate findITerm GCLK] getNet]]]
+    set error [expr {$gated_mean - $gated_goal}]
+    if {abs($error) < 5.0} {
+      break
+    }
+    set gate_clock [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]
+    lassign [$gate getLocation] x y
+    lassign [tree_net_near [root_net u_flit_gate.u_icg] [expr {$gate_clock - $error}] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] net arrival distance
+    if {$net eq [$clock_pin getNet]} {
+      break
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    puts [format "report: %s on %s (%.1f ps, %.1f um away): its sinks %.1f ps, now %.1f ps" \
+      [$gate getName] [$net getName] $arrival $distance $gated_mean \
+      [mean_arrival [subtree_sinks [[$gate findITerm GCLK] getNet]]]]
+  }
+  puts [format "report: %s sinks %.1f ps, now %.1f ps, goal %.1f ps, other clk_flit sinks %.1f ps" \
+    [$gate getName] $first [mean_arrival [subtree_sinks [[$gate findITerm GCLK] getNet]]] $gated_goal $ungated_mean]
 }
 
 # Delay the clk_lane tree when the divided trees lag
@@ -798,7 +816,9 @@ puts [format "report: %d delay buffers on test_clk to the pclk mux: pclk registe
 # of a tree buffer move to a copy of it at their centre, driven by the same net, so that they
 # stay at the same depth: a buffer in series with them adds a stage, and on the global routes
 # of run B6 the latest clk_lane sinks lay behind two such buffers. The copy is a BUFx24 for
-# slow buffer inputs and a BUFx12f for slow register pins (copies of a BUFx24 made as BUFx24
+# slow buffer or clock-gate inputs (a trial tree in which the capture gates' clock pins made the
+# root of the clk_flit register tree a BUFx12f put every clk_flit register about 30 ps later on
+# the global routes) and a BUFx12f for slow register pins (copies of a BUFx24 made as BUFx24
 # loaded their parents more, and took the clk_flit skew from 81.5 to 87.8 ps on the global routes
 # of a trial), and a tree buffer left without loads is removed. A copy lengthens the net that drives it: in a trial of the tree
 # stage on run R5's placement, copies up to 119 um from their parent's driver saw input slews up
@@ -832,7 +852,13 @@ dict for {net_name iterms} $slow_pins {
     set x [expr {$x + $pin_x / double($dbu) / [llength $iterms]}]
     set y [expr {$y + $pin_y / double($dbu) / [llength $iterms]}]
   }
-  set to_buffers [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]
+  set to_buffers 0
+  foreach iterm $iterms {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]] || \
+        [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set to_buffers 1
+    }
+  }
   set cell [expr {$to_buffers ? "BUFx24_ASAP7_75t_SL" : "BUFx12f_ASAP7_75t_SL"}]
   set loads [expr {[llength [$net getITerms]] - 1}]
   if {[string match clkbuf_* [$driver getName]]} {
