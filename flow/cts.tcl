@@ -611,11 +611,15 @@ proc tree_net_near {root goal x y {drivers BUF*}} {
 
 # Balance the branches behind the capture-port gates
 # Each gate hangs on a leaf of the clk_flit tree, so its sinks come a gate and a subtree later
-# than the other clk_flit sinks. Each gate moves to the clk_flit net whose arrival takes its
-# sinks' mean to the mean of the other clk_flit sinks. One move was not enough in run R13: the
-# new net's wire and slew at the gate's clock pin left the gated sinks 32 ps late, on a clk_flit
-# trunk net, while a tree net one stage earlier lay as near. So the error is measured after each
-# move and the gate moves again by it.
+# than the other clk_flit sinks. The gates get a driver of their own, a BUFx24 beside the root
+# buffer of the clk_flit register tree and on that buffer's input net, so that each gate and its
+# subtree stand level with the register tree's first stages. BUFx4 delay buffers then go in
+# ahead of that driver, one at a time, while the gated sinks' mean is more than half a delay
+# buffer before the other clk_flit sinks' mean. In run R13 the gates moved to the clk_flit net
+# whose arrival fitted best, a trunk net 59 um away, and their sinks stayed 32 ps late. A trial on
+# R13's placement that moved them on to the register tree's root net put them level, but that net
+# grew by two branches of 55 um, and every other clk_flit register came about 16 ps later at the
+# tree stage and 40 ps later on the global routes (latest 450.4 ps).
 proc subtree_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -648,35 +652,69 @@ foreach pin [clock_sinks clk_flit] {
   }
 }
 set ungated_mean [mean_arrival $ungated]
-set gated_goal $ungated_mean
+
+# The register tree's root is the first buffer below the clk_flit root that drives three or more
+# buffers.
+proc register_tree_root {root} {
+  set frontier [list $root]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [buffer_loads $net] {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output eq "NULL"} {
+          continue
+        }
+        if {[llength [buffer_loads $output]] >= 3} {
+          return [$iterm getInst]
+        }
+        lappend next $output
+      }
+    }
+    set frontier $next
+  }
+  error "no register tree root below [$root getName]"
+}
+set register_root [register_tree_root [root_net u_flit_gate.u_icg]]
+set gate_source [[$register_root findITerm A] getNet]
+lassign [$register_root getLocation] root_x root_y
+set gate_driver [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] capture_gate_driver]
+$gate_driver setLocation [expr {$root_x + round(2.0 * $dbu)}] $root_y
+$gate_driver setPlacementStatus PLACED
+set gate_clock_net [odb::dbNet_create $block capture_gate_clock]
+$gate_clock_net setSigType CLOCK
+[$gate_driver findITerm Y] connect $gate_clock_net
+[$gate_driver findITerm A] connect $gate_source
+set gated_pins {}
 foreach gate $inner_gates {
   set clock_pin [$gate findITerm CLK]
-  set first [mean_arrival [subtree_sinks [[$gate findITerm GCLK] getNet]]]
-  # The new clock net changes the gate's input wire and slew, so the move is measured and made
-  # again from the error, up to three times.
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set gated_mean [mean_arrival [subtree_sinks [[$gate findITerm GCLK] getNet]]]
-    set error [expr {$gated_mean - $gated_goal}]
-    if {abs($error) < 5.0} {
-      break
-    }
-    set gate_clock [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]
-    lassign [$gate getLocation] x y
-    lassign [tree_net_near [root_net u_flit_gate.u_icg] [expr {$gate_clock - $error}] \
-      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] net arrival distance
-    if {$net eq [$clock_pin getNet]} {
-      break
-    }
-    $clock_pin disconnect
-    $clock_pin connect $net
-    estimate_parasitics -placement
-    puts [format "report: %s on %s (%.1f ps, %.1f um away): its sinks %.1f ps, now %.1f ps" \
-      [$gate getName] [$net getName] $arrival $distance $gated_mean \
-      [mean_arrival [subtree_sinks [[$gate findITerm GCLK] getNet]]]]
-  }
-  puts [format "report: %s sinks %.1f ps, now %.1f ps, goal %.1f ps, other clk_flit sinks %.1f ps" \
-    [$gate getName] $first [mean_arrival [subtree_sinks [[$gate findITerm GCLK] getNet]]] $gated_goal $ungated_mean]
+  $clock_pin disconnect
+  $clock_pin connect $gate_clock_net
+  lappend gated_pins {*}[subtree_sinks [[$gate findITerm GCLK] getNet]]
 }
+estimate_parasitics -placement
+set first [mean_arrival $gated_pins]
+set added 0
+set step 22.0
+set now $first
+while {$ungated_mean - $now > $step / 2 && $added < 8} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [[[$gate_driver findITerm A] getNet] getName] \
+    -load_pins [list "[$gate_driver getName]/A"] \
+    -location [list [expr {double($root_x) / $dbu + 2.0}] [expr {double($root_y) / $dbu + 0.27 * (1 + $added)}]] \
+    -buffer_name capture_gate_delay -net_name capture_gate_delay_net
+  incr added
+  estimate_parasitics -placement
+  set previous $now
+  set now [mean_arrival $gated_pins]
+  set step [expr {$now - $previous}]
+}
+foreach gate $inner_gates {
+  puts [format "report: %s on %s beside %s: its sinks %.1f ps, clock pin slew %.1f ps" [$gate getName] \
+    [$gate_clock_net getName] [$register_root getName] [mean_arrival [subtree_sinks [[$gate findITerm GCLK] getNet]]] \
+    [get_property [get_pins "[$gate getName]/CLK"] slew_max]]
+}
+puts [format "report: capture gates' sinks %.1f ps, %d delay buffers, now %.1f ps, other clk_flit sinks %.1f ps" \
+  $first $added $now $ungated_mean]
 
 # Delay the clk_lane tree when the divided trees lag
 # The divided trees start one gate after the clk_lane root and carry more sinks, so their
