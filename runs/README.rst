@@ -270,6 +270,16 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - not run
      - 29,061 with the macros, at synthesis
      - r13_repair.rst
+   * - R14
+     - 12e351d (RTL), bab50aa (flow)
+     - detailed route (0 violations after 8 passes); the ECO's repair was started and stopped unfinished with the session
+     - -8.3 (clk_lane, g_lane[0] precode_enable) at global route
+     - not recorded
+     - +9.0 at FF (func, global route)
+     - 0
+     - 0 router violations after 8 passes
+     - 29,061 with the macros, at synthesis
+     - r14_capture_driver.rst
    * - M1
      - the commit that brings its record (RTL and layout of R10)
      - function only: lock, design, bench, coverage and mutants of the sign-off command with the irq timing check and the reset width fix (28 of 30 and 19 of 20 mutants caught; survivors 11, 26 and 95); the new run reset_subset fails and is listed
