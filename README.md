@@ -79,14 +79,11 @@ Open:
   After the release); the slew stage reads every routed wire after the ECO, but setup and hold are
   not repaired again there.
 - The sign-off command's DRC runs its deck on a sample of windows (124 of 616 in R10).
-- The layout of this commit's RTL (run R13) is not finished, so nothing in the table is a figure
-  of this RTL. Its global routes have no overflow, clk_lane setup +0.2 ps at SS and func hold
-  +9.3 ps at FF, but the capture port's gated clk_flit sinks come 57 ps after the other clk_flit
-  sinks' mean (23 ps on the tree stage's placement estimate), and the spread of clk_flit is 111 ps
-  against the specification's 80. The gate and its subtree take about 30 ps more than the rest of
-  clk_flit below the tree's first net, and a trial branch of their own from that tree did not
-  help (`runs/r13_repair.rst`). On R12's routed extraction the same sinks were 73 ps after the
-  mean, and the ECO's early-sink step would have delayed 7,874 registers to meet them.
+- The layout of this commit's RTL (run R14, `runs/r14_capture_driver.rst`) is routed but not
+  through the ECO, the slew stage or sign-off, so nothing in the table is a figure of this RTL.
+  Its global routes have no overflow, clk_flit spread 67.9 ps and latest sink 403.5 ps at SS, func
+  hold +9.0 ps at FF, and clk_lane setup -8.3 ps at SS (for the ECO's setup session); its
+  detailed route ended with 0 violations.
 - After a narrowing the remaining lanes keep the fill that the stopped lanes' skew gave them until
   ordered sets drain it. The interface therefore limits how far a returning lane may lead the
   latest lane that stopped before an ordered set has passed at the narrower width (design review
