@@ -37,8 +37,8 @@ corrupted the flit that it started, a stop of 2 or 3 cycles on every lane lost t
 next ordered set, x2 and x4 links kept a full FIFO of fill, widenings failed at the least
 ordered-set spacing, and a given-up first half overwrote the oldest flit of a full replay log. The
 Liberty views now carry arcs on the capture, trigger and divided-clock scan ports (row 51). The
-function part of the sign-off command passes on this RTL (run M2, below), and its layout, run R13,
-was started from synthesis; `runs/r13_repair.rst` says how far it got. Until a layout of this RTL
+function part of the sign-off command passes on this RTL (run M2, below), and its layout, run R14,
+is routed; `runs/r14_capture_driver.rst` says how far it got. Until a layout of this RTL
 signs off, the table's figures are those of R10, and they are not figures of this RTL.
 
 Release 1.0 is commit 49aef4d, tagged v1.0 on the branch release/1.0; its release run R6 (from a
