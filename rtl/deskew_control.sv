@@ -12,9 +12,10 @@ module deskew_control
   input  logic [LANES-1:0]      mark,
   input  logic [LANES-1:0]      valid,
   input  logic [LANES-1:0][3:0] index,
-  input  logic [LANES-1:0]      full,
+  input  logic [LANES-1:0]      filled,
   input  logic [LANES-1:0]      hunting,
   input  logic [LANES-1:0]      overflow,
+  input  logic                  quiet,
   output logic [LANES-1:0]      pop,
   output logic [LANES-1:0]      drain,
   output logic [2:0]            step,
@@ -24,6 +25,7 @@ module deskew_control
   output logic                  launch,
   output logic [LANES-1:0]      admitted,
   output logic [LANES-1:0]      excluded,
+  output logic                  link_stopped,
   output logic                  aligned,
   output logic [1:0]            width,
   output logic [31:0]           align_err,
@@ -70,6 +72,7 @@ module deskew_control
   logic width_error;
   logic align_error_seen;
   logic width_error_seen;
+  logic linked;
 
   // Position in the flit
   always_comb begin
@@ -85,7 +88,8 @@ module deskew_control
   assign last_step = 4'(step) == steps_per_half - 4'd1;
 
   // Lanes holding a marked word
-  assign waiting = present & mark & valid;
+  // A lane that overflowed gives its ordered set up, so its marked word does not wait.
+  assign waiting = present & mark & valid & ~overflow;
   assign idle = present & ~valid;
 
   // Release the first alignment
@@ -128,7 +132,7 @@ module deskew_control
       pop[l] = 1'b0;
       drain[l] = 1'b0;
       if (!aligned) begin
-        pop[l] = waiting[l] && (release_lanes || full[l]);
+        pop[l] = waiting[l] && (release_lanes || filled[l]);
         drain[l] = !waiting[l];
       end else if (admitted[l]) begin
         pop[l] = normal_read || set_read || (present[l] && !valid[l]);
@@ -200,6 +204,22 @@ module deskew_control
 
   // Lanes that the aligned link leaves out
   assign excluded = aligned ? ~admitted : '0;
+
+  // Confirm every lane once every lane has stopped
+  // No widening can be in progress then, so the lanes that return together are the link, also
+  // those that a narrower link left out. A stop is seen at the empty boundary, which also
+  // catches a stop shorter than the skew, and at the ports once the link has been aligned.
+  always_ff @(posedge clk) begin
+    if (rst || relock) begin
+      linked <= 1'b0;
+      link_stopped <= 1'b0;
+    end else begin
+      if (release_lanes) begin
+        linked <= 1'b1;
+      end
+      link_stopped <= (aligned && boundary && pattern == '0) || (!aligned && linked && quiet);
+    end
+  end
 
   // Launch on the last step of a half
   assign launch = flit_read && last_step && !align_error && !valid_break;

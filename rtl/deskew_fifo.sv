@@ -13,13 +13,17 @@ module deskew_fifo
   input  logic       drain,
   output lane_word_t head,
   output logic       present,
-  output logic       full,
+  output logic       filled,
   output logic       overflow
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
+  // Size the storage for a joining lane
+  // A lane that joins after a narrowing waits for its own lead over the admitted lanes and for
+  // the fill that the stopped lanes' skew left on them, less the two words of the ordered set.
+  localparam int ROOM = 2 * DEPTH - 2;
+  localparam int POINTER_BITS = $clog2(ROOM);
 
-  lane_word_t storage [DEPTH];
+  lane_word_t storage [ROOM];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0] count;
@@ -31,8 +35,10 @@ module deskew_fifo
   logic [POINTER_BITS-1:0] mark_pointer;
   logic [POINTER_BITS:0] mark_rank;
   logic jump;
+  logic full;
 
-  assign full = count == (POINTER_BITS + 1)'(DEPTH);
+  assign filled = count >= (POINTER_BITS + 1)'(DEPTH);
+  assign full = count == (POINTER_BITS + 1)'(ROOM);
   assign take = pop || !present;
   assign bypass = take && count == 0;
   assign pull = take && count != 0;
@@ -46,10 +52,10 @@ module deskew_fifo
     mark_stored = 1'b0;
     mark_pointer = '0;
     mark_rank = '0;
-    for (int k = DEPTH - 1; k >= 0; k--) begin
+    for (int k = ROOM - 1; k >= 0; k--) begin
       entry = int'(read_pointer) + k;
-      if (entry >= DEPTH) begin
-        entry = entry - DEPTH;
+      if (entry >= ROOM) begin
+        entry = entry - ROOM;
       end
       stored = storage[entry];
       if (k < int'(count) && stored.valid && stored.mark) begin
@@ -62,8 +68,9 @@ module deskew_fifo
 
   // Drain up to a stored marked word
   // A drain drops the stored words, but a valid marked word among them becomes the head and the
-  // words behind it stay, so a lane never loses the ordered set that it waits at.
-  assign jump = drain && mark_stored;
+  // words behind it stay, so a lane never loses the ordered set that it waits at. After an
+  // overflow a word may be missing ahead of that mark, so the lane gives the ordered set up.
+  assign jump = drain && mark_stored && !overflow;
 
   // Store every incoming word at the write pointer
   // A bypassed word lands in a free entry and is not counted. On an overflow the oldest entry is
@@ -104,18 +111,20 @@ module deskew_fifo
       overflow <= 1'b0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
+        write_pointer <= write_pointer == POINTER_BITS'(ROOM - 1) ? '0 : write_pointer + 1'b1;
       end
       if (jump) begin
-        read_pointer <= mark_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : mark_pointer + 1'b1;
+        read_pointer <= mark_pointer == POINTER_BITS'(ROOM - 1) ? '0 : mark_pointer + 1'b1;
         count <= count - mark_rank - 1'b1 + (POINTER_BITS + 1)'(push);
       end else begin
         if (pull) begin
-          read_pointer <= read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
+          read_pointer <= read_pointer == POINTER_BITS'(ROOM - 1) ? '0 : read_pointer + 1'b1;
         end
         count <= count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pull);
       end
-      overflow <= write && full && !take && !jump;
+      if (write && full && !take && !jump) begin
+        overflow <= 1'b1;
+      end
     end
   end
 

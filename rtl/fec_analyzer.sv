@@ -89,9 +89,11 @@ module fec_analyzer
   // lane front-ends
   logic [LANES-1:0] locked;
   logic [LANES-1:0] hunting;
+  logic [LANES-1:0] receiving;
   lane_word_t [LANES-1:0] lane_word;
   logic [LANES-1:0] lane_word_write;
   logic [LANES-1:0] excluded;
+  logic link_stopped;
   logic aligned;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -106,9 +108,11 @@ module fec_analyzer
       .relock         (relock),
       .link_aligned   (aligned),
       .lane_excluded  (excluded[lane]),
+      .link_stopped   (link_stopped),
       .slip           (phy_ctl_slip[lane]),
       .locked         (locked[lane]),
       .hunting        (hunting[lane]),
+      .receiving      (receiving[lane]),
       .word           (lane_word[lane]),
       .word_write     (lane_word_write[lane])
     );
@@ -154,10 +158,12 @@ module fec_analyzer
     .word          (lane_word),
     .word_write    (lane_word_write),
     .hunting       (hunting),
+    .quiet         (~|receiving),
     .launch_half   (launch_half),
     .launch_toggle (launch_toggle),
     .admitted      (admitted),
     .excluded      (excluded),
+    .link_stopped  (link_stopped),
     .aligned       (aligned),
     .width         (width),
     .align_err     (align_err),

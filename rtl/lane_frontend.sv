@@ -13,9 +13,11 @@ module lane_frontend
   input  logic       relock,
   input  logic       link_aligned,
   input  logic       lane_excluded,
+  input  logic       link_stopped,
   output logic       slip,
   output logic       locked,
   output logic       hunting,
+  output logic       receiving,
   output lane_word_t word,
   output logic       word_write
 );
@@ -129,13 +131,13 @@ module lane_frontend
   end
 
   // Confirm the lock at the next ordered set
-  // A stop of phy_rx_valid keeps the confirmation, so lanes that return after every lane stopped
-  // are released at once. A lane that the aligned link leaves out loses it, because it may come
-  // back in a widening.
+  // A lane that the aligned link leaves out loses the confirmation, because it may come back in
+  // a widening. A stop of phy_rx_valid keeps it, and a stop of every lane gives it to every
+  // lane, so lanes that return together after every lane stopped are released at once.
   always_ff @(posedge clk) begin
     if (rst || relock || lane_excluded) begin
       confirmed <= 1'b0;
-    end else if (link_aligned || (lock_found && locked)) begin
+    end else if (link_aligned || link_stopped || (lock_found && locked)) begin
       confirmed <= 1'b1;
     end else if (input_valid && sos0_seen && !lock_found) begin
       confirmed <= 1'b0;
@@ -144,6 +146,7 @@ module lane_frontend
 
   // Hold the first alignment while the lane has no confirmed lock
   assign hunting = input_valid && !(locked && confirmed);
+  assign receiving = input_valid;
 
   // Request a slip after a long search
   always_ff @(posedge clk) begin

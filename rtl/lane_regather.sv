@@ -9,10 +9,12 @@ module lane_regather
   input  lane_word_t [LANES-1:0] word,
   input  logic [LANES-1:0]       word_write,
   input  logic [LANES-1:0]       hunting,
+  input  logic                   quiet,
   output half_flit_t             launch_half,
   output logic                   launch_toggle,
   output logic [LANES-1:0]       admitted,
   output logic [LANES-1:0]       excluded,
+  output logic                   link_stopped,
   output logic                   aligned,
   output logic [1:0]             width,
   output logic [31:0]            align_err,
@@ -27,7 +29,7 @@ module lane_regather
   logic [LANES-1:0] valid;
   logic [LANES-1:0][3:0] index;
   logic [LANES-1:0][63:0] head_data;
-  logic [LANES-1:0] full;
+  logic [LANES-1:0] filled;
   logic [LANES-1:0] overflow;
   logic [LANES-1:0] pop;
   logic [LANES-1:0] drain;
@@ -55,7 +57,7 @@ module lane_regather
       .drain(drain[l]),
       .head(head[l]),
       .present(present[l]),
-      .full(full[l]),
+      .filled(filled[l]),
       .overflow(overflow[l])
     );
 
@@ -75,9 +77,10 @@ module lane_regather
     .mark(mark),
     .valid(valid),
     .index(index),
-    .full(full),
+    .filled(filled),
     .hunting(hunting),
     .overflow(overflow),
+    .quiet(quiet),
     .pop(pop),
     .drain(drain),
     .step(step),
@@ -87,6 +90,7 @@ module lane_regather
     .launch(launch),
     .admitted(admitted),
     .excluded(excluded),
+    .link_stopped(link_stopped),
     .aligned(aligned),
     .width(width),
     .align_err(align_err),
