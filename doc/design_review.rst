@@ -1,17 +1,18 @@
 Design review
 =============
 
-The plan was reviewed by engineers who had no part in it and who worked concrete cases through it.
-A second review of the plan added rows 14 to 17, and a review of the specification that the design
-was built from added rows 18 to 26. Rows 27 and 28 were found later, by the testbench and by gate
+Rows 1 to 13 come from working concrete cases through the plan. A second pass over the plan added
+rows 14 to 17, and a pass over the specification that the design was built from added rows 18 to
+26. Rows 27 and 28 were found later, by the testbench and by gate
 simulation from random start states. Rows 29 to 40 come from a review of the change to the clock
 generation, in which the divided clocks are made by clock gates on clk_lane instead of divider
 flops and muxes, and from the trial trees of that change (run C4). Row 41 was found by the
 testbench's clock checks for that change. Rows 42 to 44 were found after run R10: row 42 by the
 mutants that the benches left alive, row 43 by sweeping the seeds of the reset runs, and row 44
 by forcing their lane lags. Rows 45 to 52 come from driving the block at its ports against the
-interface specification after run R11, and row 53 from the repair of rows 44 to 50. Each row gives the failing case, its severity, the fix, and
-the testbench run (``+test=NAME``) or flow run that covers it.
+interface specification after run R11, row 53 from the repair of rows 44 to 50, and rows 54 and 55
+from driving the repaired RTL at its ports. Each row gives the failing case, its severity, the fix,
+and the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -414,8 +415,26 @@ the testbench run (``+test=NAME``) or flow run that covers it.
        x4, and lanes 4 to 7 return at a delay of 0 before any x4 ordered set: they overflow at the
        widening, ALIGN_ERR counts and the flits up to the next ordered set are lost, although the
        skew at the ports is ``DESKEW_DEPTH``.
+     - serious
+     - Each FIFO holds 2 x ``DESKEW_DEPTH`` - 2 words, which covers a returning lane's lead of up to
+       ``DESKEW_DEPTH`` plus that fill, less the two ordered-set words. The first alignment still
+       gives a marked word up after ``DESKEW_DEPTH`` stored words.
+     - ``width`` (x8 to x4 and back to x8, x8 to x2 and back to x4, returning lanes 3 or 4 words
+       ahead, widening 10 to 40 cycles after their ordered set)
+   * - 54
+     - Lanes that an aligned x2 or x4 link left out lost their lock confirmation. When every lane
+       stopped and the lanes came back at a wider width, those lanes held the release until the
+       next ordered set confirmed them, and an ordered-set interval of flits was lost.
+     - serious
+     - Once every lane has stopped (an empty flit boundary, or every ``phy_rx_valid`` low while the
+       link is unaligned after it has been aligned), every lane's lock counts as confirmed.
+     - ``width`` (x2 to x4 and x8, x4 to x8, after stops of 8 to 100 cycles)
+   * - 55
+     - An alignment error met while a lane ``DESKEW_DEPTH`` ahead was full overflowed that lane in
+       the error cycle. The lane then jumped to its stored marked word with a word missing, was
+       released at that ordered set, and the first read counted a second alignment error.
      - minor
-     - Not changed in the RTL, since the fill holds flit data. The interface asks that until an
-       ordered set has passed at the narrower width a returning lane does not lead the latest lane
-       that stopped by more than ``DESKEW_DEPTH`` + 2 cycles.
-     - No bench run; seen in a directed simulation outside the testbench
+     - The FIFO's room above ``DESKEW_DEPTH`` (row 53) takes that write. A lane that does
+       overflow gives its ordered set up: its drain does not jump to a stored marked word, and a
+       marked word at its head does not wait.
+     - ``skew`` (word gains and losses beside a lane ``DESKEW_DEPTH`` ahead)

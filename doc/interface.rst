@@ -268,17 +268,23 @@ b = i div W, which is byte b mod 8 of the lane's word b div 8 after the flit's f
 Deskew, alignment and width
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane has a deskew FIFO of ``DESKEW_DEPTH`` words (4) and an output register. A word passes
-straight to the output register when the FIFO is empty, and a word can be written into a full FIFO
-in a cycle in which one is read, so skew of up to ``DESKEW_DEPTH`` clk_lane cycles between the
-earliest and the latest active lane, measured at the ports, is absorbed. Ordered-set words are not
-stored, also on an unlocked lane. In every other cycle a lane writes one word, and an unlocked or
-idle lane writes one with its valid bit low. The word after an ordered set carries a mark, and each
-word carries its index since the last ordered set, modulo 16.
+Each lane has a deskew FIFO of 2 x ``DESKEW_DEPTH`` - 2 words (6) and an output register. A word
+passes straight to the output register when the FIFO is empty, and a word can be written into a full
+FIFO in a cycle in which one is read, so skew of up to ``DESKEW_DEPTH`` clk_lane cycles between the
+earliest and the latest active lane, measured at the ports, is absorbed. The words above
+``DESKEW_DEPTH`` are for a lane that joins after a narrowing: the admitted lanes keep the fill that
+the stopped lanes' skew gave them until ordered sets drain it (two words each), and the joining lane
+waits for that fill as well as for its own lead. Ordered-set words are not stored, also on an
+unlocked lane. In every other cycle a lane writes one word, and an unlocked or idle lane writes one
+with its valid bit low. The word after an ordered set carries a mark, and each word carries its
+index since the last ordered set, modulo 16.
 
 A lane's lock is confirmed by the next sync ordered set that it sees while locked, and a lane that
 the link has admitted counts as confirmed. Reset, CTRL.RELOCK, SOS0 not followed by SOS1 and an
 aligned link that leaves the lane out end the confirmation, and a low ``phy_rx_valid`` does not.
+Once every lane has stopped, every lane counts as confirmed: after a flit boundary with the empty
+pattern (below), and while the link is unaligned, if it has been aligned since reset or
+CTRL.RELOCK, in every cycle in which ``phy_rx_valid`` is low on every lane.
 ``phy_rx_valid`` must be high on every lane of the link before the first lock, and low on every
 lane outside it, because a lane whose ``phy_rx_valid`` is high without a confirmed lock holds the
 first alignment.
@@ -286,14 +292,14 @@ first alignment.
 The link is unaligned after reset, after CTRL.RELOCK and after an alignment error. While it is
 unaligned, the words of every lane are discarded, except that a lane whose next word is valid and
 marked waits. A discarded lane drops its stored words at once, but a stored word that is valid and
-marked becomes its next word, and the words behind it stay. The waiting lanes are released
-together, become the admitted lanes, and the link is aligned, as soon as no lane has
-``phy_rx_valid`` high without a confirmed lock and every other lane presents a word with its valid
-bit low. A lane between the two words of an ordered set presents no word and holds the release.
-After reset and after CTRL.RELOCK the link therefore aligns at the second ordered set, and after
-every lane has stopped at the ordered set with which the lanes return. A waiting lane whose FIFO
-fills (``DESKEW_DEPTH`` cycles) while the release is held drops its marked word and waits for the
-next ordered set, so skew above ``DESKEW_DEPTH`` at lock leaves the link unaligned. The read that
+marked becomes its next word, and the words behind it stay, unless the lane overflowed (below). The
+waiting lanes are released together, become the admitted lanes, and the link is aligned, as soon as
+no lane has ``phy_rx_valid`` high without a confirmed lock and every other lane presents a word with
+its valid bit low. A lane between the two words of an ordered set presents no word and holds the
+release. After reset and after CTRL.RELOCK the link therefore aligns at the second ordered set, and
+after every lane has stopped at the ordered set with which the lanes return. A waiting lane that has
+stored ``DESKEW_DEPTH`` words while the release is held drops its marked word and waits for the next
+ordered set, so skew above ``DESKEW_DEPTH`` at lock leaves the link unaligned. The read that
 releases the waiting lanes is a flit boundary (below). While the link is unaligned ALIGN_ERR does
 not count, and WIDTH_ERR counts only at a release whose lanes form no width.
 
@@ -311,10 +317,10 @@ While the link is aligned:
   admitted lanes, is aligned with them there, and is admitted with them.
 - Admitted lanes that present marked and valid unmarked words in the same cycle, unequal indices
   among the valid words read together, a wait of more than ``DESKEW_DEPTH`` + 2 cycles, or a FIFO
-  overflow of an admitted or pending lane is an alignment error. It counts once in ALIGN_ERR,
-  drops the flit in progress, and makes the link unaligned. Lanes whose marked words are at hand
-  are then released again at that ordered set; lanes that overflowed or waited too long give it
-  up, and the link aligns at the next one.
+  overflow of an admitted or pending lane (a write into its full FIFO in a cycle in which none is
+  read) is an alignment error. It counts once in ALIGN_ERR, drops the flit in progress, and makes
+  the link unaligned. Lanes whose marked words are at hand are then released again at that ordered
+  set; lanes that overflowed or waited too long give it up, and the link aligns at the next one.
 
 Flit boundaries are the reads at an ordered set and the reads after each complete flit. At each
 boundary the admitted lanes become those whose words have their valid bit set. Lanes 0 to 7 give
@@ -330,12 +336,8 @@ An L0p change therefore looks like this at the ports. To narrow, the transmitter
 lanes at a flit boundary. To widen, each returning lane carries exactly one sync ordered set on
 which the block locks it (the lane becomes pending there), and the next ordered set, which every
 lane of the new width carries, starts the wider flits. Ordered sets must be at least
-``DESKEW_DEPTH`` + 6 cycles apart, counted from the first word of one to the first word of the
-next, on any lanes. After a narrowing the remaining lanes keep the fill that the stopped lanes'
-skew gave them until ordered sets drain it (two words each), so until an ordered set has passed at
-the narrower width a returning lane must not lead the latest lane that stopped by more than
-``DESKEW_DEPTH`` + 2 cycles. The widening rule is *to be confirmed* against the Base
-Specification's L0p sequence.
+``DESKEW_DEPTH`` + 6 cycles apart, counted from the first word of one to the first word of the next,
+on any lanes. The widening rule is *to be confirmed* against the Base Specification's L0p sequence.
 
 Note that the word index is counted on each lane from its own ordered set. A word that the PHY
 gains or loses on a running lane between two ordered sets is therefore not seen until the next

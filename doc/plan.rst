@@ -29,8 +29,8 @@ Units
        symbol lock by slip requests; removal of sync ordered sets; flit mark and word index
    * - ``deskew_fifo`` (8)
      - clk_lane
-     - ``DESKEW_DEPTH`` words with valid bit, mark and index; a word passes straight to the output
-       register when the FIFO is empty
+     - 2 x ``DESKEW_DEPTH`` - 2 words with valid bit, mark and index; a word passes straight to the
+       output register when the FIFO is empty
    * - ``lane_regather``
      - clk_lane
      - Read control (alignment, pending lanes, index check), width decode at flit boundaries,
@@ -105,7 +105,15 @@ which keeps the old delay of a relocked lane from mixing two flits. The first al
 or relock waits until every lane with a valid input has a lock confirmed by a second ordered set,
 because at the first one a lane that is turning on for a widening looks like a lane of the link,
 and a lane that is still slipping looks like an idle one. It then releases the waiting lanes as
-soon as every other lane is idle, so the earliest lane keeps only the skew as fill.
+soon as every other lane is idle, so the earliest lane keeps only the skew as fill. Once every lane
+has stopped no widening can be in progress, so every lane's lock counts as confirmed then.
+
+After a narrowing the remaining lanes keep the fill that the stopped lanes' skew gave them, up to
+``DESKEW_DEPTH`` words, and only ordered sets drain it, two words each. A lane that returns up to
+``DESKEW_DEPTH`` words ahead of them waits at the widening ordered set for its lead and that fill,
+less the two ordered-set words, so each FIFO holds 2 x ``DESKEW_DEPTH`` - 2 words. The first
+alignment still gives a marked word up after ``DESKEW_DEPTH`` stored words, so larger skew at lock
+leaves the link unaligned.
 
 Latency
 ~~~~~~~
