@@ -191,7 +191,12 @@ repair_tie_fanout -separation 2.0 TIEHIx1_ASAP7_75t_L/H
 global_connect
 
 # Place globally
-global_placement -timing_driven -routability_driven -density $place_density -skip_io
+# The ports are placed already and count in the wirelength. Without them only the port registers
+# placed above hold the lane front-ends to the west edge.
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Connect the supplies of the buffers that timing-driven placement added
+global_connect
 
 # Legalize
 # The clock cluster and the port registers stay FIRM until the placement stage.
