@@ -2359,8 +2359,15 @@ module fec_analyzer_tb;
     check_link(8'hFF, 3);
     section_check("x2 to x8", 0, 0);
 
-    expect_align_min = int'(align_after);
-    expect_align_max = int'(align_after);
+    note("word gains and losses beside a full FIFO");
+    slip_beside_full(8, '{2, 2, 1, 1, 2, 0, 4, 4}, 7, -DEPTH);
+    for (int k = 0; k < 8; k++)
+      slip_beside_full(8, '{0, 0, 0, 0, 0, 0, 0, 0}, -1, 0);
+    slip_beside_full(4, '{1, 0, DEPTH, 2, 0, 0, 0, 0}, 3, -2);
+    slip_beside_full(4, '{DEPTH, 3, 0, DEPTH, 0, 0, 0, 0}, 1, 1);
+
+    expect_align_min = int'(align_after) + 11;
+    expect_align_max = expect_align_min;
     expect_width_max = 1000;
     expect_irq = 0;
   endtask
@@ -2419,6 +2426,53 @@ module fec_analyzer_tb;
         section_check(what, 0, 0);
       end
     tx.lag_flit = 2;
+  endtask
+
+  // Start the link with one lane DESKEW_DEPTH ahead of two late lanes, so that its FIFO is full,
+  // and give another lane a word gain or loss between two ordered sets. The next ordered set is
+  // exactly one alignment error, and the flits from the ordered set after it must come out. A
+  // lane below 0 draws the delays, the lane and the change.
+  task automatic slip_beside_full(int width, int lag_words [], int lane, int change);
+    int order [] = new[8];
+    int swap;
+    int pick;
+    string what;
+    if (lane < 0) begin
+      // draw an early lane and two late ones
+      for (int n = 0; n < width; n++)
+        order[n] = n;
+      for (int n = width - 1; n > 0; n--) begin
+        pick = rng_below(n + 1);
+        swap = order[n];
+        order[n] = order[pick];
+        order[pick] = swap;
+      end
+      for (int n = 0; n < 8; n++)
+        lag_words[n] = (n < width) ? rng_below(DEPTH + 1) : 0;
+      lag_words[order[0]] = 0;
+      lag_words[order[1]] = DEPTH;
+      lag_words[order[2]] = DEPTH;
+      lane = order[1 + rng_below(width - 1)];
+      do begin
+        change = rng_below(DEPTH + 1) - lag_words[lane];
+      end while (change == 0);
+    end
+    what = $sformatf("lane %0d %s %0d words at x%0d with delays %s", lane, change < 0 ? "loses" : "gains",
+                     change < 0 ? -change : change, width, lag_text(lag_words));
+    restart_link(width, lag_words, 6 + rng_below(6));
+    wait_flits(8);
+    section_check($sformatf("an x%0d restart with delays %s", width, lag_text(lag_words)), 0, 1);
+    note(what);
+    for (int n = 0; n < 8; n++)
+      skew_lags[n] = 32 * lag_words[n];
+    skew_lags[lane] += 32 * change;
+    change_skew();
+    wait_os(1);
+    tx.must_capture_note = $sformatf("the flits from the second ordered set after %s", what);
+    tx.must_capture_after_os = 8;
+    wait_os(2);
+    wait_flits(6);
+    section_check(what, 1, 0);
   endtask
 
   task automatic run_backpressure();
