@@ -2060,17 +2060,31 @@ module fec_analyzer_tb;
     restart_link(8, '{DEPTH, DEPTH, DEPTH, DEPTH, DEPTH, DEPTH, DEPTH, DEPTH}, 16);
     section_check("x8 restart with every lane four words late", 0, 1);
     for (int skew = -DEPTH; skew <= DEPTH; skew++) begin
-      widen_at_spacing(4, skew, 0);
-      widen_at_spacing(4, skew, DEPTH + 6);
-      widen_at_spacing(4, skew, DEPTH + 7);
-      widen_at_spacing(4, skew, DEPTH + 8);
-      widen_at_spacing(4, skew, DEPTH + 9 + rng_below(20));
+      widen_at_spacing(4, skew, 0, 1);
+      widen_at_spacing(4, skew, DEPTH + 6, 1);
+      widen_at_spacing(4, skew, DEPTH + 7, 1);
+      widen_at_spacing(4, skew, DEPTH + 8, 1);
+      widen_at_spacing(4, skew, DEPTH + 9 + rng_below(20), 1);
     end
+
+    // widen before an ordered set drains the fill of lanes that stopped late
+    for (int early = DEPTH - 1; early <= DEPTH; early++) begin
+      widen_at_spacing(4, DEPTH, DEPTH + 8, 1);
+      widen_at_spacing(4, -early, DEPTH + 6, 0);
+      widen_at_spacing(4, DEPTH, DEPTH + 8, 1);
+      widen_at_spacing(4, -early, DEPTH + 7, 0);
+      widen_at_spacing(4, DEPTH, DEPTH + 8, 1);
+      widen_at_spacing(4, -early, DEPTH + 9 + rng_below(20), 0);
+    end
+
     for (int skew = -DEPTH; skew <= DEPTH; skew += DEPTH) begin
-      widen_at_spacing(2, skew, 0);
-      widen_at_spacing(2, skew, DEPTH + 6);
-      widen_at_spacing(2, skew, DEPTH + 7);
+      widen_at_spacing(2, skew, 0, 1);
+      widen_at_spacing(2, skew, DEPTH + 6, 1);
+      widen_at_spacing(2, skew, DEPTH + 7, 1);
     end
+    widen_at_spacing(2, -DEPTH, DEPTH + 6, 0);
+    widen_at_spacing(2, DEPTH, DEPTH + 8, 1);
+    widen_at_spacing(2, 1 - DEPTH, DEPTH + 9 + rng_below(20), 0);
 
     relock_while_widening(4, 8);
     relock_while_widening(2, 8);
@@ -2082,9 +2096,20 @@ module fec_analyzer_tb;
     check_link(8'hFF, 3);
     section_check("x4 to x8", 0, 0);
 
+    note("widenings before an ordered set has passed at the narrower width");
+    widen_before_drain(4, 8, 3, 7, DEPTH + 6);
+    widen_before_drain(4, 8, 3, 4 + rng_below(4), DEPTH + 7);
+    widen_before_drain(4, 8, 3, 4 + rng_below(4), DEPTH + 8 + rng_below(33));
+    widen_before_drain(4, 8, 3, 7, 40);
+    widen_before_drain(2, 4, 3, 7, DEPTH + 6);
+    widen_before_drain(2, 4, 4, 2 + rng_below(6), DEPTH + 6);
+    widen_before_drain(2, 4, 3, 2 + rng_below(6), DEPTH + 8 + rng_below(33));
+    widen_before_drain(2, 4, 4, 7, 40);
+    widen_before_drain(2, 8, 4, 2 + rng_below(6), DEPTH + 7);
+
     expect_align_min = int'(align_after - align_before);
     expect_align_max = int'(align_after - align_before);
-    expect_width_min = 2 + int'(width_after - width_before) + 5 * 7 + 3 + 1;
+    expect_width_min = 2 + int'(width_after - width_before) + 5 * 7 + 3 + 1 + 9;
     expect_width_max = expect_width_min;
     expect_irq = 0;
   endtask
@@ -2155,11 +2180,12 @@ module fec_analyzer_tb;
 
   // Narrow to the width, give the stopped lanes the admitted lanes' delay plus the skew, and widen
   // to x8 with the returning lanes' one ordered set the spacing ahead of the widening one, or, at
-  // spacing 0, on the same flit boundary as the admitted lanes' ordered set before it.
-  task automatic widen_at_spacing(int width, int skew, int spacing);
+  // spacing 0, on the same flit boundary as the admitted lanes' ordered set before it. Without the
+  // drain no ordered set passes at the narrower width before the returning lanes' one.
+  task automatic widen_at_spacing(int width, int skew, int spacing, bit drain);
     string what;
     int os_before;
-    tx.os_interval = 4;
+    tx.os_interval = drain ? 4 : 64;
     tx.narrow_request = width;
     while (tx.width != width)
       @(posedge clk_lane);
@@ -2168,10 +2194,13 @@ module fec_analyzer_tb;
       tx.lag[n] = 32 * (DEPTH + skew);
 
     // Let two ordered sets drain the fill that the wider link left
-    wait_os(2);
-    tx.os_interval = 16;
-    what = $sformatf("x%0d to x8 with the returning lanes %0d words %s and their ordered set ", width,
-                     skew < 0 ? -skew : skew, skew < 0 ? "early" : "late");
+    if (drain) begin
+      wait_os(2);
+      tx.os_interval = 16;
+    end
+    what = $sformatf("x%0d to x8%s with the returning lanes %0d words %s and their ordered set ", width,
+                     drain ? "" : " before any narrow ordered set", skew < 0 ? -skew : skew,
+                     skew < 0 ? "early" : "late");
     if (spacing == 0)
       what = {what, "on the admitted lanes' one"};
     else
@@ -2202,6 +2231,46 @@ module fec_analyzer_tb;
     tx.os_interval = 4;
     wait_os(1);
     wait_flits(4);
+    section_check(what, 0, 0);
+  endtask
+
+  // Narrow from x8 while one stopped lane is DESKEW_DEPTH behind the others, so that the admitted
+  // lanes keep that lag as fill, and widen before an ordered set passes at the narrower width. The
+  // returning lanes come back at delay 0, the lead ahead of the admitted lanes, with their one
+  // ordered set the spacing ahead of the widening one. Every flit must come out, at the new width
+  // from the widening ordered set.
+  task automatic widen_before_drain(int width, int to_width, int lead, int late_lane, int spacing);
+    int lag_words [] = new[8];
+    string what;
+    for (int n = 0; n < 8; n++)
+      lag_words[n] = lead;
+    lag_words[late_lane] = lead + DEPTH;
+    restart_link(8, lag_words, 16);
+    tx.os_interval = 64;
+    wait_flits(8);
+    section_check($sformatf("an x8 restart with delays %s", lag_text(lag_words)), 0, 1);
+
+    // Return the lanes at delay 0 once the late lane's last x8 word has passed
+    tx.narrow_request = width;
+    while (tx.width != width)
+      @(posedge clk_lane);
+    wait_lane(lead + DEPTH + 2);
+    for (int n = width; n < to_width; n++)
+      tx.lag[n] = 0;
+    what = $sformatf("x8 to x%0d with lane %0d late, and back to x%0d with lanes %0d to %0d %0d words early and their ordered set %0d cycles ahead",
+                     width, late_lane, to_width, width, to_width - 1, lead, spacing);
+    note(what);
+    tx.must_capture_note = $sformatf("the x%0d flits from the widening ordered set, %s", to_width, what);
+    tx.must_capture_after_os = 12;
+    tx.rejoin_width = to_width;
+    tx.rejoin_spacing = spacing;
+    tx.rejoin_lanes = width_lanes(to_width) & ~width_lanes(width);
+    while (tx.width != to_width)
+      @(posedge clk_lane);
+    tx.os_interval = 8;
+    wait_os(1);
+    wait_flits(8);
+    check_link(width_lanes(to_width), width_code_of(to_width));
     section_check(what, 0, 0);
   endtask
 
