@@ -1822,13 +1822,11 @@ module fec_analyzer_tb;
     pause_link(12, width, what, capture);
   endtask
 
-  // Restart the link at a width and new delays through a pause. Lanes that were out of the link
-  // lock at the ordered set after the pause and confirm their lock at the next one, so the flits
-  // between the two may be lost.
+  // Restart the link at a width and new delays through a pause. The link aligns at the ordered set
+  // with which the lanes return, also with lanes that a narrower link left out.
   task automatic restart_link(int width, int lag_words [], int os_interval);
     tx.os_interval = os_interval;
-    pause_with_lags(width, lag_words, "", 0);
-    tx.drop_os_left = 2;
+    pause_with_lags(width, lag_words, $sformatf("a restart at x%0d with delays %s", width, lag_text(lag_words)), 4);
     wait_os(2);
   endtask
 
@@ -2096,6 +2094,24 @@ module fec_analyzer_tb;
     check_link(8'hFF, 3);
     section_check("x4 to x8", 0, 0);
 
+    note("every lane stops and the lanes return at their own width or a wider one");
+    for (int n = 0; n < 8; n++)
+      stop_lags[n] = rng_below(2);
+    restart_link(8, stop_lags, 16);
+    wait_flits(8);
+    section_check($sformatf("an x8 restart with delays %s", lag_text(stop_lags)), 0, 1);
+    stop_and_return(8, 8, 8 + rng_below(93));
+    stop_and_return(4, 4, 8 + rng_below(93));
+    stop_and_return(2, 2, 8 + rng_below(93));
+    stop_and_return(2, 4, 8 + rng_below(93));
+    stop_and_return(4, 8, 8);
+    stop_and_return(2, 8, 100);
+    stop_and_return(2, 4, 1 + rng_below(5));
+    stop_and_return(4, 8, 1 + rng_below(5));
+    stop_and_return(2, 8, 1 + rng_below(5));
+    stop_and_return(2, 8, 8 + rng_below(93));
+    stop_and_return(4, 8, 8 + rng_below(93));
+
     note("widenings before an ordered set has passed at the narrower width");
     widen_before_drain(4, 8, 3, 7, DEPTH + 6);
     widen_before_drain(4, 8, 3, 4 + rng_below(4), DEPTH + 7);
@@ -2109,7 +2125,7 @@ module fec_analyzer_tb;
 
     expect_align_min = int'(align_after - align_before);
     expect_align_max = int'(align_after - align_before);
-    expect_width_min = 2 + int'(width_after - width_before) + 5 * 7 + 3 + 1 + 9;
+    expect_width_min = 2 + int'(width_after - width_before) + 5 * 7 + 3 + 1 + 12 + 9;
     expect_width_max = expect_width_min;
     expect_irq = 0;
   endtask
@@ -2148,16 +2164,14 @@ module fec_analyzer_tb;
   endtask
 
   // Start at x4 or x2 with the upper lanes idle, run 6 to 25 flits with no ordered set after the
-  // start, then widen to x8 with the returning lanes up to four words early. The narrow flits
-  // before the widening may be lost, because the lanes lock only at the ordered set of the start,
-  // but every x8 flit from the widening ordered set must come out.
+  // start, then widen to x8 with the returning lanes up to four words early. The narrow flits from
+  // the start and the x8 flits from the widening ordered set must come out.
   task automatic widen_after_start(int width, int lag_words []);
     int flits;
     int spacing;
     string what;
     tx.os_interval = 64;
-    pause_with_lags(width, lag_words, "", 0);
-    tx.drop_os_left = 2;
+    pause_with_lags(width, lag_words, $sformatf("an x%0d start with delays %s", width, lag_text(lag_words)), 4);
     wait_os(1);
     tx.must_capture_note = $sformatf("the x8 flits from the widening ordered set soon after an x%0d start", width);
     tx.must_capture_after_os = 12;
@@ -2232,6 +2246,41 @@ module fec_analyzer_tb;
     wait_os(1);
     wait_flits(4);
     section_check(what, 0, 0);
+  endtask
+
+  // delays after the last stop
+  int stop_lags [] = new[8];
+
+  // Stop every lane of an x(width) link at a flit boundary and bring the lanes of the new width
+  // back with an ordered set, at delays of 0 or 1 word after a stop of 8 cycles or more. The link
+  // must align at that ordered set, also with lanes that the narrower link left out, and every
+  // flit up to beyond the next ordered set must come out at the width sent.
+  task automatic stop_and_return(int width, int to_width, int cycles);
+    string what;
+    if (tx.width < width)
+      fail($sformatf("stop case at x%0d follows an x%0d link", width, tx.width));
+    if (tx.width > width) begin
+      tx.narrow_request = width;
+      while (tx.width != width)
+        @(posedge clk_lane);
+    end
+    tx.os_interval = 16 + rng_below(41);
+    wait_flits(20 + rng_below(21));
+    if (cycles >= 8) begin
+      for (int n = 0; n < 8; n++) begin
+        stop_lags[n] = rng_below(2);
+        tx.pause_lags[n] = 32 * stop_lags[n];
+      end
+      tx.pause_set_lags = 1;
+    end
+    what = $sformatf("a %0d-cycle stop of every lane at x%0d, returning at x%0d with delays %s", cycles, width,
+                     to_width, lag_text(stop_lags));
+    note(what);
+    pause_link(cycles, to_width, what, tx.os_interval + 4);
+    wait_os(2);
+    wait_flits(6);
+    check_link(width_lanes(to_width), width_code_of(to_width));
+    section_check(what, 0, 1);
   endtask
 
   // Narrow from x8 while one stopped lane is DESKEW_DEPTH behind the others, so that the admitted
