@@ -1822,13 +1822,11 @@ module fec_analyzer_tb;
     pause_link(12, width, what, capture);
   endtask
 
-  // Restart the link at a width and new delays through a pause. Lanes that were out of the link
-  // lock at the ordered set after the pause and confirm their lock at the next one, so the flits
-  // between the two may be lost.
+  // Restart the link at a width and new delays through a pause. The link aligns at the ordered set
+  // with which the lanes return, also with lanes that a narrower link left out.
   task automatic restart_link(int width, int lag_words [], int os_interval);
     tx.os_interval = os_interval;
-    pause_with_lags(width, lag_words, "", 0);
-    tx.drop_os_left = 2;
+    pause_with_lags(width, lag_words, $sformatf("a restart at x%0d with delays %s", width, lag_text(lag_words)), 4);
     wait_os(2);
   endtask
 
@@ -2060,17 +2058,31 @@ module fec_analyzer_tb;
     restart_link(8, '{DEPTH, DEPTH, DEPTH, DEPTH, DEPTH, DEPTH, DEPTH, DEPTH}, 16);
     section_check("x8 restart with every lane four words late", 0, 1);
     for (int skew = -DEPTH; skew <= DEPTH; skew++) begin
-      widen_at_spacing(4, skew, 0);
-      widen_at_spacing(4, skew, DEPTH + 6);
-      widen_at_spacing(4, skew, DEPTH + 7);
-      widen_at_spacing(4, skew, DEPTH + 8);
-      widen_at_spacing(4, skew, DEPTH + 9 + rng_below(20));
+      widen_at_spacing(4, skew, 0, 1);
+      widen_at_spacing(4, skew, DEPTH + 6, 1);
+      widen_at_spacing(4, skew, DEPTH + 7, 1);
+      widen_at_spacing(4, skew, DEPTH + 8, 1);
+      widen_at_spacing(4, skew, DEPTH + 9 + rng_below(20), 1);
     end
+
+    // widen before an ordered set drains the fill of lanes that stopped late
+    for (int early = DEPTH - 1; early <= DEPTH; early++) begin
+      widen_at_spacing(4, DEPTH, DEPTH + 8, 1);
+      widen_at_spacing(4, -early, DEPTH + 6, 0);
+      widen_at_spacing(4, DEPTH, DEPTH + 8, 1);
+      widen_at_spacing(4, -early, DEPTH + 7, 0);
+      widen_at_spacing(4, DEPTH, DEPTH + 8, 1);
+      widen_at_spacing(4, -early, DEPTH + 9 + rng_below(20), 0);
+    end
+
     for (int skew = -DEPTH; skew <= DEPTH; skew += DEPTH) begin
-      widen_at_spacing(2, skew, 0);
-      widen_at_spacing(2, skew, DEPTH + 6);
-      widen_at_spacing(2, skew, DEPTH + 7);
+      widen_at_spacing(2, skew, 0, 1);
+      widen_at_spacing(2, skew, DEPTH + 6, 1);
+      widen_at_spacing(2, skew, DEPTH + 7, 1);
     end
+    widen_at_spacing(2, -DEPTH, DEPTH + 6, 0);
+    widen_at_spacing(2, DEPTH, DEPTH + 8, 1);
+    widen_at_spacing(2, 1 - DEPTH, DEPTH + 9 + rng_below(20), 0);
 
     relock_while_widening(4, 8);
     relock_while_widening(2, 8);
@@ -2082,9 +2094,38 @@ module fec_analyzer_tb;
     check_link(8'hFF, 3);
     section_check("x4 to x8", 0, 0);
 
+    note("every lane stops and the lanes return at their own width or a wider one");
+    for (int n = 0; n < 8; n++)
+      stop_lags[n] = rng_below(2);
+    restart_link(8, stop_lags, 16);
+    wait_flits(8);
+    section_check($sformatf("an x8 restart with delays %s", lag_text(stop_lags)), 0, 1);
+    stop_and_return(8, 8, 8 + rng_below(93));
+    stop_and_return(4, 4, 8 + rng_below(93));
+    stop_and_return(2, 2, 8 + rng_below(93));
+    stop_and_return(2, 4, 8 + rng_below(93));
+    stop_and_return(4, 8, 8);
+    stop_and_return(2, 8, 100);
+    stop_and_return(2, 4, 1 + rng_below(5));
+    stop_and_return(4, 8, 1 + rng_below(5));
+    stop_and_return(2, 8, 1 + rng_below(5));
+    stop_and_return(2, 8, 8 + rng_below(93));
+    stop_and_return(4, 8, 8 + rng_below(93));
+
+    note("widenings before an ordered set has passed at the narrower width");
+    widen_before_drain(4, 8, 3, 7, DEPTH + 6);
+    widen_before_drain(4, 8, 3, 4 + rng_below(4), DEPTH + 7);
+    widen_before_drain(4, 8, 3, 4 + rng_below(4), DEPTH + 8 + rng_below(33));
+    widen_before_drain(4, 8, 3, 7, 40);
+    widen_before_drain(2, 4, 3, 7, DEPTH + 6);
+    widen_before_drain(2, 4, 4, 2 + rng_below(6), DEPTH + 6);
+    widen_before_drain(2, 4, 3, 2 + rng_below(6), DEPTH + 8 + rng_below(33));
+    widen_before_drain(2, 4, 4, 7, 40);
+    widen_before_drain(2, 8, 4, 2 + rng_below(6), DEPTH + 7);
+
     expect_align_min = int'(align_after - align_before);
     expect_align_max = int'(align_after - align_before);
-    expect_width_min = 2 + int'(width_after - width_before) + 5 * 7 + 3 + 1;
+    expect_width_min = 2 + int'(width_after - width_before) + 5 * 7 + 3 + 1 + 12 + 9;
     expect_width_max = expect_width_min;
     expect_irq = 0;
   endtask
@@ -2123,16 +2164,14 @@ module fec_analyzer_tb;
   endtask
 
   // Start at x4 or x2 with the upper lanes idle, run 6 to 25 flits with no ordered set after the
-  // start, then widen to x8 with the returning lanes up to four words early. The narrow flits
-  // before the widening may be lost, because the lanes lock only at the ordered set of the start,
-  // but every x8 flit from the widening ordered set must come out.
+  // start, then widen to x8 with the returning lanes up to four words early. The narrow flits from
+  // the start and the x8 flits from the widening ordered set must come out.
   task automatic widen_after_start(int width, int lag_words []);
     int flits;
     int spacing;
     string what;
     tx.os_interval = 64;
-    pause_with_lags(width, lag_words, "", 0);
-    tx.drop_os_left = 2;
+    pause_with_lags(width, lag_words, $sformatf("an x%0d start with delays %s", width, lag_text(lag_words)), 4);
     wait_os(1);
     tx.must_capture_note = $sformatf("the x8 flits from the widening ordered set soon after an x%0d start", width);
     tx.must_capture_after_os = 12;
@@ -2155,11 +2194,12 @@ module fec_analyzer_tb;
 
   // Narrow to the width, give the stopped lanes the admitted lanes' delay plus the skew, and widen
   // to x8 with the returning lanes' one ordered set the spacing ahead of the widening one, or, at
-  // spacing 0, on the same flit boundary as the admitted lanes' ordered set before it.
-  task automatic widen_at_spacing(int width, int skew, int spacing);
+  // spacing 0, on the same flit boundary as the admitted lanes' ordered set before it. Without the
+  // drain no ordered set passes at the narrower width before the returning lanes' one.
+  task automatic widen_at_spacing(int width, int skew, int spacing, bit drain);
     string what;
     int os_before;
-    tx.os_interval = 4;
+    tx.os_interval = drain ? 4 : 64;
     tx.narrow_request = width;
     while (tx.width != width)
       @(posedge clk_lane);
@@ -2168,10 +2208,13 @@ module fec_analyzer_tb;
       tx.lag[n] = 32 * (DEPTH + skew);
 
     // Let two ordered sets drain the fill that the wider link left
-    wait_os(2);
-    tx.os_interval = 16;
-    what = $sformatf("x%0d to x8 with the returning lanes %0d words %s and their ordered set ", width,
-                     skew < 0 ? -skew : skew, skew < 0 ? "early" : "late");
+    if (drain) begin
+      wait_os(2);
+      tx.os_interval = 16;
+    end
+    what = $sformatf("x%0d to x8%s with the returning lanes %0d words %s and their ordered set ", width,
+                     drain ? "" : " before any narrow ordered set", skew < 0 ? -skew : skew,
+                     skew < 0 ? "early" : "late");
     if (spacing == 0)
       what = {what, "on the admitted lanes' one"};
     else
@@ -2202,6 +2245,81 @@ module fec_analyzer_tb;
     tx.os_interval = 4;
     wait_os(1);
     wait_flits(4);
+    section_check(what, 0, 0);
+  endtask
+
+  // delays after the last stop
+  int stop_lags [] = new[8];
+
+  // Stop every lane of an x(width) link at a flit boundary and bring the lanes of the new width
+  // back with an ordered set, at delays of 0 or 1 word after a stop of 8 cycles or more. The link
+  // must align at that ordered set, also with lanes that the narrower link left out, and every
+  // flit up to beyond the next ordered set must come out at the width sent.
+  task automatic stop_and_return(int width, int to_width, int cycles);
+    string what;
+    if (tx.width < width)
+      fail($sformatf("stop case at x%0d follows an x%0d link", width, tx.width));
+    if (tx.width > width) begin
+      tx.narrow_request = width;
+      while (tx.width != width)
+        @(posedge clk_lane);
+    end
+    tx.os_interval = 16 + rng_below(41);
+    wait_flits(20 + rng_below(21));
+    if (cycles >= 8) begin
+      for (int n = 0; n < 8; n++) begin
+        stop_lags[n] = rng_below(2);
+        tx.pause_lags[n] = 32 * stop_lags[n];
+      end
+      tx.pause_set_lags = 1;
+    end
+    what = $sformatf("a %0d-cycle stop of every lane at x%0d, returning at x%0d with delays %s", cycles, width,
+                     to_width, lag_text(stop_lags));
+    note(what);
+    pause_link(cycles, to_width, what, tx.os_interval + 4);
+    wait_os(2);
+    wait_flits(6);
+    check_link(width_lanes(to_width), width_code_of(to_width));
+    section_check(what, 0, 1);
+  endtask
+
+  // Narrow from x8 while one stopped lane is DESKEW_DEPTH behind the others, so that the admitted
+  // lanes keep that lag as fill, and widen before an ordered set passes at the narrower width. The
+  // returning lanes come back at delay 0, the lead ahead of the admitted lanes, with their one
+  // ordered set the spacing ahead of the widening one. Every flit must come out, at the new width
+  // from the widening ordered set.
+  task automatic widen_before_drain(int width, int to_width, int lead, int late_lane, int spacing);
+    int lag_words [] = new[8];
+    string what;
+    for (int n = 0; n < 8; n++)
+      lag_words[n] = lead;
+    lag_words[late_lane] = lead + DEPTH;
+    restart_link(8, lag_words, 16);
+    tx.os_interval = 64;
+    wait_flits(8);
+    section_check($sformatf("an x8 restart with delays %s", lag_text(lag_words)), 0, 1);
+
+    // Return the lanes at delay 0 once the late lane's last x8 word has passed
+    tx.narrow_request = width;
+    while (tx.width != width)
+      @(posedge clk_lane);
+    wait_lane(lead + DEPTH + 2);
+    for (int n = width; n < to_width; n++)
+      tx.lag[n] = 0;
+    what = $sformatf("x8 to x%0d with lane %0d late, and back to x%0d with lanes %0d to %0d %0d words early and their ordered set %0d cycles ahead",
+                     width, late_lane, to_width, width, to_width - 1, lead, spacing);
+    note(what);
+    tx.must_capture_note = $sformatf("the x%0d flits from the widening ordered set, %s", to_width, what);
+    tx.must_capture_after_os = 12;
+    tx.rejoin_width = to_width;
+    tx.rejoin_spacing = spacing;
+    tx.rejoin_lanes = width_lanes(to_width) & ~width_lanes(width);
+    while (tx.width != to_width)
+      @(posedge clk_lane);
+    tx.os_interval = 8;
+    wait_os(1);
+    wait_flits(8);
+    check_link(width_lanes(to_width), width_code_of(to_width));
     section_check(what, 0, 0);
   endtask
 
@@ -2359,8 +2477,15 @@ module fec_analyzer_tb;
     check_link(8'hFF, 3);
     section_check("x2 to x8", 0, 0);
 
-    expect_align_min = int'(align_after);
-    expect_align_max = int'(align_after);
+    note("word gains and losses beside a full FIFO");
+    slip_beside_full(8, '{2, 2, 1, 1, 2, 0, 4, 4}, 7, -DEPTH);
+    for (int k = 0; k < 8; k++)
+      slip_beside_full(8, '{0, 0, 0, 0, 0, 0, 0, 0}, -1, 0);
+    slip_beside_full(4, '{1, 0, DEPTH, 2, 0, 0, 0, 0}, 3, -2);
+    slip_beside_full(4, '{DEPTH, 3, 0, DEPTH, 0, 0, 0, 0}, 1, 1);
+
+    expect_align_min = int'(align_after) + 11;
+    expect_align_max = expect_align_min;
     expect_width_max = 1000;
     expect_irq = 0;
   endtask
@@ -2419,6 +2544,53 @@ module fec_analyzer_tb;
         section_check(what, 0, 0);
       end
     tx.lag_flit = 2;
+  endtask
+
+  // Start the link with one lane DESKEW_DEPTH ahead of two late lanes, so that its FIFO is full,
+  // and give another lane a word gain or loss between two ordered sets. The next ordered set is
+  // exactly one alignment error, and the flits from the ordered set after it must come out. A
+  // lane below 0 draws the delays, the lane and the change.
+  task automatic slip_beside_full(int width, int lag_words [], int lane, int change);
+    int order [] = new[8];
+    int swap;
+    int pick;
+    string what;
+    if (lane < 0) begin
+      // draw an early lane and two late ones
+      for (int n = 0; n < width; n++)
+        order[n] = n;
+      for (int n = width - 1; n > 0; n--) begin
+        pick = rng_below(n + 1);
+        swap = order[n];
+        order[n] = order[pick];
+        order[pick] = swap;
+      end
+      for (int n = 0; n < 8; n++)
+        lag_words[n] = (n < width) ? rng_below(DEPTH + 1) : 0;
+      lag_words[order[0]] = 0;
+      lag_words[order[1]] = DEPTH;
+      lag_words[order[2]] = DEPTH;
+      lane = order[1 + rng_below(width - 1)];
+      do begin
+        change = rng_below(DEPTH + 1) - lag_words[lane];
+      end while (change == 0);
+    end
+    what = $sformatf("lane %0d %s %0d words at x%0d with delays %s", lane, change < 0 ? "loses" : "gains",
+                     change < 0 ? -change : change, width, lag_text(lag_words));
+    restart_link(width, lag_words, 6 + rng_below(6));
+    wait_flits(8);
+    section_check($sformatf("an x%0d restart with delays %s", width, lag_text(lag_words)), 0, 1);
+    note(what);
+    for (int n = 0; n < 8; n++)
+      skew_lags[n] = 32 * lag_words[n];
+    skew_lags[lane] += 32 * change;
+    change_skew();
+    wait_os(1);
+    tx.must_capture_note = $sformatf("the flits from the second ordered set after %s", what);
+    tx.must_capture_after_os = 8;
+    wait_os(2);
+    wait_flits(6);
+    section_check(what, 1, 0);
   endtask
 
   task automatic run_backpressure();
