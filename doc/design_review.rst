@@ -428,7 +428,8 @@ and the testbench run (``+test=NAME``) or flow run that covers it.
      - serious
      - Once every lane has stopped (an empty flit boundary, or every ``phy_rx_valid`` low while the
        link is unaligned after it has been aligned), every lane's lock counts as confirmed.
-     - ``width`` (x2 to x4 and x8, x4 to x8, after stops of 8 to 100 cycles)
+     - ``width`` (x2 to x4 and x8, x4 to x8 and the same widths, after stops of 1 to 5 and of 8
+       to 100 cycles; restarts and widenings after a start deliver their first flits)
    * - 55
      - An alignment error met while a lane ``DESKEW_DEPTH`` ahead was full overflowed that lane in
        the error cycle. The lane then jumped to its stored marked word with a word missing, was
@@ -437,4 +438,5 @@ and the testbench run (``+test=NAME``) or flow run that covers it.
      - The FIFO's room above ``DESKEW_DEPTH`` (row 53) takes that write. A lane that does
        overflow gives its ordered set up: its drain does not jump to a stored marked word, and a
        marked word at its head does not wait.
-     - ``skew`` (word gains and losses beside a lane ``DESKEW_DEPTH`` ahead)
+     - ``skew`` (word gains and losses of 1 to 4 words at x8 and x4 beside a lane
+       ``DESKEW_DEPTH`` ahead)

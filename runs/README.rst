@@ -300,3 +300,13 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - not run
      - not run
      - m2_repair_function.rst
+   * - M3
+     - d24ff1d
+     - function only: design, bench, coverage and mutants of the sign-off command on the RTL with the alignment mends (28 of 30 and 19 of 20 mutants caught; survivors 11, 25 and 96, as M1's)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - m3_alignment_function.rst

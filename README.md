@@ -35,11 +35,14 @@ interface specification, and judged by no check of the sign-off command (design 
 descrambler did not run the Base Specification's Galois register, an ordered set read inside a flit
 corrupted the flit that it started, a stop of 2 or 3 cycles on every lane lost the flits up to the
 next ordered set, x2 and x4 links kept a full FIFO of fill, widenings failed at the least
-ordered-set spacing, and a given-up first half overwrote the oldest flit of a full replay log. The
-Liberty views now carry arcs on the capture, trigger and divided-clock scan ports (row 51). The
-function part of the sign-off command passes on this RTL (run M2, below), and its layout, run R14,
-is routed; `runs/r14_capture_driver.rst` says how far it got. Until a layout of this RTL
-signs off, the table's figures are those of R10, and they are not figures of this RTL.
+ordered-set spacing, and a given-up first half overwrote the oldest flit of a full replay log. It
+also mends three faults found in that repair (rows 53 to 55): lanes that returned at a wider width
+after every lane stopped waited for a second ordered set, a lane that returned early soon after a
+narrowing overflowed at the widening (each deskew FIFO now holds 2 x DESKEW_DEPTH - 2 words), and
+an alignment error beside a full FIFO counted twice. The Liberty views now carry arcs on the
+capture, trigger and divided-clock scan ports (row 51). The layout of this RTL is run R15, which
+has not reached sign-off yet; R14 laid out the RTL before the last three mends. Until a layout of
+this RTL signs off, the table's figures are those of R10, and they are not figures of this RTL.
 
 Release 1.0 is commit 49aef4d, tagged v1.0 on the branch release/1.0; its release run R6 (from a
 clean checkout into an empty build folder, `runs/r6_release.rst`) gave SIGNOFF OPEN with 24 checks
@@ -79,20 +82,16 @@ Open:
   After the release); the slew stage reads every routed wire after the ECO, but setup and hold are
   not repaired again there.
 - The sign-off command's DRC runs its deck on a sample of windows (124 of 616 in R10).
-- The layout of this commit's RTL (run R14, `runs/r14_capture_driver.rst`) is routed but not
-  through the ECO, the slew stage or sign-off, so nothing in the table is a figure of this RTL.
-  Its global routes have no overflow, clk_flit spread 67.9 ps and latest sink 403.5 ps at SS, func
-  hold +9.0 ps at FF, and clk_lane setup -8.3 ps at SS (for the ECO's setup session); its
-  detailed route ended with 0 violations.
-- After a narrowing the remaining lanes keep the fill that the stopped lanes' skew gave them until
-  ordered sets drain it. The interface therefore limits how far a returning lane may lead the
-  latest lane that stopped before an ordered set has passed at the narrower width (design review
-  row 53); no bench run covers that limit.
+- The layout of this commit's RTL (run R15, `runs/r15_layout.rst`) is not through the ECO, the
+  slew stage or sign-off, so nothing in the table is a figure of this RTL. R14
+  (`runs/r14_capture_driver.rst`) laid out the RTL before the mends of design review rows 53 to 55
+  and is not taken further.
 - The first alignment after reset or CTRL.RELOCK is at the second ordered set, so the flits between
   the first two ordered sets of a link are not delivered (design review row 44).
 
-Function of this commit's RTL (run M2, `runs/m2_repair_function.rst`): the twelve testbench runs
-pass with the checks of every repaired fault, line and branch coverage is 98.1% and 98.0%, and the
+Function of this commit's RTL (run M3 at commit d24ff1d, `runs/m3_alignment_function.rst`): the
+twelve testbench runs pass with the checks of every repaired fault, line and branch coverage is
+98.2% and 98.0%, and the
 benches catch 28 of 30 and 19 of 20 mutants; the three survivors are M1's, which `make formal`
 covers. Gate simulation, equivalence and the rtl check wait for the layout.
 
