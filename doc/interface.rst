@@ -290,6 +290,8 @@ marked becomes its next word, and the words behind it stay. The waiting lanes ar
 together, become the admitted lanes, and the link is aligned, as soon as no lane has
 ``phy_rx_valid`` high without a confirmed lock and every other lane presents a word with its valid
 bit low. A lane between the two words of an ordered set presents no word and holds the release.
+A lane of the link whose ordered set starts up to ``DESKEW_DEPTH`` cycles after the earliest
+lane's holds the release, also when its ``phy_rx_valid`` rises with that ordered set.
 After reset and after CTRL.RELOCK the link therefore aligns at the second ordered set, and after
 every lane has stopped at the ordered set with which the lanes return. A waiting lane whose FIFO
 fills (``DESKEW_DEPTH`` cycles) while the release is held drops its marked word and waits for the
