@@ -296,9 +296,11 @@ marked becomes its next word, and the words behind it stay, unless the lane over
 waiting lanes are released together, become the admitted lanes, and the link is aligned, as soon as
 no lane has ``phy_rx_valid`` high without a confirmed lock and every other lane presents a word with
 its valid bit low. A lane between the two words of an ordered set presents no word and holds the
-release. After reset and after CTRL.RELOCK the link therefore aligns at the second ordered set, and
-after every lane has stopped at the ordered set with which the lanes return. A waiting lane that has
-stored ``DESKEW_DEPTH`` words while the release is held drops its marked word and waits for the next
+release. A lane of the link whose ordered set starts up to ``DESKEW_DEPTH`` cycles after the
+earliest lane's holds the release, also when its ``phy_rx_valid`` rises with that ordered set. After
+reset and after CTRL.RELOCK the link therefore aligns at the second ordered set, and after every
+lane has stopped at the ordered set with which the lanes return. A waiting lane that has stored
+``DESKEW_DEPTH`` words while the release is held drops its marked word and waits for the next
 ordered set, so skew above ``DESKEW_DEPTH`` at lock leaves the link unaligned. The read that
 releases the waiting lanes is a flit boundary (below). While the link is unaligned ALIGN_ERR does
 not count, and WIDTH_ERR counts only at a release whose lanes form no width.
