@@ -89,3 +89,10 @@ Detailed route
 
 ``route: done in 108.5 min``; violations after each pass: 56,720, 14,561, 12,052, 592, 27, 11, 11,
 0. No antenna violation.
+
+Not taken further
+-----------------
+
+The ECO's repair stage started on the routed database and stopped with the session after its
+setup session (eco_setup.odb only). R14's RTL then changed (design review rows 53 to 55), so
+R14 goes no further; run R15 lays out the RTL with those mends and the same tree stage.
