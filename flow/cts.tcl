@@ -653,22 +653,22 @@ foreach pin [clock_sinks clk_flit] {
 }
 set ungated_mean [mean_arrival $ungated]
 
-# The register tree's root is the first buffer below the clk_flit root that drives three or more
-# buffers.
+# The register tree's root is the tree builder's level-0 buffer of the clk_flit register net
+# (clkbuf_0_NET_regs). Its fanout does not mark it, because it may split in two.
 proc register_tree_root {root} {
   set frontier [list $root]
   while {[llength $frontier]} {
     set next {}
     foreach net $frontier {
       foreach iterm [buffer_loads $net] {
-        set output [[[$iterm getInst] findITerm Y] getNet]
-        if {$output eq "NULL"} {
-          continue
+        set inst [$iterm getInst]
+        if {[string match clkbuf_0_*_regs [$inst getName]]} {
+          return $inst
         }
-        if {[llength [buffer_loads $output]] >= 3} {
-          return [$iterm getInst]
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend next $output
         }
-        lappend next $output
       }
     }
     set frontier $next
