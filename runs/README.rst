@@ -310,3 +310,13 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - not run
      - not run
      - m3_alignment_function.rst
+   * - R15
+     - bb4b83c (RTL), 4e89347 (flow)
+     - global route (no overflow); clk_flit spread 142.8 ps and latest sink 467.7 ps on the global routes, so the detailed route was stopped
+     - -0.4 (clk_lane, phy_ctl_precode[3]) at global route
+     - not recorded
+     - +8.3 at FF (func, global route)
+     - 0
+     - not run
+     - 29,775 with the macros, at synthesis
+     - r15_layout.rst

@@ -1,0 +1,144 @@
+R15: the layout of the RTL with the alignment mends
+===================================================
+
+R15 lays out the RTL of run M3 (its RTL files are those of commit bb4b83c) from synthesis, with
+``make route THREADS=8`` into an empty build folder. Two flow changes came out of its first
+placement and its first tree, and each stage after them ran again. The run reached global route
+(flow of commit 4e89347); its clk_flit tree misses the skew and insertion targets there, so the
+detailed route was stopped and nothing later has run.
+
+Synthesis
+---------
+
+The deskew FIFOs now hold six words a lane instead of four, which adds 1,120 flops and their
+multiplexers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - R13 and R14 (RTL 12e351d)
+     - R15
+   * - cells
+     - 109,265
+     - 113,617
+   * - cell and macro area
+     - 29,061 um2
+     - 29,775 um2
+
+Placement: the ports count in the wirelength
+--------------------------------------------
+
+Global placement ran with ``-skip_io``, which leaves the ports out of the wirelength, so only the
+phy_ctl port registers held the lane front-ends to the west edge. On R15's netlist the placer put
+lanes 0, 1, 3 and 5 with their FIFOs at the east edge, 150 um from their phy_rx pins (centroids of
+their registers at x = 154 to 205 um). The placement now counts the ports (commit 07f4e49), and a
+``global_connect`` after it joins the supplies of the buffers that timing-driven placement adds
+(the supply check failed on 14,614 unconnected pins without it). Global placement then takes
+24.7 min instead of 1.3, because it runs to iteration 2,347 with two timing-driven passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement stage report (SS, ideal clocks)
+     - R13 and R14
+     - R15 with ``-skip_io``
+     - R15
+   * - lane front-ends, register centroids x
+     - 9 to 37 um
+     - 8 to 193 um
+     - 8 to 18 um, lanes 0 to 7 north to south
+   * - placed cells, SLVT
+     - 116,474, 14.7%
+     - 123,539, 12.5%
+     - 116,676, 7.9%
+   * - clk_lane WNS
+     - +15.2 ps
+     - -116.2 ps (slip registers)
+     - +48.9 ps
+   * - phy_rx inputs, worst slack
+     - +58.9 ps
+     - -38.1 ps
+     - +196.5 ps
+
+Tree stage: the capture gates' driver
+-------------------------------------
+
+The tree stage hangs the capture port's two clock gates on a driver of their own at the input of
+the clk_flit register tree's root buffer (run R14). It found that buffer as the first one below
+the clk_flit gate that drives three or more buffers. On R15's placement the root drives two, so
+the first tree took a level-1 buffer:
+
+.. code-block:: text
+
+  report: u_capture_port.u_first_gate.u_icg on capture_gate_clock beside clkbuf_1_1_0_net16145_regs: its sinks 387.0 ps, clock pin slew 70.0 ps
+  report: capture gates' sinks 392.4 ps, 0 delay buffers, now 392.4 ps, other clk_flit sinks 334.2 ps
+  report: capture_gate_clock: 2 of 2 loads slow, BUFx24_ASAP7_75t_SL in series at 166.2 168.5
+
+The stage now takes the tree builder's level-0 buffer of the register net by its name
+(clkbuf_0_NET_regs, commit 4e89347), the buffer that the old search found on R13's and R14's
+placements. The first tree was stopped before global routing.
+
+The second tree (``cts: done in 67.3 min``):
+
+.. code-block:: text
+
+  report: u_capture_port.u_first_gate.u_icg on capture_gate_clock beside clkbuf_0_net16145_regs: its sinks 333.8 ps, clock pin slew 40.9 ps
+  report: u_capture_port.u_last_gate.u_icg on capture_gate_clock beside clkbuf_0_net16145_regs: its sinks 344.4 ps, clock pin slew 38.8 ps
+  report: capture gates' sinks 339.2 ps, 0 delay buffers, now 339.2 ps, other clk_flit sinks 334.2 ps
+  report: lane to flit crossing, 1030 pairs: launch 275.8 ps, capture 346.7 ps, clk_lane latest 311.1 ps
+  report: clk_lane delayed by 0 buffers, latest clk_lane sink 311.1 ps
+  report: phy_ctl registers on lane_trunk_repeated19171 (81.3 ps, 17.3 um away): latest 113.0 ps, clk_lane mean 284.7 ps
+
+The lanes now span the west edge from y = 29 to 250 um, and the latest clk_lane sink is at
+311.1 ps before any delay buffer, so the stage adds none ahead of the clk_lane tree (R14 added
+three, from a launch of 228.3 ps). The lane to flit lag of 70.9 ps is then closed register by
+register: 683 ``capture_half`` registers moved to leaves of their own, which took most of the
+stage's 67.3 min (R14: 27.5 min, none moved).
+
+Global route
+------------
+
+``global-route: done in 24.3 min``, no overflow, 1,566,786 um of wire (R14: 1,594,789).
+
+.. code-block:: text
+
+  report: setup repair at SS added 316 cells
+  report: clk_lane setup -0.4 ps at phy_ctl_precode[3]
+  report: func clk_flit hold 8.3 ps at FF
+  report: func hold repair at FF added 8423 cells
+  report: shift test_clk hold 10.0 ps at FF
+
+Setup and hold are as good as R14's, but clk_flit is not. A probe outside the flow read the
+clk_flit register clock pins of the setup session's database on fresh global routes (SS, derated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_flit sinks
+     - R14, global routes
+     - R15, placement estimate
+     - R15, global routes
+   * - ``u_capture_port.first_data`` (1,024)
+     - 381.2 (354.8 to 397.1)
+     - 346.8 (309.9 to 362.9)
+     - 365.0 (324.9 to 383.1)
+   * - ``u_capture_port.last_data`` (1,024)
+     - 389.4 (368.1 to 403.5)
+     - 358.5 (344.9 to 372.2)
+     - 405.3 (387.6 to 421.5)
+   * - other (8,330)
+     - 365.4 (335.6 to 403.5)
+     - 357.0 (324.5 to 396.3)
+     - 384.0 (343.5 to 467.7)
+
+The spread is 142.8 ps against the specification's 80, and the latest sink 467.7 ps against the
+420 ps target. The sinks after 420 ps are eight capture-port ``last_user`` registers that the far
+register step left 44 to 53 um from their leaf (no leaf within 40 um, 462.6 to 467.7 ps), two
+replay-log macros on their own leaves (432.5 ps), and about 450 registers on some 30 leaves of the
+register tree at 420 to 427 ps. The register tree is later everywhere than R14's (mean 384.0 ps on
+the global routes against 365.4), because the 21 branches that the crossing step hung on its
+level-0 to level-3 buffers add 60 to 129 um of wire each to the top of the tree. The detailed
+route was stopped after it started; the tree stage needs another change first: the clk_lane tree
+must leave room for the delay buffers that close the lane to flit lag, or the crossing step must
+place its branches lower in the tree, and the far capture-port registers need a nearer leaf.

@@ -82,8 +82,13 @@ Open:
   After the release); the slew stage reads every routed wire after the ECO, but setup and hold are
   not repaired again there.
 - The sign-off command's DRC runs its deck on a sample of windows (124 of 616 in R10).
-- The layout of this commit's RTL (run R15, `runs/r15_layout.rst`) is not through the ECO, the
-  slew stage or sign-off, so nothing in the table is a figure of this RTL. R14
+- The layout of this commit's RTL (run R15, `runs/r15_layout.rst`) reached global route, so
+  nothing in the table is a figure of this RTL. Its global routes have no overflow, clk_lane setup
+  -0.4 ps at SS and func hold +8.3 ps at FF, but clk_flit misses its targets there: spread
+  142.8 ps against 80 and latest sink 467.7 ps against 420. The tree stage hung 21 branches of
+  moved lane to flit capture registers on the top of the clk_flit register tree, because the
+  clk_lane tree left no room for delay buffers, and eight capture-port registers sit 44 to 53 um
+  from their leaf. The tree stage needs another change before R15 is routed. R14
   (`runs/r14_capture_driver.rst`) laid out the RTL before the mends of design review rows 53 to 55
   and is not taken further.
 - The first alignment after reset or CTRL.RELOCK is at the second ordered set, so the flits between
