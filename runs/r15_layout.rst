@@ -138,7 +138,11 @@ register step left 44 to 53 um from their leaf (no leaf within 40 um, 462.6 to 4
 replay-log macros on their own leaves (432.5 ps), and about 450 registers on some 30 leaves of the
 register tree at 420 to 427 ps. The register tree is later everywhere than R14's (mean 384.0 ps on
 the global routes against 365.4), because the 21 branches that the crossing step hung on its
-level-0 to level-3 buffers add 60 to 129 um of wire each to the top of the tree. The detailed
+level-0 to level-3 buffers add 60 to 129 um of wire each to the top of the tree. The clk_lane tree is
+late because it now spans the whole die: the tree stage found no clk_lane registers beyond a gap
+along x (R14: 72, the status registers at the east edge, built apart), so the tree builder rooted
+clk_lane at the middle of a wider box, its trunk grew from 52.0 um with no repeater to 76.2 um with
+one, and its latest sink came at 311.1 ps before any delay buffer. The detailed
 route was stopped after it started; the tree stage needs another change first: the clk_lane tree
 must leave room for the delay buffers that close the lane to flit lag, or the crossing step must
 place its branches lower in the tree, and the far capture-port registers need a nearer leaf.
