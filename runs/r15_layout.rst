@@ -140,7 +140,8 @@ register tree at 420 to 427 ps. The register tree is later everywhere than R14's
 the global routes against 365.4), because the 21 branches that the crossing step hung on its
 level-0 to level-3 buffers add 60 to 129 um of wire each to the top of the tree. The clk_lane tree is
 late because it now spans the whole die: the tree stage found no clk_lane registers beyond a gap
-along x (R14: 72, the status registers at the east edge, built apart), so the tree builder rooted
+along x (R14: 72, the status registers at the east edge, built apart; R15 placed the 34 ``lane_status``
+registers at x = 155 to 158 um instead of 192 to 196, within the gap), so the tree builder rooted
 clk_lane at the middle of a wider box, its trunk grew from 52.0 um with no repeater to 76.2 um with
 one, and its latest sink came at 311.1 ps before any delay buffer. The detailed
 route was stopped after it started; the tree stage needs another change first: the clk_lane tree
