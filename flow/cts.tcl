@@ -124,14 +124,36 @@ puts "report: macro clock pins off the tree: [llength $macro_pins]"
 # group that is built without the rest and hung on a branch of its own after the tree is built.
 # The search goes from the inside out because a few registers placed inside the band split it into
 # narrower bands, as two precode registers did on one placement (45 and 59 um).
+# The status registers that the register bank reads (lane_status and align_err) and the two error
+# flags that count into them sit beside the register bank, and go off the tree by name first. On
+# run R15's placement they lay at x = 144 to 159 um and the other clk_lane registers up to 120 um,
+# a band narrower than the cluster diameter, so the gap rule kept them, the tree spanned the die
+# (trunk 76.2 um with a repeater, against 52.0 um with none in run R14) and its latest sink came at
+# 311.1 ps before any delay buffer, against 244.5 ps in run R14.
+set status_patterns {lane_status* align_err* *.align_error_seen* *.width_error_seen*}
 set lane_regs {}
+set far_lane_regs {}
 foreach iterm [[root_net u_lane_mux.u_and_or] getITerms] {
   set master [[$iterm getInst] getMaster]
   if {[$iterm getIoType] eq "INPUT" && [$master isSequential] && ![string match ICG* [$master getName]]} {
-    lappend lane_regs $iterm
+    set name [[$iterm getInst] getName]
+    set status 0
+    foreach pattern $status_patterns {
+      if {[string match $pattern $name]} {
+        set status 1
+      }
+    }
+    if {$status} {
+      lappend far_lane_regs $iterm
+    } else {
+      lappend lane_regs $iterm
+    }
   }
 }
-set far_lane_regs {}
+puts "report: clk_lane status registers off the tree by name: [llength $far_lane_regs]"
+if {[llength $far_lane_regs] != 68} {
+  error "expected 68 clk_lane status registers (34 lane_status, 32 align_err, 2 error flags), found [llength $far_lane_regs]"
+}
 foreach axis {0 1} {
   set sorted [lsort -integer -index 1 [lmap iterm $lane_regs \
     {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
@@ -414,6 +436,7 @@ foreach gate $inner_gates {
   lappend tree_roots [[$gate findITerm GCLK] getNet]
 }
 set joined 0
+set stranded [dict create]
 foreach root $tree_roots {
   set leaves [leaf_nets $root]
   set far_pins {}
@@ -449,8 +472,9 @@ foreach root $tree_roots {
     }
     set name [[$iterm getInst] getName]
     if {$best eq "" || $best_distance > $cts_cluster_diameter} {
-      puts [format "report: %s stays on %s, %.1f um from its buffer, no leaf within %.0f um" \
+      puts [format "report: %s on %s, %.1f um from its buffer, no leaf within %.0f um" \
         $name [$net getName] $distance $cts_cluster_diameter]
+      dict lappend stranded [$net getName] $iterm
       continue
     }
     $iterm disconnect
@@ -461,6 +485,45 @@ foreach root $tree_roots {
   }
 }
 puts "report: $joined far registers joined to a nearer leaf"
+
+# Give far registers with no leaf near them a copy of their leaf buffer
+# In run R15 eight capture-port last_user registers lay 44 to 53 um from their leaf buffer with no
+# other leaf within the cluster diameter, and on the global routes they came at 462.6 to 467.7 ps,
+# the latest clk_flit sinks. The registers of one leaf that are left far move to a copy of the
+# leaf buffer at their centre, driven by the net that drives the leaf buffer, so that they keep
+# the depth of the leaf and lose the long wire.
+set stranded_copies 0
+dict for {net_name iterms} $stranded {
+  set net [$block findNet $net_name]
+  set leaf_buffer [net_driver $net]
+  set master [[$leaf_buffer getMaster] getName]
+  if {![string match BUF* $master]} {
+    puts "report: [llength $iterms] far registers stay on $net_name, whose driver $master is no buffer"
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] pin_x pin_y
+    set x [expr {$x + double($pin_x) / [llength $iterms]}]
+    set y [expr {$y + double($pin_y) / [llength $iterms]}]
+  }
+  incr stranded_copies
+  set copy [odb::dbInst_create $block [$leaf_buffer getMaster] far_leaf_copy$stranded_copies]
+  $copy setLocation [expr {round($x)}] [expr {round($y)}]
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block far_leaf_net$stranded_copies]
+  $copy_net setSigType CLOCK
+  [$copy findITerm Y] connect $copy_net
+  [$copy findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  puts [format "report: %d far registers of %s on far_leaf_copy%d (%s) at %.1f %.1f" [llength $iterms] \
+    $net_name $stranded_copies $master [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+puts "report: $stranded_copies leaf buffer copies for far registers, legalized with the other tree cells"
 
 # Give each macro a leaf of its own
 # A macro's clock pins join the nearest register leaf of its clock first. A buffer beside the
@@ -864,72 +927,137 @@ puts [format "report: %d delay buffers on test_clk to the pclk mux: pclk registe
 # register pins sooner than with buffers in series or with copies only where they stayed near
 # the parent. Slow loads of any other driver share a buffer in series at their centre, or
 # halfway between the driver and their centre for slow buffer inputs.
+#
+# Slow loads more than the buffer distance from the centre of a net's slow loads are split off
+# into groups of their own, each within the cluster diameter of its first load, and each group
+# gets its own copy or buffer. In run R15 a level-2 buffer of the capture port's last_clk subtree
+# went to the centre of 13 slow leaf inputs, 12 of them at the east edge and one 71 um west of
+# that centre beside the last_user registers, and a second such leaf hung 103 um from its parent;
+# their 47 registers came at 434 to 463 ps on the global routes, the latest clk_flit sinks.
+proc centre_of {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / double($::dbu) / [llength $iterms]}]
+    set y [expr {$y + $pin_y / double($::dbu) / [llength $iterms]}]
+  }
+  return [list $x $y]
+}
+proc split_far_loads {iterms} {
+  lassign [centre_of $iterms] centre_x centre_y
+  set near {}
+  set groups {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set pin_x [expr {$pin_x / double($::dbu)}]
+    set pin_y [expr {$pin_y / double($::dbu)}]
+    if {abs($pin_x - $centre_x) + abs($pin_y - $centre_y) <= $::cts_buffer_distance} {
+      lappend near $iterm
+      continue
+    }
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] first_x first_y members
+      if {abs($pin_x - $first_x) + abs($pin_y - $first_y) <= $::cts_cluster_diameter} {
+        lset groups $i [list $first_x $first_y [concat $members [list $iterm]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $pin_x $pin_y [list $iterm]]
+    }
+  }
+  set result {}
+  if {[llength $near]} {
+    lappend result $near
+  }
+  foreach group $groups {
+    lappend result [lindex $group 2]
+  }
+  return $result
+}
 estimate_parasitics -placement
 set slow_pins [dict create]
 foreach net [sta::find_all_clk_nets] {
+  set iterms {}
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
       continue
     }
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     if {[get_property [get_pins $name] slew_max] > $clock_slew_ps} {
-      dict lappend slow_pins [$net getName] $iterm
+      lappend iterms $iterm
+    }
+  }
+  if {[llength $iterms]} {
+    set groups [split_far_loads $iterms]
+    if {[llength $groups] > 1} {
+      puts "report: [$net getName]: slow loads in [llength $groups] groups of [lmap group $groups {llength $group}]"
+    }
+    foreach group $groups {
+      dict lappend slow_pins [$net getName] $group
     }
   }
 }
 set copies 0
 set unloaded {}
-dict for {net_name iterms} $slow_pins {
-  set net [$block findNet $net_name]
-  set driver [net_driver $net]
-  lassign [$driver getLocation] driver_x driver_y
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set x [expr {$x + $pin_x / double($dbu) / [llength $iterms]}]
-    set y [expr {$y + $pin_y / double($dbu) / [llength $iterms]}]
-  }
-  set to_buffers 0
-  foreach iterm $iterms {
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]] || \
-        [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set to_buffers 1
-    }
-  }
-  set cell [expr {$to_buffers ? "BUFx24_ASAP7_75t_SL" : "BUFx12f_ASAP7_75t_SL"}]
-  set loads [expr {[llength [$net getITerms]] - 1}]
-  if {[string match clkbuf_* [$driver getName]]} {
-    incr copies
-    set copy [odb::dbInst_create $block [$db findMaster $cell] clock_slew_copy$copies]
-    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $copy setPlacementStatus PLACED
-    set copy_net [odb::dbNet_create $block clock_slew_copy_net$copies]
-    $copy_net setSigType CLOCK
-    [$copy findITerm Y] connect $copy_net
-    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+set slow_nets 0
+dict for {net_name groups} $slow_pins {
+  incr slow_nets
+  foreach iterms $groups {
+    set net [$block findNet $net_name]
+    set driver [net_driver $net]
+    lassign [$driver getLocation] driver_x driver_y
+    set x 0.0
+    set y 0.0
     foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $copy_net
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x / double($dbu) / [llength $iterms]}]
+      set y [expr {$y + $pin_y / double($dbu) / [llength $iterms]}]
     }
-    set kind "copy of [$driver getName]"
-    if {[llength [$net getITerms]] == 1} {
-      lappend unloaded $driver
-      set kind "in place of [$driver getName]"
+    set to_buffers 0
+    foreach iterm $iterms {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]] || \
+          [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set to_buffers 1
+      }
     }
-    estimate_parasitics -placement
-  } else {
-    if {$to_buffers} {
-      set x [expr {($x + $driver_x / double($dbu)) / 2}]
-      set y [expr {($y + $driver_y / double($dbu)) / 2}]
+    set cell [expr {$to_buffers ? "BUFx24_ASAP7_75t_SL" : "BUFx12f_ASAP7_75t_SL"}]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {[string match clkbuf_* [$driver getName]]} {
+      incr copies
+      set copy [odb::dbInst_create $block [$db findMaster $cell] clock_slew_copy$copies]
+      $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $copy setPlacementStatus PLACED
+      set copy_net [odb::dbNet_create $block clock_slew_copy_net$copies]
+      $copy_net setSigType CLOCK
+      [$copy findITerm Y] connect $copy_net
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      set kind "copy of [$driver getName]"
+      if {[llength [$net getITerms]] == 1} {
+        lappend unloaded $driver
+        set kind "in place of [$driver getName]"
+      }
+      estimate_parasitics -placement
+    } else {
+      if {$to_buffers} {
+        set x [expr {($x + $driver_x / double($dbu)) / 2}]
+        set y [expr {($y + $driver_y / double($dbu)) / 2}]
+      }
+      insert_buffer -buffer_cell $cell -net $net_name \
+        -load_pins [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
+        -location [list $x $y] -buffer_name clock_slew_buffer -net_name clock_slew_net
+      set kind "in series"
     }
-    insert_buffer -buffer_cell $cell -net $net_name \
-      -load_pins [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
-      -location [list $x $y] -buffer_name clock_slew_buffer -net_name clock_slew_net
-    set kind "in series"
+    puts [format "report: %s: %d of %d loads slow, %s %s at %.1f %.1f" $net_name [llength $iterms] $loads \
+      $cell $kind $x $y]
   }
-  puts [format "report: %s: %d of %d loads slow, %s %s at %.1f %.1f" $net_name [llength $iterms] $loads \
-    $cell $kind $x $y]
 }
 foreach driver $unloaded {
   set net [[$driver findITerm Y] getNet]
@@ -938,7 +1066,7 @@ foreach driver $unloaded {
   odb::dbNet_destroy $net
 }
 estimate_parasitics -placement
-puts "report: [dict size $slow_pins] nets with slow clock pins buffered, $copies by copies"
+puts "report: $slow_nets nets with slow clock pins buffered, $copies by copies"
 
 # Find the tree net that best drives a new branch near a point
 # Every buffer output below the root that drives no register is a candidate, except the net
