@@ -311,11 +311,11 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - not run
      - m3_alignment_function.rst
    * - R15
-     - bb4b83c (RTL), 4e89347 (flow)
-     - global route (no overflow); clk_flit spread 142.8 ps and latest sink 467.7 ps on the global routes, so the detailed route was stopped
-     - -0.4 (clk_lane, phy_ctl_precode[3]) at global route
+     - bb4b83c (RTL), 016e406 (flow)
+     - global route of the third tree (no overflow); clk_flit 327.9 to 420.1 ps on the global routes (the second tree: 324.9 to 467.7); detailed route started
+     - 0.0 (clk_lane, g_lane[0] slip register) at global route
      - not recorded
-     - +8.3 at FF (func, global route)
+     - +9.5 at FF (func, global route)
      - 0
      - not run
      - 29,775 with the macros, at synthesis

@@ -2,10 +2,12 @@ R15: the layout of the RTL with the alignment mends
 ===================================================
 
 R15 lays out the RTL of run M3 (its RTL files are those of commit bb4b83c) from synthesis, with
-``make route THREADS=8`` into an empty build folder. Two flow changes came out of its first
-placement and its first tree, and each stage after them ran again. The run reached global route
-(flow of commit 4e89347); its clk_flit tree misses the skew and insertion targets there, so the
-detailed route was stopped and nothing later has run.
+``make route THREADS=8`` into an empty build folder. Flow changes came out of its first placement
+and its first two trees, and each stage after them ran again. The first tree was stopped before
+global route; the second missed the clk_flit targets on the global routes, so its detailed route
+was stopped; a trial tree with only the first two of the next three changes was stopped after its
+global route. The third tree (flow of commit 016e406) comes within 0.1 ps of the insertion target
+on the global routes, and its detailed route was started.
 
 Synthesis
 ---------
@@ -147,3 +149,74 @@ one, and its latest sink came at 311.1 ps before any delay buffer. The detailed
 route was stopped after it started; the tree stage needs another change first: the clk_lane tree
 must leave room for the delay buffers that close the lane to flit lag, or the crossing step must
 place its branches lower in the tree, and the far capture-port registers need a nearer leaf.
+
+The third tree
+--------------
+
+Three changes to the tree stage (commit 016e406). A trial tree with only the first two of them,
+stopped after its global route, is given beside it; it had the same clk_lane tree.
+
+- The 68 clk_lane status registers (34 ``lane_status``, 32 ``align_err`` and the two error flags
+  that count into them, ``align_error_seen`` and ``width_error_seen``) go off the clk_lane tree by
+  name, and the gap rule then looks at the rest. They are built on a branch of their own, as the
+  gap rule's far registers were in R14.
+- A register with no leaf within the cluster diameter moves to a copy of its leaf buffer at its
+  centre, driven by the leaf buffer's input net: three ``last_user`` registers (the other five of
+  the second tree's eight now join a nearer leaf), a clk_log relock register and 17 pclk
+  registers.
+- The slow-pin step splits off the slow loads that lie more than the buffer distance from the
+  centre of a net's slow loads, in groups within the cluster diameter, and gives each group its
+  own copy. Seven nets were split: three in the capture port's last_clk subtree, one of pclk, and
+  three nets of the clk_flit register tree (``clknet_5_21`` to ``clknet_5_23``, which also drive
+  the clock buffers of replay-log macros 4 to 7).
+
+``cts: done in 30.8 min``:
+
+.. code-block:: text
+
+  report: clk_lane status registers off the tree by name: 68
+  report: lane_trunk 55.0 um from lane_root_driver19169 to clkbuf_0_clk_lane_root, 0 repeaters
+  report: capture gates' sinks 341.4 ps, 0 delay buffers, now 341.4 ps, other clk_flit sinks 336.3 ps
+  report: lane to flit crossing, 1030 pairs: launch 256.7 ps, capture 348.9 ps, clk_lane latest 271.7 ps
+  report: 2 clk_lane delay buffers: launch 301.1 ps, capture 348.4 ps
+  report: clk_lane delayed by 2 buffers, latest clk_lane sink 316.1 ps
+  report: phy_ctl registers on clk_lane_root (56.0 ps, 1.1 um away): latest 86.1 ps, clk_lane mean 301.4 ps
+
+The crossing step moved no ``capture_half`` register (the second tree: 683) and 27 register-bank
+clk_log registers across with clk_lane, as in R14.
+
+``global-route: done in 17.9 min``, no overflow, 1,555,032 um of wire:
+
+.. code-block:: text
+
+  report: setup repair at SS added 291 cells
+  report: clk_lane setup 0.0 ps at g_lane[0].u_lane_frontend.slip$_SDFF_PP0_/D
+  report: func clk_flit hold 9.5 ps at FF
+  report: func hold repair at FF added 6411 cells
+  report: shift test_clk hold 10.0 ps at FF
+
+The same probe as above, on the setup session's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_flit sinks, global routes
+     - the trial tree
+     - the third tree
+   * - ``u_capture_port.first_data`` (1,024)
+     - 368.6 (327.1 to 384.7)
+     - 368.5 (328.2 to 385.9)
+   * - ``u_capture_port.last_data`` (1,024)
+     - 407.3 (384.8 to 426.7)
+     - 396.2 (352.7 to 416.5)
+   * - other (8,330)
+     - 379.3 (352.5 to 463.1)
+     - 375.4 (327.9 to 420.1)
+
+In the trial tree the latest sinks were ``last_user`` registers on three last_clk leaves at
+x = 151 to 158 um (up to 463.1 ps), whose parent buffers the slow-pin step had put at the centre of mostly
+east-edge leaves, 71 and 103 um away, with input slews of 122 and 190 ps on the global routes.
+In the third tree three sinks come after 420 ps (420.0 to 420.1 ps, ``last_user`` 1, 3 and 8 on
+their leaf copy) and the spread is 92.2 ps. The routed ECO delays clk_flit sinks that are early
+inside the window below the latest (``eco_delay_early_sinks``); nothing after the tree stage
+makes a late sink earlier.

@@ -82,15 +82,13 @@ Open:
   After the release); the slew stage reads every routed wire after the ECO, but setup and hold are
   not repaired again there.
 - The sign-off command's DRC runs its deck on a sample of windows (124 of 616 in R10).
-- The layout of this commit's RTL (run R15, `runs/r15_layout.rst`) reached global route, so
-  nothing in the table is a figure of this RTL. Its global routes have no overflow, clk_lane setup
-  -0.4 ps at SS and func hold +8.3 ps at FF, but clk_flit misses its targets there: spread
-  142.8 ps against 80 and latest sink 467.7 ps against 420. The tree stage hung 21 branches of
-  moved lane to flit capture registers on the top of the clk_flit register tree, because the
-  clk_lane tree left no room for delay buffers, and eight capture-port registers sit 44 to 53 um
-  from their leaf. The tree stage needs another change before R15 is routed. R14
-  (`runs/r14_capture_driver.rst`) laid out the RTL before the mends of design review rows 53 to 55
-  and is not taken further.
+- The layout of this commit's RTL (run R15, `runs/r15_layout.rst`) has not reached sign-off, so
+  nothing in the table is a figure of this RTL. Its third clock tree (flow of commit 016e406) gives
+  global routes with no overflow, clk_lane setup 0.0 ps at SS and func hold +9.5 ps at FF, and
+  clk_flit sinks from 327.9 to 420.1 ps there (a spread of 92.2 ps against the specification's 80,
+  and three sinks 0.1 ps over the 420 ps insertion target, on global-route estimates). Its
+  detailed route, ECO, views and sign-off have not run. R14 (`runs/r14_capture_driver.rst`) laid
+  out the RTL before the mends of design review rows 53 to 55 and is not taken further.
 - The first alignment after reset or CTRL.RELOCK is at the second ordered set, so the flits between
   the first two ordered sets of a link are not delivered (design review row 44).
 
