@@ -452,17 +452,17 @@ is stitched by location inside one functional clock domain, and none is longer t
      - Chains
      - Length (flops)
    * - clk_lane
-     - 0 to 12
-     - 520 to 521
+     - 0 to 14
+     - 527 to 528
    * - clk_flit
-     - 13 to 33
-     - 542 to 543
+     - 15 to 33
+     - 545 to 546
    * - clk_log
      - 34 to 38
-     - 512 to 513
+     - 512
    * - pclk
      - 39
-     - 68
+     - 66
 
 ASAP7 scan flops have only an inverted output, so a chain of odd length inverts from ``scan_in`` to
 ``scan_out``. The stitch writes each chain's length, polarity and end flops to

@@ -299,7 +299,7 @@ Modes and scan
 In func mode ``test_mode`` and ``scan_en`` are 0 by case analysis. In shift mode both are 1, both
 root muxes select test_clk, the clock enables are held, and every clock gate is open. Scan chains are
 stitched by location after placement, each inside one functional clock domain, and none ends on a
-synchronizer's first stage. The 40 chains share the 20,790 scan flops of run R3 in proportion to each
+synchronizer's first stage. The 40 chains share the 20,905 scan flops of run R15 in proportion to each
 domain's flops, so no chain is longer than 600 flops.
 
 .. list-table::
@@ -310,13 +310,13 @@ domain's flops, so no chain is longer than 600 flops.
      - Chains
      - Length
    * - clk_lane
-     - 6,771
-     - 13 (scan_in 0 to 12)
-     - 520 to 521
+     - 7,909
+     - 15 (scan_in 0 to 14)
+     - 527 to 528
    * - clk_flit
-     - 11,393
-     - 21 (13 to 33)
-     - 542 to 543
+     - 10,370
+     - 19 (15 to 33)
+     - 545 to 546
    * - clk_log
      - 2,560
      - 5 (34 to 38)

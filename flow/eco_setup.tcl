@@ -8,6 +8,32 @@ source $::env(FLOW_DIR)/clock_sinks.tcl
 # The earlier stages leave those ports free, and sign-off reads them with the func mode.
 eco_open $build/route.odb {constraints/func.sdc constraints/func_scan.sdc}
 set block [ord::get_db_block]
+
+# Check that each scan output is timed on the clock of its chain's last flop
+# The stitch shares the chains among the domains by flop count, and constraints/func_scan.sdc
+# names the chains of each domain. When the RTL's deskew FIFOs grew, clk_lane took chains 13 and
+# 14 from clk_flit, and those outputs were timed as clk_flit outputs from a clk_lane flop
+# (-457.3 ps in run R15). Every scan output must have a timed path whose start and end clocks
+# match.
+set scan_errors {}
+foreach port [get_ports {scan_out[*]}] {
+  set name [get_full_name $port]
+  set path_end [lindex [find_timing_paths -to $port -path_delay max -group_path_count 1] 0]
+  if {$path_end eq ""} {
+    lappend scan_errors "$name: no timed path"
+    continue
+  }
+  set launch [get_property $path_end startpoint_clock]
+  set capture [get_property $path_end endpoint_clock]
+  if {$launch eq "" || $capture eq "" || [get_name $launch] ne [get_name $capture]} {
+    lappend scan_errors "$name: last flop on [expr {$launch eq {} ? {no clock} : [get_name $launch]}],\
+      timed on [expr {$capture eq {} ? {no clock} : [get_name $capture]}]"
+  }
+}
+if {[llength $scan_errors]} {
+  error "scan outputs timed on another clock than their chain's:\n[join $scan_errors \n]"
+}
+puts "report: [llength [get_ports {scan_out[*]}]] scan outputs timed on their chains' clocks"
 set snapshot [eco_snapshot $block]
 
 # Delay the divided-clock registers that routing left early

@@ -39,7 +39,7 @@ delete_generated_clock [get_clocks {clk_flit clk_log}]
 
 # Time the capture, trigger and scan ports against clk_lane
 # The ports keep their func figures, so that a report in this session times them as the model
-# sees them. The arcs themselves do not depend on port delays. Chains 13 to 33 are on clk_flit
+# sees them. The arcs themselves do not depend on port delays. Chains 15 to 33 are on clk_flit
 # and 34 to 38 on clk_log.
 set capture_outputs [get_ports {cap_tdata[*] cap_tuser[*] cap_tvalid cap_tlast}]
 set_output_delay -clock clk_lane -max 900 $capture_outputs
