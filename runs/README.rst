@@ -311,11 +311,11 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - not run
      - m3_alignment_function.rst
    * - R15
-     - bb4b83c (RTL), 016e406 (flow)
-     - global route of the third tree (no overflow); clk_flit 327.9 to 420.1 ps on the global routes (the second tree: 324.9 to 467.7); detailed route started
-     - 0.0 (clk_lane, g_lane[0] slip register) at global route
+     - bb4b83c (RTL), 4477c7c (flow)
+     - detailed route of the third tree (0 violations) and the ECO's repair sessions; clk_flit latest sink 382.6 ps on the routed extraction; the ECO's route and everything after it not run
+     - +10.6 at SS after the ECO's setup session (routed extraction, placement estimates on changed nets)
      - not recorded
-     - +9.5 at FF (func, global route)
+     - +5.1 at FF (func, after the ECO's hold session)
      - 0
      - not run
      - 29,775 with the macros, at synthesis

@@ -7,7 +7,8 @@ and its first two trees, and each stage after them ran again. The first tree was
 global route; the second missed the clk_flit targets on the global routes, so its detailed route
 was stopped; a trial tree with only the first two of the next three changes was stopped after its
 global route. The third tree (flow of commit 016e406) comes within 0.1 ps of the insertion target
-on the global routes, and its detailed route was started.
+on the global routes. It was routed in detail and repaired on the routed database (the ECO's
+repair sessions, flow of commit 4477c7c); the ECO's route and everything after it have not run.
 
 Synthesis
 ---------
@@ -220,3 +221,45 @@ In the third tree three sinks come after 420 ps (420.0 to 420.1 ps, ``last_user`
 their leaf copy) and the spread is 92.2 ps. The routed ECO delays clk_flit sinks that are early
 inside the window below the latest (``eco_delay_early_sinks``); nothing after the tree stage
 makes a late sink earlier.
+
+Detailed route
+--------------
+
+``route: done in 102.7 min`` (8 threads), with 50,753 violations after the first pass, then 9,878,
+7,697, 253, 11, 1, 1 and 0; 1,322,173 um of wire and 1,553,988 vias.
+
+ECO repair
+----------
+
+The first ``eco-repair`` stopped in its setup session after 4.8 min: ``repair_timing`` ended with
+GRT-0703 on its first endpoint, ``scan_out[13]`` at -457.3 ps. The stitch shares the 40 chains
+among the domains by flop count, and with the six-word deskew FIFOs clk_lane has 15 chains (0 to
+14) and clk_flit 19 (15 to 33); ``constraints/func_scan.sdc`` still timed chains 13 and 14 as
+clk_flit outputs, so the path ran from a clk_lane flop to a clk_flit output budget. The SDC now
+names the stitch's ranges, and the setup session checks that each scan output's worst path starts
+and ends on one clock; on ``route.odb`` that check failed with the old ranges (``scan_out[13]``
+and ``[14]``) and passed with the new (commit 4477c7c). The stage then ran again:
+
+.. code-block:: text
+
+  report: 40 scan outputs timed on their chains' clocks
+  report: clk_flit round 1 latest sink 382.6 ps, 106 registers before 307.6 ps
+  report: clk_flit round 2 latest sink 382.6 ps, 0 registers before 307.6 ps
+  report: clk_log round 1 latest sink 368.7 ps, 0 registers before 293.7 ps
+  worst slack max -7.4   (before the setup repair, SS)
+  worst slack max 10.6   (after it)
+  report: 48 cells added, 68 placed or resized, 386 nets touched (246 crossing those cells), 338 wires removed
+  report: 97 cells added, 97 placed or resized, 518 nets touched (324 crossing those cells), 419 wires removed
+  report: hold_eco clk_flit hold 5.1 ps at FF
+  report: 1 cells added, 1 placed or resized, 4 nets touched (2 crossing those cells), 3 wires removed
+  report: shift_eco test_clk hold 8.6 ps at SS
+  report: 173 cells added, 173 placed or resized, 855 nets touched (509 crossing those cells), 654 wires removed
+  report: shift_eco test_clk hold 5.0 ps at FF
+  eco-repair: done in 21.2 min
+
+On the routed extraction (SS, no derates) the latest clk_flit sink is 382.6 ps, 37.5 ps before
+the 420.1 ps that the global-route estimates gave, and the ``last_user`` registers that those
+estimates put last are among the earliest: the six leaves that the first round delayed (106
+registers, at 299 to 305 ps) are three of ``first_data`` and the three ``last_user`` leaves. The
+global-route estimate of the clock nets reads later than the routed wires, and much later at the
+ends of long clock nets; the first two trees' figures above are such estimates.

@@ -83,12 +83,12 @@ Open:
   not repaired again there.
 - The sign-off command's DRC runs its deck on a sample of windows (124 of 616 in R10).
 - The layout of this commit's RTL (run R15, `runs/r15_layout.rst`) has not reached sign-off, so
-  nothing in the table is a figure of this RTL. Its third clock tree (flow of commit 016e406) gives
-  global routes with no overflow, clk_lane setup 0.0 ps at SS and func hold +9.5 ps at FF, and
-  clk_flit sinks from 327.9 to 420.1 ps there (a spread of 92.2 ps against the specification's 80,
-  and three sinks 0.1 ps over the 420 ps insertion target, on global-route estimates). Its
-  detailed route, ECO, views and sign-off have not run. R14 (`runs/r14_capture_driver.rst`) laid
-  out the RTL before the mends of design review rows 53 to 55 and is not taken further.
+  nothing in the table is a figure of this RTL. Its third clock tree (flow of commit 016e406) routed
+  in detail with no violation, and the ECO's repair sessions on the routed extraction (commit
+  4477c7c) end with setup +10.6 ps at SS and func hold +5.1 ps at FF; the latest clk_flit sink
+  there is 382.6 ps. The ECO's route, the slew stage, the final layout, the views and sign-off have
+  not run. R14 (`runs/r14_capture_driver.rst`) laid out the RTL before the mends of design review
+  rows 53 to 55 and is not taken further.
 - The first alignment after reset or CTRL.RELOCK is at the second ordered set, so the flits between
   the first two ordered sets of a link are not delivered (design review row 44).
 
