@@ -4,7 +4,7 @@
 CORNER_SETUP := flow/corners.tcl flow/settings.tcl flow/checks.tcl
 GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: global-route eco-repair eco-route eco eco-slew gds views clock-report crossing-report cell-report scan-sim-final routed-picture
+.PHONY: global-route eco-repair eco-route eco eco-slew eco-skew gds views clock-report crossing-report cell-report scan-sim-final routed-picture
 
 cts: stitch
 	@$(STAGE) cts --build $(BUILD) --settings $(SETTINGS) \
@@ -75,9 +75,18 @@ eco-slew: eco-route
 	  --outputs $(BUILD)/eco_slew.odb \
 	  -- "scripts/eco_slew.sh"
 
-final: eco-slew
+# Buffer the early sink of each crossing pair whose routed clock skew is over the target
+eco-skew: eco-slew
+	@$(STAGE) eco-skew --build $(BUILD) --settings $(SETTINGS) \
+	  --inputs $(BUILD)/eco_slew.odb $(BUILD)/eco_guides.txt flow/eco_skew.tcl flow/eco.tcl \
+	    flow/eco_route.tcl flow/eco_route_repair.tcl scripts/eco_route.sh scripts/eco_skew.sh \
+	    $(CORNER_SETUP) constraints/func.sdc \
+	  --outputs $(BUILD)/eco_skew.odb \
+	  -- "scripts/eco_skew.sh"
+
+final: eco-skew
 	@$(STAGE) final --build $(BUILD) --settings $(SETTINGS) \
-	  --inputs $(BUILD)/eco_slew.odb flow/final.tcl $(CORNER_SETUP) \
+	  --inputs $(BUILD)/eco_skew.odb flow/final.tcl $(CORNER_SETUP) \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v \
 	  -- "openroad -exit -no_init flow/final.tcl"
 

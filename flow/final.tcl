@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
-read_db $build/eco_slew.odb
+read_db $build/eco_skew.odb
 set block [ord::get_db_block]
 
 # Fill the rows
