@@ -13,9 +13,12 @@
 # target before its launch sink, the capture sink gets it. The target is 72 ps, so that the
 # crossing report, which reads the same arrivals with the 5% derate of the late clock paths, stays
 # under 80 ps. The new cells are legalized and their nets lose their wires (flow/eco.tcl), and
-# scripts/eco_skew.sh routes those nets with the ECO's route scripts. With ECO_SKEW_CHECK set to
-# a database, the session only reports that database's pairs over the target, and fails if one
-# is over 80 ps.
+# A delayed sink's own inputs lose hold slack: in R15 the scan link from launch_half[228] into the
+# delayed launch_half[226] missed hold at FF by 1.5 ps in sign-off. So a second session
+# (ECO_SKEW_HOLD set, fast corner alone) repairs hold on the buffered database as the ECO's hold
+# session does, and gives the unrouted nets their guides. scripts/eco_skew.sh routes the changed
+# nets with the ECO's route scripts. With ECO_SKEW_CHECK set to a database, the session only
+# reports that database's pairs over the target, and fails if one is over 80 ps.
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
@@ -24,10 +27,7 @@ set target 72.0
 set limit 80.0
 set linked {clk_lane clk_flit clk_log}
 set check [info exists ::env(ECO_SKEW_CHECK)]
-set database [expr {$check ? $::env(ECO_SKEW_CHECK) : "$build/eco_slew.odb"}]
-eco_open $database {constraints/func.sdc}
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set skew_hold [info exists ::env(ECO_SKEW_HOLD)]
 
 # Time the crossings with the tree's own delays
 # The derates belong to the timing checks; they are set again from the SDC before the repair is
@@ -87,6 +87,71 @@ proc report_pairs {label measured target} {
   return $worst
 }
 
+# Give back the global route's guides to every net that has none
+# The same step as in flow/eco_slew.tcl: the nets that the ECO route did not route have no
+# guides in its database, and the route below needs them for its repair session. A net with two
+# or more pins that is left with neither wires nor guides stops the session.
+proc restore_guides {block guides_path} {
+  set bare [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && ![llength [$net getGuides]]} {
+      dict set bare [$net getName] $net
+    }
+  }
+  set tech [[ord::get_db] getTech]
+  set guide_file [open $guides_path]
+  set count 0
+  set given [dict create]
+  while {[gets $guide_file line] >= 0} {
+    set name [lindex $line 0]
+    if {![dict exists $bare $name]} {
+      continue
+    }
+    lassign [lrange $line 1 end] layer via x_min y_min x_max y_max congested to_term jumper
+    set via_layer [expr {$via eq "-" ? "NULL" : [$tech findLayer $via]}]
+    set created [odb::dbGuide_create [dict get $bare $name] [$tech findLayer $layer] $via_layer \
+      [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
+    $created setIsConnectedToTerm $to_term
+    $created setIsJumper $jumper
+    dict set given $name 1
+    incr count
+  }
+  close $guide_file
+  set missing {}
+  dict for {name net} $bare {
+    if {![dict exists $given $name] && [$net getWire] eq "NULL" && \
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend missing $name
+    }
+  }
+  puts "report: [dict size $given] of [dict size $bare] nets without guides get back $count guides"
+  if {[llength $missing]} {
+    error "[llength $missing] nets have neither wires nor guides: [lrange $missing 0 9]"
+  }
+}
+
+# Hold session: repair hold at FF on the skew session's database, then give back guides
+if {$skew_hold} {
+  eco_open $build/eco_skew/eco_skew_ss.odb {constraints/func.sdc constraints/func_scan.sdc}
+  set block [ord::get_db_block]
+  set snapshot [eco_snapshot $block]
+  eco_guard_phy_ctl clk_lane
+  eco_guard_macro_hold 15
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+  set_case_analysis 0 [get_ports scan_en]
+  report_worst_slack -min -digits 1
+  eco_legalize $block $snapshot
+  eco_report skew_hold_eco hold
+  restore_guides $block $build/eco_guides.txt
+  write_db $build/eco_skew/eco_shift.odb
+  exit
+}
+
+set database [expr {$check ? $::env(ECO_SKEW_CHECK) : "$build/eco_slew.odb"}]
+eco_open $database {constraints/func.sdc}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set measured [crossing_pairs $linked]
 set worst [report_pairs [expr {$check ? "skew left" : "skew"}] $measured $target]
 if {$check} {
@@ -99,7 +164,7 @@ if {$check} {
 # Buffer the early sink of each pair over the target
 # Without such pairs the session writes nothing, and scripts/eco_skew.sh takes eco_slew.odb as it
 # is.
-file delete $build/eco_skew/eco_shift.odb
+file delete $build/eco_skew/eco_skew_ss.odb
 set early [dict create]
 set seen [dict create]
 foreach entry $measured {
@@ -153,47 +218,6 @@ report_worst_slack -min -digits 1
 eco_legalize $block $snapshot
 eco_report skew_eco {setup hold}
 
-# Give back the global route's guides to every net that has none
-# The same step as in flow/eco_slew.tcl: the nets that the ECO route did not route have no
-# guides in its database, and the route below needs them for its repair session. A net with two
-# or more pins that is left with neither wires nor guides stops the session.
-set bare [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && ![llength [$net getGuides]]} {
-    dict set bare [$net getName] $net
-  }
-}
-set tech [[ord::get_db] getTech]
-set guide_file [open $build/eco_guides.txt]
-set count 0
-set given [dict create]
-while {[gets $guide_file line] >= 0} {
-  set name [lindex $line 0]
-  if {![dict exists $bare $name]} {
-    continue
-  }
-  lassign [lrange $line 1 end] layer via x_min y_min x_max y_max congested to_term jumper
-  set via_layer [expr {$via eq "-" ? "NULL" : [$tech findLayer $via]}]
-  set created [odb::dbGuide_create [dict get $bare $name] [$tech findLayer $layer] $via_layer \
-    [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
-  $created setIsConnectedToTerm $to_term
-  $created setIsJumper $jumper
-  dict set given $name 1
-  incr count
-}
-close $guide_file
-set missing {}
-dict for {name net} $bare {
-  if {![dict exists $given $name] && [$net getWire] eq "NULL" && \
-      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend missing $name
-  }
-}
-puts "report: [dict size $given] of [dict size $bare] nets without guides get back $count guides"
-if {[llength $missing]} {
-  error "[llength $missing] nets have neither wires nor guides: [lrange $missing 0 9]"
-}
-
-# The ECO route reads its database as eco_shift.odb in its build folder
+# The hold session reads the buffered database from the skew session's folder
 file mkdir $build/eco_skew
-write_db $build/eco_skew/eco_shift.odb
+write_db $build/eco_skew/eco_skew_ss.odb
