@@ -11,7 +11,8 @@ testbench's clock checks for that change. Rows 42 to 44 were found after run R10
 mutants that the benches left alive, row 43 by sweeping the seeds of the reset runs, and row 44
 by forcing their lane lags. Rows 45 to 52 come from driving the block at its ports against the
 interface specification after run R11, row 53 from the repair of rows 44 to 50, and rows 54 and 55
-from driving the repaired RTL at its ports. Each row gives the failing case, its severity, the fix,
+from driving the repaired RTL at its ports, and row 56 from the rtl check of the sign-off runs of
+its layout (run R15). Each row gives the failing case, its severity, the fix,
 and the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
@@ -440,3 +441,18 @@ and the testbench run (``+test=NAME``) or flow run that covers it.
        marked word at its head does not wait.
      - ``skew`` (word gains and losses of 1 to 4 words at x8 and x4 beside a lane
        ``DESKEW_DEPTH`` ahead)
+   * - 56
+     - Synthesis keeps one flop for each pair of RTL registers with the same input, clock and
+       reset, and on R15's final netlist the rtl check paired neither copy of three groups: the
+       replay log's hold and write registers beside the syndrome unit's hold and pair registers
+       (added by the fix of row 50), the datapath reset beside the lane reset, and bit 0 of each
+       correction's byte index beside bit 0 of its lane in the event bundle and its clk_log copy,
+       with the record queue's summary return beside its position read. It failed 1,229
+       registers, 1,027 macro inputs and the clock of the datapath reset behind them. Gate
+       simulation of the final netlist and its equivalence with the synthesized netlist pass.
+     - serious
+     - Open. With the first two groups held as one register in the RTL, the check passed them
+       against the same netlist (a probe, not committed); the third group failed still, also with
+       its registers listed as retimed. The check paired the third group in R10, whose RTL had
+       the same twins.
+     - The rtl check of the sign-off command

@@ -311,12 +311,12 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - not run
      - m3_alignment_function.rst
    * - R15
-     - bb4b83c (RTL), 4477c7c (flow)
-     - detailed route of the third tree (0 violations) and the ECO's repair sessions; clk_flit latest sink 382.6 ps on the routed extraction; the ECO's route and everything after it not run
-     - +10.6 at SS after the ECO's setup session (routed extraction, placement estimates on changed nets)
-     - not recorded
-     - +5.1 at FF (func, after the ECO's hold session)
+     - bb4b83c (RTL), d26f06b (flow)
+     - sign-off, SIGNOFF FAIL: rtl check (registers merged with a twin, design review row 56) and hold -1.5 ps at FF on a scan link into a register that the new skew stage delayed; every own check passes
+     - +10.6 at SS (sign-off)
      - 0
-     - not run
-     - 29,775 with the macros, at synthesis
+     - -1.5 at FF (sign-off, func and shift)
+     - 0
+     - 0 markers (124 of 616 windows)
+     - 34,332 (20,381 cells, 13,951 macros)
      - r15_layout.rst

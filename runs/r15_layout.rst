@@ -7,8 +7,11 @@ and its first two trees, and each stage after them ran again. The first tree was
 global route; the second missed the clk_flit targets on the global routes, so its detailed route
 was stopped; a trial tree with only the first two of the next three changes was stopped after its
 global route. The third tree (flow of commit 016e406) comes within 0.1 ps of the insertion target
-on the global routes. It was routed in detail and repaired on the routed database (the ECO's
-repair sessions, flow of commit 4477c7c); the ECO's route and everything after it have not run.
+on the global routes. It was routed in detail, repaired on the routed database (flow of commit
+4477c7c) and taken through the slew stage and two sign-off runs. The first failed the own clock
+and crossing reports on the clk_lane to clk_flit skew, for which a new skew stage was added
+(commit d26f06b); the second passed every own check and failed in the sign-off command on the rtl
+check and on one hold miss at FF that the skew stage made. R15 is not signed off.
 
 Synthesis
 ---------
@@ -263,3 +266,212 @@ estimates put last are among the earliest: the six leaves that the first round d
 registers, at 299 to 305 ps) are three of ``first_data`` and the three ``last_user`` leaves. The
 global-route estimate of the clock nets reads later than the routed wires, and much later at the
 ends of long clock nets; the first two trees' figures above are such estimates.
+
+ECO route
+---------
+
+``eco-route: done in 199.2 min`` (8 threads). The route of the 1,733 nets that the repair
+sessions changed stopped three times on DRT-1231, each time on a pin that it had not named
+before, and each retry takes the wires off the nets around the pins named so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - stopped on
+     - nets routed
+   * - 1
+     - ``u_lane_regather.g_lane[4].u_fifo.storage[0][5]$_DFFE_PP_/SE``, in the first pass
+     - 1,733
+   * - 2
+     - ``pair_data[241]$_DFF_P_/D``, at the start of the third pass
+     - 1,739
+   * - 3
+     - ``pair_data[580]$_DFF_P_/SE``, at the start of the third pass
+     - 1,748
+   * - 4
+     - routed: 11,049 violations after the first pass, then 486, 225, 26, 15, 15, and 1 from the
+       7th pass to the last
+     - 1,755
+
+The router changed the wires of 11 of the 137,501 kept nets. The one violation left sent two nets
+(``net14522`` and ``clock_sink_net37999``) to the repair session, which took their wires off, gave
+them back their 145 global-route guides and routed them: 92 violations after its first pass, 0
+after its seventh, and ``eco.odb`` was replaced by its result (1,321,953 um of wire, 1,558,072
+vias).
+
+Slew stage
+----------
+
+``eco-slew: done in 49.8 min``. On the routed ECO it read one load over 288 ps at SS and none
+over 320 ps:
+
+.. code-block:: text
+
+  report: slow load _127926_/A on net14377 (XOR2x2_ASAP7_75t_R) at (185.0, 105.4) 288.4 ps
+  report: 1 loads on 1 nets over 288.0 ps, 0 over 320.0 ps at SS in eco.odb
+  report: slow load buffered _127926_/A on net14377 (XOR2x2_ASAP7_75t_R) at (185.0, 105.4) 20.6 ps
+  report: slew_eco clk_lane setup 10.6 ps at SS
+  report: slew_eco clk_flit hold 10.0 ps at SS
+  report: 3 of 139279 nets to route, 139254 keep their wires, 1569990 guides saved
+  report: the router changed the wires of 0 of the 139254 kept nets
+  report: 0 loads on 0 nets over 288.0 ps, 0 over 320.0 ps at SS in eco_slew.odb
+
+Its route of the three nets left 43 violations after the first pass, then 5, 3 and 0.
+
+First sign-off run
+------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` then ran the final stage (0.8 min), the GDS
+(0.4 min), the views (6.8 min) and the sign-off command with the own checks beside it. The
+command gave SIGNOFF FAIL with 27 checks passed and one failed, the rtl check:
+
+.. code-block:: text
+
+  FAIL  rtl          3 of 6 items passed, 2318 s
+        fail registers: 1229 of 20939 registers' next states differ from the RTL: prdata[0], ...
+        fail clocks: 1 of 20907 registers' clocks and edges differ from the RTL: u_clock_reset.datapath_reset
+        fail macros: 1027 of 2568 macro inputs differ from the RTL: u_replay_log.g_macro[7].u_ram.u_macro/wd_in[0], ...
+        note: 2055 registers of the RTL have no partner: u_rs_syndrome.held_data[1022], ...
+        note: 4 registers of the final netlist have no partner: _198525_, _198526_, _198527_, _198528_
+
+Every other check passed: setup +10.6 ps at SS (func, ``phy_ctl_precode[3]``'s output budget;
++24.9 ps register to register), hold +0.16 ps at FF in both modes (a scan link inside
+``u_capture_port.first_data``), slew worst 287.7 ps at SS, no router violation, short or open, no
+DRC marker (124 of 616 windows), LVS, IR drop 2.75% (VDD), power 145.5 mW at TT, equivalence with
+the synthesized netlist, gate simulation of the synthesized and final netlists from every start,
+the bench (latency 8.5 cycles, one flit per 2.0 cycles), coverage (98.2% of lines, 98.0% of
+branches) and mutants (28 of 30, 19 of 20). The record of this run in ``runs/signoff.csv`` was not
+kept.
+
+Of the own checks, the cell report, the scan shift simulation (40 chains) and the four-state
+reset check passed; the clock report and the crossing report failed on one crossing:
+
+.. code-block:: text
+
+  clock_report: FAIL func SS clk_lane -> clk_flit skew 14.6 to 85.8 ps over 80
+  crossing_report: FAIL SS clk_lane -> clk_flit skew 15.3 to 90.1 ps over 80
+  crossing_report: FAIL FF clk_lane -> clk_flit skew 17.6 to 81.8 ps over 80
+
+Their other figures at SS: clk_lane 338.0 ps (limit 350), clk_flit 382.7 ps, clk_log 368.7 ps
+(limit 420); skews 62.0 / 65.8 / 55.9 ps; every other crossing within -58.8 to 62.3 ps.
+
+Crossing skew stage
+-------------------
+
+Nothing after the ECO's setup session read the skew between the launch and capture sinks of a
+crossing on the routed extraction. A probe on ``final.odb`` (clock report's arrivals, SS, no
+derates) listed the pairs over 80 ps: ``launch_half[641]``, ``[704]`` and ``[705]`` on
+``clknet_leaf_351_clk_lane_root`` at 287.2 to 289.0 ps against their ``capture_half`` registers
+on ``clknet_leaf_4_net16145_regs`` at 373.0 ps (85.8, 85.0 and 83.9 ps); 13 pairs were over 76 ps,
+all ``launch_half`` to ``capture_half``. The FF hold slack at those ``launch_half`` D pins was
+24.6 to 92.0 ps, and at every ``launch_half`` D pin at least 22.1 ps, room for a buffer's delay.
+
+The new stage ``eco-skew`` (commit d26f06b) runs between ``eco-slew`` and ``final``: it times
+every crossing pair among clk_lane, clk_flit and clk_log at SS without derates on the routed
+extraction, gives the early sink of each pair over 72 ps a BUFx2 (one per clock net, at the
+sinks' centre), routes the changed nets with the ECO's route scripts and fails if a pair is left
+over 80 ps. 72 ps keeps the crossing report, which reads the same arrivals with the 5% late
+derate, under 80 ps. Its check, run alone on R15's ``eco_slew.odb``, failed as it should:
+
+.. code-block:: text
+
+  report: skew left 2086 crossing pairs, 29 over 72.0 ps, worst 85.8 ps at SS
+  Error: eco_skew.tcl, 97 crossing skew 85.8 ps over 80.0 ps
+
+``eco-skew: done in 51.6 min``:
+
+.. code-block:: text
+
+  report: skew 2086 crossing pairs, 29 over 72.0 ps, worst 85.8 ps at SS
+  report: skew sink buffer on clknet_leaf_351_clk_lane_root for {launch_half[641]$_DFFE_PP_/CLK} {launch_half[704]$_DFFE_PP_/CLK} {launch_half[705]$_DFFE_PP_/CLK}, 287.2/289.0/288.0 ps now 308.2/308.2/308.2 ps
+  (14 more buffers for 26 launch_half registers)
+  report: skew estimated 2086 crossing pairs, 1 over 72.0 ps, worst 72.3 ps at SS
+  report: skew_eco clk_lane setup 10.6 ps at SS
+  report: skew_eco clk_lane hold 14.4 ps at SS
+  report: 90 of 139294 nets to route, 139182 keep their wires, 1570183 guides saved
+  report: the router changed the wires of 1 of the 139182 kept nets
+  report: skew left 2086 crossing pairs, 0 over 72.0 ps, worst 72.0 ps at SS
+
+Its route of the 90 nets converged to 0 violations at its first attempt.
+
+The rtl check: registers that synthesis merged with a twin
+----------------------------------------------------------
+
+Read in the synthesized netlist (``synth.v``) and the check's list of points that it did not
+prove (``rtl/points.txt`` of the sign-off run): 2,059 points "only in" one design, 1,165
+registers "unmatched", 64 that "differ" and 302 "undecided" (the last rest on the check's random
+runs). The RTL registers with no partner fall in three groups, and each is a register whose twin
+in the RTL has the same input, clock and reset, so that synthesis keeps one flop for both:
+
+- ``u_rs_syndrome.held_data`` (1,024) and ``u_replay_log.held_half``, both loaded with
+  ``capture_half.data`` on ``capture_valid``, and behind them ``pair_data`` and
+  ``u_replay_log.ram_write_data`` (the check names the latter by its alias
+  ``u_replay_log.g_macro.u_ram.write_data``), both loaded every cycle. The netlist has one flop
+  of each pair: ``u_replay_log.held_half`` feeds ``pair_data``, which drives the corrector and the
+  macros' ``wd_in``. The repair of design review row 50 added the replay log's pair.
+- ``u_clock_reset.datapath_reset`` and ``u_clock_reset.rst_lane``, both ``state != RUNNING``:
+  the netlist's one flop is named ``g_lane[0].u_lane_frontend.rst``. The check paired
+  ``datapath_reset`` with a register of another clock, and ``rst_flit``, ``rst_log``, the pclk
+  copy and the APB registers behind it "differ". This pair was in the RTL of R10, which passed.
+- ``bundle[18]``, ``[45]`` and ``[72]`` and the same bits of ``captured_bundle`` (bit 0 of each
+  correction's ``byte_index``, which always equals bit 0 of its ``lane``) and
+  ``u_record_queue.summary_return`` (the same input and reset as ``position_read``). These too
+  were in the RTL of R10. The four netlist registers with no partner (``_198525_`` to
+  ``_198528_``) are the read-address flops that synthesis makes for
+  ``u_burst_queue.entry_class`` from ``read_pointer``.
+
+Probes with ``signoff run --only rtl`` and their own ``--out`` folders, on the same final netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - result
+   * - ``--seed 1``
+     - the same failure, item for item
+   * - the two replay-log registers listed under ``[[retimed]]``
+     - the same failure
+   * - RTL with the replay log writing the syndrome unit's ``pair_data`` and ``datapath_reset``
+       the lane reset register (not committed)
+     - clocks pass; 141 registers (``trg_rec_data``, ``u_burst_queue.count`` and others on the
+       trigger side) and 3 record-macro inputs differ, through the seven registers of the third
+       group
+   * - the same RTL, and the seven registers under ``[[retimed]]``
+     - the same 141 and 3; the check notes that no listed register reaches them
+
+So the two groups that the replay-log and reset twins make go away when the RTL holds one
+register where synthesis keeps one, and the third group does not go away by listing its
+registers as retimed. The check's help says that merged registers are handled; in R10 it paired
+the third group's twins, and here it pairs none of them. Not done: removing the third group's
+twins from the RTL (the bundle carries ``byte_index`` and ``lane`` side by side), and any new
+layout. R15 is not signed off.
+
+Second sign-off run
+-------------------
+
+``make signoff THREADS=8`` at commit d26f06b (without ``--record``, so the record check compared
+the run with R10's recorded figures and failed on the cell count and wire length) ran the skew
+stage, the final stages and the sign-off command with the own checks beside it. SIGNOFF FAIL
+with 26 checks passed; failed: rtl (as in the first run), slack and record:
+
+.. code-block:: text
+
+  fail hold/func/FF: -0.001473 ns (at least 0), launch_half[228]$_DFFE_PP_/QN to launch_half[226]$_DFFE_PP_/SI; 1 of 43658 endpoints miss
+  fail hold/shift/FF: -0.001473 ns (at least 0), launch_half[228]$_DFFE_PP_/QN to launch_half[226]$_DFFE_PP_/SI; 1 of 43180 endpoints miss
+
+``launch_half[226]`` is one of the registers whose clock the skew stage delayed; the probe before
+the stage had read hold only at the delayed registers' D pins, not at their scan inputs. The skew
+stage now repairs hold at FF on its buffered database in a session of its own (commit 0eeee83);
+that has not run to sign-off in this record.
+
+Figures of the run: setup +10.6 ps at SS (``phy_ctl_precode[3]``'s budget; +25.0 ps register to
+register), +100.9 ps at TT, +148.6 ps at FF; hold at SS +10.0 ps, at FF -1.5 ps (above); slew
+worst 287.7 ps at SS, capacitance 20.99 of 23.04 fF at FF; clock-pin slew 44.0 ps at TT; no router
+violation, short or open on 139,294 nets, 1,321,997 um of wire; no DRC marker (124 of 616
+windows); LVS passes; IR drop 2.75% VDD (19.3 mV), 1.41% VSS; power 145.6 mW at TT; 137,123 placed
+cells, 59.8% utilization. Own checks, all passed: clock report at SS clk_lane 338.0 ps, clk_flit
+382.9 ps, clk_log 368.7 ps, skews 62.0 / 65.8 / 55.9 ps, clk_lane to clk_flit 14.8 to 72.0 ps and
+every crossing within -58.8 to 72.0 ps; crossing report (skews with derates up to 75.6 ps at SS);
+cell report 7.9% SLVT of 137,123 cells; scan shift of all 40 chains of the final netlist; the
+four-state reset check.

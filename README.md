@@ -10,85 +10,92 @@ trigger block, and keeps the last 128 raw flits. Software reaches everything ove
 is built flat in ASAP7 with 18 SRAM macros, on-block divide-by-2 and divide-by-4 clocks, and a
 scan shift mode.
 
-![Routed layout of run R10](doc/images/routed.png)
+![Routed layout of run R15](doc/images/routed.png)
 
-Routed layout of run R10 (commit c399d3e, `make routed-picture`): the 18 SRAM macros (outlined), the M8 and M9 power
-straps (gold), and the M6 (cyan) and M7 (pink) signal routing over the dim M2 to M5 routing. The
-replay-log macros stand in the north and south rows, the map and record macros beside them at the
-east, and the lane front-ends along the west edge.
+Routed layout of run R15 (RTL of commit bb4b83c, flow of commit 4477c7c, drawn before the skew
+stage added its 15 clock buffers; `make routed-picture`): the 18 SRAM macros (outlined), the M8 and
+M9 power straps (gold), and the M6 (cyan) and M7 (pink) signal routing over the dim M2 to M5
+routing. The replay-log macros stand in the north and south rows, the map and record macros
+beside them at the east, and the lane front-ends along the west edge.
 
 ## Status
 
-Run R11 gives **SIGNOFF PASS from an empty build folder**: `make signoff THREADS=8` on a fresh
-clone (`runs/r11_clean_rebuild.rst`), run in four parts that each resumed the last, passed all 28
-checks of the sign-off command that apply there (the lock comparison does not apply outside the
-working copy, and passes in it), and every own check passed beside it: the clock, crossing and cell
-reports, the scan shift simulation of the final netlist and the four-state reset check. Its
-databases, netlists and views are byte for byte equal to those of run R10 (commit c399d3e,
-`runs/r10_eco_slew.rst`), whose figures `runs/signoff.csv` holds and the table below gives; R10
-itself reused earlier runs' stages. The RTL and layout inputs of both are those of commit c399d3e.
+**This commit's RTL is not signed off.** Its layout, run R15 (`runs/r15_layout.rst`), reached
+sign-off twice. The second run (flow of commit d26f06b) passed 26 checks of the sign-off command
+and every own check (the clock, crossing and cell reports, the scan shift simulation of the final
+netlist and the four-state reset check), and gave SIGNOFF FAIL on three:
 
-**This commit's RTL is not signed off.** It is not the RTL of R10 and R11: it repairs seven
-function faults of that RTL, found after R11 by driving the block at its ports against the
-interface specification, and judged by no check of the sign-off command (design review rows 44 to
-50). The first alignment could release lanes 0 to 3 alone and decode x8 data as x4, the
-descrambler did not run the Base Specification's Galois register, an ordered set read inside a flit
-corrupted the flit that it started, a stop of 2 or 3 cycles on every lane lost the flits up to the
-next ordered set, x2 and x4 links kept a full FIFO of fill, widenings failed at the least
-ordered-set spacing, and a given-up first half overwrote the oldest flit of a full replay log. It
-also mends three faults found in that repair (rows 53 to 55): lanes that returned at a wider width
-after every lane stopped waited for a second ordered set, a lane that returned early soon after a
-narrowing overflowed at the widening (each deskew FIFO now holds 2 x DESKEW_DEPTH - 2 words), and
-an alignment error beside a full FIFO counted twice. The Liberty views now carry arcs on the
-capture, trigger and divided-clock scan ports (row 51). The layout of this RTL is run R15, which
-has not reached sign-off yet; R14 laid out the RTL before the last three mends. Until a layout of
-this RTL signs off, the table's figures are those of R10, and they are not figures of this RTL.
+- rtl: synthesis keeps one flop for each pair of RTL registers with the same input, clock and
+  reset, and the check paired neither copy of three such groups (design review row 56). Holding
+  the first two groups as one register in the RTL made the check pass them against the same
+  netlist in a probe; the third group (twin bits of the event bundle and the record queue's
+  summary return, which the check paired in R10) failed still. This needs an RTL change and a new
+  layout, or a finding that the check cannot pair such twins; neither is done.
+- slack: hold -1.5 ps at FF in both modes, on the scan link from `launch_half[228]` into
+  `launch_half[226]`, whose clock the new skew stage had delayed. The stage now repairs hold at
+  FF after buffering (commit 0eeee83); that has not reached sign-off.
+- record: the run was compared with R10's recorded figures, which it does not repeat.
+
+The RTL repairs seven function faults of the RTL of R10 and R11, found by driving the block at its
+ports against the interface specification (design review rows 44 to 50): the first alignment could
+release lanes 0 to 3 alone and decode x8 data as x4, the descrambler did not run the Base
+Specification's Galois register, an ordered set read inside a flit corrupted the flit that it
+started, a stop of 2 or 3 cycles on every lane lost the flits up to the next ordered set, x2 and x4
+links kept a full FIFO of fill, widenings failed at the least ordered-set spacing, and a given-up
+first half overwrote the oldest flit of a full replay log. It also mends three faults found in that
+repair (rows 53 to 55): lanes that returned at a wider width after every lane stopped waited for a
+second ordered set, a lane that returned early soon after a narrowing overflowed at the widening
+(each deskew FIFO now holds 2 x DESKEW_DEPTH - 2 words), and an alignment error beside a full FIFO
+counted twice. The Liberty views carry arcs on the capture, trigger and divided-clock scan ports
+(row 51).
+
+The last layout signed off is that of the earlier RTL: run R11 gave **SIGNOFF PASS from an empty
+build folder** at commit c399d3e's RTL and layout inputs (`runs/r11_clean_rebuild.rst`), byte for
+byte equal to run R10 (`runs/r10_eco_slew.rst`), whose figures `runs/signoff.csv` holds. The table
+gives R15's figures from its second sign-off run beside R10's; they are not figures of a signed-off
+layout.
 
 Release 1.0 is commit 49aef4d, tagged v1.0 on the branch release/1.0; its release run R6 (from a
 clean checkout into an empty build folder, `runs/r6_release.rst`) gave SIGNOFF OPEN with 24 checks
 passed, and the release note (`doc/release_1.0.rst`) lists what it delivered and what was open.
 This branch holds the release and the work after it; section After the release gives R7 to R11.
 
-| Target (specification) | R10 and R11, commit c399d3e | Release run R6, commit 49aef4d |
+| Target (specification) | R15, second sign-off run (RTL bb4b83c, flow d26f06b): not signed off | R10 and R11, commit c399d3e: signed off |
 |---|---|---|
-| clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | met: +8.8 ps at SS (`u_lane_regather` FIFO head), +137.1 ps at TT, +175.5 ps at FF | met at SS, TT and FF |
+| clk_lane 1.0 GHz, setup at SS with 5% OCV and 3% uncertainty | met: +10.6 ps at SS (`phy_ctl_precode[3]`'s output budget; +25.0 ps register to register), +100.9 ps at TT, +148.6 ps at FF | met: +8.8 ps at SS (`u_lane_regather` FIFO head), +137.1 ps at TT, +175.5 ps at FF |
 | clk_flit 500 MHz, clk_log 250 MHz | met | met |
-| Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | met at every corner in both modes; worst phy_ctl_precode[5] +13.7 ps at SS | met at every corner in both modes |
-| Hold at SS and FF | met in both modes: +2.0 ps at FF (replay-log macro 5 wd_in[124], behind the SRAM's 50 ps hold), +28.1 ps at SS | -0.7 ps at FF on one replay-log SRAM data input: open |
-| Skew 80 ps within each domain (own clock report) | 61.5 / 75.0 / 71.5 ps (clk_lane, clk_flit, clk_log) at SS; clk_log 65.3 at FF | 100.7 / 78.9 / 73.8 ps at SS: clk_lane open |
-| Skew 80 ps between clk_lane and divided-clock sinks at crossings | every crossing within -67.7 to 74.9 ps at SS, and each meets setup and hold at SS and FF | log to lane -88.0 to -36.2 ps: open |
-| Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 328.5 / 391.5 / 387.1 ps at SS | 389.1 / 413.5 / 403.7 ps: clk_lane open |
-| Clock-pin slew (sign-off, 60 ps at TT) | met: worst 41.4 ps at TT; port registers within the arrival rule (clk_lane 19.0 ps of 50) | met |
-| Slew 320 ps (Liberty and SDC) | met at SS, TT and FF in both modes: worst 305.1 ps at SS (`_120128_/A`); capacitance worst 19.3 of 23.0 fF | 26 pins over at SS, worst 606 ps: open |
-| SLVT at most 25% of cells | 13.6% of 139,225 cells | 13.6% of 138,858 cells |
-| Outline 1.3:1, long side north-south, 54% starting utilization | frozen: die 215.14 x 278.64 um, core 210.82 x 274.32 um; 59.5% final utilization | the same |
-| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7 (1.389 m of wire); no router violation, no short, no open of 141,347 nets; no DRC marker (the deck ran on 124 of 616 windows); LVS passes | four router violations and two M4 markers: open |
-| Static IR drop at most 3% per rail | VDD 2.64% (18.5 mV), VSS 1.38% (9.7 mV), fed at 35 VDD and 36 VSS bump sites | VDD 2.63%, VSS 1.38% |
-| Latency at most 11 clk_flit cycles | 8.5 or 9.0 cycles launch to launch, by the phase of clk_flit against the flit (9.0 to 9.5 between sampling edges); the bench's figure is 8.50 | 8.50 cycles (bench) |
+| Port budgets (phy 650 ps, capture 900/800 ps, trigger 2.0 ns, APB 5.0 ns) | met at every corner in both modes; worst phy_ctl_precode[3] +10.6 ps at SS | met at every corner in both modes; worst phy_ctl_precode[5] +13.7 ps at SS |
+| Hold at SS and FF | **not met**: -1.5 ps at FF in both modes, on the scan link into `launch_half[226]`, which the skew stage delayed; +10.0 ps at SS | met in both modes: +2.0 ps at FF (replay-log macro 5 wd_in[124], behind the SRAM's 50 ps hold), +28.1 ps at SS |
+| Skew 80 ps within each domain (own clock report) | 62.0 / 65.8 / 55.9 ps (clk_lane, clk_flit, clk_log) at SS | 61.5 / 75.0 / 71.5 ps (clk_lane, clk_flit, clk_log) at SS; clk_log 65.3 at FF |
+| Skew 80 ps between clk_lane and divided-clock sinks at crossings | every crossing within -58.8 to 72.0 ps at SS (75.6 ps with the derates, crossing report), each meeting setup and hold at SS and FF | every crossing within -67.7 to 74.9 ps at SS, and each meets setup and hold at SS and FF |
+| Insertion 350 ps (clk_lane), 420 ps (divided clocks) | 338.0 / 382.9 / 368.7 ps at SS | 328.5 / 391.5 / 387.1 ps at SS |
+| Clock-pin slew (sign-off, 60 ps at TT) | met: worst 44.0 ps at TT; port registers within the arrival rule (clk_lane 12.6 ps of 50) | met: worst 41.4 ps at TT; port registers within the arrival rule (clk_lane 19.0 ps of 50) |
+| Slew 320 ps (Liberty and SDC) | met at SS, TT and FF in both modes: worst 290.2 ps at FF (`_166190_/B`), 287.7 ps at SS; capacitance worst 20.99 of 23.04 fF | met at SS, TT and FF in both modes: worst 305.1 ps at SS (`_120128_/A`); capacitance worst 19.3 of 23.0 fF |
+| SLVT at most 25% of cells | 7.9% of 137,123 cells | 13.6% of 139,225 cells |
+| Outline 1.3:1, long side north-south, 54% starting utilization | frozen: the same die and core; 59.8% final utilization | frozen: die 215.14 x 278.64 um, core 210.82 x 274.32 um; 59.5% final utilization |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7 (1.322 m of wire); no router violation, no short, no open of 139,294 nets; no DRC marker (the deck ran on 124 of 616 windows); LVS passes | routed on M2 to M7 (1.389 m of wire); no router violation, no short, no open of 141,347 nets; no DRC marker (the deck ran on 124 of 616 windows); LVS passes |
+| Static IR drop at most 3% per rail | VDD 2.75% (19.3 mV), VSS 1.41% (9.8 mV), at the same 35 VDD and 36 VSS bump sites | VDD 2.64% (18.5 mV), VSS 1.38% (9.7 mV), fed at 35 VDD and 36 VSS bump sites |
+| Latency at most 11 clk_flit cycles | 8.50 cycles (bench) | 8.5 or 9.0 cycles launch to launch, by the phase of clk_flit against the flit (9.0 to 9.5 between sampling edges); the bench's figure is 8.50 |
 | One flit per two clk_flit cycles at x8 | 2.00 cycles | 2.00 cycles |
-| Power (sustained x8 workload activity) | 147.0 mW at TT with the activity of the bench's sustained x8 workload | 147.0 mW |
-| About 50,000 placed instances | 139,225 cells in the final layout, without fill and taps; the size check passes (102,690 logic cells, buffers and ties aside, against 150,000). The plan's estimate was about 60,000; the 1,024-bit CRC tree, the deskew FIFOs at depth 4, the syndrome and correction stages, the inverters behind the scan flops' inverted outputs and the hold buffers make up the difference (doc/plan.rst, Size) | 138,858 cells |
+| Power (sustained x8 workload activity) | 145.6 mW at TT with the activity of the bench's sustained x8 workload | 147.0 mW at TT with the activity of the bench's sustained x8 workload |
+| About 50,000 placed instances | 137,123 placed cells without fill and taps; the size check passes (105,021 logic cells, buffers and ties aside, against 150,000) | 139,225 cells in the final layout, without fill and taps; the size check passes (102,690 logic cells, buffers and ties aside, against 150,000). The plan's estimate was about 60,000; the 1,024-bit CRC tree, the deskew FIFOs at depth 4, the syndrome and correction stages, the inverters behind the scan flops' inverted outputs and the hold buffers make up the difference (doc/plan.rst, Size) |
 
 Open:
 
-- The ECO's route stops twice on DRT-1231 at the start of its third pass, on the same three pins in
-  R8, R9 and the rebuild from an empty folder, and costs about an hour a run before its third
-  attempt routes. The pins do have access points: the router's own pin access on the ECO's
-  database (`pin_access`, run as a probe outside the flow) gives a preferred access point to every
-  one of its 447,729 signal pins, these three included. Giving the kept nets of the touched cells
-  their guides back, or taking the wires off every net of those cells, did not stop it either
-  (probes on R9's database).
+- The ECO's route stops on DRT-1231 and routes only at a later attempt: twice at the start of its
+  third pass on the same three pins in R8, R9 and the rebuild from an empty folder, and three times
+  on three other pins in R15 (199.2 minutes for the stage). The pins do have access points: the
+  router's own pin access on the ECO's database (`pin_access`, run as a probe outside the flow)
+  gives a preferred access point to every one of its 447,729 signal pins, these three included.
+  Giving the kept nets of the touched cells their guides back, or taking the wires off every net of
+  those cells, did not stop it either (probes on R9's database).
 - The ECO's later sessions read no wire on a net that an earlier session unwired (below, under
   After the release); the slew stage reads every routed wire after the ECO, but setup and hold are
   not repaired again there.
-- The sign-off command's DRC runs its deck on a sample of windows (124 of 616 in R10).
-- The layout of this commit's RTL (run R15, `runs/r15_layout.rst`) has not reached sign-off, so
-  nothing in the table is a figure of this RTL. Its third clock tree (flow of commit 016e406) routed
-  in detail with no violation, and the ECO's repair sessions on the routed extraction (commit
-  4477c7c) end with setup +10.6 ps at SS and func hold +5.1 ps at FF; the latest clk_flit sink
-  there is 382.6 ps. The ECO's route, the slew stage, the final layout, the views and sign-off have
-  not run. R14 (`runs/r14_capture_driver.rst`) laid out the RTL before the mends of design review
-  rows 53 to 55 and is not taken further.
+- The sign-off command's DRC runs its deck on a sample of windows (124 of 616 in R10 and R15).
+- The layout of this commit's RTL (run R15, `runs/r15_layout.rst`) is not signed off: the rtl
+  check and one hold miss at FF fail (section Status). R14 (`runs/r14_capture_driver.rst`) laid out
+  the RTL before the mends of design review rows 53 to 55 and is not taken further.
 - The first alignment after reset or CTRL.RELOCK is at the second ordered set, so the flits between
   the first two ordered sets of a link are not delivered (design review row 44).
 
@@ -96,7 +103,9 @@ Function of this commit's RTL (run M3 at commit d24ff1d, `runs/m3_alignment_func
 twelve testbench runs pass with the checks of every repaired fault, line and branch coverage is
 98.2% and 98.0%, and the
 benches catch 28 of 30 and 19 of 20 mutants; the three survivors are M1's, which `make formal`
-covers. Gate simulation, equivalence and the rtl check wait for the layout.
+covers. On R15's final netlist (second sign-off run) the same figures repeat, gate simulation of
+the synthesized and final netlists passes every run from every start, equivalence with the
+synthesized netlist passes in func mode, and the rtl check fails (section Status).
 
 Function, from R10's sign-off run: the twelve testbench runs pass, including the checks of the
 divided-clock waveforms (one clk_lane high phase, rises 2 and 4 clk_lane cycles apart, stop and
@@ -113,14 +122,15 @@ pairs every register and macro input (161 of 66,223 compare points rest on 20,00
 rather than a proof), and all 40 scan chains of the final netlist shift clean. The mapper proof
 passes in the test command.
 
-![Clock trees of run R10](doc/images/clock_trees.png)
+![Clock trees of run R15](doc/images/clock_trees.png)
 
-Clock trees of run R10 (commit c399d3e, `make clock-picture`; the same picture as R9's, whose trees R10 kept), each buffer joined to its loads: clk_lane (blue), clk_flit (green),
-clk_log (orange) and pclk (magenta). All three link clocks start at the clk_lane pin on the west
-edge (white), where the two clock gates sit beside the root mux, and reach their trees over
-repeated trunks. pclk enters at the south-west corner and runs to the APB logic at the east. The
-long blue branch across the middle to the east edge carries the 66 status registers there, which
-the tree stage builds apart from the rest of clk_lane.
+Clock trees of run R15 (RTL of commit bb4b83c, flow of commit 4477c7c, drawn before the skew
+stage's 15 buffers; `make clock-picture`), each buffer joined to its loads: clk_lane (blue),
+clk_flit (green), clk_log (orange) and pclk (magenta). The link clocks start at the clk_lane pin
+on the west edge, where the two clock gates sit beside the root mux. clk_lane covers the lane
+front-ends and FIFOs in the west third, clk_flit the middle and the capture port along the east
+edge, and clk_log the register bank, maps and record queue beside the east macros; pclk enters at
+the south-west corner.
 
 ### RTL freeze
 
@@ -294,7 +304,7 @@ with its own checks, the floorplan check, `signoff run --early` on the placed da
 four-state reset check, and the mapper proof and the survivor proofs (`make formal`).
 The stages alone are `make synth`, `scan`,
 `floorplan`, `global-place`, `place`, `stitch`, `cts`, `global-route`, `route`, `eco-repair`,
-`eco-route` (`make eco` runs both), `eco-slew`, `final`, `gds` and `views`; each reruns only when the content of its inputs changes, into `build/fec_analyzer/`.
+`eco-route` (`make eco` runs both), `eco-slew`, `eco-skew`, `final`, `gds` and `views`; each reruns only when the content of its inputs changes, into `build/fec_analyzer/`.
 The `global-route` stage repairs slew and setup at SS, buffers clock sinks that are slow on the
 global routes, and then repairs hold at FF in func mode and at SS and at FF in shift mode, each in
 a session of its own. The ECO between `route` and `final` (`eco-repair`, then `eco-route`) repairs what is left on the
@@ -306,7 +316,10 @@ that the router's report names, gives them back their global-route guides and ro
 the start, and its database is kept only if it has fewer violations. The `eco-slew` stage then
 extracts the routed ECO, buffers the loads over 288 ps at SS, routes only their nets in the same
 way (in `build/fec_analyzer/eco_slew/`), and reports the loads still over 288 ps on the routed
-result. `make signoff` rebuilds everything to GDS and the hand-off views (GDS, LEF,
+result. The `eco-skew` stage then times every crossing pair among clk_lane, clk_flit and clk_log
+on the routed extraction at SS, gives the early sink of each pair over 72 ps a buffer, repairs
+hold at FF in a session of its own, routes the changed nets in the same way (in
+`build/fec_analyzer/eco_skew/`), and fails if a pair is left over 80 ps. `make signoff` rebuilds everything to GDS and the hand-off views (GDS, LEF,
 Liberty at SS and FF, netlist, SPEF and the SDC of both modes in `build/fec_analyzer/views/`; the
 views stage fails when a port that the func constraints time has no Liberty arc), then runs
 `signoff run` with the clock, crossing and cell reports and the scan shift simulation on
@@ -342,7 +355,9 @@ final stages and views (R11), and 58 to 60 for the sign-off run with the own che
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `runs/` | Table of runs and their records |
 
-The figures above name their runs. R6's come from the release run at commit 49aef4d: the whole
+The figures above name their runs. R15's come from its second sign-off run at commit d26f06b (RTL
+of commit bb4b83c), with the own checks beside it on its final layout; the pictures from its final
+layout before the skew stage (flow of commit 4477c7c). R6's come from the release run at commit 49aef4d: the whole
 sign-off run, with the own clock, crossing and cell reports, the scan shift simulation and the
 four-state reset check on its final layout, and the function figures (bench, coverage, mutants,
 gate simulation) of the same run. R4's figures, given for comparison, come from the flow of commit
