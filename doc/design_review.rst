@@ -11,8 +11,8 @@ testbench's clock checks for that change. Rows 42 to 44 were found after run R10
 mutants that the benches left alive, row 43 by sweeping the seeds of the reset runs, and row 44
 by forcing their lane lags. Rows 45 to 52 come from driving the block at its ports against the
 interface specification after run R11, row 53 from the repair of rows 44 to 50, and rows 54 and 55
-from driving the repaired RTL at its ports, and row 56 from the rtl check of the sign-off runs of
-its layout (run R15). Each row gives the failing case, its severity, the fix,
+from driving the repaired RTL at its ports, row 56 from the rtl check of the sign-off runs of
+its layout (run R15), and row 57 from driving that RTL at its ports again. Each row gives the failing case, its severity, the fix,
 and the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
@@ -451,8 +451,24 @@ and the testbench run (``+test=NAME``) or flow run that covers it.
        registers, 1,027 macro inputs and the clock of the datapath reset behind them. Gate
        simulation of the final netlist and its equivalence with the synthesized netlist pass.
      - serious
-     - Open. With the first two groups held as one register in the RTL, the check passed them
-       against the same netlist (a probe, not committed); the third group failed still, also with
-       its registers listed as retimed. The check paired the third group in R10, whose RTL had
-       the same twins.
-     - The rtl check of the sign-off command
+     - Every twin is held as one register in the RTL: the replay log writes the syndrome unit's
+       pair register into its macros, the divided-clock resets and the pclk copy take the lane
+       reset, the event bundle keeps only bits 2 and 1 of each lane (bit 0 is bit 0 of the byte
+       index), and the record queue's position read marks the summary word's return.
+     - The rtl check of the sign-off command on the synthesized netlist (run R16)
+   * - 57
+     - Lanes that return for a widening on the link's own ordered set, ahead of admitted lanes that
+       still hold the fill of a narrowing, present their marked word up to 2 x ``DESKEW_DEPTH`` - 2
+       cycles before the admitted lanes do. The pending lane's hold of ``DESKEW_DEPTH`` cycles ended
+       first, so the lanes counted as joining at that ordered set, which they had already passed.
+       The admitted lanes waited for them until their FIFOs overflowed, ALIGN_ERR counted, and the
+       narrow flits up to the widening ordered set were lost. A fixed hold of 2 x ``DESKEW_DEPTH``
+       - 2 cycles would have lost the widening at the least ordered-set spacing with the returning
+       lanes ``DESKEW_DEPTH`` late.
+     - serious
+     - A newly pending lane is held out for ``DESKEW_DEPTH`` + F - 2 cycles, and at least
+       ``DESKEW_DEPTH``, where F is the least fill of the running admitted lanes in the cycle in
+       which it becomes pending. Once the admitted lanes have passed that ordered set their fill
+       has lost its two words, so a late lane gets the short hold.
+     - ``width`` (x8 to x4 and back to x8, x8 to x2 and back to x4, returning lanes 3 or 4 words
+       ahead on the link's ordered set, widening 1 to 5 narrow flits later)

@@ -312,11 +312,16 @@ While the link is aligned:
 - At an ordered set, an admitted lane that presents its marked word waits until every admitted
   lane presents a marked word or one with its valid bit low, and every joining lane (below)
   presents its marked word. They are then read together.
-- A lane that is neither admitted nor pending is read in every cycle and its words discarded.
-- A lane that is not admitted and presents a valid marked word becomes pending. For its first
-  ``DESKEW_DEPTH`` cycles as a pending lane it drops its words and does not join at an ordered
-  set that the admitted lanes read then. After that it joins at the next ordered set of the
-  admitted lanes, is aligned with them there, and is admitted with them.
+- A lane that is neither admitted nor pending drops its stored words at once, as a discarded
+  lane does while the link is unaligned, and its later words as they come.
+- A lane that is not admitted and presents a valid marked word becomes pending. The admitted
+  lanes can read the same ordered set up to ``DESKEW_DEPTH`` + F - 2 cycles later, where F is the
+  least number of words stored in the FIFO of an admitted lane whose word is valid in the cycle in
+  which the lane becomes pending, because the lane can lead them by ``DESKEW_DEPTH`` cycles and
+  they store no ordered-set words. For that many cycles as a pending lane, and for at least
+  ``DESKEW_DEPTH``, it drops its words and does not join at an ordered set that the admitted lanes
+  read then. After that it joins at the next ordered set of the admitted lanes, is aligned with
+  them there, and is admitted with them.
 - Admitted lanes that present marked and valid unmarked words in the same cycle, unequal indices
   among the valid words read together, a wait of more than ``DESKEW_DEPTH`` + 2 cycles, or a FIFO
   overflow of an admitted or pending lane (a write into its full FIFO in a cycle in which none is
@@ -336,8 +341,9 @@ partial flit is dropped without a count.
 
 An L0p change therefore looks like this at the ports. To narrow, the transmitter stops the upper
 lanes at a flit boundary. To widen, each returning lane carries exactly one sync ordered set on
-which the block locks it (the lane becomes pending there), and the next ordered set, which every
-lane of the new width carries, starts the wider flits. Ordered sets must be at least
+which the block locks it (the lane becomes pending there), which may be one that the admitted lanes
+carry too, and the next ordered set, which every lane of the new width carries, starts the wider
+flits. Ordered sets must be at least
 ``DESKEW_DEPTH`` + 6 cycles apart, counted from the first word of one to the first word of the next,
 on any lanes. The widening rule is *to be confirmed* against the Base Specification's L0p sequence.
 

@@ -157,7 +157,6 @@ module bundle_toggle_miter
                       && u_reference_records.write_pointer == u_mutant_records.write_pointer
                       && u_reference_records.read_pointer == u_mutant_records.read_pointer
                       && u_reference_records.count == u_mutant_records.count
-                      && u_reference_records.summary_return == u_mutant_records.summary_return
                       && u_reference_records.position_return == u_mutant_records.position_return
                       && trg_rec_valid[0] == trg_rec_valid[1]
                       && trg_rec_data[0] == trg_rec_data[1]

@@ -49,7 +49,7 @@ copy("rtl/event_builder.sv", "event_builder_broken.sv", "event_builder", toggle_
      "      bundle_toggle <= !bundle_toggle;\n")
 
 # Take rst_log one clk_flit edge late
-copy("rtl/clock_reset.sv", "clock_reset_broken.sv", None, "    rst_log <= datapath_reset;\n",
+copy("rtl/clock_reset.sv", "clock_reset_broken.sv", None, "    rst_log <= rst_lane;\n",
      "    rst_log <= rst_flit;\n")
 
 # Hold bit 28 of MAP_DATA_HI at 0

@@ -64,7 +64,8 @@ module burst_queue
   // Queue only bundles with a correction
   for (genvar codeword = 0; codeword < 3; codeword++) begin : g_field
     assign captured_corrected[codeword] = captured_bundle.correction[codeword].corrected;
-    assign captured_lane[codeword] = captured_bundle.correction[codeword].lane;
+    assign captured_lane[codeword] = {captured_bundle.correction[codeword].lane_high,
+                                      captured_bundle.correction[codeword].byte_index[0]};
     assign captured_position[codeword] = captured_bundle.correction[codeword].position;
     assign captured_class[codeword] = captured_bundle.correction[codeword].error_class;
   end

@@ -39,7 +39,6 @@ module clock_reset (
   logic flushed;
   sequence_state_t state;
   logic [5:0] count;
-  logic datapath_reset;
   logic divider_stop;
   logic divider_clear;
   logic [1:0] count_phase;
@@ -119,7 +118,6 @@ module clock_reset (
 
   // Register the sequencer outputs
   always_ff @(posedge clk_lane_root) begin
-    datapath_reset <= (state != RUNNING);
     rst_lane <= (state != RUNNING);
     divider_stop <= (state == STOPPED);
     divider_clear <= (state == STOPPED) && (count >= 6'(CLEAR_CYCLE));
@@ -163,17 +161,17 @@ module clock_reset (
 
   // Take the datapath reset into each divided domain
   always_ff @(posedge clk_flit) begin
-    rst_flit <= datapath_reset;
+    rst_flit <= rst_lane;
   end
 
   always_ff @(posedge clk_log) begin
-    rst_log <= datapath_reset;
+    rst_log <= rst_lane;
   end
 
   // Copy the datapath reset to pclk
   sync_bit #(.STAGES(2)) u_dp_reset_sync (
     .clk (pclk_root),
-    .d   (datapath_reset),
+    .d   (rst_lane),
     .q   (dp_reset_p)
   );
 

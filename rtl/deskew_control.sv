@@ -13,6 +13,7 @@ module deskew_control
   input  logic [LANES-1:0]      valid,
   input  logic [LANES-1:0][3:0] index,
   input  logic [LANES-1:0]      filled,
+  input  logic [LANES-1:0][$clog2(2 * DEPTH - 2):0] fill,
   input  logic [LANES-1:0]      hunting,
   input  logic [LANES-1:0]      overflow,
   input  logic                  quiet,
@@ -33,12 +34,17 @@ module deskew_control
 );
 
   localparam int WAIT_LIMIT = DEPTH + 2;
+  localparam int ROOM = 2 * DEPTH - 2;
+  localparam int FILL_BITS = $clog2(ROOM) + 1;
+  localparam int HOLD_BITS = $clog2(DEPTH + ROOM);
 
   logic [LANES-1:0] pending;
   logic [3:0] position;
   logic discard;
   logic [LANES-1:0][3:0] wait_count;
-  logic [LANES-1:0][3:0] pending_age;
+  logic [LANES-1:0][HOLD_BITS-1:0] hold_count;
+  logic [FILL_BITS-1:0] group_fill;
+  logic [HOLD_BITS-1:0] hold_window;
 
   logic [LANES-1:0] waiting;
   logic [LANES-1:0] idle;
@@ -97,12 +103,32 @@ module deskew_control
   // lane passing its ordered set has no word to show, so it holds the release as well.
   assign release_lanes = !aligned && !(|hunting) && |waiting && &(waiting | idle);
 
-  // Hold back newly pending lanes
-  // A lane that has just become pending has passed the mark of the ordered set that the group
-  // is reaching now. It joins at the next one.
+  // Find the least fill of the running admitted lanes
+  // A lane that shows a low valid bit has stopped and counts no longer. With no running lane the
+  // fill is taken as zero.
+  always_comb begin
+    group_fill = '1;
+    for (int l = 0; l < LANES; l++) begin
+      if (admitted[l] && !(present[l] && !valid[l]) && fill[l] < group_fill) begin
+        group_fill = fill[l];
+      end
+    end
+    if (group_fill == '1) begin
+      group_fill = '0;
+    end
+  end
+
+  // Size the hold of a newly pending lane
+  // A newly pending lane may lead the admitted lanes by up to DEPTH words, and their fill, less
+  // the two ordered-set words that they do not store, delays their own ordered set further. The
+  // lane stays out of an ordered set that they read within that time, which is its own, and
+  // joins at the next.
+  assign hold_window = group_fill > FILL_BITS'(2) ? HOLD_BITS'(DEPTH) + HOLD_BITS'(group_fill - FILL_BITS'(2))
+                                                  : HOLD_BITS'(DEPTH);
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      fresh[l] = pending_age[l] < 4'(DEPTH);
+      fresh[l] = hold_count[l] != '0;
     end
   end
 
@@ -235,13 +261,15 @@ module deskew_control
     end
   end
 
-  // Age of each pending lane
+  // Count down the hold of each pending lane
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (rst || !pending[l]) begin
-        pending_age[l] <= '0;
-      end else if (pending_age[l] != 4'hF) begin
-        pending_age[l] <= pending_age[l] + 4'd1;
+      if (rst) begin
+        hold_count[l] <= '0;
+      end else if (aligned && !group[l] && waiting[l]) begin
+        hold_count[l] <= hold_window;
+      end else if (hold_count[l] != '0) begin
+        hold_count[l] <= hold_count[l] - 1'b1;
       end
     end
   end

@@ -14,6 +14,7 @@ module deskew_fifo
   output lane_word_t head,
   output logic       present,
   output logic       filled,
+  output logic [$clog2(2 * DEPTH - 2):0] fill,
   output logic       overflow
 );
 
@@ -38,6 +39,7 @@ module deskew_fifo
   logic full;
 
   assign filled = count >= (POINTER_BITS + 1)'(DEPTH);
+  assign fill = count;
   assign full = count == (POINTER_BITS + 1)'(ROOM);
   assign take = pop || !present;
   assign bypass = take && count == 0;

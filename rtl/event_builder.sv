@@ -82,15 +82,15 @@ module event_builder
 
       case (width)
         WIDTH_X2: begin
-          result.lane = {2'b00, index[0]};
+          result.lane_high = 2'b00;
           result.position = index[5:1];
         end
         WIDTH_X4: begin
-          result.lane = {1'b0, index[1:0]};
+          result.lane_high = {1'b0, index[1]};
           result.position = index[6:2];
         end
         default: begin
-          result.lane = index[2:0];
+          result.lane_high = index[2:1];
           result.position = index[7:3];
         end
       endcase

@@ -280,6 +280,7 @@ module fec_analyzer
     .rst            (rst_flit),
     .capture_valid  (capture_valid),
     .capture_half   (capture_half),
+    .pair_data      (pair_data),
     .log_tag        (log_tag),
     .freeze         (freeze),
     .auto_freeze    (auto_freeze),

@@ -48,12 +48,14 @@ package fec_pkg;
   } fec_verdict_t;
 
   // one codeword's correction
+  // Bit 0 of the lane is bit 0 of the byte index at every width, so only the upper two bits are
+  // kept. A register of its own would be a copy that synthesis merges.
   typedef struct packed {
     logic corrected;
     logic [7:0] byte_index;
     logic [7:0] magnitude;
     logic [1:0] error_class;
-    logic [2:0] lane;
+    logic [1:0] lane_high;
     logic [4:0] position;
   } correction_t;
 

@@ -30,6 +30,7 @@ module lane_regather
   logic [LANES-1:0][3:0] index;
   logic [LANES-1:0][63:0] head_data;
   logic [LANES-1:0] filled;
+  logic [LANES-1:0][$clog2(2 * DESKEW_DEPTH - 2):0] fill;
   logic [LANES-1:0] overflow;
   logic [LANES-1:0] pop;
   logic [LANES-1:0] drain;
@@ -58,6 +59,7 @@ module lane_regather
       .head(head[l]),
       .present(present[l]),
       .filled(filled[l]),
+      .fill(fill[l]),
       .overflow(overflow[l])
     );
 
@@ -78,6 +80,7 @@ module lane_regather
     .valid(valid),
     .index(index),
     .filled(filled),
+    .fill(fill),
     .hunting(hunting),
     .overflow(overflow),
     .quiet(quiet),

@@ -27,7 +27,6 @@ module record_queue
   logic [6:0] count;
   logic summary_read;
   logic position_read;
-  logic summary_return;
   logic position_return;
   logic [63:0] summary_data;
   logic [63:0] position_data;
@@ -114,17 +113,17 @@ module record_queue
   );
 
   // Drive the trigger port from flops
+  // The summary word is returned in the cycle in which the position word is read, so
+  // position_read marks it.
   always_ff @(posedge clk_log) begin
     if (rst_log) begin
-      summary_return <= 1'b0;
       position_return <= 1'b0;
       trg_rec_valid <= 1'b0;
       trg_rec_data <= 64'd0;
     end else begin
-      summary_return <= summary_read;
       position_return <= position_read;
-      trg_rec_valid <= summary_return || position_return;
-      if (summary_return) begin
+      trg_rec_valid <= position_read || position_return;
+      if (position_read) begin
         trg_rec_data <= summary_data;
       end else if (position_return) begin
         trg_rec_data <= position_data;

@@ -7,6 +7,7 @@ module replay_log
   input  logic         rst,
   input  logic         capture_valid,
   input  half_flit_t   capture_half,
+  input  logic [1023:0] pair_data,
   output logic [7:0]   log_tag,
   input  logic         freeze,
   input  logic         auto_freeze,
@@ -39,7 +40,6 @@ module replay_log
   logic              write_first;
   logic              write_second;
   logic              write_any;
-  logic [1023:0]     held_half;
   logic [6:0]        write_index;
   logic [7:0]        held;
   logic              auto_hold;
@@ -50,7 +50,6 @@ module replay_log
   logic              ram_enable;
   logic              ram_write;
   logic [7:0]        ram_address;
-  logic [1023:0]     ram_write_data;
   logic [127:0]      ram_read_data [8];
   logic [127:0]      macro_data;
 
@@ -103,13 +102,6 @@ module replay_log
       pending_age <= 3'd0;
     end else if (pending) begin
       pending_age <= pending_age + 3'd1;
-    end
-  end
-
-  // Hold the latest half
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      held_half <= capture_half.data;
     end
   end
 
@@ -184,18 +176,17 @@ module replay_log
     end
   end
 
-  always_ff @(posedge clk) begin
-    ram_write_data <= held_half;
-  end
-
   // Place one 128-bit slice of the half in each macro
+  // The write data comes from the syndrome unit's pair register, which holds each half from the
+  // cycle after it arrives, in step with the address and enables registered here. A register of
+  // its own would be a copy that synthesis merges.
   for (genvar m = 0; m < 8; m++) begin : g_macro
     replay_ram u_ram (
       .clk         (clk),
       .chip_enable (ram_enable),
       .write_enable(ram_write),
       .address     (ram_address),
-      .write_data  (ram_write_data[128*m +: 128]),
+      .write_data  (pair_data[128*m +: 128]),
       .read_data   (ram_read_data[m])
     );
   end

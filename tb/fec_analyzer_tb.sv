@@ -2075,6 +2075,9 @@ module fec_analyzer_tb;
       widen_at_spacing(4, -early, DEPTH + 9 + rng_below(20), 0);
     end
 
+    // x2 to x4 with the returning lanes late
+    widen_at_spacing(2, DEPTH, DEPTH + 6, 1, 4);
+
     for (int skew = -DEPTH; skew <= DEPTH; skew += DEPTH) begin
       widen_at_spacing(2, skew, 0, 1);
       widen_at_spacing(2, skew, DEPTH + 6, 1);
@@ -2123,9 +2126,16 @@ module fec_analyzer_tb;
     widen_before_drain(2, 4, 4, 7, 40);
     widen_before_drain(2, 8, 4, 2 + rng_below(6), DEPTH + 7);
 
+    note("widenings whose returning lanes lock on the link's own ordered set");
+    widen_on_link_set(4, 8, 3, 7, 2 + rng_below(4));
+    widen_on_link_set(4, 8, 4, 7, 2 + rng_below(4));
+    widen_on_link_set(4, 8, 3, 4 + rng_below(4), 2);
+    widen_on_link_set(2, 4, 3, 7, 1);
+    widen_on_link_set(2, 4, 4, 2 + rng_below(6), 2);
+
     expect_align_min = int'(align_after - align_before);
     expect_align_max = int'(align_after - align_before);
-    expect_width_min = 2 + int'(width_after - width_before) + 5 * 7 + 3 + 1 + 12 + 9;
+    expect_width_min = 2 + int'(width_after - width_before) + 5 * 7 + 3 + 1 + 12 + 9 + 5;
     expect_width_max = expect_width_min;
     expect_irq = 0;
   endtask
@@ -2193,10 +2203,10 @@ module fec_analyzer_tb;
   endtask
 
   // Narrow to the width, give the stopped lanes the admitted lanes' delay plus the skew, and widen
-  // to x8 with the returning lanes' one ordered set the spacing ahead of the widening one, or, at
-  // spacing 0, on the same flit boundary as the admitted lanes' ordered set before it. Without the
-  // drain no ordered set passes at the narrower width before the returning lanes' one.
-  task automatic widen_at_spacing(int width, int skew, int spacing, bit drain);
+  // to x8, or to_width, with the returning lanes' one ordered set the spacing ahead of the widening
+  // one, or, at spacing 0, on the same flit boundary as the admitted lanes' ordered set before it.
+  // Without the drain no ordered set passes at the narrower width before the returning lanes' one.
+  task automatic widen_at_spacing(int width, int skew, int spacing, bit drain, int to_width = 8);
     string what;
     int os_before;
     tx.os_interval = drain ? 4 : 64;
@@ -2212,18 +2222,18 @@ module fec_analyzer_tb;
       wait_os(2);
       tx.os_interval = 16;
     end
-    what = $sformatf("x%0d to x8%s with the returning lanes %0d words %s and their ordered set ", width,
-                     drain ? "" : " before any narrow ordered set", skew < 0 ? -skew : skew,
+    what = $sformatf("x%0d to x%0d%s with the returning lanes %0d words %s and their ordered set ", width,
+                     to_width, drain ? "" : " before any narrow ordered set", skew < 0 ? -skew : skew,
                      skew < 0 ? "early" : "late");
     if (spacing == 0)
       what = {what, "on the admitted lanes' one"};
     else
       what = {what, $sformatf("%0d cycles ahead", spacing)};
     note(what);
-    tx.must_capture_note = $sformatf("the x8 flits from the widening ordered set, %s", what);
+    tx.must_capture_note = $sformatf("the x%0d flits from the widening ordered set, %s", to_width, what);
     if (spacing == 0) begin
       tx.os_interval = 1;
-      tx.widen_request = 8;
+      tx.widen_request = to_width;
       while (!tx.widen_started)
         @(posedge clk_lane);
       os_before = tx.os_count;
@@ -2234,11 +2244,11 @@ module fec_analyzer_tb;
       while (!tx.sending_flit() || tx.flits_since_os < 2)
         @(posedge clk_lane);
       tx.must_capture_after_os = 4;
-      tx.rejoin_width = 8;
+      tx.rejoin_width = to_width;
       tx.rejoin_spacing = spacing;
-      tx.rejoin_lanes = ~width_lanes(width);
+      tx.rejoin_lanes = width_lanes(to_width) & ~width_lanes(width);
     end
-    while (tx.width != 8)
+    while (tx.width != to_width)
       @(posedge clk_lane);
 
     // Wait for a later ordered set, so that every flit of the case has come out or been missed
@@ -2314,6 +2324,64 @@ module fec_analyzer_tb;
     tx.rejoin_width = to_width;
     tx.rejoin_spacing = spacing;
     tx.rejoin_lanes = width_lanes(to_width) & ~width_lanes(width);
+    while (tx.width != to_width)
+      @(posedge clk_lane);
+    tx.os_interval = 8;
+    wait_os(1);
+    wait_flits(8);
+    check_link(width_lanes(to_width), width_code_of(to_width));
+    section_check(what, 0, 0);
+  endtask
+
+  // Narrow from x8 with one stopped lane DESKEW_DEPTH behind the others and send 2 to 4 narrow
+  // flits. The returning lanes then turn on at delay 0, the lead ahead of the admitted lanes, with
+  // the link's own ordered set. They lock there but must not join until the widening ordered set,
+  // the given number of narrow flits later. Every flit must come out, the narrow ones between the
+  // two ordered sets at the narrower width.
+  task automatic widen_on_link_set(int width, int to_width, int lead, int late_lane, int flits);
+    int lag_words [] = new[8];
+    int narrow_flits;
+    int spacing;
+    string what;
+    for (int n = 0; n < 8; n++)
+      lag_words[n] = lead;
+    lag_words[late_lane] = lead + DEPTH;
+    restart_link(8, lag_words, 16);
+    tx.os_interval = 64;
+    wait_flits(8);
+    section_check($sformatf("an x8 restart with delays %s", lag_text(lag_words)), 0, 1);
+
+    // Narrow at a flit boundary, with the link's ordered set after the narrow flits
+    narrow_flits = 2 + rng_below(3);
+    spacing = 2 + flits * 32 / width;
+    what = $sformatf("x8 to x%0d with lane %0d late, lanes %0d to %0d back %0d words early on the link's ordered set after %0d x%0d flits, and the widening to x%0d %0d cycles later",
+                     width, late_lane, width, to_width - 1, lead, narrow_flits, width, to_width, spacing);
+    note(what);
+    tx.narrow_request = width;
+    while (tx.width != width)
+      @(posedge clk_lane);
+    tx.os_interval = tx.flits_since_os + narrow_flits;
+    tx.must_capture_note = $sformatf("the x%0d flits between the returning lanes' ordered set and the widening one, %s",
+                                     width, what);
+    tx.must_capture_after_os = flits;
+    tx.join_width = to_width;
+
+    // Return the lanes at delay 0 once the late lane's last x8 word has passed
+    wait_lane(lead + DEPTH + 2);
+    for (int n = width; n < to_width; n++)
+      tx.lag[n] = 0;
+    while (!tx.widen_started)
+      @(posedge clk_lane);
+    tx.os_interval = flits;
+    tx.mark_recent(narrow_flits, tx.MUST_CAPTURE);
+    for (int id = tx.sent_count - narrow_flits; id < tx.sent_count; id++)
+      tx.sent_note[id] = $sformatf("the x%0d flits before the returning lanes' ordered set, %s", width, what);
+
+    // Flag the wider flits once the returning lanes' ordered set has ended
+    while (!tx.sending_flit())
+      @(posedge clk_lane);
+    tx.must_capture_note = $sformatf("the x%0d flits from the widening ordered set, %s", to_width, what);
+    tx.must_capture_after_os = 4;
     while (tx.width != to_width)
       @(posedge clk_lane);
     tx.os_interval = 8;

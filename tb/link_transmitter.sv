@@ -78,6 +78,7 @@ module link_transmitter (
   bit [7:0] rejoin_lanes = 0;
   int rejoin_width = 8;
   int rejoin_spacing = 0;
+  int join_width = 0;
   int must_capture_after_os = 0;
   string must_capture_note = "";
 
@@ -279,6 +280,16 @@ module link_transmitter (
       unit = UNIT_OS;
       unit_words = 2;
       force_os = 0;
+
+      // Returning lanes turn on with the link's own ordered set and lock on it, so the next one
+      // starts the wider flits. Narrow flits go on between the two.
+      if (join_width != 0 && !widen_started) begin
+        lane_on |= width_mask(join_width);
+        widen_request = join_width;
+        widen_started = 1;
+        widen_os = 0;
+        join_width = 0;
+      end
       if (widen_started)
         widen_os++;
     end else begin
