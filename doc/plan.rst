@@ -336,15 +336,18 @@ Size
 
 The plan estimated about 60,000 cells against the specification's 50,000 placed instances. The
 first full synthesis (run P1, DESKEW_DEPTH 6) gave about 100,000 cells. At depth 4 the scan netlist
-of run P4 has 110,484 cells with 20,786 scan flops, and 116,460 cells are placed. The largest parts
-are the 1,024-bit CRC tree (about 19,000 cells in its unit synthesis), the deskew FIFOs and regather
-(about 22,000 at depth 4), the syndrome and correction stages (about 17,000), the 13,282 inverters
-that follow the scan flops' inverted outputs, and the data registers of the flit pipeline.
+of run R16 has 114,425 cells with 20,905 scan flops. The largest parts are the deskew FIFOs and
+regather (about 35,000 cells at depth 4 in their unit synthesis, run U2), the 1,024-bit CRC tree
+(about 19,000 cells in its unit synthesis), the syndrome and correction stages (about 17,000), the
+inverters that follow the scan flops' inverted outputs, and the data registers of the flit
+pipeline.
 
-``DESKEW_DEPTH`` moves the size the most, by about 3,000 cells an entry (run U1). It is set to 4,
-the value in the accepted range of 4 to 8 that comes nearest to the target, so the block absorbs
-4 ns of lane skew. The count stays about twice the target. Every cell serves the function, and the
-gap is listed as open in the README.
+``DESKEW_DEPTH`` moves the size the most. Each deskew FIFO holds 2 x ``DESKEW_DEPTH`` - 2 words of
+about 70 bits, so a step of depth adds two words in each of the eight FIFOs, about 1,140 flops and
+6,700 cells (run U2). ASAP7 has no flop with an enable, so every held bit costs a flop and a
+multiplexer. The depth is set to 4, the value in the accepted range of 4 to 8 that comes nearest to
+the target, so the block absorbs 4 ns of lane skew. The count stays about twice the target. Every
+cell serves the function, and the gap is listed as open in the README.
 
 RTL freeze
 ----------
@@ -372,7 +375,10 @@ Verification
 
 The Python reference model in ``model/`` implements the flit coding, striping, scrambling and line
 coding, and the verdicts, classes, map positions and records. It writes the flit vectors in
-``tests/cases/``, which one testbench run sends through the design.
+``tests/cases/``, which one testbench run sends through the design. The model works on whole
+flits at a given width. It has no lane skew, deskew FIFOs, alignment or width changes, so those
+rules of the interface specification (the pending lane's hold and join among them) are checked
+only by the testbench, whose transmitter and scoreboard follow that specification.
 
 The self-checking testbench in ``tb/`` is written from the interface specification by someone other
 than the RTL's author. Its twelve runs are the sustained x8 workload (which prints

@@ -30,6 +30,16 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - 
      - 
      - deskew_depth.rst
+   * - U2
+     - e97b048
+     - unit synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - u2_deskew_fifo_words.rst
    * - P1
      - 8d5f3a0
      - placement
