@@ -2132,10 +2132,14 @@ module fec_analyzer_tb;
     widen_on_link_set(4, 8, 3, 4 + rng_below(4), 2);
     widen_on_link_set(2, 4, 3, 7, 1);
     widen_on_link_set(2, 4, 4, 2 + rng_below(6), 2);
+    widen_on_link_set(4, 8, 0, 4 + rng_below(4), 1, DEPTH);
+    widen_on_link_set(4, 8, 4, 4 + rng_below(4), 1, 0);
+    widen_on_link_set(2, 4, 0, 2 + rng_below(6), 1, DEPTH);
+    widen_on_link_set(2, 4, 2, 2 + rng_below(6), 2, 4);
 
     expect_align_min = int'(align_after - align_before);
     expect_align_max = int'(align_after - align_before);
-    expect_width_min = 2 + int'(width_after - width_before) + 5 * 7 + 3 + 1 + 12 + 9 + 5;
+    expect_width_min = 2 + int'(width_after - width_before) + 5 * 7 + 3 + 1 + 12 + 9 + 9;
     expect_width_max = expect_width_min;
     expect_irq = 0;
   endtask
@@ -2334,15 +2338,22 @@ module fec_analyzer_tb;
   endtask
 
   // Narrow from x8 with one stopped lane DESKEW_DEPTH behind the others and send 2 to 4 narrow
-  // flits. The returning lanes then turn on at delay 0, the lead ahead of the admitted lanes, with
-  // the link's own ordered set. They lock there but must not join until the widening ordered set,
-  // the given number of narrow flits later. Every flit must come out, the narrow ones between the
-  // two ordered sets at the narrower width.
-  task automatic widen_on_link_set(int width, int to_width, int lead, int late_lane, int flits);
+  // flits. The returning lanes then turn on at delay return_words, early or late against the
+  // admitted lanes at the lead, with the link's own ordered set. They lock there but must not join
+  // until the widening ordered set, the given number of narrow flits later. Every flit must come
+  // out, the narrow ones between the two ordered sets at the narrower width.
+  task automatic widen_on_link_set(int width, int to_width, int lead, int late_lane, int flits, int return_words = 0);
     int lag_words [] = new[8];
     int narrow_flits;
     int spacing;
+    string offset_text;
     string what;
+
+    // A delay above the lead shows the lanes' history again, which holds only stopped words while
+    // the lanes have been off for longer than that delay.
+    if (return_words > lead + DEPTH + 2)
+      fail($sformatf("returning lanes at %0d words would show words sent before the narrowing", return_words));
+
     for (int n = 0; n < 8; n++)
       lag_words[n] = lead;
     lag_words[late_lane] = lead + DEPTH;
@@ -2354,8 +2365,13 @@ module fec_analyzer_tb;
     // Narrow at a flit boundary, with the link's ordered set after the narrow flits
     narrow_flits = 2 + rng_below(3);
     spacing = 2 + flits * 32 / width;
-    what = $sformatf("x8 to x%0d with lane %0d late, lanes %0d to %0d back %0d words early on the link's ordered set after %0d x%0d flits, and the widening to x%0d %0d cycles later",
-                     width, late_lane, width, to_width - 1, lead, narrow_flits, width, to_width, spacing);
+    offset_text = "in step";
+    if (lead > return_words)
+      offset_text = $sformatf("%0d words early", lead - return_words);
+    if (return_words > lead)
+      offset_text = $sformatf("%0d words late", return_words - lead);
+    what = $sformatf("x8 to x%0d with lane %0d late, lanes %0d to %0d back %s on the link's ordered set after %0d x%0d flits, and the widening to x%0d %0d cycles later",
+                     width, late_lane, width, to_width - 1, offset_text, narrow_flits, width, to_width, spacing);
     note(what);
     tx.narrow_request = width;
     while (tx.width != width)
@@ -2366,10 +2382,10 @@ module fec_analyzer_tb;
     tx.must_capture_after_os = flits;
     tx.join_width = to_width;
 
-    // Return the lanes at delay 0 once the late lane's last x8 word has passed
+    // Return the lanes at their delay once the late lane's last x8 word has passed
     wait_lane(lead + DEPTH + 2);
     for (int n = width; n < to_width; n++)
-      tx.lag[n] = 0;
+      tx.lag[n] = 32 * return_words;
     while (!tx.widen_started)
       @(posedge clk_lane);
     tx.os_interval = flits;
