@@ -39,18 +39,24 @@ route: global-route
 # Repair the last slew, setup and hold misses on the routed database
 # Each corner and mode is repaired in a session of its own on extracted parasitics. The repairs
 # and the route that follows are stages of their own, so that a change to the route scripts, or a
-# rebuild that stops between them, restarts at the route.
+# rebuild that stops between them, restarts at the route. The crossing skew step of flow/eco_skew.tcl
+# runs last, on the routed clock nets, so that the ECO route routes its buffers too; its hold
+# session, run only when it added buffers, writes eco_shift.odb again.
 eco-repair: route
 	@$(STAGE) eco-repair --build $(BUILD) --settings $(SETTINGS) \
 	  --inputs $(BUILD)/route.odb flow/eco.tcl flow/eco_setup.tcl flow/eco_hold.tcl flow/eco_shift.tcl \
-	    flow/clock_sinks.tcl $(CORNER_SETUP) constraints/func.sdc constraints/func_scan.sdc \
-	    constraints/shift.sdc \
+	    flow/eco_skew.tcl flow/clock_sinks.tcl $(CORNER_SETUP) constraints/func.sdc \
+	    constraints/func_scan.sdc constraints/shift.sdc \
 	  --outputs $(BUILD)/eco_setup.odb $(BUILD)/eco_hold.odb $(BUILD)/eco_shift_ss.odb \
 	    $(BUILD)/eco_shift.odb \
-	  -- "CORNERS=SS openroad -exit -no_init flow/eco_setup.tcl && \
+	  -- "rm -rf $(BUILD)/eco_skew_early && \
+	    CORNERS=SS openroad -exit -no_init flow/eco_setup.tcl && \
 	    CORNERS=FF openroad -exit -no_init flow/eco_hold.tcl && \
 	    CORNERS=SS openroad -exit -no_init flow/eco_shift.tcl && \
-	    CORNERS=FF openroad -exit -no_init flow/eco_shift.tcl"
+	    CORNERS=FF openroad -exit -no_init flow/eco_shift.tcl && \
+	    ECO_SKEW_EARLY=1 CORNERS=SS openroad -exit -no_init flow/eco_skew.tcl && \
+	    { test ! -f $(BUILD)/eco_skew_early/eco_skew_ss.odb || \
+	      ECO_SKEW_EARLY=1 ECO_SKEW_HOLD=1 CORNERS=FF openroad -exit -no_init flow/eco_skew.tcl; }"
 
 # Route the nets whose wires the repairs removed
 # The detailed router routes only those nets; scripts/eco_route.sh retries on blocked pins and

@@ -19,6 +19,15 @@
 # session does, and gives the unrouted nets their guides. scripts/eco_skew.sh routes the changed
 # nets with the ECO's route scripts. With ECO_SKEW_CHECK set to a database, the session only
 # reports that database's pairs over the target, and fails if one is over 80 ps.
+#
+# With ECO_SKEW_EARLY set, both sessions run in the ECO's repair stage, before its route: the
+# first reads eco_shift.odb, whose clock nets keep their routed wires and whose changed nets have
+# placement estimates, and the hold session writes eco_shift.odb again, with the guides that the
+# incremental global route gave its changed nets, so that the ECO route routes the skew buffers
+# with the rest. Each detailed route of the whole block costs tens of minutes however few nets
+# change (in run R15 the skew stage's route of 90 nets took most of its 51.6 min). The skew stage
+# after the routed ECO still reads the routed extraction and buffers any pair left over the
+# target.
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
@@ -28,6 +37,8 @@ set limit 80.0
 set linked {clk_lane clk_flit clk_log}
 set check [info exists ::env(ECO_SKEW_CHECK)]
 set skew_hold [info exists ::env(ECO_SKEW_HOLD)]
+set before_route [info exists ::env(ECO_SKEW_EARLY)]
+set work [expr {$before_route ? "$build/eco_skew_early" : "$build/eco_skew"}]
 
 # Time the crossings with the tree's own delays
 # The derates belong to the timing checks; they are set again from the SDC before the repair is
@@ -132,7 +143,7 @@ proc restore_guides {block guides_path} {
 
 # Hold session: repair hold at FF on the skew session's database, then give back guides
 if {$skew_hold} {
-  eco_open $build/eco_skew/eco_skew_ss.odb {constraints/func.sdc constraints/func_scan.sdc}
+  eco_open $work/eco_skew_ss.odb {constraints/func.sdc constraints/func_scan.sdc}
   set block [ord::get_db_block]
   set snapshot [eco_snapshot $block]
   eco_guard_phy_ctl clk_lane
@@ -143,17 +154,27 @@ if {$skew_hold} {
   report_worst_slack -min -digits 1
   eco_legalize $block $snapshot
   eco_report skew_hold_eco hold
+  if {$before_route} {
+    write_db $build/eco_shift.odb
+    exit
+  }
   restore_guides $block $build/eco_guides.txt
   write_db $build/eco_skew/eco_shift.odb
   exit
 }
 
-set database [expr {$check ? $::env(ECO_SKEW_CHECK) : "$build/eco_slew.odb"}]
+if {$check} {
+  set database $::env(ECO_SKEW_CHECK)
+} elseif {$before_route} {
+  set database $build/eco_shift.odb
+} else {
+  set database $build/eco_slew.odb
+}
 eco_open $database {constraints/func.sdc}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set measured [crossing_pairs $linked]
-set worst [report_pairs [expr {$check ? "skew left" : "skew"}] $measured $target]
+set worst [report_pairs [expr {$check ? "skew left" : ($before_route ? "skew before route" : "skew")}] $measured $target]
 if {$check} {
   if {$worst > $limit} {
     error [format "crossing skew %.1f ps over %.1f ps" $worst $limit]
@@ -163,8 +184,8 @@ if {$check} {
 
 # Buffer the early sink of each pair over the target
 # Without such pairs the session writes nothing, and scripts/eco_skew.sh takes eco_slew.odb as it
-# is.
-file delete $build/eco_skew/eco_skew_ss.odb
+# is (in the repair stage, eco_shift.odb stands).
+file delete $work/eco_skew_ss.odb
 set early [dict create]
 set seen [dict create]
 foreach entry $measured {
@@ -219,5 +240,5 @@ eco_legalize $block $snapshot
 eco_report skew_eco {setup hold}
 
 # The hold session reads the buffered database from the skew session's folder
-file mkdir $build/eco_skew
-write_db $build/eco_skew/eco_skew_ss.odb
+file mkdir $work
+write_db $work/eco_skew_ss.odb
