@@ -330,3 +330,13 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - 0 markers (124 of 616 windows)
      - 34,332 (20,381 cells, 13,951 macros)
      - r15_layout.rst
+   * - R16
+     - e97b048
+     - global route; stopped in detailed route when its working session ended, and its build folder was lost
+     - -13.2 (clk_lane, at global route)
+     - -70.7 (at global route)
+     - not run
+     - 0
+     - not run
+     - 17,641 + 13,951 (synthesis)
+     - r16_layout.rst
