@@ -150,10 +150,32 @@ foreach iterm [[root_net u_lane_mux.u_and_or] getITerms] {
     }
   }
 }
-puts "report: clk_lane status registers off the tree by name: [llength $far_lane_regs]"
 if {[llength $far_lane_regs] != 68} {
   error "expected 68 clk_lane status registers (34 lane_status, 32 align_err, 2 error flags), found [llength $far_lane_regs]"
 }
+
+# Keep the status-named registers that lie among the other clk_lane registers
+# The lane regather's width register takes the status bundle's name in the netlist
+# (lane_status[65:64]) and drives about 1,000 datapath loads beside the lanes. On run R17's
+# placement it lay at x = 48.8 um, and on the far branch it was clocked at 368 ps on the global
+# routes against about 274 ps at its loads, which left -91.0 ps of clk_lane setup on the routed
+# extraction. A status-named register goes off the tree only if it lies east of every other
+# clk_lane register.
+set east_edge [tcl::mathfunc::max {*}[lmap iterm $lane_regs {lindex [[$iterm getInst] getLocation] 0}]]
+set kept {}
+foreach iterm $far_lane_regs {
+  if {[lindex [[$iterm getInst] getLocation] 0] <= $east_edge} {
+    lappend kept $iterm
+  }
+}
+foreach iterm $kept {
+  set far_lane_regs [lsearch -all -inline -not -exact $far_lane_regs $iterm]
+  lappend lane_regs $iterm
+  puts [format "report: status-named register %s at x = %.1f um stays on the clk_lane tree" \
+    [[$iterm getInst] getName] [expr {double([lindex [[$iterm getInst] getLocation] 0]) / $dbu}]]
+}
+puts [format "report: clk_lane status registers off the tree by name: %d, east of x = %.1f um" \
+  [llength $far_lane_regs] [expr {double($east_edge) / $dbu}]]
 foreach axis {0 1} {
   set sorted [lsort -integer -index 1 [lmap iterm $lane_regs \
     {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
