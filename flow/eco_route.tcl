@@ -45,6 +45,28 @@ if {[info exists ::env(ECO_BLOCKED_PINS)]} {
   puts "report: [llength $boxes] blocked pins, wires taken off $count nets around them"
 }
 
+# Route every signal net again after the retries
+# In run R17 the ECO route (10,939 nets after a hold repair of about 2,900 cells around the capture
+# port) stopped on DRT-1231 at five attempts in a row, each time on another pin of the capture
+# port, 11 to 30 minutes into it. With ECO_FULL_ROUTE set (scripts/eco_route.sh's second attempt),
+# the session takes the wires off every signal net, which keep the guides of the ECO's global
+# route, and routes them all, as the route stage does; only the clock nets keep their wires, so
+# that the clock trees that the ECO timed stay as they are. The signal wires then differ from the
+# extraction that the ECO's sessions timed.
+if {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) ne ""} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "report: full route, wires taken off $count signal nets, clock nets keep theirs"
+}
+
 # Take the guides off the nets that kept their wires
 # The detailed router routes every net that has guides, wires or not, and the guides of the
 # global route stay on every net. Only the nets whose wires the ECO removed keep them.

@@ -36,10 +36,21 @@ repair_left_violations() {
   fi
   return 0
 }
+# A route that stops on DRT-1231 runs once more, routing every signal net again from the ECO's
+# global route (ECO_FULL_ROUTE in flow/eco_route.tcl), with the blocked pin's surroundings
+# unwired as well. Retrying with one more blocked pin at a time stopped twice in runs R8, R9 and
+# R11, three times in R15 and five times in R17, whose attempts each stopped on another pin of the
+# capture port, 11 to 30 minutes in.
 pins=""
-for attempt in 1 2 3 4 5; do
-  echo "eco_route: attempt $attempt, blocked pins:${pins:- none}"
-  ECO_BLOCKED_PINS="$pins" openroad -exit -no_init flow/eco_route.tcl 2>&1 | tee "$log"
+for attempt in 1 2; do
+  full=""
+  if [ "$attempt" -eq 2 ]; then
+    full=1
+    echo "eco_route: attempt $attempt routes every signal net again, blocked pins:${pins:- none}"
+  else
+    echo "eco_route: attempt $attempt"
+  fi
+  ECO_BLOCKED_PINS="$pins" ECO_FULL_ROUTE=$full openroad -exit -no_init flow/eco_route.tcl 2>&1 | tee "$log"
   status=${PIPESTATUS[0]}
   if [ "$status" -eq 0 ]; then
     repair_left_violations
@@ -50,12 +61,7 @@ for attempt in 1 2 3 4 5; do
     echo "eco_route: failed (exit $status) without DRT-1231"
     exit "$status"
   fi
-  for pin in $new; do
-    case " $pins " in
-      *" $pin "*) echo "eco_route: $pin still blocked"; exit 1 ;;
-    esac
-    pins="$pins $pin"
-  done
+  pins="$pins $new"
 done
-echo "eco_route: pins still blocked after 5 attempts"
+echo "eco_route: the route of every signal net stopped on a blocked pin too"
 exit 1
