@@ -10,8 +10,9 @@ grid, bump sites and scan chains. The ports and registers are specified in the i
 specification (fec_analyzer interface), and the structure behind them in the plan.
 
 Run R10 (commit c399d3e) is the first layout that the sign-off command passes (SIGNOFF PASS,
-nothing pending); it was built in a folder that kept the stages up to the ECO from earlier runs,
-not from an empty folder, and the README says what that leaves open. Release 1.0 (run R6, commit
+nothing pending), and run R11 rebuilt it byte for byte from an empty build folder. It is the last
+signed-off layout: the RTL after it, which mends the faults of design review rows 44 to 57, has no
+finished layout and no hand-off views, and the README says which stages its runs reached. Release 1.0 (run R6, commit
 49aef4d, whose layout is byte for byte that of run R5, commit ce14d27) was not signed off; its
 release note lists what was open. Figures below that were measured on a layout name their run.
 

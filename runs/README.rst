@@ -340,3 +340,23 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - not run
      - 17,641 + 13,951 (synthesis)
      - r16_layout.rst
+   * - R17
+     - e97b048 (RTL), 79362df (flow)
+     - ECO route, failed on DRT-1231 at five attempts; no final stage, no sign-off
+     - -91.0 (clk_lane, routed extraction, before the ECO's repair); -2.4 after it (estimate)
+     - -4,115.8 (routed extraction, before the ECO's repair)
+     - +5.0 at FF after the ECO's hold sessions (estimate)
+     - 0
+     - 0 router violations after the route stage
+     - not measured
+     - r17_layout.rst
+   * - R18
+     - e97b048 (RTL), 4050b01 (tree stage)
+     - global route; detailed route not started
+     - -8.9 (clk_lane, at global route)
+     - not recorded
+     - +9.3 at FF (global route, probe)
+     - 0
+     - not run
+     - not measured
+     - r18_tree_width.rst

@@ -20,9 +20,27 @@ beside them at the east, and the lane front-ends along the west edge.
 
 ## Status
 
-**This commit's RTL is not signed off.** No layout of it has finished. Run R16
-(`runs/r16_layout.rst`) laid it out up to global route and stopped in the detailed route when its
-working session ended; its build folder was lost with the session.
+**This commit's RTL is not signed off.** No layout of it has reached the final stage, no sign-off
+run has judged it, and no hand-off views of it exist. Three runs laid it out:
+
+- R16 (`runs/r16_layout.rst`, 12 threads) reached global route and stopped in the detailed route
+  when its working session ended; its build folder was lost with the session. The rtl check, run
+  alone on its synthesized netlist, passes.
+- R17 (`runs/r17_layout.rst`, 14 threads, from an empty build folder) was routed in detail with no
+  violation and repaired on the routed extraction, and stopped in the ECO route: the route of the
+  10,939 nets that the ECO changed stopped on DRT-1231 (a pin without access point) at each of its
+  five attempts, each time on another pin of the capture port, and the stage failed after
+  134.5 minutes.
+- R18 (`runs/r18_tree_width.rst`) ran the tree stage of this commit, which keeps the lane
+  regather's width register on the clk_lane tree, and its global route on R17's placement; its
+  detailed route was not started.
+
+The flow at this commit holds three changes that no layout has been through in full: the ECO's
+route routes every signal net again from the ECO's global route after one DRT-1231 stop (R17's
+five stops), the tree stage keeps a status-named register that lies among the other clk_lane
+registers on the tree (R17's width register, R18 to global route), and the ECO's repair stage
+buffers the crossing-skew sinks before the route, so that the skew stage's own route is needed
+only for what is left.
 
 **The last layout signed off is that of commit c399d3e's RTL**: run R10 gave SIGNOFF PASS
 (`runs/r10_eco_slew.rst`, figures in `runs/signoff.csv`), and run R11 rebuilt it byte for byte
@@ -90,10 +108,19 @@ Open:
   widening cases at the least spacing count it as sent, before each lane's lag.
 - The bench's notes for the widening cases at the least spacing print padded with spaces (its
   strings are built by conditional expressions of unequal length); the checks are not affected.
-- The ECO's route can stop on DRT-1231 (a pin without access point) and then routes only at a
-  later attempt: twice in R8, R9 and R11, three times in R15 (199.2 minutes for the stage). The
-  router's own pin access on the ECO's database gives every such pin an access point (a probe on
-  R9's database).
+- The ECO's route stops on DRT-1231 (a pin without access point) on pins beside the ECO's changes:
+  twice in R8, R9 and R11, three times in R15 (199.2 minutes for the stage) and five times in R17,
+  each time on a new pin. The router's own pin access on the ECO's database gives every such pin an
+  access point (a probe on R9's database); the cause is not found. The route now falls back to
+  routing every signal net again after one stop, which costs about an hour and moves every signal
+  wire away from the extraction that the ECO's sessions timed; that fallback has not run.
+- The ECO's hold sessions added about 2,900 cells on R17's routed extraction (R15: about 270),
+  2,710 of the 2,921 new cells in the east part of the die, where the capture port lies and where
+  the global-route estimates had shown the hold met with 10 ps of margin; the difference is not
+  traced.
+- The tree stage names the status registers that go to the east-edge branch; the width register
+  of the lane regather takes a status name in the netlist, which is why R17 clocked it late. The
+  rule now goes by place as well as by name; R18 took it to global route only.
 - The ECO's later sessions read no wire on a net that an earlier session unwired (`_062920_` read
   0 fF after R8's setup session): safe for hold, optimistic for setup and slew. The slew stage
   reads every routed wire after the ECO, but setup and hold are not repaired again there.
@@ -163,10 +190,11 @@ views stage fails when a port that the func constraints time has no Liberty arc)
 `signoff run` with the clock, crossing and cell reports and the scan shift simulation on
 the final netlist beside it, and last the four-state reset check. `make signoff
 SIGNOFF_FLAGS=--record` also records the run in `runs/signoff.csv`. From an empty build folder
-the stages to the end of global routing took 138 minutes on 12 threads (R16); the detailed route
-took 103 minutes on 8 threads, the ECO 221 (its route stopped twice on a pin without access
-point, DRT-1231, before its third attempt, R9) and 220 (R15, three times), the slew stage 50 to
-93, the skew stage 52 (R15), the final stages and views about 8, and the sign-off run with the own
+on 14 threads, synthesis to the end of the detailed route took 136 minutes and the ECO's repair
+sessions 17 (R17). The ECO route that R17 ran, which retried pin by pin, failed after 134.5
+minutes; the route of every signal net that replaces its retries is about as long as the route
+stage (57.8 minutes in R17). The slew stage took 50 to 93 minutes and the skew stage 52 when
+they routed (R10, R15), the final stages and views about 8, and the sign-off run with the own
 checks beside it about 60 (R10, R11, R15). Each stage keeps its outputs and is skipped when its
 inputs are unchanged, so a rebuild that stops can be resumed.
 
@@ -194,7 +222,8 @@ inputs are unchanged, so a rebuild that stops can be resumed.
 The figures above name their runs. R10's come from its sign-off run at commit c399d3e, recorded
 in `runs/signoff.csv`, with the own checks beside it on its final layout; R11 repeated them from an
 empty build folder. R16's come from its stage reports at commit e97b048 and from the rtl check run
-alone on its synthesized netlist. The function figures of this commit's RTL come from the sign-off
+alone on its synthesized netlist; R17's from its stage reports (flow of commit 79362df) and R18's from its tree and global-route stages (the tree stage of
+commit 4050b01). The function figures of this commit's RTL come from the sign-off
 command's function checks at commit e97b048 and its bench check at commit 79362df. The pictures
 come from R15's final layout before its skew stage (RTL of commit bb4b83c, flow of commit
 4477c7c).
