@@ -61,13 +61,13 @@ arcs on every port that the func constraints time (row 51).
 
 Function of this commit's RTL:
 
-- The sign-off command's function checks (`--only lock,design,bench,coverage,mutants`) pass at
-  commit e97b048, whose RTL this commit holds: line and branch coverage 98.2% and 98.0%, mutants
-  caught 28 of 30 and 19 of 20, one flit per 2.00 clk_flit cycles at x8, latency 8.5 cycles. The
-  three survivors (bit 28 of MAP_DATA_HI, `access_lane` and `bundle_toggle`) are run M1's; `make
-  formal` proves that two of them change no output and checks the MAP_DATA_HI read for any
-  counter value. The bench has gained cases since (commit 79362df); at this commit the bench
-  check passes all 17 of its items, and coverage and mutants were not run again.
+- The sign-off command's bench, coverage and mutant checks (`--only bench,coverage,mutants`, at
+  commit 01c229a, whose RTL and bench this commit holds) pass: the bench's 17 items, line and
+  branch coverage 98.2% and 98.0%, mutants caught 28 of 30 and 19 of 20, one flit per 2.00
+  clk_flit cycles at x8, latency 8.5 cycles. The three survivors (bit 28 of MAP_DATA_HI,
+  `access_lane` and `bundle_toggle`) are run M1's; `make formal` proves that two of them change
+  no output and checks the MAP_DATA_HI read for any counter value. The lock and design checks
+  passed at commit e97b048, whose RTL this commit holds.
 - The rtl check, alone, on R16's synthesized netlist: PASS, 7 of 7 items (161 of 66,523 compare
   points rest on random cycles). On a final netlist of this RTL it has not run.
 - `make formal` passes: the mapper proof and its cover, the survivor proofs, and the rejection of
@@ -224,6 +224,6 @@ in `runs/signoff.csv`, with the own checks beside it on its final layout; R11 re
 empty build folder. R16's come from its stage reports at commit e97b048 and from the rtl check run
 alone on its synthesized netlist; R17's from its stage reports (flow of commit 79362df) and R18's from its tree and global-route stages (the tree stage of
 commit 4050b01). The function figures of this commit's RTL come from the sign-off
-command's function checks at commit e97b048 and its bench check at commit 79362df. The pictures
+command's bench, coverage and mutant checks at commit 01c229a. The pictures
 come from R15's final layout before its skew stage (RTL of commit bb4b83c, flow of commit
 4477c7c).
