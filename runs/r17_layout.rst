@@ -126,3 +126,50 @@ time on another pin of the capture port:
 register in the east part of the die, among the ECO's new cells; whether each pin's cell or net
 was changed was not read. The route now routes every signal net again after one such stop
 (commit 914b4ae).
+
+The ECO routed by routing every signal net again (probe)
+--------------------------------------------------------
+
+A probe outside the flow ran ``flow/eco_route.tcl`` of commit 914b4ae on a copy of R17's
+``eco_shift.odb`` as the fallback attempt would run it (``ECO_FULL_ROUTE=1``, with the first
+attempt's blocked pin ``capture_half[493]/SE``), 14 threads, in a folder of its own:
+
+.. code-block:: text
+
+  report: 1 blocked pins, wires taken off 8 nets around them
+  report: full route, wires taken off 131142 signal nets, clock nets keep theirs
+  report: 142089 of 143190 nets to route, 1077 keep their wires, 1576131 guides saved
+  report: the router changed the wires of 1 of the 1077 kept nets
+
+It routed in 59 min without stopping: 51,818 violations after the first pass, then 5,523, 3,239,
+175, 3, 1, 1 and 0. A second probe extracted the result and timed it one corner and mode at a
+time with the ECO's own session set-up (``eco_open`` of ``flow/eco.tcl``, the func and shift
+constraints, scan_en free in shift mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed ECO, every signal net routed again
+     - SS
+     - FF
+   * - func setup, clk_lane
+     - -15.4 ps at ``launch_half[1011]/D`` (TNS -35.9 ps; also ``launch_half[773]`` -11.0,
+       ``[1012]`` -4.9)
+     - +156.3 ps
+   * - func hold
+     - -5.4 ps at ``u_capture_port.first_data[501]/SI``
+     - -15.2 ps at the same pin
+   * - shift hold
+     - -5.4 ps at the same pin
+     - -15.2 ps at the same pin
+
+``first_data[501]`` is one of the registers whose clock the ECO's setup session delayed with an
+early-sink buffer; that buffer's clock net had no wire when the hold sessions timed it with a
+placement estimate, and its routed wire clocks the register later than they read. Slew, by the
+slew stage's own check on the result: 43 loads on 6 nets over 288 ps, none over 320 ps (worst
+304.7 ps). So the fallback routes the ECO in about an hour, but on this database it would leave
+sign-off failing on setup and hold. The start points of the setup misses were not read; before the
+ECO's repair the worst paths into ``launch_half`` came from the width register, which the tree
+stage of commit 4050b01 keeps on the clk_lane tree. The hold miss comes from an early-sink
+buffer's clock net that the ECO's hold sessions judged by a placement estimate. Neither the slew
+nor the skew stage was run on the result.

@@ -112,8 +112,14 @@ Open:
   twice in R8, R9 and R11, three times in R15 (199.2 minutes for the stage) and five times in R17,
   each time on a new pin. The router's own pin access on the ECO's database gives every such pin an
   access point (a probe on R9's database); the cause is not found. The route now falls back to
-  routing every signal net again after one stop, which costs about an hour and moves every signal
-  wire away from the extraction that the ECO's sessions timed; that fallback has not run.
+  routing every signal net again after one stop. A probe of that fallback on R17's ECO routed it
+  in 59 minutes with no violation, but its extraction read -15.4 ps of clk_lane setup at SS
+  (`launch_half[1011]/D`; its start point was not read) and -15.2 ps of hold at FF at
+  `u_capture_port.first_data[501]/SI`, behind an early-sink clock buffer of the ECO.
+- The ECO's setup session delays early divided-clock sinks with new clock buffers, whose nets the
+  later hold sessions judge by placement estimates until they are routed; on R17 the routed wire
+  of one such net left a scan link into a delayed register at -15.2 ps of hold at FF (probe
+  above). No session repairs hold after the ECO route.
 - The ECO's hold sessions added about 2,900 cells on R17's routed extraction (R15: about 270),
   2,710 of the 2,921 new cells in the east part of the die, where the capture port lies and where
   the global-route estimates had shown the hold met with 10 ps of margin; the difference is not
