@@ -352,11 +352,11 @@ placement uses ideal clocks and placement parasitics. Area is standard cells plu
      - r17_layout.rst
    * - R18
      - e97b048 (RTL), 4050b01 (tree stage)
-     - global route; detailed route not started
-     - -8.9 (clk_lane, at global route)
-     - not recorded
-     - +9.3 at FF (global route, probe)
+     - detailed route; no ECO
+     - +5.5 (routed extraction, probe); -8.9 at global route
+     - 0 (routed extraction)
+     - +1.4 at FF (routed extraction, func, probe)
      - 0
-     - not run
+     - 0 router violations after the route stage
      - not measured
      - r18_tree_width.rst

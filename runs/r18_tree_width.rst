@@ -9,9 +9,10 @@ of commit 4050b01 takes a status-named register off the tree only if it lies eas
 clk_lane register. R18 ran that tree stage (a checkout whose files equal those of commit 4050b01)
 and the global route on R17's placement (its stages up
 to ``stitch`` copied from R17's build folder, whose inputs are unchanged), with ``make
-global-route THREADS=14`` beside R17's ECO route. Its detailed route was not started, because the
-two detailed routes need more memory than the machine has (about 25 GB each), so R18 stopped at
-global route.
+global-route THREADS=14`` beside R17's ECO route. Its detailed route could not run beside
+R17's ECO route, because two detailed routes need more memory than the machine has (about 25 GB
+each); it ran once R17's probes were done (``make route THREADS=14``), and R18 stopped there, at
+the end of its working session, without an ECO.
 
 .. code-block:: text
 
@@ -45,3 +46,29 @@ Hold at global route: as in R17, the func session at FF left the scan link from 
 register ``precode_enable[3]`` into ``u_clock_reset.count[3]/SI`` unrepaired (-114.3 ps), and the
 shift sessions buffered it; the same probe as R17's on R18's ``global_route.odb`` read that link
 at +16.4 ps and the worst func hold at FF at +9.3 ps.
+
+Detailed route
+--------------
+
+``route: done in 51.4 min`` (14 threads): 49,958 violations after the first pass, then 9,529,
+8,018, 244, 5, 3, 3 and 0. The probe that timed R17's fallback ECO (extraction and the ECO's
+session set-up, func constraints, one corner a session) timed R18's ``route.odb``; R17's ECO
+setup session read its own ``route.odb`` the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed extraction, before any ECO, func
+     - R17
+     - R18
+   * - setup at SS
+     - -91.0 ps (TNS -4,115.8 ps), from the width register
+     - +5.5 ps at ``u_lane_regather.g_byte[101].x8_byte[3]/D`` (TNS 0)
+   * - hold at SS
+     - +23.7 ps
+     - +28.0 ps
+   * - hold at FF
+     - not read on ``route.odb`` (-23.0 ps after the ECO's setup session)
+     - +1.4 ps at ``u_capture_port.last_data[30]/D``
+
+Shift mode was not timed on R18's route.

@@ -32,13 +32,15 @@ run has judged it, and no hand-off views of it exist. Three runs laid it out:
   five attempts, each time on another pin of the capture port, and the stage failed after
   134.5 minutes.
 - R18 (`runs/r18_tree_width.rst`) ran the tree stage of this commit, which keeps the lane
-  regather's width register on the clk_lane tree, and its global route on R17's placement; its
-  detailed route was not started.
+  regather's width register on the clk_lane tree, the global route and the detailed route on
+  R17's placement, and stopped there without an ECO. Its routed extraction meets func setup at SS
+  (+5.5 ps; R17 read -91.0 ps before its ECO) and func hold at SS and FF (+28.0 and +1.4 ps);
+  shift mode was not timed.
 
 The flow at this commit holds three changes that no layout has been through in full: the ECO's
 route routes every signal net again from the ECO's global route after one DRT-1231 stop (R17's
 five stops), the tree stage keeps a status-named register that lies among the other clk_lane
-registers on the tree (R17's width register, R18 to global route), and the ECO's repair stage
+registers on the tree (R17's width register, R18 to the detailed route), and the ECO's repair stage
 buffers the crossing-skew sinks before the route, so that the skew stage's own route is needed
 only for what is left.
 
@@ -126,7 +128,7 @@ Open:
   traced.
 - The tree stage names the status registers that go to the east-edge branch; the width register
   of the lane regather takes a status name in the netlist, which is why R17 clocked it late. The
-  rule now goes by place as well as by name; R18 took it to global route only.
+  rule now goes by place as well as by name; R18 took it to the detailed route only.
 - The ECO's later sessions read no wire on a net that an earlier session unwired (`_062920_` read
   0 fF after R8's setup session): safe for hold, optimistic for setup and slew. The slew stage
   reads every routed wire after the ECO, but setup and hold are not repaired again there.
@@ -228,8 +230,8 @@ inputs are unchanged, so a rebuild that stops can be resumed.
 The figures above name their runs. R10's come from its sign-off run at commit c399d3e, recorded
 in `runs/signoff.csv`, with the own checks beside it on its final layout; R11 repeated them from an
 empty build folder. R16's come from its stage reports at commit e97b048 and from the rtl check run
-alone on its synthesized netlist; R17's from its stage reports (flow of commit 79362df) and R18's from its tree and global-route stages (the tree stage of
-commit 4050b01). The function figures of this commit's RTL come from the sign-off
+alone on its synthesized netlist; R17's from its stage reports (flow of commit 79362df) and R18's from its tree, global-route and route stages (the tree stage of
+commit 4050b01) and the timing probe of its routed database. The function figures of this commit's RTL come from the sign-off
 command's bench, coverage and mutant checks at commit 01c229a. The pictures
 come from R15's final layout before its skew stage (RTL of commit bb4b83c, flow of commit
 4477c7c).
